@@ -139,7 +139,7 @@ Port                  Direction  Description
 ``axi_arsize[2:0]``   out        Always 3'b101 (32 bytes)
 ``axi_arburst[1:0]``  out        Always 2'b01 (INCR)
 ``axi_rvalid``        in         Read data valid
-``axi_rready``        out        High whenever the core is out of reset
+``axi_rready``        out        Low in reset and initialization, high otherwise
 ``axi_rid[12:0]``     in         ID of the read that this beat answers
 ``axi_rdata[255:0]``  in         Read data, byte 0 in bits 7:0
 ``axi_rresp[1:0]``    in         OKAY (0) and EXOKAY (1) are good, SLVERR and DECERR are errors
@@ -147,8 +147,8 @@ Port                  Direction  Description
 ====================  =========  ===================================================
 
 Every read is one 32-byte beat. The fabric may return beats in any order,
-across IDs and within one ID. The design never lowers ``axi_rready`` while
-``rst_n`` is high and initialization has ended, so R beats never wait.
+across IDs and within one ID. Once initialization has ended, ``axi_rready`` stays high, so R beats never
+wait.
 No read is outstanding twice with one ID.
 
 A data read has ID ``{1'b0, bank[1:0], set[5:0], way[1:0], sector[1:0]}``,
@@ -189,7 +189,8 @@ A data beat with an error response is returned as the sector's data with
 ``out_err`` set, to every request that waits for it, and the line is not
 kept, so a later request reads it again. A metadata beat with an error
 response is not kept: every block of the groups that waited for that line
-is returned as an error block, as above. Both set STATUS.AXI_ERR.
+is returned as an error block, as above, which also sets STATUS.META_ERR.
+Both kinds of error response set STATUS.AXI_ERR.
 
 Register port
 -------------
@@ -249,7 +250,7 @@ BIST_RUN      The march test is running
 BIST_DONE     The last BIST run has ended. Cleared by the next BIST_START and by reset
 BIST_FAIL     Some instance failed in the last BIST run
 AXI_ERR       Sticky: some R beat had an error response. Cleared by CLEAR_ERR
-META_ERR      Sticky: some metadata code was outside 1 to 4. Cleared by CLEAR_ERR
+META_ERR      Sticky: some error block was returned. Cleared by CLEAR_ERR
 ============  ================================================================================
 
 Commands

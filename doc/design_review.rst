@@ -1,0 +1,102 @@
+Elvas-RC design review
+======================
+
+The plan was reviewed against the statement of work before design work
+began, by working concrete cases through it. A second review later added
+R7 to R9. Each row gives the failing case, its severity, the change made to
+the plan, and the test or run that covers it. Bench runs are named by their
+plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A lookup misses on a four-sector line and the fabric returns
+       sector 2 first. A second lookup of that line, from an overlapping
+       footprint, waits for all four sectors, but sector 2 never comes
+       again, and the bank stops in lookup order. A one-sector line loses
+       its beat the same way when the beat lands between the second
+       lookup's tag read and its allocation.
+     - A fill table in flip-flops (set, way, tag, count, arrival mask).
+       A lookup of a pending line reads the data SRAMs as a hit does, takes
+       the sectors already arrived and waits only for the rest. A beat that
+       lands between that read and the allocation is forwarded.
+     - Murphi cycle model (``make model``). Bench run ``+test=miss``.
+   * - R2
+     - medium
+     - The partitions see the reset two edges late, so ``req_ready`` and
+       ``axi_arvalid`` keep their old values for up to three edges after
+       ``rst_n`` falls. A footprint is accepted and lost, and ARVALID is
+       high during ARESETn.
+     - Every valid and ready at the top's ports is forced low by its
+       domain's asynchronously asserted reset.
+     - Bench runs ``+test=reset_core`` and ``+test=reset_reg``, which check
+       every handshake on every edge during either reset.
+   * - R3
+     - high
+     - Two rows of 84 um data SRAMs do not fit a 150 um row of the L.
+     - Each bank is one row of four mirrored sector pairs, about
+       170 x 105 um, with the queue and control along the interface edge.
+     - Placed floorplan of ``rc_bank`` (runs record of the bank's
+       placement) and the floorplan check in CI.
+   * - R4
+     - high
+     - Over a partition the top can route only vertically (M7), and the far
+       bank's 781 response and fill signals do not fit a 12 um channel.
+     - A top-level bus spine along the lower side of the top arm, sized by
+       its widest cut, holds the fill broadcast and the far banks' buses
+       with their register stages.
+     - Top-level global route with no overflow in the spine and flat
+       timing on the far bank's buses. Not yet run.
+   * - R5
+     - high
+     - With mirroring only, one bank design cannot meet the corner region
+       with both its bottom and its right edge.
+     - Every partition's interface edge is horizontal and faces the spine.
+       The top-row copies face down and ``u_bank1`` is mirrored to face up.
+     - Pin-side and macro-orientation check in CI on the top's floorplan.
+   * - R6
+     - medium
+     - At 3 to 5 W/mm2 in the banks the top grid reaches 2.4 to 2.7% of
+       drop against its 2.0% share, and the plan gave no feed pitch.
+     - The split stays 2.0% top and 1.0% partition. The M9 feed pitch is
+       derived from the measured power, 40 um per rail or less.
+     - ``signoff`` ir at every level with the stated feed points. Not yet
+       run.
+   * - R7
+     - high
+     - Tags name a block only by its reference slot and coordinates. When a
+       slot receives a new frame, cached blocks and metadata of the old
+       frame still match, so the old pixels are returned, or a refetched
+       descriptor names sectors that the cached line never received.
+     - INVAL_REF and INVAL_ALL commands in CONTROL drain traffic, clear the
+       matching metadata and bank lines, and report completion through
+       STATUS.BUSY. A slot must be invalidated before it is reused.
+     - Bench run ``+test=registers`` rewrites a slot's memory, invalidates
+       it, and checks that the new frame's data is returned.
+   * - R8
+     - high
+     - The gather packs two sectors per beat across footprints, so the
+       last, odd sector of a lone request waits for a sector that never
+       comes, and an interpolator that waits for it hangs.
+     - A valid bit per output lane. Lane 0 goes alone when the next sector
+       is not available, and a beat stays unchanged until it is accepted.
+     - Bench run ``+test=latency`` sends single one-sector footprints and
+       waits for each. Every run checks the lane rules.
+   * - R9
+     - high
+     - Two lookups of one absent block in consecutive cycles both miss,
+       because the second reads the tag SRAM before the first's allocation
+       is written, and the block is allocated in two ways. A later lookup
+       then matches two ways.
+     - Each lookup is compared with the misses ahead of it and with the
+       fill table before it allocates, and joins a match. A lookup whose
+       set's tags changed after its read repeats the read.
+     - Murphi cycle model (``make model``). Bench run ``+test=miss``.
