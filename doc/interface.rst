@@ -314,8 +314,8 @@ Port                         Direction  Description
 ===========================  =========  ======================================
 ``scan_en``                  in         Scan shift enable
 ``test_mode``                in         Holds both resets off and selects test
-``scan_in[139:0]``           in         Scan chain inputs
-``scan_out[139:0]``          out        Scan chain outputs
+``scan_in[175:0]``           in         Scan chain inputs
+``scan_out[175:0]``          out        Scan chain outputs
 ===========================  =========  ======================================
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation.

@@ -34,7 +34,7 @@ package rc_pkg;
   // scan chains per level
   localparam int BANK_SCAN_CHAINS = 28;
   localparam int FRONT_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 52;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + FRONT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // BIST instance numbering
