@@ -104,7 +104,8 @@ Port                    Direction  Description
 A beat carries one or two sectors. Lane 0 always holds the older sector in
 footprint order, and lane 1, when valid, the sector right after it. The two
 lanes may belong to different blocks, groups and footprints. Fields of a
-lane that is not valid are zero.
+lane that is not valid are zero. While ``out_valid`` is low the other
+``out_`` signals carry no meaning.
 
 Once ``out_valid`` is high, the beat and all its sideband stay unchanged
 until it is accepted. The design sends lane 0 alone when the next sector in
@@ -133,7 +134,7 @@ Port                  Direction  Description
 ====================  =========  ===================================================
 ``axi_arvalid``       out        Read address valid
 ``axi_arready``       in         Read address ready
-``axi_araddr[39:0]``  out        Byte address, 32-byte aligned
+``axi_araddr[39:0]``  out        Byte address
 ``axi_arid[12:0]``    out        Transaction ID, encoding below
 ``axi_arlen[7:0]``    out        Always 0 (single beat)
 ``axi_arsize[2:0]``   out        Always 3'b101 (32 bytes)
@@ -167,7 +168,9 @@ block's coordinates and ``s`` the sector:
 * metadata line address = ``meta_base[r] + (y[12:3] << meta_shift[r]) + (x[12:3] << 5)``
 
 Sums are taken modulo 2^40. The low 7 bits of a data base and the low 5
-bits of a metadata base are taken as zero.
+bits of a metadata base are taken as zero. Program a slot before you send
+requests for it, with both shifts at least 5, so every address is 32-byte
+aligned. The cleared entry after reset has shifts of 0.
 
 A metadata line is 256 bits and holds the 4-bit entries of an 8x8-block
 tile. The entry of block (x, y) sits in bits ``4e+3:4e`` with
@@ -187,9 +190,12 @@ Read errors
 
 A data beat with an error response is returned as the sector's data with
 ``out_err`` set, to every request that waits for it, and the line is not
-kept, so a later request reads it again. A metadata beat with an error
-response is not kept: every block of the groups that waited for that line
+kept, so a later request reads it again. A request accepted while that
+line's fill is still in flight may join it and get the errored sector, or
+read the sector again, and the order between the two is free. A metadata beat with an error
+response is not kept: every block of the group that waited for that line
 is returned as an error block, as above, which also sets STATUS.META_ERR.
+A later group that needs the same line reads it again.
 Both kinds of error response set STATUS.AXI_ERR.
 
 Register port
@@ -247,7 +253,7 @@ Field         Meaning
 IDLE          No request is in flight, no AXI read is outstanding and no beat is waiting
 BUSY          Initialization, an invalidation or a BIST run is in progress; requests wait
 BIST_RUN      The march test is running
-BIST_DONE     The last BIST run has ended. Cleared by the next BIST_START and by reset
+BIST_DONE     The last BIST run has ended. Cleared by the write of the next BIST_START and by reset
 BIST_FAIL     Some instance failed in the last BIST run
 AXI_ERR       Sticky: some R beat had an error response. Cleared by CLEAR_ERR
 META_ERR      Sticky: some error block was returned. Cleared by CLEAR_ERR
@@ -292,8 +298,8 @@ write 0 to every address; then ascending read 0 and write 1; ascending read
 0; and a final read 0. Each step runs over 256 addresses, and the 64-word
 arrays skip addresses 64 to 255. Every word is written with all bits equal
 (a solid background) and every read is compared in full. A run takes
-about 2,600 cycles from the command to BIST_DONE, within the limit of
-20,000.
+about 2,600 cycles from the cycle the CONTROL write takes effect in the
+core (``req_ready`` falls) to ``bist_done``, within the limit of 20,000.
 
 Instance numbers:
 

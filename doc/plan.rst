@@ -1,8 +1,62 @@
 Elvas-RC design plan
 ====================
 
-.. This file is the specification. Sections are added as the design
-   proceeds; the partition ports below are fixed.
+Elvas-RC is the compressed reference-frame cache of one 8K decoder pipe. It
+takes footprint requests from the motion-compensation interpolator, learns
+from a metadata cache how many 32-byte sectors each 128-byte block
+occupies, reads the blocks from four set-associative banks, fetches missing
+sectors over AXI and returns them in footprint order, two sectors per
+cycle. The ports and registers are specified in the interface document
+(Elvas-RC interface). This plan is the rest of the specification: the
+units, their ports and pipelines, the floorplan, the clocking and the
+sizes and margins that follow from them.
+
+It is built on ASAP7 at 1.0 GHz as a top level and five hardened
+partitions:
+
+===============  ===============  ==============  =========================================
+Level            Module           Instances       SRAMs
+===============  ===============  ==============  =========================================
+Bank partition   ``rc_bank``      ``u_bank0..3``  4 x 64x28 ``u_tag0..3``, 8 x 256x128
+                                                  ``u_data0..7``
+Front end        ``rc_front``     ``u_front``     2 x 64x28 ``u_mtag0..1``, 2 x 64x256
+                                                  ``u_mdata0..1``
+Top              ``elvas_rc``                     none
+===============  ===============  ==============  =========================================
+
+The SRAMs are the platform's ``fakeram7_64x28``, ``fakeram_256x128`` and
+``fakeram7_64x256``. Their Liberty is typical-only, so every figure here
+that rests on SRAM timing or power is an estimate. Each SRAM sits behind a
+wrapper (``rc_sram_64x28``, ``rc_sram_256x128``, ``rc_sram_64x256``) that
+holds its BIST collar (``rc_bist_collar``).
+
+Clocks, resets and modes
+------------------------
+
+==============  ==========  ==============  =========================================
+Clock           Port        Period          Domain
+==============  ==========  ==============  =========================================
+``clk``         ``clk``     1.0 ns          Every partition and most of the top
+``reg_clk``     ``reg_clk`` 5.0 ns          Register port, asynchronous to ``clk``
+==============  ==========  ==============  =========================================
+
+In the shift mode both clocks run at 10 ns. ``rst_n`` and ``reg_rst_n``
+are each synchronized at the top by ``rc_reset_sync`` (asynchronous
+assertion, release on the second edge). Each partition receives a
+registered synchronous reset. Every other flip-flop has a synchronous reset
+or none, because the kit's scan flop has no reset pin. The two reset
+synchronizers take scan through a multiplexer ahead of D, and
+``test_mode`` holds their reset off.
+
+The sign-off modes are ``func`` (``scan_en`` and ``test_mode`` low, collars
+functional), ``bist`` (the same clocks, collars held to BIST) and
+``shift`` (``scan_en`` and ``test_mode`` high, both clocks at 10 ns).
+Clock gates (``rc_clock_gate``, the kit's ICG with its test enable on
+``scan_en``) sit on every wide register with an enable.
+
+The register port crosses into ``clk`` by a request and acknowledge
+handshake through ``rc_sync``. All configuration and status registers live
+in the ``clk`` domain.
 
 Partition ports
 ---------------
@@ -180,3 +234,13 @@ the controller issued it. ``bist_fail`` bit order is the partition's
 instance order (bank: ``u_tag0`` to ``u_tag3``, then ``u_data0`` to
 ``u_data7``; front end: ``u_mtag0``, ``u_mtag1``, ``u_mdata0``,
 ``u_mdata1``).
+
+Included sections
+-----------------
+
+.. include:: plan/model.rst
+.. include:: plan/bank.rst
+.. include:: plan/front.rst
+.. include:: plan/top.rst
+.. include:: plan/partitions.rst
+.. include:: plan/budgets.rst

@@ -1,0 +1,326 @@
+Elvas-RC verification
+=====================
+
+The top-level testbench ``elvas_rc_tb`` drives ``elvas_rc`` through its
+ports only, as the interface specification describes them, and checks
+every beat that comes out against a reference model. It is written from
+the specification, and the partitions are tested where they stand, inside
+the top.
+
+=============================  ================================================================
+Module                         Role
+=============================  ================================================================
+``elvas_rc_tb``                Clocks, resets, ``out_ready``, the test sequences, the watchdog
+``rc_ref_model``               Expected sector stream of every footprint, AXI address rules
+``rc_tb_protocol_check``       Lane and hold rules, AXI handshakes, reset rules, register port
+``rc_axi_slave``               AXI read slave that reorders, interleaves, delays and errs
+``rc_tb_req_driver``           Footprint requests, held until taken
+``rc_tb_reg_master``           Four-phase register accesses on ``reg_clk``
+``rc_tb_pkg``                  Memory contents, metadata codes, address formulas, register map
+``fakeram7_64x28`` and others  Behavioral SRAM models with fault injection (``tb/models``)
+=============================  ================================================================
+
+Running the testbench
+---------------------
+
+You run every test with the sign-off command from the repository root::
+
+    signoff run signoff/elvas_rc.toml --only design,bench --out build/signoff-bench
+
+The runs are the ``plusargs`` entries of the ``bench`` entry in
+``design.json``, and each is named after its plusargs. The sign-off
+command appends ``+period_ns`` (the ``clk`` period, 1.0). The bench reads
+these plusargs:
+
+=================  ===============================================================
+Plusarg            Meaning
+=================  ===============================================================
+``+test=NAME``     The run to perform (table below)
+``+seed=N``        Seed of the memory contents and of the first random draws
+``+period_ns=P``   Period of ``clk`` in ns
+``+fault=P,P``     SRAM instances, or partitions, whose read bit 0 is stuck at one
+``+fault_paths``   Prints the path that every SRAM model matches faults against
+=================  ===============================================================
+
+Every run prints ``progress:`` lines as it goes, ``FIGURE name value``
+lines for its measurements, and ends with ``BENCH PASS``. The first failed
+check prints ``BENCH FAIL`` with the reason, the cycle and the time, and
+stops the run. A run that passes its cycle limit (400,000) or sees no
+output beat for 20,000 cycles while blocks are expected fails as a
+watchdog.
+
+Stimulus
+--------
+
+``clk`` toggles every half of ``+period_ns``. ``reg_clk`` has a period of
+5.014 ns, 0.28% slow, so that its phase walks across ``clk`` by 14 ps per
+cycle and every register access meets the synchronizers at another phase.
+Both resets fall and rise between clock edges.
+
+Memory contents are a hash of the byte address, so the bench and the
+model agree without a table. The sector at address ``a`` holds four 64-bit
+hashes of ``a`` and the seed. A metadata entry is a hash of its line
+address and entry index, mapped to code 1 to 4 or to a bad code (0, 5 to
+15) with weights that each run chooses. An error answer carries the
+sector's contents with a fixed pattern flipped, so the model can tell
+which beat reached the output.
+
+The frame table gives each slot ``r`` a data base of
+``r * 2^36 + 2^35`` plus a random offset, with a row shift of 20 or 21,
+and a metadata base of ``r * 2^32 + 2^31`` plus a random offset, with a
+row shift of 15 to 20. No two blocks in flight then share an address. The
+data of slot 15 and the metadata of slot 14 sit just below 2^40 and wrap
+to low addresses. Every write carries random values in the bits that have
+no storage, and the reserved bits of every request are random.
+
+The AXI slave takes each address with a chosen ``axi_arready`` rate and
+answers it after a random latency. Among the reads that are due it picks
+one at random or the newest, so beats of one line come back in any order
+and interleave with other lines. A directed test can hold all data or
+metadata reads and release them one by one, or force an error answer on a
+chosen read. In runs with random errors, the first answer to a chosen
+share of addresses is SLVERR or DECERR in turn, and later answers are
+OKAY.
+
+Checks
+------
+
+The reference model expands every accepted footprint into its blocks in
+footprint order (groups in raster order, blocks x first, sectors in
+ascending order) with the frame table that was written. It checks each
+lane of each accepted beat for tag, block index, sector, length, last,
+error flag and data. An error block is one sector of zero data with
+length 1 and ``out_err`` set.
+
+=============================  ===========================================================================
+Group                          Rule
+=============================  ===========================================================================
+Output stream                  Every sector as expected, footprints in request order, nothing extra
+Lanes                          ``out_lane`` is 01 or 11, fields of an invalid lane 1 are zero
+Hold                           A beat not accepted stays unchanged, with ``out_valid`` high
+Read address                   ``arlen`` 0, ``arsize`` 5, ``arburst`` INCR, 32-byte aligned, held stable
+                               until ``axi_arready``, no ID reused while outstanding
+Read targets                   A data read names a sector of a block in flight, with the bank, set and
+                               sector of its ID. A metadata read names the line of a block in flight
+                               and has ID bits 11:7 clear. No address is read twice at once
+Reads per block                Directed tests count reads: one per sector for a block twice in flight
+Reset                          No handshake on any edge while ``rst_n`` or ``reg_rst_n`` is low, and
+                               ``req_ready``, ``out_valid``, ``axi_arvalid``, ``axi_rready`` and
+                               ``reg_ack`` low within 50 ps of the fall
+Initialization                 ``req_ready`` low for at least 64 cycles after ``rst_n`` rises, no output
+                               before, and ``axi_rready`` high on every edge after
+Register port                  ``reg_ack`` rises only with ``reg_req`` high, falls only after
+                               ``reg_req`` falls, holds ``reg_rdata``, and does not rise while ``rst_n``
+                               is low
+=============================  ===========================================================================
+
+Where the specification lets the timing decide, the model accepts either
+outcome. A sector may carry ``out_err`` only if an error answer to its
+address was seen, and only for requests accepted up to a window after that
+answer (400 cycles, or the slave's largest latency plus 64 cycles). A
+block may come back as an error block after a metadata error answer only
+for requests accepted up to 64 cycles after it. Later requests must get
+good data, which proves that the line was not kept. A directed test can
+require the error instead, for every request that waited.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - Stimulus and checks
+     - Figures
+   * - ``workload``
+     - Warms a 16x16 block window (8x8 footprints), then 300 footprints of
+       whole groups inside it with ``out_ready`` high. No AXI read may be
+       made, and fewer than 1,980 sectors per 1,000 cycles fail. This is also
+       the power activity run
+     - ``hit_sectors_per_kcycle``, ``hit_stream_start_ns``, ``hit_stream_end_ns``
+   * - ``latency``
+     - Single hits in an idle cache (STATUS.IDLE read first): random
+       footprints and lone one-sector blocks, each waited for. Fails above 12
+       cycles
+     - ``hit_latency_cycles``
+   * - ``miss``
+     - Orderings that the bank models and the design review's R1 guard
+       against: an early sector and a join, an error sector and a join, an
+       error line read again, a second line of a set while the first is
+       pending. Late joins with the last beat 0 to 15 cycles after the second
+       request. One absent block two and three times back to back, two absent
+       blocks of one set, overlapping footprints, five misses on one set (the
+       fifth allocates nothing until a way completes), one-sector lines with
+       300 to 500 cycle answers to fill the fill tables, then 160 random
+       footprints, some across the wrap at 8191
+     -
+   * - ``meta``
+     - A metadata error answer while a group waits (its blocks must be error
+       blocks), the line read again, then 120 footprints over many tiles with
+       6% metadata error answers. AXI_ERR, then CLEAR_ERR
+     -
+   * - ``backpressure``
+     - Mixed traffic (10% bad codes, 1% error answers, wrapping slot) under
+       ``out_ready`` at 30%, 85%, 5% and 90% with long stalls, and a command
+       during the traffic of each phase
+     -
+   * - ``bist``
+     - BIST in an idle cache, after which the warmed window must be read
+       again.   ` BIST with traffic in flight, written together with
+       INVAL_ALL and CLEAR_ERR. BIST_START written while an INVAL_ALL waits
+       must be ignored
+     - `bist_cycles``
+   * - ``bist_fault``
+     - BIST with read bit 0 stuck in banks 1 to 3, in every SRAM of bank 0
+       but ``u_tag0`` and ``u_data0``, and in ``u_mtag1`` and ``u_mdata1``:
+       exactly those 48 instances fail and the four others (one of each type)
+       pass. Then ``rst_n`` clears the results and the outputs
+     -
+   * - ``reset_core``
+     - ``rst_n`` alone with reads outstanding and beats waiting, 0.6 ns after
+       a register write starts: the write waits with ``reg_ack`` low and is
+       done after the reset, a request held valid through the reset is
+       served, a stale R beat is dropped, the frame table and STATUS read as
+       cleared. Then ``rst_n`` in the middle of a BIST run
+     -
+   * - ``reset_reg``
+     - ``reg_rst_n`` alone, nine times, before the acknowledge, with it high
+       and after the request fell, with traffic running. An ID read started
+       in the first cycle after the reset must complete, and the cut write is
+       either done or not
+     -
+   * - ``registers``
+     - ID, CONTROL, STATUS and unlisted addresses, writes to read-only and
+       unlisted addresses, address bits 1:0, frame table read-back, INVAL_REF
+       of a rewritten slot (new data, other slot still cached), INVAL_ALL
+       alone and over INVAL_REF, a command during traffic, AXI_ERR, META_ERR
+       and CLEAR_ERR
+     -
+   * - ``errors``
+     - A forced SLVERR that two requests wait for (both get the error), the
+       line read again, then 120 footprints with 20% bad codes and error
+       answers of both kinds. AXI_ERR, META_ERR, then CLEAR_ERR
+     -
+   * - ``miss_rate``
+     - 40 footprints of 8x8 blocks that all miss, slave latency 60 to 140
+       cycles
+     - ``miss_sectors_per_kcycle``
+
+Every run prints ``FIGURE cycles`` with its length and ends by checking
+that nothing more comes out, no read is outstanding and STATUS shows IDLE
+without BUSY.
+
+Figures
+-------
+
+=============================  ==================================================================================
+Figure                         Definition
+=============================  ==================================================================================
+``hit_sectors_per_kcycle``     Sectors of the measured stream times 1,000, over the cycles from its first to its
+                               last beat, both included
+``hit_latency_cycles``         Largest count of edges from the request's transfer to the edge that takes its
+                               first beat (``out_ready`` is high, so that is the first edge with ``out_valid``)
+``bist_cycles``                Edges from the first edge with ``req_ready`` low after the CONTROL write starts
+                               (the core taking the command) to the first edge with ``bist_done`` high. The run
+                               also prints the count from the write's acknowledge
+``miss_sectors_per_kcycle``    As ``hit_sectors_per_kcycle``, over the miss stream
+``hit_stream_start_ns``        Time of the first and last beat of the measured hit stream, for a power window
+``hit_stream_end_ns``
+=============================  ==================================================================================
+
+The bench fails a run for a hit latency above 12 cycles, a hit stream
+below 1,980 sectors per 1,000 cycles or a BIST above 20,000 cycles, the
+limits of the specification. The miss figure has no limit.
+
+SRAM models
+-----------
+
+The three models in ``tb/models`` have the kit's ports. A read with
+``ce_in`` high and ``we_in`` low registers the word on the rising edge. A
+write replaces the word and leaves ``rd_out`` as it was, and so does a
+cycle with ``ce_in`` low. Every word starts as all ones, so a tag word that
+the initialization walk misses looks valid with an all-ones tag (slot 15,
+block coordinates 8176 and up), which the wrapping traffic requests.
+
+``+fault=PATH,PATH`` sticks read bit 0 at one in every instance whose path
+holds one of the names as whole hierarchy levels, so ``u_bank2.u_data5``
+names one SRAM and ``u_bank1`` all twelve of that bank. Before the
+comparison, netlist escapes are removed and a generate block's
+``g_data[5].u_data`` is written ``u_data5``. Every instance runs the same
+code, and nothing else depends on the instance.
+
+Results
+-------
+
+The table gives the RTL results of the runs as listed in ``design.json``,
+from ``signoff run signoff/elvas_rc.toml --only design,bench,coverage``.
+The whole set took 14.9 s of simulation, the longest run 4.8 s.
+
+==================  ========  =======  =============================
+Run                 Result    Cycles   Figures
+==================  ========  =======  =============================
+``workload``        pass      13,847   1,995 sectors per 1,000 cycles
+``latency``         pass      7,930    11 cycles
+``miss``            pass      104,826
+``meta``            pass      72,806
+``backpressure``    pass      135,060
+``bist``            pass      27,033   2,587 cycles
+``bist_fault``      pass      3,402
+``reset_core``      pass      18,996
+``reset_reg``       pass      54,184
+``registers``       pass      23,599
+``errors``          pass      41,990
+``miss_rate``       pass      20,380   384 sectors per 1,000 cycles
+==================  ========  =======  =============================
+
+Together the runs reach every line of the RTL (1,260) and 465 of its 467
+branches. ``signoff run signoff/elvas_rc.toml --only mutants`` catches 26
+of 30 mutants over all modules (bar 26) and 16 of 20 in control logic (bar
+14). Its survivors are a clock gate fed an inverted clock, the busy flag
+of a fill table, a reset of a credit stage, a bit of a rewritten tag word,
+a bypass select in a wait queue, and three fill table and commit terms
+that the traffic does not reach.
+
+To see the checks fail, one-line faults were put into a scratch copy of
+the RTL and every run was repeated on each. Fourteen of sixteen failed a
+run:
+
+==========================================================  ==============================================
+Fault                                                       First failing check
+==========================================================  ==============================================
+``req_ready``, ``axi_arvalid`` or ``reg_ack`` not forced    Reset rules (``bist_fault``, ``reset_core``,
+low by the reset                                            ``reset_reg``)
+A pending way hits                                          Data (``miss``)
+Victim may be pending (two forms)                           ID reused while outstanding (``miss``)
+A join ignores sectors already arrived                      Watchdog (``miss``)
+A join drops the error flags                                Required error (``miss``)
+Fill errors dropped                                         Required error (``miss``)
+Error block in lane 1 without ``out_err``                   Error block (``meta``)
+META_ERR set by AXI errors                                  STATUS (``registers``)
+Register address bit 2 stuck                                Read target (``workload``)
+Bank or metadata tag walk stops at set 31                   Data or length (``miss``, wrapping slot)
+BIST march always ascending                                 Not caught
+BIST fail bits never cleared                                Not caught
+==========================================================  ==============================================
+
+The two BIST faults are invisible to a stuck-at-one read bit, which is
+the only fault the SRAM models inject. The gate-level runs have not been
+made yet.
+
+Limits
+------
+
+The bench does not check ``out_*`` while ``out_valid`` is low, or
+``reg_rdata`` while ``reg_ack`` is low, since the specification leaves
+them free. It does not check whether a metadata error answer sets
+META_ERR. Whether a request that arrives while an error line is still
+settling sees the error is left open by the error window, and so is
+whether a group held behind a metadata miss on the same line becomes an
+error block. The test ports are held at zero, and ``scan_out`` is not
+read.
+
+After ``rst_n`` the frame table reads zero, and a row shift below 5 gives
+data addresses that are not 32-byte aligned. The request held through the
+reset in ``reset_core`` is therefore one row at ``y = 0``, whose addresses
+stay aligned under the cleared table.
