@@ -579,6 +579,9 @@ begin
   if commit & data_write then
     error "data SRAMs read and written at one edge";
   end;
+  if commit & tag_write then
+    error "lookup commits at an edge that frees a fill table row";
+  end;
 
   -- Issue one read per sector of the oldest fill request
   if issue then
@@ -688,7 +691,7 @@ begin
 end;
 
 -- Inputs the neighbours can give at an edge. Error responses are drawn
--- on sector 0 only, to keep the run short.
+-- only in the error setup and on sector 0, to keep the run short.
 function legal(beat_way: 0..WAYS; beat_sector: sector_t; beat_bad: boolean;
                credit: boolean; issue: boolean): boolean;
 begin
