@@ -1,0 +1,75 @@
+# Elvas-RC build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+PARTITIONS = rc_bank rc_front
+STAGES = synth floorplan place cts route finish
+
+# Run one ORFS target of a level
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(2)
+results = build/$(1)/results/asap7/$(1)/base
+reports = build/$(1)/reports/asap7/$(1)/base
+
+.PHONY: all ci signoff model
+all: $(addsuffix -place,$(PARTITIONS))
+
+# Stages of each partition, and a clean start
+define clean_rules
+.PHONY: $(1)-clean
+$(1)-clean:
+	$$(call orfs,$(1),clean_all)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call clean_rules,$(level))))
+
+define level_rules
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	$$(call orfs,$(1),$(2))
+endef
+$(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),$(eval $(call level_rules,$(level),$(stage)))))
+
+# Reports at placement and after the tree: timing with the functional SDC, cells, a picture
+define report_rules
+.PHONY: $(1)-report $(1)-report-cts $(1)-image
+$(1)-report:
+	LEVEL=$(1) ODB=$(call results,$(1))/3_place.odb SDC=flow/$(1)/func.sdc \
+	  REPORT=$(call reports,$(1))/place_timing.rpt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/lib/report_place.tcl
+$(1)-report-cts:
+	LEVEL=$(1) ODB=$(call results,$(1))/4_cts.odb SDC=flow/$(1)/func.sdc CLOCK_TREE=1 \
+	  REPORT=$(call reports,$(1))/cts_timing.rpt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/lib/report_place.tcl
+$(1)-image:
+	mkdir -p doc/images
+	ODB=$(call results,$(1))/3_place.odb BOXES=build/$(1)/placed.boxes IMAGE=doc/images/$(1)_placed.png \
+	  openroad -no_init -exit flow/lib/image.tcl
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call report_rules,$(level))))
+
+# CI subset: the bank through placement, and every level's early checks
+ci:
+	signoff run signoff/elvas_rc.toml --only lock,design,bench --out build/signoff-ci-bench
+	$(call orfs,rc_bank,place)
+	signoff run signoff/rc_bank.toml --early $(call results,rc_bank)/3_place.odb
+	signoff run signoff/rc_bank.toml --only macros,grid -D stage=3_place \
+	  --out build/rc_bank/signoff-ci-layout
+	$(call orfs,rc_front,synth)
+	signoff run signoff/rc_front.toml --early $(call results,rc_front)/1_2_yosys.v
+	$(MAKE) elvas_rc-synth
+	signoff run signoff/elvas_rc.toml --early build/elvas_rc/synth.v
+
+# The top's stages
+include flow/elvas_rc/level.mk
+
+# Every level to GDS, then sign-off
+signoff: $(addsuffix -finish,$(PARTITIONS)) elvas_rc-finish
+	signoff run signoff/rc_bank.toml
+	signoff run signoff/rc_front.toml
+	signoff run signoff/elvas_rc.toml
+
+model:
+	$(MAKE) -C model model

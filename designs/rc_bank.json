@@ -1,0 +1,86 @@
+{
+  "top": "rc_bank",
+  "files": [
+    "rtl/rc_pkg.sv",
+    "rtl/rc_clock_gate.sv",
+    "rtl/rc_bist_collar.sv",
+    "rtl/rc_sram_64x28.sv",
+    "rtl/rc_sram_256x128.sv",
+    "rtl/rc_bank_fill_table.sv",
+    "rtl/rc_bank_wait_queue.sv",
+    "rtl/rc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "elvas_rc_tb",
+    "files": [
+      "rtl/rc_sync.sv",
+      "rtl/rc_reset_sync.sv",
+      "rtl/rc_sram_64x256.sv",
+      "rtl/rc_front_split.sv",
+      "rtl/rc_front_walk.sv",
+      "rtl/rc_front_meta.sv",
+      "rtl/rc_front_dispatch.sv",
+      "rtl/rc_front_fill_queue.sv",
+      "rtl/rc_front_read.sv",
+      "rtl/rc_front_frames.sv",
+      "rtl/rc_front.sv",
+      "rtl/rc_top_reg.sv",
+      "rtl/rc_top_stage.sv",
+      "rtl/rc_top_reset.sv",
+      "rtl/rc_top_rsp_buffer.sv",
+      "rtl/rc_top_walk.sv",
+      "rtl/rc_gather.sv",
+      "rtl/rc_fill_bcast.sv",
+      "rtl/rc_bist_ctrl.sv",
+      "rtl/rc_reg_port.sv",
+      "rtl/rc_reg_core.sv",
+      "rtl/elvas_rc.sv",
+      "tb/rc_tb_pkg.sv",
+      "tb/rc_axi_slave.sv",
+      "tb/rc_tb_req_driver.sv",
+      "tb/rc_tb_reg_master.sv",
+      "tb/rc_tb_protocol_check.sv",
+      "tb/rc_ref_model.sv",
+      "tb/elvas_rc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rc_bank/config.mk",
+    "sdc": [
+      "flow/rc_bank/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

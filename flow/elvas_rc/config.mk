@@ -1,0 +1,81 @@
+# Elvas-RC top level
+
+LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export LEVEL_DIR
+export PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = elvas_rc
+export DESIGN_NICKNAME = elvas_rc
+
+# Sources
+# The partitions are black boxes here. They are synthesized and placed in
+# their own runs, so their RTL stays out of this synthesis and the top reads
+# their ports from the views in VIEW_DIR.
+PARTITION_RTL = %/rc_bank.sv %/rc_bank_%.sv %/rc_front.sv %/rc_front_%.sv %/rc_sram_%.sv %/rc_bist_collar.sv
+DESIGN_FILES = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(sys.argv[2], f) for f in d["files"]))' $(PROJECT_DIR)/design.json $(PROJECT_DIR))
+export VERILOG_FILES = $(filter-out $(PARTITION_RTL),$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rc_bank rc_front
+export SDC_FILE ?= $(firstword $(wildcard $(LEVEL_DIR)/flow.sdc) $(LEVEL_DIR)/func.sdc)
+export LEVEL_SDC = $(SDC_FILE)
+
+# Partition views
+export VIEW_DIR ?= $(PROJECT_DIR)/build/elvas_rc/views
+PARTITIONS = rc_bank rc_front
+export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(VIEW_DIR)/$(p).lef)
+export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(VIEW_DIR)/$(p)_slow.lib)
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Corners for the back end
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(VIEW_DIR)/$(p)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(VIEW_DIR)/$(p)_fast.lib)
+
+# Outline
+# The die is the bounding box of the L. The core is the L itself, so rows
+# stop at the notch, and the floorplan blocks the notch for placement and
+# routing. The sizes are derived in the floorplan chapter of the plan.
+export DIE_AREA = 0 0 664.308 0 664.308 378.0 0 378.0
+export CORE_AREA = 1.08 1.08 331.074 1.08 331.074 190.08 663.228 190.08 663.228 376.92 1.08 376.92
+export SPINE_HEIGHT_UM = 68.31
+export CHANNEL_UM = 10.8
+export TOP_STRIP_UM = 5.4
+
+# Floorplan
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
+
+# Top cells held in the hub and the test region, as instance name patterns.
+# The hierarchy is kept in synthesis so that every cell of a unit carries its
+# instance name.
+export HUB_CELLS = u_gather*
+export TEST_CELLS = u_reg_port* u_reg_core* u_bist_ctrl*
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_post.tcl
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,94 @@
+# Elvas-RC top level stages
+
+FLOW_HOME ?= /opt/orfs/flow
+ELVAS_RC_DIR := $(abspath flow/elvas_rc)
+ELVAS_RC_BUILD := $(abspath build/elvas_rc)
+ELVAS_RC_RESULTS := $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/base
+ELVAS_RC_REPORTS := $(ELVAS_RC_BUILD)/reports/asap7/elvas_rc/base
+ELVAS_RC_VIEWS := $(ELVAS_RC_BUILD)/views
+ELVAS_RC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Run one ORFS target of the top, pinned at six threads
+elvas_rc_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ELVAS_RC_DIR)/config.mk WORK_HOME=$(ELVAS_RC_BUILD) \
+  NUM_CORES=6 DONT_USE_CELLS='$(ELVAS_RC_DONT_USE)' $(1)
+
+# Partition databases, latest stage first
+elvas_rc_partition_db = $(firstword $(foreach stage,6_final 5_route 4_cts 3_place 3_5_place_dp,\
+  $(wildcard $(abspath build/$(1)/results/asap7/$(1)/base/$(stage).odb))))
+
+# Planned partition outlines until the partition flows set their own
+ELVAS_RC_PLAN_DIE_rc_bank = 0 0 170 105
+ELVAS_RC_PLAN_DIE_rc_front = 0 0 95 105
+elvas_rc_partition_die = $(or $(shell sed -n 's/^export DIE_AREA *= *//p' flow/$(1)/config.mk 2>/dev/null),$(ELVAS_RC_PLAN_DIE_$(1)))
+
+# Every RTL file, for the partitions' port lists
+ELVAS_RC_RTL = rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Port share of the cycle that the partitions leave to the top
+ELVAS_RC_PORT_BUDGET_PS = 650
+
+.PHONY: elvas_rc-views elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-timing elvas_rc-image elvas_rc-early
+
+# Write the partition views: from a placed database when the partition has
+# one, else from its floorplan script and planned outline
+elvas_rc-views:
+	mkdir -p $(ELVAS_RC_VIEWS)
+	$(foreach p,rc_bank rc_front,$(call elvas_rc_view_rule,$(p),$(call elvas_rc_partition_db,$(p))))
+
+define elvas_rc_view_rule
+	@echo "Views of $(1): $(if $(2),database $(2),floorplan $(call elvas_rc_partition_die,$(1)))"
+	$(if $(2),\
+	  PARTITION=$(1) ODB=$(2) SDC=$(abspath flow/$(1)/func.sdc) VIEW_DIR=$(ELVAS_RC_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -exit $(ELVAS_RC_DIR)/abstract.tcl && \
+	  for corner in slow fast; do \
+	    PARTITION=$(1) ODB=$(2) SDC=$(abspath flow/$(1)/func.sdc) VIEW_DIR=$(ELVAS_RC_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	      openroad -no_init -exit $(ELVAS_RC_DIR)/abstract.tcl || exit 1; \
+	  done,\
+	  yosys -q -p "read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib; \
+	    read_slang $(ELVAS_RC_RTL) --top $(1); \
+	    hierarchy -top $(1); blackbox $(1); delete =A:blackbox =$(1) %d; \
+	    write_verilog -blackboxes -noattr $(ELVAS_RC_VIEWS)/$(1)_ports.v" && \
+	  PARTITION=$(1) PARTITION_DIE="$(call elvas_rc_partition_die,$(1))" PORT_NETLIST=$(ELVAS_RC_VIEWS)/$(1)_ports.v \
+	    PORT_BUDGET_PS=$(ELVAS_RC_PORT_BUDGET_PS) VIEW_DIR=$(ELVAS_RC_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+	    openroad -no_init -exit $(ELVAS_RC_DIR)/plan_views.tcl)
+
+endef
+
+# Synthesize the top with the partitions as black boxes. Each stage starts
+# clean, since ORFS does not see changes to the level's scripts and settings.
+elvas_rc-synth:
+	$(call elvas_rc_orfs,clean_synth)
+	$(call elvas_rc_orfs,synth)
+	cp $(ELVAS_RC_RESULTS)/1_2_yosys.v $(ELVAS_RC_BUILD)/synth.v
+
+# Floorplan, partitions, pins and power grid
+elvas_rc-floorplan:
+	$(call elvas_rc_orfs,clean_floorplan)
+	$(call elvas_rc_orfs,floorplan)
+
+# Place the top's own cells, then report timing at the slow corner
+elvas_rc-place:
+	$(call elvas_rc_orfs,clean_place)
+	$(call elvas_rc_orfs,place)
+	$(MAKE) -f $(ELVAS_RC_DIR)/level.mk elvas_rc-timing
+
+elvas_rc-timing:
+	ODB=$(ELVAS_RC_RESULTS)/3_place.odb SDC=$(ELVAS_RC_RESULTS)/3_place.sdc \
+	  REPORT=$(ELVAS_RC_REPORTS)/place_timing.rpt PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(ELVAS_RC_VIEWS) \
+	  openroad -no_init -exit $(ELVAS_RC_DIR)/timing.tcl
+
+# Layout picture of the placed top
+elvas_rc-image:
+	mkdir -p doc/images
+	ODB=$(ELVAS_RC_RESULTS)/3_place.odb SHAPES=$(ELVAS_RC_BUILD)/placed_shapes.txt \
+	  openroad -no_init -exit $(ELVAS_RC_DIR)/image.tcl
+	klayout -zz -r $(ELVAS_RC_DIR)/image.py -rd shapes_file=$(ELVAS_RC_BUILD)/placed_shapes.txt \
+	  -rd image_file=$(CURDIR)/doc/images/elvas_rc_placed.png
+
+# Early sign-off checks on the placed top
+elvas_rc-early:
+	signoff run signoff/elvas_rc.toml --early $(ELVAS_RC_RESULTS)/3_place.odb

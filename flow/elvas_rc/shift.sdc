@@ -1,0 +1,59 @@
+# Elvas-RC top constraints, scan shift mode
+
+# Shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Test controls on
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAMs have only a typical view
+set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Port budgets
+# Every port is held to 20% of the shift period, against its own clock.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+set budget 2000
+
+# Core ports
+set core_in [get_ports -filter "direction == input" {req_* out_* axi_* scan_en test_mode scan_in*}]
+set_input_delay {*}$core -max $budget $core_in
+set_input_delay {*}$core -min 0 $core_in
+set core_out [get_ports -filter "direction == output" {req_* out_* axi_* scan_out* bist_*}]
+set_output_delay {*}$core -max $budget $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# Register port
+set port_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$register -max $budget $port_in
+set_input_delay {*}$register -min 0 $port_in
+set port_out [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -max $budget $port_out
+set_output_delay {*}$register -min 0 $port_out
+
+# Register port crossings
+# The crossings keep their functional bound and have no hold check, since the
+# two shift clocks stay asynchronous.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1000
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

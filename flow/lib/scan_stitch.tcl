@@ -1,0 +1,124 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set column [ord::microns_to_dbu $::env(SCAN_COLUMN_UM)]
+set max_length 300
+
+# Collect the scan flops by clock branch, with their places
+# Neighbours in a chain then share a clock gate, so the tree's skew between
+# gated and free branches does not become hold repair on the SI pins.
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend branches [$clock_net getName] [list $x $y $inst]
+}
+
+# Order each branch along columns, up one and down the next
+proc serpentine {members column} {
+  set keyed {}
+  foreach member $members {
+    lassign $member x y inst
+    set lane [expr {$x / $column}]
+    lappend keyed [list $lane [expr {$lane % 2 ? -$y : $y}] $inst]
+  }
+  return [lsort -command {apply {{a b} {
+    set by_lane [expr {[lindex $a 0] - [lindex $b 0]}]
+    expr {$by_lane != 0 ? $by_lane : [lindex $a 1] - [lindex $b 1]}
+  }}} $keyed]
+}
+
+# Chain the branches from left to right by their centre
+set placed_branches {}
+dict for {net members} $branches {
+  set centre [tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]]
+  lappend placed_branches [list [expr {$centre / [llength $members]}] $members]
+}
+set ordered {}
+foreach branch [lsort -real -index 0 $placed_branches] {
+  foreach entry [serpentine [lindex $branch 1] $column] {
+    lappend ordered [lindex $entry 2]
+  }
+}
+set flop_count [llength $ordered]
+if {$flop_count > $chain_count * $max_length} {
+  utl::error FLW 901 "Scan stitch: $flop_count flops do not fit $chain_count chains of $max_length"
+}
+puts "Scan stitch: $flop_count flops on [dict size $branches] clock branches"
+
+# Insert a buffer between a port and the chain
+proc scan_port_buffer {block port_net inner_net name from_port} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  if {$from_port} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set bterm [lindex [$port_net getBTerms] 0]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Remove the tie cell, and any port buffer after it, that held an output port
+proc scan_port_release {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    $iterm disconnect
+    if {[string match BUF* $master_name]} {
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input_net ne "NULL" && [llength [$input_net getBTerms]] == 0} {
+        scan_port_release $input_net
+        if {[llength [$input_net getITerms]] == 0} {
+          odb::dbNet_destroy $input_net
+        }
+      }
+    } elseif {[string match TIE* $master_name]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Stitch each chain from its scan_in port to its scan_out port
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head [odb::dbNet_create $block scan_head_$chain]
+  scan_port_buffer $block $in_net $head scan_in_buffer_$chain 1
+  set previous $head
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_link_[$inst getId]]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  scan_port_release $out_net
+  scan_port_buffer $block $out_net $previous scan_out_buffer_$chain 0
+  puts "Scan stitch: chain $chain has $length flops"
+}
+puts "Scan stitch: $flop_count flops in $chain_count chains"

@@ -1,0 +1,18 @@
+# Bank partition
+
+LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export LEVEL_DIR
+export PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+export DESIGN_NAME = rc_bank
+MACRO_NAMES = fakeram7_64x28 fakeram_256x128
+
+include $(PROJECT_DIR)/flow/lib/partition.mk
+
+# Outline
+export DIE_AREA = 0 0 180.36 114.21
+export CORE_AREA = 1.08 1.08 179.28 113.13
+
+# Scan
+export SCAN_CHAINS = 28
+export SCAN_COLUMN_UM = 12

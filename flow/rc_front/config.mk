@@ -1,0 +1,18 @@
+# Front-end partition
+
+LEVEL_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export LEVEL_DIR
+export PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+export DESIGN_NAME = rc_front
+MACRO_NAMES = fakeram7_64x28 fakeram7_64x256
+
+include $(PROJECT_DIR)/flow/lib/partition.mk
+
+# Outline
+export DIE_AREA = 0 0 88.56 93.96
+export CORE_AREA = 1.08 1.08 87.48 92.88
+
+# Scan
+export SCAN_CHAINS = 12
+export SCAN_COLUMN_UM = 12

@@ -1,0 +1,12 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+bank-floorplan-1,rc_bank,2_4_floorplan_pdn (failed),,,,,,,,bank_grid.rst
+bank-floorplan-2,rc_bank,2_4_floorplan_pdn (stopped),,,,,,,,bank_grid.rst
+bank-floorplan-3,rc_bank,2_floorplan,,,,,,,,bank_grid.rst
+bank-place-1,rc_bank,3_place,-93.7,-3070.5,11.8,,,4288.5,22909,bank_place.rst
+front-place-1,rc_front,3_place,-0.5,-0.7,12.3,,,2235.5,15043,partitions_place.rst
+bank-place-2,rc_bank,3_place,-3.8,-3.8,11.8,,,4268.1,22736,partitions_place.rst
+front-place-2,rc_front,3_place,-3.1,-16.2,11.6,,,2234.2,15071,partitions_place.rst
+bank-place-3,rc_bank,3_place,2.4,0.0,11.8,,,4256.2,22625,partitions_place.rst
+front-place-3,rc_front,3_place,6.4,0.0,11.5,,,2224.6,14981,partitions_place.rst
+bank-cts-1,rc_bank,4_1_cts (failed),-215.5,,-53.7,,,,,bank_cts.rst
+bank-cts-2,rc_bank,4_cts,-94.8,-4067.3,-14.7,,,4913.6,27457,bank_cts.rst
