@@ -133,6 +133,9 @@ module rc_bank
   logic                      stage_valid;
   logic                      replay_q;
   logic                      stage_live;
+  logic                      miss_ahead;
+  logic                      same_set_ahead;
+  logic                      set_changed;
   logic [SET_BITS-1:0]       stage_set;
   logic [TAG_BITS-1:0]       stage_tag;
   logic [2:0]                stage_count;
@@ -369,6 +372,21 @@ module rc_bank
   // discard the lookup read behind one that failed
   assign stage_live = stage_valid & ~replay_q;
 
+  // note a miss in the set of the lookup being read, since its row is not in the compare
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      miss_ahead <= 1'b0;
+    end else begin
+      miss_ahead <= miss_commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    same_set_ahead <= read_set == stage_set;
+  end
+
+  assign set_changed = miss_ahead & same_set_ahead;
+
   // drive the tag SRAMs: walk, then a completed line, then a lookup
   always_comb begin
     if (walk_active) begin
@@ -473,7 +491,7 @@ module rc_bank
   // decide whether the lookup commits, with the tag compare as late as possible
   assign room = COUNT_BITS'(stage_count) <= free_count;
   assign miss_ready = (fr_credits != '0) & ~&pending_ways;
-  assign can_commit = room & (hit | join_hit | miss_ready);
+  assign can_commit = room & ~set_changed & (hit | join_hit | miss_ready);
   assign commit = stage_live & can_commit;
   assign fail = stage_live & ~can_commit;
   assign miss_commit = commit & miss;

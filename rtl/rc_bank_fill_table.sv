@@ -58,10 +58,7 @@ module rc_bank_fill_table
   logic [SECTORS-1:0]            row_arrived [ROWS];
   logic [SECTORS-1:0]            row_error [ROWS];
 
-  logic                          ahead_set;
-  logic                          ahead_block;
   logic [ROWS-1:0]               kept_set;
-  logic [ROWS-1:0]               kept_block;
   logic [ROWS-1:0]               tag_hit_next;
   logic [WAYS-1:0]               pending_next;
   logic [ROWS-1:0]               tag_hit;
@@ -83,15 +80,11 @@ module rc_bank_fill_table
   logic [ROWS-1:0]               free_first;
   logic [ROWS-1:0]               way_rows [WAYS];
 
-  // compare the next lookup with every row as the table will stand after this edge
-  assign ahead_set = lookup_set == read_set;
-  assign ahead_block = ahead_set & (lookup_tag == read_tag);
-
+  // compare the next lookup with the rows that stay busy after this edge
   always_comb begin
     for (int i = 0; i < ROWS; i++) begin
       kept_set[i] = busy[i] & ~closing[i] & (row_set[i] == read_set);
-      kept_block[i] = kept_set[i] & (row_tag[i] == read_tag);
-      tag_hit_next[i] = kept_block[i] | (alloc & free_first[i] & ahead_block);
+      tag_hit_next[i] = kept_set[i] & (row_tag[i] == read_tag);
     end
   end
 
@@ -100,11 +93,10 @@ module rc_bank_fill_table
       for (int i = 0; i < ROWS; i++) begin
         way_rows[w][i] = kept_set[i] & (row_way[i] == 2'(w));
       end
-      pending_next[w] = (|way_rows[w]) | (alloc & ahead_set & (alloc_way == 2'(w)));
+      pending_next[w] = |way_rows[w];
     end
   end
 
-  // the row taken at this edge is free before it, so it appears only through the miss ahead
   always_ff @(posedge clk) begin
     tag_hit <= tag_hit_next;
     pending_ways <= pending_next;

@@ -70,7 +70,8 @@ data SRAMs' address. This compare and select, through the BIST collar's
 mux, is the critical path of the bank, so nothing else is placed on it.
 The lookup is compared with the fill table one cycle earlier, in the
 cycle before ``t``, and the result is registered at ``t`` (see Effective
-tags). Everything else that the tag stage decides (outcome, victim, queue
+tags). For a lookup read straight from the port, that compare takes
+``lk_set`` and ``lk_tag`` in the cycle they arrive. Everything else that the tag stage decides (outcome, victim, queue
 and table updates) ends in flip-flops.
 
 Lookup FIFO and credits
@@ -87,7 +88,10 @@ read, and the tag port is free at that edge, is read at the edge it
 arrives on: ``lk_set`` goes through the address mux to the tag SRAMs, and
 the tag register takes ``lk_tag`` and ``lk_count`` straight from the port.
 The SRAMs' input registers are the receiving registers of ``lk_set``. The
-lookup is also written into the FIFO, so it can be read again.
+lookup is also written into the FIFO, so it can be read again. A lookup
+read at the edge where the lookup ahead of it fails to commit is
+discarded, whether it came from the FIFO or the port, and is read again
+after the failed one.
 
 Outcomes
 ~~~~~~~~
@@ -111,34 +115,38 @@ Miss
   Neither. The lookup takes a victim way and a free row, sends one fill
   request and waits in its queue entries for every sector.
 
+A block's sector count is fixed between invalidations, so ``lk_count``
+always equals the count of a row or line that holds the block. The join
+rule for sectors at or above the row's count only keeps the bank from
+waiting for ever when that assumption is broken.
+
 Effective tags
 ~~~~~~~~~~~~~~
 
 The fill table is the authority on pending lines. For a lookup read at
-edge ``t``, way ``w`` of its set is pending when a busy row holds that set
-and way in the table as it stands after ``t``. A pending way never hits,
-whatever its tag word holds, and is never a victim. The lookup joins the
-row whose set and tag equal its own.
+edge ``t``, way ``w`` of its set is pending when a row that is busy after
+``t`` holds that set and way. A pending way never hits, whatever its tag
+word holds, and is never a victim. The lookup joins the row whose set and
+tag equal its own.
 
-The table after ``t`` is formed in the cycle before ``t`` from two parts,
-and both results (a pending mask of four bits and a one-hot row match)
-are registered at ``t``:
+In the cycle before ``t`` the lookup is compared with every row that is
+busy and is not freed at ``t``. The results, a pending mask of four bits
+and a one-hot row match, are registered at ``t``. The one row that this
+compare cannot see is the row taken at ``t`` by the lookup ahead, which
+is in the tag stage in that same cycle and commits as a miss at ``t``.
+When that miss is in the same set, the lookup read at ``t`` does not
+commit and reads its tags again (see Stalls and bypasses). By then the
+new row is in the compare.
 
-* every row that is busy and is not freed at ``t``, compared with the
-  lookup's set and tag;
-* the miss ahead, that is the lookup in the tag stage in that cycle. When
-  it commits as a miss at ``t``, its row is busy after ``t``, so its set,
-  tag and victim way are compared with the new lookup's.
+A lookup is therefore compared with every miss ahead of it before it
+allocates. Two lookups of one absent block in consecutive cycles give one
+miss, one replay and then one join, and never two rows or two ways.
 
-A lookup is therefore compared with every miss ahead of it. Two lookups of
-one absent block in consecutive cycles give one miss and one join, and
-never two rows or two ways.
-
-A tag word changes under a lookup only when a completed line is rewritten,
-and its row is freed at the same edge as that rewrite lands (see Fill
-beats). A lookup whose read came before the rewrite still sees the row,
-and a lookup read after the rewrite sees the new word and no row. No
-lookup therefore needs its tags read again because its set changed.
+The only other change to a set under a lookup is a completed line's tag
+rewrite, and its row is freed at the same edge as that rewrite lands (see
+Fill beats). A lookup whose read came before the rewrite still sees the
+row, and a lookup read after the rewrite sees the new word and no row, so
+a rewrite never needs a lookup to read its tags again.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -150,7 +158,7 @@ The victim is chosen among the ways of the set that are not pending:
    the order counter, counter + 1, and so on modulo 4.
 
 The two-bit rotation counter resets to zero and advances by one at every
-miss. Correctness does not depend on which way is taken as long as it is
+miss that commits (not at a replay). Correctness does not depend on which way is taken as long as it is
 not pending.
 
 Fill table
@@ -249,26 +257,30 @@ Fill slot   No tag read at an edge where the fill register holds a beat.
 Rewrite     No tag read at an edge where a completed line's tag word is written.
 Walk        No tag read while a walk runs.
 Replay      A lookup in the tag stage that cannot commit stays at the FIFO head and is
-            read again. Its cause is one of: the queue has fewer free entries than its
-            ``lk_count`` (any outcome), or it misses and either the front end has no
-            fill request credit or all four ways of its set are pending. A lookup read
-            at ``t`` that fails at ``t+1`` is read again at ``t+2`` at the earliest, and
-            the lookup read at ``t+1`` behind it is discarded and read again after it.
+            read again. Its cause is one of: the lookup ahead of it committed as a miss
+            in the same set at its read edge (any outcome), the queue has fewer free
+            entries than its ``lk_count`` (any outcome, counted as the queue stood
+            after the read edge, so entries sent at the commit edge do not count), or
+            it misses and either the front end has no fill request credit or all four
+            ways of its set are pending. A lookup read at ``t`` that fails at ``t+1``
+            is read again at ``t+2`` at the earliest, and the lookup read at ``t+1``
+            behind it is discarded and read again after it.
 FIFO        A lookup arriving with no unread lookup in the FIFO reads the tags at the
             edge it arrives on.
-Table       The fill table as it stands after the read edge, including the miss ahead,
-            overrides the tag words of the ways it holds and turns a lookup of a
-            pending block into a join.
+Table       The rows that stay busy after the read edge override the tag words of the
+            ways they hold and turn a lookup of a pending block into a join.
 Forward     A beat is written into every entry waiting on it one edge after its data
             write.
-Response    The first two sectors of a lookup read at ``t+1`` go straight into the
-            response register at ``t+2`` when its sector 0 is the queue head.
+Response    The first two sectors of a line read at ``t+1`` go straight into the
+            response register at ``t+2`` when the lookup's sector 0 is the queue head.
 ==========  ==============================================================================
 
-A replay repeats until its cause is gone. A queue that is short of entries
-drains as the gather returns credits, a set with four pending ways frees
-one as its last beat arrives, and the front end returns fill request
-credits as it issues reads, so a replay cannot block the bank for good.
+A replay repeats until its cause is gone. A replay for a miss ahead in the
+same set happens once, since the miss is in the table at the next read. A
+queue that is short of entries drains as the gather returns credits, a set
+with four pending ways frees one as its last beat arrives, and the front
+end returns fill request credits as it issues reads, so a replay cannot
+block the bank for good.
 
 Wait queue and responses
 ------------------------
@@ -359,6 +371,41 @@ The march overwrites the tag arrays, so the top runs an invalidation of
 every line after it. ``scan_out`` is driven low in the RTL. The flow
 stitches the chains and the clock gates take ``scan_en`` as their test
 enable.
+
+Size and timing
+---------------
+
+``WAIT_DEPTH`` is set from a mapped cell count. The RTL was mapped with
+Yosys onto the PDK's RVT cells at the SS corner (``dfflibmap`` and
+``abc``), with the SRAMs as black boxes. The counts include the twelve
+SRAM macros and the clock gates.
+
+============  ======  ===========  ===========
+WAIT_DEPTH    Cells   Flip-flops   Clock gates
+============  ======  ===========  ===========
+8             14,107  4,104        20
+12            17,263  5,359        28
+16            19,372  6,604        36
+20            22,072  7,871        44
+24            24,609  9,119        52
+============  ======  ===========  ===========
+
+The default of 16 is nearest the planned 20,000 cells. Each further four
+entries add 2,100 to 2,700 cells, mostly the 1,024 data flip-flops and their
+share of the read mux. With the 28 scan chains of the bank, 16 entries give
+about 240 flip-flops per chain, and a depth above 20 would exceed the
+limit of 300.
+
+The tag-to-address path was timed with OpenSTA in OpenROAD on that
+netlist after ``repair_design`` and ``repair_timing``, with no placement
+and no wire load. From the tag SRAM's clock-to-output of 218 ps it runs
+through seven cells (the compare, the way encode and the collar mux) to
+the data SRAM address pins, arriving at about 660 ps against 920 ps
+required (1 ns less 30 ps uncertainty and 50 ps setup). The slowest path
+to a flip-flop in that run starts at ``lk_set`` with an assumed 400 ps
+input delay and goes through the FIFO bypass mux and the fill table
+compare, with about 7 ps to spare. Both figures rest on the SRAMs'
+typical-only timing and on an unplaced netlist, so they are estimates.
 
 Ordering rules
 --------------
