@@ -50,17 +50,30 @@ $(1)-image:
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call report_rules,$(level))))
 
-# CI subset: the bank through placement, and every level's early checks
+# CI subset: the bench with mutants, the bank through placement with its
+# target check, and every level's early checks
 ci:
-	signoff run signoff/elvas_rc.toml --only lock,design,bench --out build/signoff-ci-bench
+	signoff run signoff/elvas_rc.toml --only lock,design,bench,mutants --out build/ci/elvas_rc-function
+	signoff run signoff/rc_bank.toml --only lock,design,bench --out build/ci/rc_bank-function
+	signoff run signoff/rc_front.toml --only lock,design,bench --out build/ci/rc_front-function
 	$(call orfs,rc_bank,place)
 	signoff run signoff/rc_bank.toml --early $(call results,rc_bank)/3_place.odb
 	signoff run signoff/rc_bank.toml --only macros,grid -D stage=3_place \
 	  --out build/rc_bank/signoff-ci-layout
+	$(MAKE) rc_bank-check
 	$(call orfs,rc_front,synth)
 	signoff run signoff/rc_front.toml --early $(call results,rc_front)/1_2_yosys.v
 	$(MAKE) elvas_rc-synth
 	signoff run signoff/elvas_rc.toml --early build/elvas_rc/synth.v
+
+# Floorplan and scan targets of a placed level
+define check_rules
+.PHONY: $(1)-check
+$(1)-check:
+	LEVEL=$(1) ODB=$(call results,$(1))/3_place.odb STAGE=place \
+	  openroad -no_init -exit flow/lib/check_targets.tcl
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call check_rules,$(level))))
 
 # The top's stages
 include flow/elvas_rc/level.mk

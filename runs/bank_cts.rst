@@ -3,6 +3,7 @@ Bank, first clock tree
 
 The placement target was met, so the bank was taken one stage further to
 try the clock hooks (``flow/lib/clock_pre.tcl`` and ``clock_post.tcl``).
+Both runs used the bank RTL from before the lookup replay change.
 
 The first tree stopped in timing repair::
 

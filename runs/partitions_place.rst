@@ -24,7 +24,10 @@ The third runs (bank-place-3 and front-place-3) kept these outlines and
 changed only the flow's SDC and the chain order (see the record of the
 bank's first clock tree). Both then met timing at placement, with 4,256.2
 and 2,224.6 um2 of cells (50.8% and 47.9%) and worst slacks of +2.4 and
-+6.4 ps.
++6.4 ps. The bank RTL then changed (a lookup that meets a miss in its set
+is replayed, in place of a same-cycle row compare), and the CI run placed
+it again (bank-place-4): 22,665 cells, 4,257.1 um2 (50.8%), worst slack
++4.7 ps, and 155.5 ps on the tag-to-address path.
 
 Timing is read at the slow corner with the functional SDC, estimated wires
 and ideal clocks (``make LEVEL-report``). In the second runs the remaining

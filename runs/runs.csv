@@ -10,3 +10,4 @@ bank-place-3,rc_bank,3_place,2.4,0.0,11.8,,,4256.2,22625,partitions_place.rst
 front-place-3,rc_front,3_place,6.4,0.0,11.5,,,2224.6,14981,partitions_place.rst
 bank-cts-1,rc_bank,4_1_cts (failed),-215.5,,-53.7,,,,,bank_cts.rst
 bank-cts-2,rc_bank,4_cts,-94.8,-4067.3,-14.7,,,4913.6,27457,bank_cts.rst
+bank-place-4,rc_bank,3_place,4.7,0.0,9.9,,,4257.1,22665,partitions_place.rst

@@ -22,14 +22,14 @@ repair. The SRAM footprints come from their LEF views.
 ==========================================  ===============  ===============
 Quantity                                    ``rc_bank``      ``rc_front``
 ==========================================  ===============  ===============
-Cells after synthesis                       21,580           14,627
-Flip-flops                                  6,611            3,045
-Cell area after synthesis                   3,563 um2        1,933 um2
+Cells after synthesis                       21,609           14,627
+Flip-flops                                  6,612            3,045
+Cell area after synthesis                   3,564 um2        1,933 um2
 Scan swap (DFFHQNx1 to SDFHx1, +0.073 um2)  +482 um2         +222 um2
-Cell area at placement, taps included       4,256 um2        2,225 um2
-Expected final cell area (+6%)              4,511 um2        2,359 um2
+Cell area at placement, taps included       4,257 um2        2,225 um2
+Expected final cell area (+6%)              4,512 um2        2,359 um2
 Utilization target                          54%              52%
-Core area needed, cells                     8,354 um2        4,536 um2
+Core area needed, cells                     8,356 um2        4,536 um2
 SRAM footprints                             11,587 um2       3,288 um2
 Core (width x height)                       178.20 x 112.05  86.40 x 91.80
 Die (width x height)                        180.36 x 114.21  88.56 x 93.96
@@ -166,7 +166,7 @@ inverted output, so the data inverts at every stage of a chain.
 ============  ===========  ======  ===========================
 Partition     Flip-flops   Chains  Length
 ============  ===========  ======  ===========================
-``rc_bank``   6,611        28      236 or 237 (limit 300)
+``rc_bank``   6,612        28      236 or 237 (limit 300)
 ``rc_front``  3,045        12      253 or 254 (limit 300)
 ============  ===========  ======  ===========================
 
@@ -206,9 +206,11 @@ Constraints
 
 Each level has one SDC per sign-off mode in ``flow/LEVEL``: ``func.sdc``,
 ``bist.sdc`` and ``shift.sdc``. The functional and BIST modes differ only
-in the case analysis on the collar select, which is the output of the
-register that captures ``bist_mode`` (``bist_mode_q`` in each partition,
-``u_bist_ctrl.bist_mode`` at the top). The flow itself reads
+in the case analysis on the collar select. In a partition this is the
+output of the register that captures ``bist_mode`` (``bist_mode_q``). At
+the top it is the driver of every partition's ``bist_mode`` pin, found by
+connectivity, since synthesis merges the BIST controller's equal mode and
+enable registers. The flow itself reads
 ``flow.sdc``, which is the functional mode with the test controls and the
 collar select left free, so that placement and repair also see the shift
 and BIST paths at 1 GHz. The paths of those selects themselves are false

@@ -15,11 +15,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # BIST select
-# The BIST controller's mode register drives every partition's collar select.
-# A march keeps it set from start to end, so it is held so here. Its output
-# pin is QN, so 0 is on.
-set bist_select [get_pins -of_objects [get_cells {u_bist_ctrl.bist_mode*}] -filter "direction == output"]
-set_case_analysis 0 $bist_select
+# Each partition registers its bist_mode pin and switches its collars on
+# that register. A march keeps it set from start to end, so the top holds
+# the nets that feed those pins at 1, by their drivers.
+set bist_pins [get_pins */bist_mode]
+set bist_select [get_pins -of_objects [get_nets -of_objects $bist_pins] -filter "direction == output"]
+set_case_analysis 1 $bist_select
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -31,8 +31,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Corners for the back end
@@ -58,9 +57,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
 
-# Top cells held in the hub and the test region, as instance name patterns.
-# The hierarchy is kept in synthesis so that every cell of a unit carries its
-# instance name.
+# Top cells held in the hub and the test region, as instance name patterns
+# of their registers
 export HUB_CELLS = u_gather*
 export TEST_CELLS = u_reg_port* u_reg_core* u_bist_ctrl*
 

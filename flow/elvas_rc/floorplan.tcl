@@ -124,23 +124,78 @@ set port_strip 4.32
 set bank1_box [[$block findInst u_bank1] getBBox]
 set hub [list [expr {[um [$bank1_box xMax]] + $channel}] $core_bottom [expr {$corner_x - $margin - $port_strip}] $corner_y]
 set test [list [expr {$core_left + $port_strip}] $core_bottom [um [$bank1_box xMax]] [expr {[um [$bank1_box yMin]] - $::env(MACRO_ROWS_HALO_Y)}]]
-foreach {region_name box patterns} [list hub $hub $::env(HUB_CELLS) test $test $::env(TEST_CELLS)] {
-  set region [odb::dbRegion_create $block $region_name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap v $box {ord::microns_to_dbu $v}]
-  set group [odb::dbGroup_create $region $region_name]
-  set members 0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
+
+# Synthesis keeps the names of registers only, so each region takes the
+# registers that match its patterns and then the logic in their fan-in that
+# no other region's registers reach.
+proc region_seeds {patterns} {
+  set seeds {}
+  foreach inst [[ord::get_db_block] getInsts] {
     foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        $group addInst $inst
-        incr members
+      if {[string match $pattern [$inst getName]]} {
+        lappend seeds $inst
         break
       }
     }
   }
-  puts [format "Floorplan: region %-5s (%.3f, %.3f) to (%.3f, %.3f) holds %d cells" $region_name {*}$box $members]
+  return $seeds
+}
+
+proc fan_in_cone {seeds depth} {
+  set cone [dict create]
+  set frontier $seeds
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {[$master isSequential] || [$master isBlock] || [dict exists $cone $source]} {
+            continue
+          }
+          dict set cone $source 1
+          lappend next $source
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $cone]
+}
+
+set claims [dict create]
+foreach {region_name patterns} [list hub $::env(HUB_CELLS) test $::env(TEST_CELLS)] {
+  set seeds($region_name) [region_seeds $patterns]
+  foreach inst [fan_in_cone $seeds($region_name) 12] {
+    dict lappend claims $inst $region_name
+  }
+}
+
+foreach {region_name box} [list hub $hub test $test] {
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap v $box {ord::microns_to_dbu $v}]
+  set group [odb::dbGroup_create $region $region_name]
+  foreach inst $seeds($region_name) {
+    $group addInst $inst
+  }
+  set logic 0
+  dict for {inst owners} $claims {
+    if {$owners eq $region_name} {
+      $group addInst $inst
+      incr logic
+    }
+  }
+  puts [format "Floorplan: region %-5s (%.3f, %.3f) to (%.3f, %.3f) holds %d registers and %d gates" \
+    $region_name {*}$box [llength $seeds($region_name)] $logic]
 }
 puts [format "Floorplan: spine (%.3f, %.3f) to (%.3f, %.3f), %.3f um high" $core_left $corner_y $core_right $row_y $spine_height]
 

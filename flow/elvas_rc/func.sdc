@@ -15,11 +15,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # BIST select
-# The BIST controller's mode register drives every partition's collar select,
-# and only the BIST mode sets it, so it is held functional here. Its output
-# pin is QN, so 1 is off.
-set bist_select [get_pins -of_objects [get_cells {u_bist_ctrl.bist_mode*}] -filter "direction == output"]
-set_case_analysis 1 $bist_select
+# Each partition registers its bist_mode pin and switches its collars on
+# that register, which only the BIST mode sets. The top holds the nets that
+# feed those pins at their functional value, by their drivers.
+set bist_pins [get_pins */bist_mode]
+set bist_select [get_pins -of_objects [get_nets -of_objects $bist_pins] -filter "direction == output"]
+set_case_analysis 0 $bist_select
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

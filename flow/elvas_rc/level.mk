@@ -77,7 +77,7 @@ elvas_rc-place:
 	$(MAKE) -f $(ELVAS_RC_DIR)/level.mk elvas_rc-timing
 
 elvas_rc-timing:
-	ODB=$(ELVAS_RC_RESULTS)/3_place.odb SDC=$(ELVAS_RC_RESULTS)/3_place.sdc \
+	ODB=$(ELVAS_RC_RESULTS)/3_place.odb SDC=$(abspath flow/elvas_rc/func.sdc) \
 	  REPORT=$(ELVAS_RC_REPORTS)/place_timing.rpt PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(ELVAS_RC_VIEWS) \
 	  openroad -no_init -exit $(ELVAS_RC_DIR)/timing.tcl
 
