@@ -44,8 +44,9 @@ plusargs in ``design.json``.
      - Two rows of 84 um data SRAMs do not fit a 150 um row of the L.
      - Each bank is one row of four mirrored sector pairs, about
        170 x 105 um, with the queue and control along the interface edge.
-     - Placed floorplan of ``rc_bank`` (runs record of the bank's
-       placement) and the floorplan check in CI.
+     - Placed floorplan of ``rc_bank`` (run bank-place-3, in the runs
+       record Partition outlines at placement) and ``make rc_bank-check``
+       in CI.
    * - R4
      - high
      - Over a partition the top can route only vertically (M7), and the far

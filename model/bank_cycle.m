@@ -103,6 +103,13 @@ var
   fifo_count: fifo_count_t;
   stage: boolean;
 
+  -- pending mask and row match registered at the head's read edge, and
+  -- whether the lookup ahead committed as a miss at that edge
+  stage_pending: array[way_t] of boolean;
+  stage_join: boolean;
+  stage_row: row_index_t;
+  ahead_miss: boolean;
+
   -- tag and data SRAMs of the set
   tags: array[way_t] of tag_word_t;
   data: array[way_t] of array[sector_t] of sector_data_t;
@@ -128,11 +135,11 @@ var
   request_count: fr_credit_t;
   reads: array[way_t] of array[sector_t] of read_t;
 
-  -- ghost state for the checks
+  -- ghost state for the checks and cover points
   next_lookup: lookup_t;
   expect_sector: sector_t;
-  previous_miss: boolean;
-  previous_block: block_t;
+  ahead_block: block_t;
+  behind_own_miss: boolean;
 
   -- edges without a commit or an answer while the neighbours owe nothing
   stall: stall_t;
@@ -271,6 +278,10 @@ ruleset setup: 0..BLOCKS+2 do
     undefine fifo;
     fifo_count := 0;
     stage := false;
+    undefine stage_pending;
+    undefine stage_join;
+    undefine stage_row;
+    ahead_miss := false;
     for w: way_t do
       undefine tags[w];
       tags[w].valid := false;
@@ -294,8 +305,8 @@ ruleset setup: 0..BLOCKS+2 do
     request_count := 0;
     next_lookup := 0;
     expect_sector := 0;
-    previous_miss := false;
-    undefine previous_block;
+    undefine ahead_block;
+    behind_own_miss := false;
     stall := 0;
   end;
 end;
@@ -317,6 +328,10 @@ var
   found: boolean;
   candidate: boolean;
   read_now: boolean;
+  reading: block_t;
+  seen_pending: array[way_t] of boolean;
+  seen_join: boolean;
+  seen_row: row_index_t;
   tag_write: boolean;
   data_write: boolean;
   sent: sent_t;
@@ -333,21 +348,27 @@ begin
   tag_write := false;
   data_write := false;
   undefine fresh;
+  undefine reading;
+  undefine seen_pending;
+  undefine seen_join;
+  undefine seen_row;
 
-  -- Sort the head in the tag stage by the effective tags
+  -- Sort the head in the tag stage by the registered compare and the tag
+  -- words
   if stage then
     head := fifo[0];
     count := line_count[head];
-    for r: row_index_t do
-      if table[r].busy & table[r].tag = head then
-        join := true;
-        row := r;
-        way := table[r].way;
+    if stage_join then
+      join := true;
+      row := stage_row;
+      if !table[row].busy | table[row].tag != head then
+        error "registered row match names another line";
       end;
+      way := table[row].way;
     end;
     if !join then
       for x: way_t do
-        if !pending(x) & tags[x].valid & tags[x].tag = head then
+        if !stage_pending[x] & tags[x].valid & tags[x].tag = head then
           hit := true;
           way := x;
         end;
@@ -359,14 +380,14 @@ begin
     found := false;
     if miss then
       for x: way_t do
-        if !found & !pending(x) & !tags[x].valid then
+        if !found & !stage_pending[x] & !tags[x].valid then
           way := x;
           found := true;
         end;
       end;
       for k: 0..WAYS-1 do
         w := (rotation + k) % WAYS;
-        if !found & !pending(w) then
+        if !found & !stage_pending[w] then
           way := w;
           found := true;
         end;
@@ -374,7 +395,12 @@ begin
     end;
 
     -- commit or replay
-    if used + count > WAIT_DEPTH then
+    if ahead_miss then
+      cover "replay behind a miss in the set" true;
+      if ahead_block = head then
+        behind_own_miss := true;
+      end;
+    elsif used + count > WAIT_DEPTH then
       cover "replay, queue short" true;
     elsif miss & !found then
       cover "replay, every way pending" true;
@@ -418,8 +444,8 @@ begin
       end;
 
       if join then
-        cover "join of a row written at the previous edge"
-          previous_miss & previous_block = head;
+        cover "join after a replay behind the miss of its block"
+          behind_own_miss;
         cover "join takes an arrived sector and waits on another"
           exists s: sector_t do s < count & table[row].arrived[s] end
           & exists s: sector_t do s < count & !table[row].arrived[s] end;
@@ -452,6 +478,32 @@ begin
   end;
   if read_now & !stage & fifo_count = 0 then
     cover "lookup reads the tags on arrival" true;
+  end;
+
+  -- Compare the lookup read at this edge with the rows busy before the edge
+  -- and not freed at it. The row that the head takes at this edge is not
+  -- seen.
+  if read_now then
+    if stage & fifo_count >= 2 then
+      reading := fifo[1];
+    elsif !stage & fifo_count >= 1 then
+      reading := fifo[0];
+    else
+      reading := arrive;
+    end;
+    seen_join := false;
+    for x: way_t do
+      seen_pending[x] := false;
+    end;
+    for r: row_index_t do
+      if table[r].busy & !(write_stage.valid & write_stage.complete & write_stage.row = r) then
+        seen_pending[table[r].way] := true;
+        if table[r].tag = reading then
+          seen_join := true;
+          seen_row := r;
+        end;
+      end;
+    end;
   end;
 
   -- Load the response register from the queue head
@@ -650,12 +702,7 @@ begin
     end;
     undefine fifo[fifo_count - 1];
     fifo_count := fifo_count - 1;
-  end;
-  previous_miss := commit & miss;
-  if previous_miss then
-    previous_block := head;
-  else
-    undefine previous_block;
+    behind_own_miss := false;
   end;
 
   -- Take the arriving lookup into the FIFO
@@ -663,7 +710,25 @@ begin
     fifo[fifo_count] := arrive;
     fifo_count := fifo_count + 1;
   end;
+
+  -- Register the compare, and the miss ahead, for the lookup read now
   stage := read_now;
+  undefine stage_pending;
+  undefine stage_join;
+  undefine stage_row;
+  if read_now then
+    stage_pending := seen_pending;
+    stage_join := seen_join;
+    if seen_join then
+      stage_row := seen_row;
+    end;
+  end;
+  ahead_miss := read_now & commit & miss;
+  if ahead_miss then
+    ahead_block := head;
+  else
+    undefine ahead_block;
+  end;
 
   -- Capture the arriving beat
   if beat_way < WAYS then

@@ -37,8 +37,8 @@ The models run outside CI.
 ========================  ==========  ===============  ==========
 Model                     States      Rules fired      Run time
 ========================  ==========  ===============  ==========
-``bank_msg``              557,216     2,073,348        8 to 12 s
-``bank_cycle``            1,883,288   11,445,145       56 to 58 s
+``bank_msg``              557,216     2,073,348        9 to 10 s
+``bank_cycle``            2,375,212   14,048,332       63 to 67 s
 ========================  ==========  ===============  ==========
 
 Both pass. Run times are for four threads on the development machine while
@@ -122,20 +122,27 @@ line that completes with an error, and the forward of an errored beat.
 =================  ==================================================================
 Rule               How the model applies it
 =================  ==================================================================
-Pipeline           The head reads the tags at edge t and commits at t+1, using the
-                   tag words, the fill table and its arrival bits as they stand
-                   after edge t.
+Pipeline           The head reads the tags at edge t and commits at t+1. The pending
+                   mask and row match are registered at t from the rows busy before
+                   t and not freed at t, so the row that the lookup ahead takes at t
+                   is not in them. Tag words and arrival bits are used as they stand
+                   after t.
 Fill slot          No tag read at an edge where the fill register holds a beat.
 Rewrite            No tag read at an edge where a completed line's tag word is
                    written.
-Replay             A head that cannot commit (queue short, every way pending, or no
-                   fill request credit) is read again at the following edge at the
-                   earliest. The read behind it is discarded, so the model does not
-                   make it.
+Replay             A head that cannot commit is read again at the following edge at
+                   the earliest. Its causes are a miss committed by the lookup ahead
+                   at its read edge (the model has one set, so every such miss is in
+                   its set), a queue with fewer free entries than ``lk_count`` after
+                   the read edge, and, for a miss, every way pending or no fill
+                   request credit. The read behind it is discarded, so the model does
+                   not make it.
 FIFO               A lookup arriving with no unread lookup in the FIFO reads the tags
                    at its arrival edge.
-Table              The fill table overrides the tag words of the ways it holds and
-                   turns a lookup of a pending block into a join.
+Table              The registered pending mask overrides the tag words of the ways
+                   it names, and the registered row match turns a lookup of a
+                   pending block into a join. A row match that names a free row or
+                   another block is an error.
 Forward            The beat completes every entry that waited on its row and
                    sector before its forward edge, one edge after its data write.
 Response           Lane 0 takes a ready head and lane 1 a ready entry after it. A
@@ -161,23 +168,27 @@ run fails:
 ========================================================  ===========
 Cover point                                               Times hit
 ========================================================  ===========
-Beat arrives ahead of a lower sector of its line          498,078
-Join takes an arrived sector and waits on another         11,700
-Join of a one-sector line whose beat is in the match      20,553
+Beat arrives ahead of a lower sector of its line          633,877
+Join takes an arrived sector and waits on another         23,280
+Join of a one-sector line whose beat is in the match      37,558
 stage (the beat lands between tag read and commit)
-Join of a line whose last beat is in the match stage      24,453
-Join of a row written at the previous edge (two           14,120
+Join of a line whose last beat is in the match stage      45,318
+Join after a replay behind the miss of its block (two     85,331
 lookups of one absent block on consecutive edges)
-Line completes with an error                              1,210,979
-Fill slot holds a lookup back                             3,186,717
-Rewrite holds a lookup back                               1,792,998
-Replay, queue short                                       3,482,936
-Replay, every way pending                                 4,262
-Replay, no fill request credit                            440
-Lookup reads the tags on arrival                          413,442
+Line completes with an error                              1,480,090
+Fill slot holds a lookup back                             3,975,499
+Rewrite holds a lookup back                               2,164,572
+Replay behind a miss in the set                           264,600
+Replay, queue short                                       4,154,370
+Replay, every way pending                                 3,318
+Replay, no fill request credit                            280
+Lookup reads the tags on arrival                          362,172
 Response bypass from the data read                        1,308
-Beat holds two sectors                                    122,261
+Beat holds two sectors                                    153,390
 ========================================================  ===========
+
+No join commits at the edge after its row's miss. The lookup read behind
+the miss replays, so the earliest join commits three edges after the miss.
 
 Results
 -------
@@ -194,21 +205,31 @@ at ``f+2`` and no tag read at ``f+1`` or ``f+2``, a freed row is taken
 again at ``f+4`` at the earliest, after its last forward. The model checks
 that no lookup commits at an edge that frees a row.
 
-The models needed these rules where the specification leaves a choice. Each
-is safe as modelled, and the RTL must follow it or be checked again:
+The lookup behind a miss in the same set must replay, and a copy of the
+cycle model without that replay fails (see Broken copies). A lookup read at the
+edge where the miss ahead commits does not see the new row in its
+registered compare. For the same block it misses again and takes a second
+row, and for another block it takes the same invalid way as the miss
+ahead. Either way two busy rows hold one way (scenarios 5 and 6 below).
+With the replay it reads its tags again two edges later, sees the row and
+joins it or picks another way, as the specification says.
 
-* The queue's free entries are counted in the tag stage. Entries that the
-  response register frees at the commit edge do not count for that commit.
+The effective tags are modelled in the registered form that the
+specification gives, so the model checks that form directly. The compare
+at the read edge also leaves out a row freed at that edge, which matters
+only if the rewrite stall is relaxed.
+
+Three rules of the specification decide cases that the models reach. The
+RTL must follow them, or the models must be changed and run again:
+
+* The queue's free entries are counted as the queue stands after the read
+  edge. Entries that the response register frees at the commit edge do not
+  count for that commit.
 * The rotation counter advances only when a miss commits, not when a miss
   replays.
-* A lookup arriving at the edge where the head fails to commit is not read
-  at that edge, because the head still has to be read.
-
-The effective tags are modelled as the specification defines them, from
-the table as it stands after the read edge. The registered form in the
-RTL (busy rows not freed at ``t``, and the miss ahead) gives the same
-result, since no tag read happens at an edge that frees a row. The model
-does not check that form itself.
+* A lookup read at the edge where the head fails to commit is discarded
+  and read again after the head, whether it came from the FIFO or the
+  port.
 
 The join's rule for sectors at or above the row's count is not exercised,
 because a block's count is fixed between invalidations and a lookup's
@@ -234,32 +255,34 @@ What the models leave out
 Broken copies
 -------------
 
-A copy of ``model/`` was made under ``build/model/`` with the fill slot
-stall removed from the cycle model, and ``make model`` was run on it. It
-failed after about 3,000 states with ``data SRAMs read and written at one
-edge``, and the make stopped with an error. Further copies, each with one
-rule broken, failed as follows. Each failure is a directed test for the
-bank. State counts of a failing run vary a little with the thread
-schedule.
+A copy of ``model/`` was made under ``build/model/`` with the replay
+behind a miss in the set removed from the cycle model, and ``make model``
+was run on it. In three runs the cycle model failed after 61 to 97 states
+with ``invariant "one row per way and one per tag" failed``, and the make
+stopped with an error. Further copies, each with one rule broken, failed
+as follows. Each failure is a directed test for the bank. State counts of
+a failing run vary a little with the thread schedule.
 
 =================================  =======  ============================================  =======
 Broken rule                        Model    Failure                                       States
 =================================  =======  ============================================  =======
 Join waits for every sector (R1)   message  entry waits on an arrived sector              2,670
 The same, without that invariant   message  deadlock                                      36,945
-The same, without that invariant   cycle    no progress while nothing is owed             119,994
+The same, without that invariant   cycle    no progress while nothing is owed             148,140
 Join reads every sector            message  read of an undefined data word                4,516
 Victim may be a pending way        message  two rows hold one way                         298
 Line with an error is kept         message  answer error flag differs from the read       5,570
 Join drops the row's error bit     message  answer error flag differs from the read       12,090
 Beat not forwarded                 message  entry waits on an arrived sector              78
-No fill slot                       cycle    data SRAMs read and written at one edge       3,130
-No rewrite stall                   cycle    tag SRAMs read and written at one edge        1,747
-Join counts the beat in the match  cycle    read of an undefined data word                7,715
+No fill slot                       cycle    data SRAMs read and written at one edge       729
+No rewrite stall                   cycle    tag SRAMs read and written at one edge        775
+Join counts the beat in the match  cycle    read of an undefined data word                5,187
 stage as arrived
-Tag stage misses a row written at  cycle    two rows hold one tag                         90
-the previous edge
-Forward at the write edge          cycle    forward and line read reach the queue at one  9,052
+No replay behind a miss in the     cycle    two rows hold one way and one tag             61 to 97
+set
+Replay behind a miss of the same   cycle    two rows hold one way                         111
+block only
+Forward at the write edge          cycle    forward and line read reach the queue at one  9,488
                                             edge
 =================================  =======  ============================================  =======
 
@@ -286,8 +309,13 @@ and one set.
    lookup arrives one or two cycles after X.0 enters the bank, where the
    fill slot and the rewrite hold it back. The second request returns X.0
    as a hit, with one AXI read in all.
-#. X is not cached. Send two requests for X in consecutive cycles. Both
-   return X, with one AXI read per sector.
+#. X is not cached. Send two requests for X so that their lookups reach
+   the bank on consecutive edges. The first misses, the second replays
+   and then joins. Both return X, with one AXI read per sector.
+#. X and Y are not cached and no way of their set is valid or pending.
+   Send a request for X and one for Y so that their lookups reach the bank
+   on consecutive edges. Each returns its own data, X and Y take different
+   ways, and no AXI read ID is outstanding twice.
 #. X and Y have one sector. Request X, and request Y so that Y's lookup
    misses within three cycles of X.0 entering the bank, while X's row is
    freed. Y returns Y.0, never X.0.
