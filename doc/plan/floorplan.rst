@@ -12,7 +12,7 @@ face the interpolator.
 .. figure:: ../images/elvas_rc_placed.png
 
    The top after placement: partitions in red, the top's own cells in
-   green, regions in blue, blockages in grey, M9 straps in yellow.
+   green, the notch in grey, M9 straps in yellow.
 
 Over a partition the top owns only M7, which runs vertically. Every
 horizontal connection between partitions, and between a partition and the
@@ -23,35 +23,39 @@ Outline
 -------
 
 The outline follows from the partitions' sizes, the channels and the spine.
-The bank size is the bank partition's own floorplan. The front end's size is
-still the plan's estimate and is replaced once its floorplan exists.
+The partition sizes are those of the partitions' own floorplans, which
+replaced the plan's first estimates (170 x 105 um and 95 x 105 um). When a
+partition's outline changes, the outline below is derived again and set in
+the level's configuration, and the floorplan script stops with an error if
+the partitions no longer fit it.
 
 ===============================  ====================  ===================================
 Figure                           Value                 Source
 ===============================  ====================  ===================================
-Bank partition                   178.2 x 113.4 um      bank floorplan
-Front-end partition              95.0 x 105.0 um       estimate
+Bank partition                   180.36 x 114.21 um    bank floorplan
+Front-end partition              88.56 x 93.96 um      front-end floorplan
 Core margin at every edge        1.08 um               four rows
 Channel between partitions       10.8 um               at most 12 um
 Top strip above the upper row    5.4 um                port buffers of the AXI pins
-Spine height                     68.31 um              widest cut (below)
-Bounding box                     664.2 x 376.38 um     upper row and upper arm
-Notch                            332.1 x 188.19 um     lower right quarter
-Inner corner                     (332.1, 188.19)       half the box
-Die area of the L                187,494 um2           box less notch
+Spine height                     71.01 um              widest cut (below)
+Bounding box                     664.308 x 383.4 um    upper row and upper arm
+Notch                            332.154 x 191.7 um    lower right quarter
+Inner corner                     (332.154, 191.7)      half the box
+Die area of the L                191,022 um2           box less notch
 ===============================  ====================  ===================================
 
-The width is the upper row, ``3 x 178.2 + 95.0 + 3 x 10.8 = 662.0 um``, and
-the two margins, rounded up to 664.2 um so that the notch's vertical edge
-falls on the site grid. The upper arm is the margin, the top strip, the bank
-height and the spine, ``1.08 + 5.4 + 113.4 + 68.31 = 188.19 um``, which is
+The width is the upper row, ``3 x 180.36 + 88.56 + 3 x 10.8 = 662.04 um``,
+and the two margins, 664.2 um, rounded up to 664.308 um so that the notch's
+vertical edge falls on the site grid and the copies keep a little room to
+move onto their tracks. The upper arm is the margin, the top strip, the bank
+height and the spine, ``1.08 + 5.4 + 114.21 + 71.01 = 191.7 um``, which is
 half the height because the notch is a quarter of the box. The front end
-then starts at x = 379.1 um, beyond the inner corner, so it lies wholly over
+then starts at x = 383.4 um, beyond the inner corner, so it lies wholly over
 the notch's horizontal edge.
 
 The die is the bounding box and the core is the L, so rows, taps and the
-power grid stop at the notch. A placement blockage and routing obstructions
-on M1 to M9 cover the notch. A true L die was tried on a small block first.
+power grid stop at the notch, and routing obstructions on M1 to M9 cover
+it. A true L die was tried on a small block first.
 OpenROAD accepts a polygon die and cuts the rows to it, but it marks the
 notch with a system-reserved obstruction, and the final report of the flow,
 which deletes every routing obstruction before writing the DEF, then stops
@@ -64,11 +68,11 @@ Partitions
 =============  ============================  ===========  ====================
 Instance       Lower left corner (um)        Orientation  Interface edge
 =============  ============================  ===========  ====================
-``u_bank2``    (1.104, 256.5)                R0           down
-``u_bank0``    (190.08, 256.5)               R0           down
-``u_front``    (379.104, 256.5)              R0           down, AXI up
-``u_bank3``    (484.896, 256.5)              MY           down
-``u_bank1``    (1.104, 74.79)                MX           up
+``u_bank2``    (1.104, 262.71)               R0           down
+``u_bank0``    (192.24, 262.71)              R0           down
+``u_front``    (383.424, 262.71)             R0           down, AXI up
+``u_bank3``    (482.784, 262.71)             MY           down
+``u_bank1``    (1.104, 77.49)                MX           up
 =============  ============================  ===========  ====================
 
 The upper row stands on the spine with its interface edges down, from the
@@ -87,7 +91,7 @@ Spine
 -----
 
 The spine spans the full width between the upper row and the lower quarter,
-from y = 188.19 um to 256.5 um. It holds the register stages of the far
+from y = 191.7 um to 262.71 um. It holds the register stages of the far
 banks' lookup, fill request and response buses, and the fill broadcast with
 its two stages. Its height is set by the number
 of nets that cross its widest vertical cut, at 70% of the M4 and M6 tracks.
@@ -103,26 +107,29 @@ one bus with a copy register next to each partition.
 ================================================  =====  =====  =====  =====
 Nets through the cut                              A      B      C      D
 ================================================  =====  =====  =====  =====
-Responses to the gather (517 a bank)              1034   569    517    517
+Responses to the gather (517 a bank)              1034   583    517    517
 Group descriptors to the gather                          63     63
 Lookups and fill requests (68 a bank)             136    136    204    68
 Fill beats (267 shared, one valid a bank)         269    270    270    268
 BIST broadcast and fail bits                      42     30     30     26
 Register bus, invalidation and status             84     82     82     8
 Scan chains of the partitions and scan controls   138    82     82     58
-Top's own scan chains                             32
+Top's own scan chains                             100
 Partition resets and clock                        3      3      3      2
-**Total**                                         1738   1235   1251   947
+**Total**                                         1806   1249   1251   947
 ================================================  =====  =====  =====  =====
 
 Cut A lies in the channel left of ``u_bank0`` and of the hub, cut B at the
 inner corner, cut C between ``u_bank0`` and ``u_front``, and cut D between
-``u_front`` and ``u_bank3``. At cut B, about 52 of ``u_bank0``'s response
-nets come from its pins beyond the corner.
+``u_front`` and ``u_bank3``. At cut B, about 66 of ``u_bank0``'s response
+nets come from its pins beyond the corner. The scan chains of the few spine
+registers right of the corner add a handful of nets to cuts B to D.
 
 Cut A is the widest. Both ``u_bank2``'s and ``u_bank1``'s response buses
-must pass it to reach the hub, and they alone are 1,034 nets, so the spine
-needs ``1738 / 25.5 = 68.1 um``, rounded up to 253 rows (68.31 um). This is
+must pass it to reach the hub, and they alone are 1,034 nets. The ends of
+the top's own 50 stitched chains, most of whose registers sit in the hub,
+also pass it to reach the left edge. The spine needs
+``1806 / 25.5 = 70.8 um``, rounded up to 263 rows (71.01 um). This is
 more than the first estimate of about 1,000 nets and 40 um. A spine of
 40 um carries about 1,020 nets, fewer than the two response buses at cut A
 alone.
@@ -130,24 +137,29 @@ alone.
 Lower quarter
 -------------
 
-``u_bank1`` stands under the spine at the left, from y = 74.79 um to the
-spine. The test region under it (1.08 to 179.3 um in x, 1.08 to 74.25 um in
+``u_bank1`` stands under the spine at the left, from y = 77.49 um to the
+spine. The test region under it (5.4 to 181.5 um in x, 1.08 to 76.95 um in
 y) holds the register port, the register block and the BIST controller,
 next to their pins on the left edge. The hub fills the rest of the quarter,
-from the channel right of ``u_bank1`` to the notch's vertical edge (190.1
-to 331.0 um in x, 1.08 to 188.19 um in y). It holds the gather with its
-response buffers and the core reset synchronizer. The data output leaves
-the hub on the notch's vertical edge, and the core clock enters at the inner
-corner.
+from the channel right of ``u_bank1`` to the notch's vertical edge (192.3
+to 326.8 um in x, 1.08 to 191.7 um in y). It holds the gather with its
+response buffers. The data output leaves the hub on the notch's vertical
+edge, and the core clock enters at the inner corner.
 
-The spine, the hub and the test region are inclusive regions: the
-floorplan script puts the registers of each unit in its region by instance
-name (``g_link``, the fill broadcast and its stages in the spine,
-``u_gather`` and ``u_reset`` in the hub, ``u_reg_port``, ``u_reg_core`` and
-``u_bist_ctrl`` in the test region). Other cells, such as buffers and the
-combinational logic that synthesis renames, may still go anywhere in the
-core. The channels between partitions are plain channels with a placement
-blockage, since their short rows get no taps.
+The hub and the test region are regions of the global placement. Each
+takes the registers of its units by instance name (``u_gather`` in the hub,
+``u_reg_port``, ``u_reg_core`` and ``u_bist_ctrl`` in the test region), and
+then the logic in their fan-in that no other region's registers reach,
+because synthesis renames the gates. Both stop 4.32 um short of their pin
+edges, which leaves room for the port buffers. The legalizer keeps every
+cell that is not a member out of a region, which would strand the port and
+repair buffers that the placer puts among the members, so the regions are
+released once global placement and repair are done, and every cell is
+legalized where it stands. Every other cell of the top
+is placed in the spine: the rows of the plain channels and of the top
+strip beside the banks are removed, so the spine, the two regions and the
+strip above ``u_front`` are the only places with rows. The strip above
+``u_front`` takes the AXI port buffers.
 
 Pins
 ----
@@ -155,16 +167,16 @@ Pins
 ===============================================  ===========================  =====  ======================
 Ports                                            Edge                         Layer  Span (um)
 ===============================================  ===========================  =====  ======================
-``axi_*`` (342)                                  top, above ``u_front``       M5     x 380.1 to 473.1
-``req_*`` (66)                                   notch, horizontal edge,      M5     x 380.1 to 473.1
+``axi_*`` (342)                                  top, above ``u_front``       M5     x 384.4 to 471.0
+``req_*`` (66)                                   notch, horizontal edge,      M5     x 384.4 to 471.0
                                                  under ``u_front``
-``out_*`` (562)                                  notch, vertical edge,        M4     y 2.1 to 184.2
+``out_*`` (562)                                  notch, vertical edge,        M4     y 2.1 to 187.7
                                                  by the hub
-``clk``, ``rst_n``                               notch, vertical edge,        M4     y 184.7 to 187.2
+``clk``, ``rst_n``                               notch, vertical edge,        M4     y 188.2 to 190.7
                                                  at the inner corner
-``scan_en``, ``test_mode``, ``scan_in``,         left, beside the spine       M4     y 189.2 to 255.5
-``scan_out`` (282)
-``reg_*``, ``reg_clk``, ``reg_rst_n``,           left, beside the test        M4     y 2.1 to 73.3
+``scan_en``, ``test_mode``, ``scan_in``,         left, beside the spine       M4     y 192.7 to 261.7
+``scan_out`` (354)
+``reg_*``, ``reg_clk``, ``reg_rst_n``,           left, beside the test        M4     y 2.1 to 76.0
 ``bist_done``, ``bist_fail`` (87)                region
 ===============================================  ===========================  =====  ======================
 
@@ -196,15 +208,16 @@ kit's data point is a drop of 1.3% at 1.6 W/mm2 with each rail fed every
 50 um on M9, with the feed points on the straps under a 16 um pad. A mesh's
 drop grows with the power density and with the square of the feed pitch, so
 the pitch for 2.0% is ``p = 50 x sqrt((2.0 / 1.3) x (1.6 / J))`` um. The
-banks are the densest part of the L: 54 mW of SRAM power over 178.2 x 113.4
-um is 2.7 W/mm2, and with the bank's logic the plan expects 3 to 5 W/mm2. At
+banks are the densest part of the L: 54 mW of SRAM power over 180.36 x
+114.21 um is 2.6 W/mm2, and with the bank's logic the plan expects 3 to 5
+W/mm2. At
 5 W/mm2, p = 35 um. The first estimate of the feed-point pitch is therefore
 34.56 um for each rail, every second M9 strap of the rail:
 
 * VDD at x = 4.272 + 34.56 i, y = 4.272 + 34.56 j
 * VSS at x = 12.912 + 34.56 i, y = 21.552 + 34.56 j
 
-for every point inside the L, about 157 of each. This figure rests on the
+for every point inside the L, about 160 of each. This figure rests on the
 SRAMs' typical-only power and the plan's density, so it is an estimate. It
 is replaced by the pitch that the measured power and the top's IR-drop
 analysis give.

@@ -43,9 +43,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(VIEW_DI
 # The die is the bounding box of the L. The core is the L itself, so rows
 # stop at the notch, and the floorplan blocks the notch for placement and
 # routing. The sizes are derived in the floorplan chapter of the plan.
-export DIE_AREA = 0 0 664.308 0 664.308 378.0 0 378.0
-export CORE_AREA = 1.08 1.08 331.074 1.08 331.074 190.08 663.228 190.08 663.228 376.92 1.08 376.92
-export SPINE_HEIGHT_UM = 68.31
+export DIE_AREA = 0 0 664.308 0 664.308 383.4 0 383.4
+export CORE_AREA = 1.08 1.08 331.074 1.08 331.074 192.78 663.228 192.78 663.228 382.32 1.08 382.32
+export SPINE_HEIGHT_UM = 71.01
 export CHANNEL_UM = 10.8
 export TOP_STRIP_UM = 5.4
 
@@ -55,7 +55,6 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
 
 # Top cells held in the hub and the test region, as instance name patterns
 # of their registers
@@ -68,6 +67,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 

@@ -1,7 +1,6 @@
 # Top floorplan
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
@@ -29,7 +28,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
 }
 
-# Find the partitions by master
+# Find the partitions by instance name
 proc partition {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -64,8 +63,16 @@ proc pin_centroid {master pattern} {
 # Each bank is mirrored about its vertical axis when that brings its lookup
 # pins nearer the front end, so the lookup and fill request buses stay short.
 set channel $::env(CHANNEL_UM)
-set row_y [expr {$core_bottom + floor(($core_top - $::env(TOP_STRIP_UM) - $bank_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+set upper_height [expr {max($bank_height, $front_height)}]
+set row_y [expr {$core_bottom + floor(($core_top - $::env(TOP_STRIP_UM) - $upper_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+set row_width [expr {3 * $bank_width + $front_width + 3 * $channel}]
+if {$row_width > $core_right - $core_left + 1e-3} {
+  utl::error FLW 931 [format "Floorplan: the upper row needs %.3f um, the core has %.3f" $row_width [expr {$core_right - $core_left}]]
+}
 set front_x [expr {$core_left + 2 * ($bank_width + $channel)}]
+if {$front_x < $corner_x} {
+  utl::error FLW 932 "Floorplan: u_front does not lie over the notch"
+}
 set front_center [expr {$front_x + $front_width / 2}]
 set lookup_x [pin_centroid $bank_master lk_*]
 set x $core_left
@@ -81,12 +88,6 @@ foreach name {u_bank2 u_bank0 u_front u_bank3} {
   place_macro -macro_name $name -location [list $x $row_y] -orientation $orientation
   lappend placed $name $orientation
   set x [expr {$x + $size + $channel}]
-}
-if {$x - $channel > $core_right + 1e-3} {
-  utl::error FLW 931 [format "Floorplan: the upper row needs %.3f um, the core has %.3f" [expr {$x - $channel - $core_left}] [expr {$core_right - $core_left}]]
-}
-if {$front_x < $corner_x} {
-  utl::error FLW 932 "Floorplan: u_front does not lie over the notch"
 }
 
 # Spine between the upper row and the lower quarter
@@ -104,7 +105,7 @@ if {abs($core_left + $bank_width - $lookup_x - $front_center) < abs($core_left +
 place_macro -macro_name u_bank1 -location [list $core_left $bank1_y] -orientation $orientation
 lappend placed u_bank1 $orientation
 
-# Report where each partition went
+# Fix the partitions and report where each went
 foreach {name orientation} $placed {
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -125,6 +126,10 @@ set bank1_box [[$block findInst u_bank1] getBBox]
 set hub [list [expr {[um [$bank1_box xMax]] + $channel}] $core_bottom [expr {$corner_x - $margin - $port_strip}] $corner_y]
 set test [list [expr {$core_left + $port_strip}] $core_bottom [um [$bank1_box xMax]] [expr {[um [$bank1_box yMin]] - $::env(MACRO_ROWS_HALO_Y)}]]
 
+# Swap the flops for scan flops before the regions are made, since the swap
+# replaces each flop by a new instance that no group would hold
+source $::env(PROJECT_DIR)/flow/lib/scan_swap.tcl
+
 # Synthesis keeps the names of registers only, so each region takes the
 # registers that match its patterns and then the logic in their fan-in that
 # no other region's registers reach.
@@ -143,15 +148,17 @@ proc region_seeds {patterns} {
 
 proc fan_in_cone {seeds depth} {
   set cone [dict create]
+  set seen [dict create]
   set frontier $seeds
   for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
     set next {}
     foreach inst $frontier {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [dict exists $seen $net]} {
           continue
         }
+        dict set seen $net 1
         foreach driver [$net getITerms] {
           if {![$driver isOutputSignal]} {
             continue

@@ -3,13 +3,13 @@
 import pya
 
 styles = {
-    "die": (0x000000, 0, 3),
-    "region": (0x2a7fff, 3, 1),
-    "blockage": (0xb0b0b0, 2, 1),
-    "strap": (0xe0c060, 9, 1),
-    "cell": (0x30a030, 0, 0),
-    "partition": (0xc04040, 1, 2),
-    "pin": (0xff00ff, 0, 1),
+    "die": (0x000000, 1, 2),
+    "region": (0x2a7fff, 5, 2),
+    "blockage": (0x909090, 2, 1),
+    "strap": (0xe8d890, 1, 1),
+    "cell": (0x208a20, 0, 0),
+    "partition": (0xc02020, 1, 3),
+    "pin": (0xd000d0, 0, 1),
 }
 
 layout = pya.Layout()
@@ -32,7 +32,7 @@ with open(shapes_file) as handle:
 # Label partitions and regions at their centres
 text_layer = layout.layer(99, 0)
 for name, box in labels:
-    text = pya.DText(name, pya.DTrans(box.center().x - 20, box.center().y))
+    text = pya.DText(name, pya.DTrans(box.left + 4, box.top - 12))
     top.shapes(text_layer).insert(text)
 
 # Draw and save
@@ -53,8 +53,10 @@ props.source = "99/0@1"
 props.frame_color = 0x000000
 view.insert_layer(view.end_layers(), props)
 view.set_config("background-color", "#ffffff")
-view.set_config("text-font", "1")
-view.set_config("default-text-size", "12")
+view.set_config("text-color", "#000000")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "0")
+view.set_config("default-text-size", "10")
 view.max_hier()
 view.zoom_fit()
 view.save_image(image_file, 1600, 920)

@@ -9,8 +9,11 @@ proc box_um {box} {
 
 # Outline, notch and regions
 puts $out "die [box_um [$block getDieArea]]"
-foreach blockage [$block getBlockages] {
-  puts $out "blockage [box_um [$blockage getBBox]]"
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M9"} {
+    puts $out "blockage [box_um $box]"
+  }
 }
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -28,6 +31,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     puts $out "pin [box_um [$bpin getBBox]]"
   }
@@ -40,7 +46,7 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] eq "M9"} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         puts $out "strap [box_um $box] [$net getName]"
       }
     }

@@ -16,12 +16,13 @@ estimate_parasitics -placement
 # Write the summary and the worst paths
 set report $::env(REPORT)
 puts "Timing: writing $report"
-report_units > $report
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay max -through [get_pins -quiet u_bank*/rsp_*] -digits 1 >> $report
+sta::redirect_file_begin $report
+report_tns
+report_wns
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -through [get_pins -quiet u_bank*/rsp_*] -digits 1
+sta::redirect_file_end
 report_tns
 report_wns
