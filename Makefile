@@ -5,7 +5,7 @@ NUM_CORES ?= 6
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PARTITIONS = rc_bank rc_front
-STAGES = synth floorplan place cts route finish
+STAGES = synth floorplan place cts grt route finish
 
 # Run one ORFS target of a level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -32,9 +32,9 @@ $(1)-$(2):
 endef
 $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),$(eval $(call level_rules,$(level),$(stage)))))
 
-# Reports at placement and after the tree: timing with the functional SDC, cells, a picture
+# Reports at placement and after the tree: timing with the functional SDC, cells, pictures
 define report_rules
-.PHONY: $(1)-report $(1)-report-cts $(1)-image
+.PHONY: $(1)-report $(1)-report-cts $(1)-image $(1)-image-routed
 $(1)-report:
 	LEVEL=$(1) ODB=$(call results,$(1))/3_place.odb SDC=flow/$(1)/func.sdc \
 	  REPORT=$(call reports,$(1))/place_timing.rpt \
@@ -47,8 +47,47 @@ $(1)-image:
 	mkdir -p doc/images
 	ODB=$(call results,$(1))/3_place.odb BOXES=build/$(1)/placed.boxes IMAGE=doc/images/$(1)_placed.png \
 	  openroad -no_init -exit flow/lib/image.tcl
+$(1)-image-routed:
+	mkdir -p doc/images
+	ODB=$(call results,$(1))/6_final.odb BOXES=build/$(1)/routed.boxes IMAGE=doc/images/$(1)_routed.png \
+	  openroad -no_init -exit flow/lib/image.tcl
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call report_rules,$(level))))
+
+# Sign-off runs whose parasitics the views and the ECO read, and the flow
+# variant (base, or eco after a timing ECO) that the views are written from
+SIGNOFF_OUT_rc_bank ?= build/rc_bank/signoff-full
+SIGNOFF_OUT_rc_front ?= build/rc_front/signoff-full
+VARIANT ?= base
+
+# Views for the top from the final database and sign-off's parasitics: the
+# abstract, then one Liberty per corner, each in a session of its own
+define view_rules
+.PHONY: $(1)-views
+$(1)-views:
+	LEVEL=$(1) ODB=build/$(1)/results/asap7/$(1)/$(VARIANT)/6_final.odb VIEW_DIR=build/$(1)/views \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/lib/views.tcl
+	for corner in SS TT FF; do \
+	  LEVEL=$(1) ODB=build/$(1)/results/asap7/$(1)/$(VARIANT)/6_final.odb VIEW_DIR=build/$(1)/views CORNER=$$$$corner \
+	    SDC=flow/$(1)/func.sdc SPEF=$(SIGNOFF_OUT_$(1))/parasitics/$$$$corner.spef \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/lib/views.tcl || exit 1; \
+	done
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# Timing ECO on the routed database with sign-off's parasitics, then the
+# final report and GDS of the ECO variant
+define eco_rules
+.PHONY: $(1)-eco
+$(1)-eco:
+	mkdir -p build/$(1)/results/asap7/$(1)/eco
+	cp $(call results,$(1))/6_final.odb build/$(1)/results/asap7/$(1)/eco/6_eco_start.odb
+	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/eco/6_eco_start.sdc
+	$$(call orfs,$(1),FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT_$(1))/parasitics RUN_LOG_NAME_STEM=6_eco run)
+	$$(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call eco_rules,$(level))))
 
 # CI subset: the bench with mutants, the bank through placement with its
 # target check, and every level's early checks
@@ -73,7 +112,7 @@ $(1)-check:
 	LEVEL=$(1) ODB=$(call results,$(1))/3_place.odb STAGE=place \
 	  openroad -no_init -exit flow/lib/check_targets.tcl
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(PARTITIONS) elvas_rc,$(eval $(call check_rules,$(level))))
 
 # The top's stages
 include flow/elvas_rc/level.mk

@@ -71,12 +71,33 @@ foreach inst $macros {
 }
 set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-lassign [dict get $utilization_band $stage] low high
 set figure [format "%.1f%% (%.0f um2 of cells over %.0f um2 free)" $utilization $cell_area $free_area]
-if {$utilization < $low || $utilization > $high} {
-  fail "utilization $figure, outside $low to $high% at $stage"
+if {[llength $utilization_band] == 0} {
+  puts "note utilization $figure, no target at this level"
 } else {
-  pass "utilization $figure, within $low to $high% at $stage"
+  lassign [dict get $utilization_band $stage] low high
+  if {$utilization < $low || $utilization > $high} {
+    fail "utilization $figure, outside $low to $high% at $stage"
+  } else {
+    pass "utilization $figure, within $low to $high% at $stage"
+  }
+}
+
+# Check the plain channels between neighbouring macros
+foreach rule $channels {
+  lassign $rule left_name right_name
+  set left_inst [$block findInst $left_name]
+  set right_inst [$block findInst $right_name]
+  if {$left_inst eq "NULL" || $right_inst eq "NULL"} {
+    fail "channel $left_name to $right_name: instance missing"
+    continue
+  }
+  set gap [expr {[um [[$right_inst getBBox] xMin]] - [um [[$left_inst getBBox] xMax]]}]
+  if {$gap < 0 || $gap > $channel_max} {
+    fail "channel $left_name to $right_name is [format %.2f $gap] um, limit $channel_max"
+  } else {
+    pass "channel $left_name to $right_name is [format %.2f $gap] um (limit $channel_max)"
+  }
 }
 
 # Check macro orientation
@@ -140,6 +161,9 @@ foreach inst $macros {
   }
 }
 foreach rule $keepouts {
+  if {$rule eq "notch"} {
+    set rule [list notch [expr {[um [$die xMax]] / 2}] [um [$die yMin]] [um [$die xMax]] [expr {[um [$die yMax]] / 2}]]
+  }
   lassign $rule name x0 y0 x1 y1
   foreach cell $cells {
     set cbox [$cell getBBox]
@@ -178,6 +202,8 @@ proc edge_box {rule die} {
     right {return [list $pattern $x1 $y0 $x1 $y1]}
     bottom {return [list $pattern $x0 $y0 $x1 $y0]}
     top {return [list $pattern $x0 $y1 $x1 $y1]}
+    notch_horizontal {return [list $pattern [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x1 [expr {($y0 + $y1) / 2}]]}
+    notch_vertical {return [list $pattern [expr {($x0 + $x1) / 2}] $y0 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]}
   }
   error "unknown edge $edge"
 }
@@ -321,7 +347,7 @@ set traced 0
 set longest 0
 set chain_count 0
 set seen [dict create]
-for {set chain 0} {$chain < $chain_total} {incr chain} {
+for {set chain $first_chain} {$chain < $chain_total} {incr chain} {
   if {[lsearch -exact $unstitched_chains $chain] >= 0} {
     continue
   }

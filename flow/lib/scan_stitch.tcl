@@ -6,6 +6,32 @@ set chain_count $::env(SCAN_CHAINS)
 set column [ord::microns_to_dbu $::env(SCAN_COLUMN_UM)]
 set max_length 300
 
+# Chains of a level may start above scan_in[0], and each clock domain may
+# have chains of its own (SCAN_DOMAINS: root port and chain count, in order)
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set domain_chains [expr {[info exists ::env(SCAN_DOMAINS)] ? $::env(SCAN_DOMAINS) : [list * $chain_count]}]
+
+# Find the clock port behind a clock pin, through buffers and clock gates
+proc clock_root {net} {
+  for {set steps 0} {$steps < 64 && $net ne "NULL"} {incr steps} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+            set source [$input getNet]
+          }
+        }
+      }
+    }
+    set net $source
+  }
+  return ""
+}
+
 # Collect the scan flops by clock branch, with their places
 # Neighbours in a chain then share a clock gate, so the tree's skew between
 # gated and free branches does not become hold repair on the SI pins.
@@ -35,23 +61,45 @@ proc serpentine {members column} {
   }}} $keyed]
 }
 
-# Chain the branches from left to right by their centre
-set placed_branches {}
+# Chain each domain's branches from left to right by their centre
+set domain_order {}
+set domain_members [dict create]
+foreach {root count} $domain_chains {
+  lappend domain_order $root
+  dict set domain_members $root {}
+}
 dict for {net members} $branches {
-  set centre [tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]]
-  lappend placed_branches [list [expr {$centre / [llength $members]}] $members]
-}
-set ordered {}
-foreach branch [lsort -real -index 0 $placed_branches] {
-  foreach entry [serpentine [lindex $branch 1] $column] {
-    lappend ordered [lindex $entry 2]
+  set root [clock_root [$block findNet $net]]
+  set domain [expr {[lsearch -exact $domain_order $root] >= 0 ? $root : "*"}]
+  if {![dict exists $domain_members $domain]} {
+    utl::error FLW 902 "Scan stitch: clock branch $net comes from $root, which SCAN_DOMAINS does not name"
   }
+  set centre [tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]]
+  dict lappend domain_members $domain [list [expr {$centre / [llength $members]}] $members]
 }
-set flop_count [llength $ordered]
-if {$flop_count > $chain_count * $max_length} {
-  utl::error FLW 901 "Scan stitch: $flop_count flops do not fit $chain_count chains of $max_length"
+set plan {}
+set chain $first_chain
+foreach {root count} $domain_chains {
+  set ordered {}
+  foreach branch [lsort -real -index 0 [dict get $domain_members $root]] {
+    foreach entry [serpentine [lindex $branch 1] $column] {
+      lappend ordered [lindex $entry 2]
+    }
+  }
+  set flop_count [llength $ordered]
+  if {$flop_count > $count * $max_length} {
+    utl::error FLW 901 "Scan stitch: $flop_count flops of $root do not fit $count chains of $max_length"
+  }
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set length [expr {$flop_count / $count + ($index < $flop_count % $count)}]
+    lappend plan $chain [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+    incr chain
+  }
+  puts "Scan stitch: $flop_count flops of clock $root in $count chains"
 }
-puts "Scan stitch: $flop_count flops on [dict size $branches] clock branches"
+puts "Scan stitch: [dict size $branches] clock branches"
 
 # Insert a buffer between a port and the chain
 proc scan_port_buffer {block port_net inner_net name from_port} {
@@ -97,12 +145,10 @@ proc scan_port_release {net} {
 }
 
 # Stitch each chain from its scan_in port to its scan_out port
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
-
+set total 0
+foreach {chain members} $plan {
+  set length [llength $members]
+  incr total $length
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set head [odb::dbNet_create $block scan_head_$chain]
   scan_port_buffer $block $in_net $head scan_in_buffer_$chain 1
@@ -121,4 +167,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   scan_port_buffer $block $out_net $previous scan_out_buffer_$chain 0
   puts "Scan stitch: chain $chain has $length flops"
 }
-puts "Scan stitch: $flop_count flops in $chain_count chains"
+puts "Scan stitch: $total flops in [expr {[llength $plan] / 2}] chains"

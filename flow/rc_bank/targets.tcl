@@ -23,9 +23,14 @@ set keepouts {}
 set pin_sides {{* bottom}}
 
 # Scan: SDFH chains of at most 300 flops, one clock each
+set first_chain 0
 set chain_total 28
 set unstitched_chains {}
 set max_chain 300
 set scan_flop_master SDFH*
 set scan_in_pin SI
 set chain_buffer_masters {BUF* INV* HB*}
+
+# No neighbouring macros at this level
+set channels {}
+set channel_max 12.0
