@@ -80,13 +80,14 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 define eco_rules
 .PHONY: $(1)-eco
 $(1)-eco:
-	mkdir -p build/$(1)/results/asap7/$(1)/eco
-	cp $(call results,$(1))/6_final.odb build/$(1)/results/asap7/$(1)/eco/6_eco_start.odb
-	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/eco/6_eco_start.sdc
-	$$(call orfs,$(1),FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	mkdir -p build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+	cp $(call results,$(1))/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
+	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT_$(1))/parasitics RUN_LOG_NAME_STEM=6_eco run)
-	$$(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds)
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds)
 endef
+ECO_VARIANT ?= eco
 $(foreach level,$(PARTITIONS),$(eval $(call eco_rules,$(level))))
 
 # CI subset: the bench with mutants, the bank through placement with its

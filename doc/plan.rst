@@ -243,4 +243,4 @@ Included sections
 .. include:: plan/front.rst
 .. include:: plan/top.rst
 .. include:: plan/partitions.rst
-.. include:: plan/budgets.rst
+.. include:: plan/floorplan.rst

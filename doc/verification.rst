@@ -38,7 +38,7 @@ Plusarg            Meaning
 ``+test=NAME``     The run to perform (table below)
 ``+seed=N``        Seed of the memory contents and of the first random draws
 ``+period_ns=P``   Period of ``clk`` in ns
-``+fault=P,P``     SRAM instances, or partitions, whose read bit 0 is stuck at one
+``+fault=K:P,K:P``  SRAM instances, or partitions, and the fault kind of each (below)
 ``+fault_paths``   Prints the path that every SRAM model matches faults against
 =================  ===============================================================
 
@@ -98,17 +98,25 @@ Group                          Rule
 Output stream                  Every sector as expected, footprints in request order, nothing extra
 Lanes                          ``out_lane`` is 01 or 11, fields of an invalid lane 1 are zero
 Hold                           A beat not accepted stays unchanged, with ``out_valid`` high
-Read address                   ``arlen`` 0, ``arsize`` 5, ``arburst`` INCR, 32-byte aligned, held stable
-                               until ``axi_arready``, no ID reused while outstanding
+Read address                   ``arlen`` 0, ``arsize`` 5 and ``arburst`` INCR on every edge, valid or
+                               not. Addresses 32-byte aligned and held stable until ``axi_arready``, no
+                               ID reused while outstanding
 Read targets                   A data read names a sector of a block in flight, with the bank, set and
                                sector of its ID. A metadata read names the line of a block in flight
                                and has ID bits 11:7 clear. No address is read twice at once
-Reads per block                Directed tests count reads: one per sector for a block twice in flight
+Reads per block                Directed tests count reads: one per sector for a block twice in flight,
+                               none for lines that an invalidation of another slot must keep, and
+                               metadata reads where the replacement rule decides
 Reset                          No handshake on any edge while ``rst_n`` or ``reg_rst_n`` is low, and
                                ``req_ready``, ``out_valid``, ``axi_arvalid``, ``axi_rready`` and
                                ``reg_ack`` low within 50 ps of the fall
-Initialization                 ``req_ready`` low for at least 64 cycles after ``rst_n`` rises, no output
-                               before, and ``axi_rready`` high on every edge after
+Initialization                 ``req_ready`` and ``axi_rready`` low for at least 64 cycles after ``rst_n``
+                               rises, no output before, and ``axi_rready`` high on every edge after
+BIST outputs                   ``bist_done`` and ``bist_fail`` low from each ``rst_n`` until a BIST run,
+                               and held on every edge from the end of a run to the next BIST_START
+Hit latency                    In the ``latency`` run, at most 9 cycles when the first block is in bank
+                               0 and 11 when it is in a bank behind a spine stage, the figures of the
+                               plan's hit latency budget
 Register port                  ``reg_ack`` rises only with ``reg_req`` high, falls only after
                                ``reg_req`` falls, holds ``reg_rdata``, and does not rise while ``rst_n``
                                is low
@@ -140,9 +148,11 @@ Runs
        the power activity run
      - ``hit_sectors_per_kcycle``, ``hit_stream_start_ns``, ``hit_stream_end_ns``
    * - ``latency``
-     - Single hits in an idle cache (STATUS.IDLE read first): random
-       footprints and lone one-sector blocks, each waited for. Fails above 12
-       cycles
+     - Single hits in an idle cache (STATUS.IDLE read first): 12 random
+       footprints, then 17 lone one-sector blocks in each bank, so that the
+       head of every wait queue passes each of its entries. Each hit is held
+       to the latency budget of its first block's bank, and the run fails
+       above 12 cycles
      - ``hit_latency_cycles``
    * - ``miss``
      - Orderings that the bank models and the design review's R1 guard
@@ -152,13 +162,18 @@ Runs
        request. One absent block two and three times back to back, two absent
        blocks of one set, overlapping footprints, five misses on one set (the
        fifth allocates nothing until a way completes), one-sector lines with
-       300 to 500 cycle answers to fill the fill tables, then 160 random
-       footprints, some across the wrap at 8191
+       300 to 500 cycle answers to fill the fill tables. Then, bank by bank,
+       20 lone one-sector misses with the data reads held until all 16 fill
+       table rows are taken, and 40 more while the rows free in random order.
+       Then 160 random footprints, some across the wrap at 8191
      -
    * - ``meta``
-     - A metadata error answer while a group waits (its blocks must be error
-       blocks), the line read again, then 120 footprints over many tiles with
-       6% metadata error answers. AXI_ERR, then CLEAR_ERR
+     - Four tiles of one metadata set touched in turn, where every miss must
+       replace the way that was not used last (the plan's metadata
+       replacement rule), counted in metadata reads. A metadata error answer
+       while a group waits (its blocks must be error blocks), the line read
+       again, then 120 footprints over many tiles with 6% metadata error
+       answers. AXI_ERR, then CLEAR_ERR
      -
    * - ``backpressure``
      - Mixed traffic (10% bad codes, 1% error answers, wrapping slot) under
@@ -166,16 +181,20 @@ Runs
        during the traffic of each phase
      -
    * - ``bist``
-     - BIST in an idle cache, after which the warmed window must be read
-       again.   ` BIST with traffic in flight, written together with
-       INVAL_ALL and CLEAR_ERR. BIST_START written while an INVAL_ALL waits
+     - BIST in an idle cache with intermittent faults in ``u_bank3.u_data5``
+       and ``u_front.u_mtag0``, which must fail. The warmed window must then
+       be read again. BIST with traffic in flight, written together with
+       INVAL_ALL and CLEAR_ERR, where every instance must pass and
+       ``bist_fail`` must fall. BIST_START written while an INVAL_ALL waits
        must be ignored
-     - `bist_cycles``
+     - ``bist_cycles``
    * - ``bist_fault``
-     - BIST with read bit 0 stuck in banks 1 to 3, in every SRAM of bank 0
-       but ``u_tag0`` and ``u_data0``, and in ``u_mtag1`` and ``u_mdata1``:
-       exactly those 48 instances fail and the four others (one of each type)
-       pass. Then ``rst_n`` clears the results and the outputs
+     - Two BIST runs with every fault kind of the SRAM models: stuck bits in
+       banks 1 to 3, and one kind in each SRAM of bank 0 but ``u_tag0`` and
+       ``u_data0`` and in ``u_mtag1`` and ``u_mdata1``. Exactly those 48
+       instances fail the first run and the four others (one of each type)
+       pass. The second run fails the same instances but the intermittent
+       one. Then ``rst_n`` clears the results and the outputs
      -
    * - ``reset_core``
      - ``rst_n`` alone with reads outstanding and beats waiting, 0.6 ns after
@@ -192,8 +211,10 @@ Runs
      -
    * - ``registers``
      - ID, CONTROL, STATUS and unlisted addresses, writes to read-only and
-       unlisted addresses, address bits 1:0, frame table read-back, INVAL_REF
-       of a rewritten slot (new data, other slot still cached), INVAL_ALL
+       unlisted addresses, address bits 1:0, frame table read-back. Four
+       slots fill every way of one window, then INVAL_REF of a rewritten
+       slot and of a second slot, each of which must leave the other three
+       slots cached with no data read. INVAL_ALL
        alone and over INVAL_REF, a command during traffic, AXI_ERR, META_ERR
        and CLEAR_ERR
      -
@@ -243,12 +264,37 @@ cycle with ``ce_in`` low. Every word starts as all ones, so a tag word that
 the initialization walk misses looks valid with an all-ones tag (slot 15,
 block coordinates 8176 and up), which the wrapping traffic requests.
 
-``+fault=PATH,PATH`` sticks read bit 0 at one in every instance whose path
+``+fault=KIND:PATH,KIND:PATH`` gives a fault to every instance whose path
 holds one of the names as whole hierarchy levels, so ``u_bank2.u_data5``
-names one SRAM and ``u_bank1`` all twelve of that bank. Before the
-comparison, netlist escapes are removed and a generate block's
-``g_data[5].u_data`` is written ``u_data5``. Every instance runs the same
-code, and nothing else depends on the instance.
+names one SRAM and ``u_bank1`` all twelve of that bank. A name without a
+kind gets ``sa1``. Before the comparison, netlist escapes are removed and a
+generate block's ``g_data[5].u_data`` is written ``u_data5``. An instance
+named twice is an error. Every instance runs the same code, and nothing
+else depends on the instance.
+
+=============  ==============================================================  ===============================
+Kind           Fault                                                           Found by
+=============  ==============================================================  ===============================
+``sa1``        Read bit 0 stuck at one                                         Every read of 0
+``sa0``        Read bit 0 stuck at zero                                        Every read of 1
+``tf``         A write of 1 over a stored 0 in bit 0 is lost                   A read of 1 after its write
+``once``       The first write of all ones over a word of all zeros loses      The first BIST run only
+               bit 0, once in a simulation
+``af``         A write to an address with its top bit set also writes the      Descending elements
+               word with that bit clear
+``rise_up``    A write that raises bit 0 of word 1 sets bit 0 of word 2        Ascending read 0, write 1
+``fall_up``    A write that clears bit 0 of word 1 clears bit 0 of word 2      Ascending read 1, write 0
+``rise_down``  A write that raises bit 0 of word 1 sets bit 0 of word 0        Descending read 0, write 1
+``fall_down``  A write that clears bit 0 of word 1 clears bit 0 of word 0      Descending read 1, write 0
+=============  ==============================================================  ===============================
+
+Each of the four coupling kinds is found by exactly one element of March
+C-, so a march that runs any element in the wrong direction leaves its
+instance passing. Functional data is never a solid word, so the ``once``
+fault shows only under BIST. It can therefore sit in the ``bist`` run,
+where traffic follows, and the run's second BIST must pass and clear the
+fail bit. The testbench reads the kinds from the same plusarg and expects
+exactly the named instances to fail.
 
 Results
 -------

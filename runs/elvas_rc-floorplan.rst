@@ -35,13 +35,13 @@ x 114.21 um, front end 88.56 x 93.96 um). The cut count then rose from 1,738
 to 1,806 nets when the top's own scan chains grew from 16 to 52, so the
 spine went from 68.31 to 71.01 um.
 
-======================  ==================  ==================  ==================
-Figure                  Plan sizes          Bank 178.2 x 113.4  Current
-======================  ==================  ==================  ==================
-Bounding box (um)       639.576 x 359.64    664.2 x 376.38      664.308 x 383.4
-Spine (um)              68.31               68.31               71.01
-Die area of the L (um2) 172,513             187,494             191,022
-======================  ==================  ==================  ==================
+========================  ==================  ==================  ==================
+Figure                    Plan sizes          Bank 178.2 x 113.4  Current
+========================  ==================  ==================  ==================
+Bounding box (um)         639.576 x 359.64    664.2 x 376.38      664.308 x 383.4
+Spine (um)                68.31               68.31               71.01
+Die area of the L (um2)   172,513             187,494             191,022
+========================  ==================  ==================  ==================
 
 Power grid
 ----------
@@ -92,7 +92,8 @@ legalization (``regions.tcl``), which then took 18 s with no failure.
 Not checked
 -----------
 
-The scan chains are swapped to SDFH (13,418 flops) but not stitched, since
-the stitching script numbers the chains from ``scan_in[0]`` and the top's
-stitched chains are ``scan_in[126]`` to ``scan_in[175]``. The grid's via spacing above M6 is not
+The first runs swapped the flops to SDFH (13,418) without stitching them,
+since the stitching script then numbered the chains from ``scan_in[0]``.
+It now takes a first chain, and the last run stitched ``scan_in[126]`` to
+``scan_in[175]`` (see the placement record). The grid's via spacing above M6 is not
 checked against the kit's rules, and no IR-drop analysis was run.

@@ -11,3 +11,13 @@ front-place-3,rc_front,3_place,6.4,0.0,11.5,,,2224.6,14981,partitions_place.rst
 bank-cts-1,rc_bank,4_1_cts (failed),-215.5,,-53.7,,,,,bank_cts.rst
 bank-cts-2,rc_bank,4_cts,-94.8,-4067.3,-14.7,,,4913.6,27457,bank_cts.rst
 bank-place-4,rc_bank,3_place,4.7,0.0,9.9,,,4257.1,22665,partitions_place.rst
+elvas_rc-floorplan-1,elvas_rc,2_1_floorplan (failed MPL-0034),,,,,,,,elvas_rc-floorplan.rst
+elvas_rc-floorplan-2,elvas_rc,2_4_floorplan_pdn (stopped),,,,,,,,elvas_rc-floorplan.rst
+elvas_rc-place-0a,elvas_rc,3_3_place_gp (failed GPL-0301),,,,,,,,elvas_rc-floorplan.rst
+elvas_rc-place-0b,elvas_rc,3_3_place_gp (failed GPL-0304),,,,,,,,elvas_rc-floorplan.rst
+elvas_rc-place-0c,elvas_rc,3_5_place_dp (failed DPL-0036),,,,,,,,elvas_rc-floorplan.rst
+elvas_rc-place-1,elvas_rc,3_place,-121.3,-3083.5,,,,9365.8,48525,elvas_rc-place.rst
+elvas_rc-place-2,elvas_rc,3_place,-166.1,-267.7,,,,8204.5,44527,elvas_rc-place.rst
+elvas_rc-place-3,elvas_rc,3_place (no timing-driven placement),-602.0,-7321.6,,,,,,elvas_rc-place.rst
+elvas_rc-place-4,elvas_rc,3_place,-166.1,-267.7,,,,8204.5,44527,elvas_rc-place.rst
+elvas_rc-place-5,elvas_rc,3_place,-176.7,-291.0,,,,8328.1,45232,elvas_rc-place.rst

@@ -267,6 +267,28 @@ module elvas_rc_tb;
     beats_seen = u_model.beats_done;
   end
 
+  // bist_done and bist_fail hold between runs, cleared by rst_n
+  bit   bist_known = 1'b0;
+  logic bist_done_expected = 1'b0;
+  logic bist_fail_expected = 1'b0;
+
+  always @(negedge rst_n) begin
+    bist_known = 1'b0;
+  end
+
+  always @(posedge rst_n) begin
+    bist_known = 1'b1;
+    bist_done_expected = 1'b0;
+    bist_fail_expected = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && bist_known && (bist_done !== bist_done_expected || bist_fail !== bist_fail_expected)) begin
+      fail($sformatf("bist_done %b bist_fail %b changed outside a BIST run, expected %b %b", bist_done, bist_fail,
+                     bist_done_expected, bist_fail_expected));
+    end
+  end
+
   // register access
 
   task automatic reg_write(logic [15:0] address, logic [31:0] value);
@@ -454,10 +476,10 @@ module elvas_rc_tb;
     end
   endtask
 
-  // first column from x0 on whose block has the wanted code
-  function automatic int find_block(int slot, int x0, int y, int code);
+  // first column from x0 on whose block has the wanted code, and the wanted parity unless it is -1
+  function automatic int find_block(int slot, int x0, int y, int code, int parity = -1);
     for (int x = x0; x < x0 + 4000; x++) begin
-      if (u_model.code_of(slot, 13'(x % 8192), 13'(y)) == 4'(code)) begin
+      if (u_model.code_of(slot, 13'(x % 8192), 13'(y)) == 4'(code) && (parity < 0 || x % 2 == parity)) begin
         return x % 8192;
       end
     end
@@ -551,21 +573,41 @@ module elvas_rc_tb;
     return '0;
   endfunction
 
-  function automatic logic [63:0] fault_bits();
+  // BIST instance numbers named by +fault=[KIND:]PATH[,...], all of them or only the intermittent (once) ones
+  function automatic logic [63:0] fault_bits(bit once_only);
     string list;
+    string entry;
+    string kind;
     logic [63:0] bits;
+    logic [63:0] every;
     logic [63:0] named;
     int start;
     bits = '0;
+    every = '0;
     if ($value$plusargs("fault=%s", list)) begin
       start = 0;
       for (int i = 0; i <= list.len(); i++) begin
         if (i == list.len() || list[i] == ",") begin
-          named = instance_bits(list.substr(start, i - 1));
-          if (named == '0) begin
-            fail($sformatf("fault name %s names no SRAM instance", list.substr(start, i - 1)));
+          entry = list.substr(start, i - 1);
+          kind = "sa1";
+          for (int c = entry.len() - 1; c >= 0; c--) begin
+            if (entry[c] == ":") begin
+              kind = entry.substr(0, c - 1);
+              entry = entry.substr(c + 1, entry.len() - 1);
+              break;
+            end
           end
-          bits = bits | named;
+          named = instance_bits(entry);
+          if (named == '0) begin
+            fail($sformatf("fault name %s names no SRAM instance", entry));
+          end
+          if ((every & named) != '0) begin
+            fail($sformatf("fault name %s names an instance twice", entry));
+          end
+          every = every | named;
+          if (!once_only || kind == "once") begin
+            bits = bits | named;
+          end
           start = i + 1;
         end
       end
@@ -585,6 +627,7 @@ module elvas_rc_tb;
     bit written;
     bit done_low;
     $display("progress: BIST started, idle %0b", idle);
+    bist_known = 1'b0;
     written = 1'b0;
     fork
       begin
@@ -656,6 +699,9 @@ module elvas_rc_tb;
     if (bist_done !== 1'b1 || bist_fail !== (expected != '0)) begin
       fail($sformatf("bist_done %b bist_fail %b after BIST", bist_done, bist_fail));
     end
+    bist_done_expected = 1'b1;
+    bist_fail_expected = (expected != '0);
+    bist_known = 1'b1;
   endtask
 
   // runs
@@ -699,9 +745,30 @@ module elvas_rc_tb;
     $display("FIGURE hit_stream_end_ns %0d", longint'(u_model.measured_last_ns));
   endtask
 
+  // hit latency that the plan's budget gives: bank 0 first, or a bank behind a spine stage
+  function automatic longint latency_budget(int x, int y);
+    return (x % 2 == 0 && y % 2 == 0) ? 9 : 11;
+  endfunction
+
+  task automatic check_latency(int x, int y, string what, inout longint worst);
+    longint budget;
+    budget = latency_budget(x, y);
+    $display("progress: hit latency %0d cycles for %s in bank %0d", u_model.last_latency, what, 2 * (y % 2) + x % 2);
+    if (u_model.last_latency > budget) begin
+      fail($sformatf("hit latency %0d cycles for %s starting in bank %0d, above the %0d of the latency budget",
+                     u_model.last_latency, what, 2 * (y % 2) + x % 2, budget));
+    end
+    if (u_model.last_latency > worst) begin
+      worst = u_model.last_latency;
+    end
+  endtask
+
   // first beat of a hit in an idle cache
   task automatic test_latency();
     longint worst;
+    int lone_x [$];
+    int lone_y [$];
+    request_t request;
     program_frames();
     warm(5, 2048, 1024, 16);
     wait_drain("warm-up");
@@ -712,27 +779,35 @@ module elvas_rc_tb;
       expect_status(32'h3, 32'h1, "idle before the hit");
       reads_before = u_model.reads;
       send_random(5, 2048, 1024, 16, 16, 16);
+      request = unpack_request(u_driver.queue[u_driver.queue.size() - 1]);
       wait_drain("hit");
       if (u_model.reads != reads_before) begin
         fail("a request of the warmed window missed");
       end
-      $display("progress: hit latency %0d cycles", u_model.last_latency);
-      if (u_model.last_latency > worst) begin
-        worst = u_model.last_latency;
-      end
+      check_latency(int'(request.bx), int'(request.by), "a footprint", worst);
     end
-    // lone one-sector footprints, whose sector must go out in lane 0 alone
-    for (int y = 1024; y < 1040; y++) begin
-      for (int x = 2048; x < 2064; x++) begin
-        if (good_count(5, x, y) == 1 && (x + y) % 3 == 0) begin
-          wait_cycles(30);
-          send(5, x, y, 1, 1);
-          wait_drain("lone one-sector hit");
-          $display("progress: hit latency %0d cycles for a lone one-sector block", u_model.last_latency);
-          if (u_model.last_latency > worst) begin
-            worst = u_model.last_latency;
+
+    // lone one-sector blocks, whose sector goes out in lane 0 alone; 17 per bank walk
+    // the head of its wait queue over every entry
+    for (int bank = 0; bank < 4; bank++) begin
+      lone_x.delete();
+      lone_y.delete();
+      for (int y = 1024 + bank / 2; y < 1040; y += 2) begin
+        for (int x = 2048 + bank % 2; x < 2064; x += 2) begin
+          if (good_count(5, x, y) == 1) begin
+            lone_x.push_back(x);
+            lone_y.push_back(y);
           end
         end
+      end
+      if (lone_x.size() == 0) begin
+        fail($sformatf("no one-sector block in bank %0d of the window", bank));
+      end
+      for (int k = 0; k < 17; k++) begin
+        wait_cycles(30);
+        send(5, lone_x[k % lone_x.size()], lone_y[k % lone_y.size()], 1, 1);
+        wait_drain("lone one-sector hit");
+        check_latency(lone_x[k % lone_x.size()], lone_y[k % lone_y.size()], "a lone one-sector block", worst);
       end
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
@@ -743,11 +818,11 @@ module elvas_rc_tb;
 
   // one sector of a missing line arrives, then a second lookup joins the fill (design review R1)
   task automatic scenario_early_sector(input int slot, input int y, ref int column, input int code, input int first,
-                                       input bit error);
+                                       input bit error, input int parity = -1);
     int x;
     int filler;
     logic [39:0] address [4];
-    x = find_block(slot, column, y, code);
+    x = find_block(slot, column, y, code, parity);
     column = x + 1;
     $display("progress: sector %0d of a %0d-sector line first, error %0b, then a join (x %0d y %0d)", first, code,
              error, x, y);
@@ -827,10 +902,10 @@ module elvas_rc_tb;
   endtask
 
   // a second line of a set must not take the way of a pending one
-  task automatic scenario_pending_way(input int slot, input int y, ref int column);
+  task automatic scenario_pending_way(input int slot, input int y, ref int column, input int parity = -1);
     int x;
     int other;
-    x = find_block(slot, column, y, 1);
+    x = find_block(slot, column, y, 1, parity);
     other = x + 16;
     while (good_count(slot, other, y) != 1) begin
       other += 16;
@@ -848,6 +923,85 @@ module elvas_rc_tb;
     u_axi.hold = 1'b0;
     u_axi.release_all();
     wait_drain("two lines of one set");
+  endtask
+
+  // Hold one-sector misses in the rows below the given one, so that a line of up to four
+  // sectors takes that row. The one-sector lines are answered and leave. One sector of the
+  // long line arrives and a second lookup joins the row, then the others but the last arrive
+  // with errors and a third lookup joins, then the last sector arrives. A lost error flag
+  // shows as flipped data.
+  task automatic scenario_join_row(input int slot, input int y0, input int parity, input int row, ref int column);
+    int x [$];
+    int y [$];
+    int count;
+    int long_x;
+    int long_y;
+    int first;
+    int late;
+    logic [39:0] address [4];
+    count = (16 - row < 4) ? 16 - row : 4;
+    $display("progress: a %0d-sector line and its join in fill table row %0d", count, row);
+
+    // take blocks from four rows of a tile, so that few metadata lines are read
+    long_x = -1;
+    if (column % 2 != parity) begin
+      column++;
+    end
+    while (x.size() < row || long_x < 0) begin
+      for (int dy = 0; dy < 8; dy += 2) begin
+        if (x.size() < row && good_count(slot, column, y0 + dy) == 1) begin
+          x.push_back(column);
+          y.push_back(y0 + dy);
+        end else if (long_x < 0 && good_count(slot, column, y0 + dy) == count) begin
+          long_x = column;
+          long_y = y0 + dy;
+        end
+      end
+      column += 2;
+    end
+    for (int s = 0; s < count; s++) begin
+      address[s] = u_model.sector_address(slot, 13'(long_x), 13'(long_y), s);
+    end
+    u_axi.hold = 1'b1;
+    foreach (x[i]) begin
+      send(slot, x[i], y[i], 1, 1);
+    end
+    send(slot, long_x, long_y, 1, 1);
+    open_block(slot, long_x, long_y, "line in a chosen row");
+    foreach (x[i]) begin
+      u_axi.release_read(1'b0, u_model.sector_address(slot, 13'(x[i]), 13'(y[i]), 0));
+    end
+    for (int i = 0; u_model.blocks_waiting() > 1; i++) begin
+      @(posedge clk);
+      if (i > 4000) begin
+        fail("one-sector lines below a chosen row did not come back");
+      end
+    end
+    late = row % count;
+    first = (late + 1) % count;
+    u_axi.release_read(1'b0, address[first]);
+    wait_cycles(20);
+    send(slot, long_x, long_y, 1, 1);
+    wait_cycles(30);
+    for (int s = 0; s < count; s++) begin
+      if (s != late && s != first) begin
+        u_axi.force_error(1'b0, address[s]);
+        u_axi.release_read(1'b0, address[s]);
+      end
+    end
+    wait_cycles(20);
+    send(slot, long_x, long_y, 1, 1);
+    wait_cycles(30);
+
+    // the errored sectors may be read again, the others never
+    if (u_model.block_reads(slot, 13'(long_x), 13'(long_y)) > 2 * count - 2) begin
+      fail($sformatf("join of a line in row %0d: %0d reads of a %0d-sector block", row,
+                     u_model.block_reads(slot, 13'(long_x), 13'(long_y)), count));
+    end
+    u_axi.release_read(1'b0, address[late]);
+    u_axi.hold = 1'b0;
+    u_axi.release_all();
+    wait_drain("join of a line in a chosen row");
   endtask
 
   // release the last beat of a line a given number of cycles after a second lookup was accepted
@@ -879,6 +1033,24 @@ module elvas_rc_tb;
     expect_reads(slot, x, y, code, "late join");
   endtask
 
+  // lone block i of one bank: four lines in each set, so that rows taken in order share their
+  // set with three others, and new tags in each round
+  function automatic int churn_x(int bank, int round, int i);
+    return 4096 + 64 * round + 16 * (i % 4) + 2 * ((i / 4) % 8) + bank % 2;
+  endfunction
+
+  function automatic int churn_y(int bank);
+    return 4096 + bank / 2;
+  endfunction
+
+  // a lone block of one bank in one of four sets, with one of eight tags, so lines hit, join,
+  // evict and wait for pending ways
+  task automatic send_crowd(int bank);
+    int set;
+    set = rand_range(0, 3);
+    send(13, 4096 + 16 * rand_range(0, 7) + 2 * (set % 2) + bank % 2, 4096 + 2 * (set / 2) + bank / 2, 1, 1);
+  endtask
+
   // lookups that meet in a bank
   task automatic test_miss();
     int column;
@@ -896,6 +1068,12 @@ module elvas_rc_tb;
     scenario_early_sector(1, 2050, column, 2, 0, 1'b1);
     scenario_error_not_kept(1, 2053, column);
     scenario_pending_way(1, 2057, column);
+
+    // a join of a four-sector line and two pending lines of one set, in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      scenario_early_sector(1, 2060 + bank / 2, column, 4, bank, 1'b0, bank % 2);
+      scenario_pending_way(1, 2062 + bank / 2, column, bank % 2);
+    end
 
     // the last beat of a pending line at every distance from a second lookup
     $display("progress: late joins");
@@ -919,6 +1097,15 @@ module elvas_rc_tb;
     send(1, x, 2054, 1, 1);
     wait_drain("three lookups of one absent block");
     expect_reads(1, x, 2054, 2, "three lookups of one absent block");
+
+    // two groups of one absent metadata line back to back, where the second waits and hits
+    send(2, 3000, 3000, 1, 1);
+    send(2, 3001, 3000, 1, 1);
+    wait_drain("two lookups of one absent metadata line");
+    if (u_model.line_reads(2, 13'd3000, 13'd3000) != 1) begin
+      fail($sformatf("two groups of one absent metadata line read it %0d times",
+                     u_model.line_reads(2, 13'd3000, 13'd3000)));
+    end
 
     // two absent blocks of one set back to back
     x = column + 64;
@@ -957,7 +1144,19 @@ module elvas_rc_tb;
     for (int k = 0; k < 5; k++) begin
       send(2, x + 16 * k, 1536, 1, 1);
     end
-    wait_cycles(600);
+
+    // each block waits for its own metadata line first, so wait for the reads themselves
+    for (int k = 0; k < 4; k++) begin
+      open_block(2, x + 16 * k, 1536, "four pending ways");
+    end
+    for (int i = 0; u_model.line_reads(2, 13'(x + 64), 13'd1536) == 0 ||
+                    u_axi.is_pending(1'b1, u_model.line_address(2, 13'(x + 64), 13'd1536)); i++) begin
+      @(posedge clk);
+      if (i > 4000) begin
+        fail("the metadata line of the fifth block was not answered");
+      end
+    end
+    wait_cycles(200);
     for (int k = 0; k < 4; k++) begin
       expect_reads(2, x + 16 * k, 1536, good_count(2, x + 16 * k, 1536), "four pending ways");
     end
@@ -974,6 +1173,58 @@ module elvas_rc_tb;
       send(9, 1024 + 8 * i, 3072, 8, 8);
     end
     wait_drain("fill tables full");
+
+    // lone one-sector blocks of one bank take every fill table row and queue entry twice,
+    // then lookups of longer lines crowd a few sets while rows free in random order
+    $display("progress: fill table churn in each bank");
+    u_axi.latency_min = 40;
+    u_axi.latency_max = 400;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        u_axi.hold = 1'b1;
+        for (int i = 0; i < 20; i++) begin
+          send(12, churn_x(bank, round, i), churn_y(bank), 1, 1);
+        end
+        for (int i = 0; i < 5000 && u_axi.held_data_reads() < 16; i++) begin
+          @(posedge clk);
+        end
+        $display("progress: bank %0d holds %0d fill reads", bank, u_axi.held_data_reads());
+        wait_cycles(50);
+
+        // answer the rows in the order they were taken, then in the reverse order, so every
+        // row sees a beat of another line of its set while it waits
+        for (int k = 0; k < 16; k++) begin
+          int i;
+          i = (round == 0) ? k : 15 - k;
+          u_axi.release_read(1'b0, u_model.sector_address(12, 13'(churn_x(bank, round, i)), 13'(churn_y(bank)), 0));
+          wait_cycles(4);
+        end
+        u_axi.hold = 1'b0;
+        u_axi.release_all();
+        wait_drain("fill table full");
+      end
+
+      // lines of one to four sectors, some answered with errors, in a slot of their own
+      code_weight = '{25, 25, 25, 25, 0};
+      u_axi.data_error_permille = 20;
+      u_model.data_error_window = 400 + 64;
+      for (int i = 0; i < 200; i++) begin
+        send_crowd(bank);
+      end
+      wait_drain("fill table churn");
+      u_axi.data_error_permille = 0;
+      u_model.data_error_window = 400;
+
+      // a longer line and its join in every fill table row
+      u_axi.latency_min = 5;
+      u_axi.latency_max = 30;
+      for (int row = 0; row < 15; row++) begin
+        scenario_join_row(13, 4200 + bank / 2, bank % 2, row, column);
+      end
+      u_axi.latency_min = 40;
+      u_axi.latency_max = 400;
+      code_weight = '{1, 0, 0, 0, 0};
+    end
     code_weight = '{10, 20, 30, 40, 0};
     u_axi.latency_min = 20;
     u_axi.latency_max = 200;
@@ -991,10 +1242,41 @@ module elvas_rc_tb;
     wait_drain("random traffic");
   endtask
 
+  // one block in tile column 24 + 8 * line of each of the 64 metadata sets, after which
+  // every such metadata line must have been read the given number of times
+  task automatic meta_touch(int slot, int line, int expected, string what);
+    for (int set = 0; set < 64; set++) begin
+      send(slot, 1536 + 64 * line + 8 * (set % 8), 1600 + 8 * (set / 8), 1, 1);
+    end
+    wait_drain(what);
+    for (int set = 0; set < 64; set++) begin
+      if (u_model.line_reads(slot, 13'(1536 + 64 * line + 8 * (set % 8)), 13'(1600 + 8 * (set / 8))) != expected) begin
+        fail($sformatf("%s: metadata line of set %0d read %0d times, expected %0d", what, set,
+                       u_model.line_reads(slot, 13'(1536 + 64 * line + 8 * (set % 8)), 13'(1600 + 8 * (set / 8))),
+                       expected));
+      end
+    end
+  endtask
+
   // metadata misses and metadata error answers
   task automatic test_meta();
     logic [39:0] line;
     program_frames();
+    u_axi.latency_min = 20;
+    u_axi.latency_max = 150;
+
+    // four tiles of every metadata set: a miss replaces the way not used last, and a hit
+    // or a fill makes its way the last used
+    $display("progress: metadata replacement in every set");
+    u_axi.latency_min = 5;
+    u_axi.latency_max = 20;
+    meta_touch(6, 0, 1, "first lines");
+    meta_touch(6, 1, 1, "second lines");
+    meta_touch(6, 2, 1, "third lines, which replace the first");
+    meta_touch(6, 1, 1, "hits on the second lines");
+    meta_touch(6, 3, 1, "fourth lines, which replace the third");
+    meta_touch(6, 1, 1, "second lines after two replacements");
+    meta_touch(6, 2, 2, "third lines after their replacement");
     u_axi.latency_min = 20;
     u_axi.latency_max = 150;
 
@@ -1090,17 +1372,24 @@ module elvas_rc_tb;
     burst_permille = 0;
   endtask
 
-  // BIST with every SRAM passing, then traffic
+  // BIST in an idle cache, where only intermittent faults may fail, then traffic
   task automatic test_bist();
     logic [31:0] status;
+    logic [63:0] first;
     int reads_before;
+    first = fault_bits(1'b0);
+    if (first != fault_bits(1'b1)) begin
+      fail("test=bist takes only intermittent (once) faults, since traffic follows");
+    end
     program_frames();
     u_axi.latency_min = 20;
     u_axi.latency_max = 80;
     warm(6, 320, 320, 16);
     wait_drain("warm-up");
 
-    run_bist('0, 1'b1, 1'b1);
+    // the intermittent faults fail this run only
+    $display("progress: expecting BIST fails 0x%013h", first);
+    run_bist(first, 1'b1, 1'b1);
 
     // BIST cleared every line, so the window is read again
     $display("progress: traffic after BIST");
@@ -1147,14 +1436,19 @@ module elvas_rc_tb;
     end
   endtask
 
-  // BIST with faults, then a core reset clears the results
+  // BIST with faults twice, then a core reset clears the results
   task automatic test_bist_fault();
     logic [63:0] expected;
-    expected = fault_bits();
+    expected = fault_bits(1'b0);
     if (expected == '0) begin
-      fail("test=bist_fault needs +fault=PATH[,PATH]");
+      fail("test=bist_fault needs +fault=[KIND:]PATH[,...]");
     end
     $display("progress: expecting BIST fails 0x%013h", expected);
+    run_bist(expected, 1'b1, 1'b0);
+
+    // a second run sets the fail bits again, all but the intermittent ones
+    expected = expected & ~fault_bits(1'b1);
+    $display("progress: second run, expecting BIST fails 0x%013h", expected);
     run_bist(expected, 1'b1, 1'b0);
 
     $display("progress: core reset clears the BIST results");
@@ -1270,6 +1564,7 @@ module elvas_rc_tb;
     // rst_n in the middle of a BIST run
     program_frames();
     $display("progress: rst_n during BIST");
+    bist_known = 1'b0;
     reg_write(REG_CONTROL, CTRL_BIST_START);
     wait_cycles(800);
     core_reset(10);
@@ -1386,28 +1681,69 @@ module elvas_rc_tb;
     check_frames("frame table after an unaligned write");
     program_frames();
 
-    // slots 1 and 2 share a window of block coordinates
+    // two slots share a window whose metadata lines avoid set 0, so a clearing walk must
+    // read every set it clears
     $display("progress: INVAL_REF");
+    warm(1, 648, 648, 16);
+    warm(2, 648, 648, 16);
+    wait_drain("warm-up");
+    fresh = pick_frame(1);
+    fresh.data_base[34:25] = fresh.data_base[34:25] ^ 10'h2AA;
+    fresh.meta_base[28:5] = fresh.meta_base[28:5] ^ 24'hA5A5A5;
+    write_frame(1, fresh);
+    command(CTRL_INVAL_REF | (32'd1 << 4), "INVAL_REF");
+    reads_before = u_model.reads;
+    warm(2, 648, 648, 16);
+    wait_drain("slot 2 after INVAL_REF of slot 1");
+    if (u_model.reads != reads_before) begin
+      fail($sformatf("INVAL_REF of slot 1 cleared data or metadata lines of slot 2 (%0d reads)",
+                     u_model.reads - reads_before));
+    end
+    warm(1, 648, 648, 16);
+    wait_drain("slot 1 after INVAL_REF");
+    if (u_model.line_reads(1, 13'd648, 13'd648) == 0) begin
+      fail("slot 1 kept its metadata after INVAL_REF");
+    end
+    command(CTRL_INVAL_ALL, "INVAL_ALL");
+
+    // four slots share a window of block coordinates, so every way of every set is valid
     warm(1, 640, 640, 16);
     warm(2, 640, 640, 16);
+    warm(10, 640, 640, 16);
+    warm(11, 640, 640, 16);
     wait_drain("warm-up");
 
-    // a new frame in slot 1
+    // a new frame in slot 1, whose clearing must leave the other three ways as they were
     fresh = pick_frame(1);
     fresh.data_base[34:25] = fresh.data_base[34:25] ^ 10'h155;
     fresh.meta_base[28:5] = fresh.meta_base[28:5] ^ 24'h5A5A5A;
     write_frame(1, fresh);
     command(CTRL_INVAL_REF | (32'd1 << 4), "INVAL_REF");
-    reads_before = u_model.reads;
+    reads_before = u_model.data_reads;
     warm(2, 640, 640, 16);
-    wait_drain("slot 2 after INVAL_REF of slot 1");
-    if (u_model.reads != reads_before) begin
-      fail("INVAL_REF of slot 1 cleared lines of slot 2");
+    warm(10, 640, 640, 16);
+    warm(11, 640, 640, 16);
+    wait_drain("slots 2, 10 and 11 after INVAL_REF of slot 1");
+    if (u_model.data_reads != reads_before) begin
+      fail($sformatf("INVAL_REF of slot 1 cleared or changed lines of slots 2, 10 and 11 (%0d data reads)",
+                     u_model.data_reads - reads_before));
     end
     warm(1, 640, 640, 16);
     wait_drain("slot 1 after INVAL_REF");
-    if (u_model.reads == reads_before) begin
+    if (u_model.data_reads == reads_before) begin
       fail("slot 1 hit after INVAL_REF");
+    end
+
+    // clear the third way too, so every way has been kept by some clearing
+    command(CTRL_INVAL_REF | (32'd10 << 4), "INVAL_REF of slot 10");
+    reads_before = u_model.data_reads;
+    warm(1, 640, 640, 16);
+    warm(2, 640, 640, 16);
+    warm(11, 640, 640, 16);
+    wait_drain("slots 1, 2 and 11 after INVAL_REF of slot 10");
+    if (u_model.data_reads != reads_before) begin
+      fail($sformatf("INVAL_REF of slot 10 cleared or changed lines of slots 1, 2 and 11 (%0d data reads)",
+                     u_model.data_reads - reads_before));
     end
 
     // INVAL_ALL, alone and over INVAL_REF

@@ -168,6 +168,17 @@ module rc_axi_slave
     return 1'b0;
   endfunction
 
+  function automatic int unsigned held_data_reads();
+    int unsigned count;
+    count = 0;
+    for (int i = 0; i < pending.size(); i++) begin
+      if (!pending[i].id[12]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int unsigned pending_count();
     return pending.size();
   endfunction

@@ -76,6 +76,7 @@ module rc_ref_model
   int          read_count [logic [40:0]];
   longint      error_cycle [logic [40:0]];
   longint      reads = 0;
+  longint      data_reads = 0;
 
   // directed expectations
   bit          strict_error [logic [39:0]];
@@ -348,6 +349,9 @@ module rc_ref_model
     logic [40:0] key;
     key = {axi_arid[12], axi_araddr};
     reads++;
+    if (!axi_arid[12]) begin
+      data_reads++;
+    end
     if (axi_arid[12]) begin
       if (axi_arid[11:7] != 5'd0) begin
         fail($sformatf("metadata read ID 0x%04h has bits 11:7 set", axi_arid));

@@ -97,6 +97,9 @@ module rc_tb_protocol_check (
   // core side, sampled on every rising edge
   always @(posedge clk) begin
     cycle++;
+    if (armed && (axi_arlen != 8'd0 || axi_arsize != 3'b101 || axi_arburst != 2'b01)) begin
+      fail($sformatf("arlen %0d arsize %0d arburst %0d, which never change", axi_arlen, axi_arsize, axi_arburst));
+    end
     if (armed && !rst_n) begin
       if (req_valid && req_ready) begin
         fail("request transferred while rst_n is low");
@@ -128,8 +131,11 @@ module rc_tb_protocol_check (
     end
   end
 
-  // the tag walk covers 64 sets, so requests wait at least that long
+  // the tag walk covers 64 sets, so requests and R beats wait at least that long
   task automatic check_init();
+    if (initializing && axi_rready && cycle - release_cycle < 64) begin
+      fail($sformatf("axi_rready rose %0d cycles after rst_n was released, during initialization", cycle - release_cycle));
+    end
     if (initializing && req_ready) begin
       init_cycles = cycle - release_cycle;
       if (init_cycles < 64) begin
@@ -182,9 +188,6 @@ module rc_tb_protocol_check (
       end
     end
     if (axi_arvalid) begin
-      if (axi_arlen != 8'd0 || axi_arsize != 3'b101 || axi_arburst != 2'b01) begin
-        fail($sformatf("arlen %0d arsize %0d arburst %0d", axi_arlen, axi_arsize, axi_arburst));
-      end
       if (axi_araddr[4:0] != 5'd0) begin
         fail($sformatf("read address 0x%010h is not 32-byte aligned", axi_araddr));
       end

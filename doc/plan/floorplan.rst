@@ -55,9 +55,8 @@ the notch's horizontal edge.
 
 The die is the bounding box and the core is the L, so rows, taps and the
 power grid stop at the notch, and routing obstructions on M1 to M9 cover
-it. A true L die was tried on a small block first.
-OpenROAD accepts a polygon die and cuts the rows to it, but it marks the
-notch with a system-reserved obstruction, and the final report of the flow,
+it. A true L die was tried on a small block first. OpenROAD accepts a
+polygon die and cuts the rows to it, but it marks the notch with a system-reserved obstruction, and the final report of the flow,
 which deletes every routing obstruction before writing the DEF, then stops
 with ODB-1111. A rectangular die with an L core ran to the end, so it is
 used here. Note that the pins on the notch's edges lie inside the die box.
@@ -80,8 +79,8 @@ left: ``u_bank2``, ``u_bank0``, ``u_front``, ``u_bank3``. ``u_bank1`` is
 mirrored about the horizontal axis so that its interface edge faces up into
 the spine. Only mirroring is used, so every copy keeps its layers' preferred
 directions. A bank is also mirrored about its vertical axis when that brings
-its lookup pins nearer the front end, which is why ``u_bank3`` is MY: its
-lookup, fill request and control pins, which sit under its tag SRAMs, then
+its lookup pins nearer the front end, which is why ``u_bank3`` is MY. Its
+lookup, fill request and control pins sit under its tag SRAMs, which then
 face ``u_front``. The floorplan script takes this choice from the pins of the
 bank's abstract, so it follows the bank's pin plan. ``place_macro`` puts
 each copy on the routing tracks, which moves a copy by less than a track
@@ -93,14 +92,14 @@ Spine
 The spine spans the full width between the upper row and the lower quarter,
 from y = 191.7 um to 262.71 um. It holds the register stages of the far
 banks' lookup, fill request and response buses, and the fill broadcast with
-its two stages. Its height is set by the number
-of nets that cross its widest vertical cut, at 70% of the M4 and M6 tracks.
+its two stages. Its height is set by the number of nets that cross its
+widest vertical cut, at 70% of the M4 and M6 tracks.
 M4 has a pitch of 0.048 um and M6 of 0.064 um, so one micron of spine height
 carries ``0.7 x (1/0.048 + 1/0.064) = 25.5`` nets. The rest of the tracks is
 left to the top's own M6 straps, to detours and to the cells' pin access.
 
-The cuts are counted from the partition ports (in the partition port
-tables of the plan) and the top's connections. The fill beats to
+The cuts are counted from the plan's partition port tables and the top's
+connections. The fill beats to
 ``u_bank1`` and ``u_bank2`` share one staged bus, and the BIST broadcast is
 one bus with a copy register next to each partition.
 
@@ -155,10 +154,10 @@ edges, which leaves room for the port buffers. The legalizer keeps every
 cell that is not a member out of a region, which would strand the port and
 repair buffers that the placer puts among the members, so the regions are
 released once global placement and repair are done, and every cell is
-legalized where it stands. Every other cell of the top
-is placed in the spine: the rows of the plain channels and of the top
-strip beside the banks are removed, so the spine, the two regions and the
-strip above ``u_front`` are the only places with rows. The strip above
+legalized where it stands. Every other cell of the top is placed in the
+spine. The rows of the plain channels and of the top strip beside the
+banks are removed, so the spine, the two regions and the strip above
+``u_front`` are the only places with rows. The strip above
 ``u_front`` takes the AXI port buffers.
 
 Pins
@@ -208,10 +207,9 @@ kit's data point is a drop of 1.3% at 1.6 W/mm2 with each rail fed every
 50 um on M9, with the feed points on the straps under a 16 um pad. A mesh's
 drop grows with the power density and with the square of the feed pitch, so
 the pitch for 2.0% is ``p = 50 x sqrt((2.0 / 1.3) x (1.6 / J))`` um. The
-banks are the densest part of the L: 54 mW of SRAM power over 180.36 x
-114.21 um is 2.6 W/mm2, and with the bank's logic the plan expects 3 to 5
-W/mm2. At
-5 W/mm2, p = 35 um. The first estimate of the feed-point pitch is therefore
+banks are the densest part of the L. Their 54 mW of SRAM power over
+180.36 x 114.21 um is 2.6 W/mm2, and with the bank's logic the plan expects
+3 to 5 W/mm2. At 5 W/mm2, p = 35 um. The first estimate of the feed-point pitch is therefore
 34.56 um for each rail, every second M9 strap of the rail:
 
 * VDD at x = 4.272 + 34.56 i, y = 4.272 + 34.56 j
@@ -221,3 +219,32 @@ for every point inside the L, about 160 of each. This figure rests on the
 SRAMs' typical-only power and the plan's density, so it is an estimate. It
 is replaced by the pitch that the measured power and the top's IR-drop
 analysis give.
+
+Status
+------
+
+The floorplan has been built and the top's own cells placed and their
+scan chains stitched, with the partitions' abstracts from their placed
+databases and ideal clocks. The slack is read at the slow corner with the
+functional constraints and estimated wires, so it is an estimate.
+
+================================  ==================================
+Figure                            Placed top
+================================  ==================================
+Top cells, taps aside             45,232
+Top cell area                     8,328 um2
+Sequential cells                  13,476
+SLVT share                        9.8%
+Gather registers in the hub       10,532 of 10,532
+Scan chains                       1 on ``reg_clk`` (87 flops), 49 on
+                                  ``clk`` (at most 273)
+Setup WNS                         -176.7 ps (``axi_rready``)
+Setup TNS                         -291 ps, 15 endpoints
+Bank responses to the hub         +230.0 ps
+================================  ==================================
+
+The worst path is the AXI read ready, which starts in the register block
+in the test region, about 500 um from its pin on the top edge. The next are
+four scan outputs of ``u_bank3``, which cross the whole spine to the left
+edge within 200 ps. The clock tree, routing and the IR-drop analysis have
+not been run.

@@ -41,8 +41,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(VIEW_DI
 
 # Outline
 # The die is the bounding box of the L. The core is the L itself, so rows
-# stop at the notch, and the floorplan blocks the notch for placement and
-# routing. The sizes are derived in the floorplan chapter of the plan.
+# stop at the notch, and the floorplan blocks the notch for routing.
 export DIE_AREA = 0 0 664.308 0 664.308 383.4 0 383.4
 export CORE_AREA = 1.08 1.08 331.074 1.08 331.074 192.78 663.228 192.78 663.228 382.32 1.08 382.32
 export SPINE_HEIGHT_UM = 71.01
@@ -70,6 +69,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+
+# Scan
+# The top's own chains follow the partitions' and the two reset
+# synchronizers' chains, from scan_in[126]: one on reg_clk, the rest on clk.
+export SCAN_CHAINS = 50
+export SCAN_FIRST_CHAIN = 126
+export SCAN_DOMAINS = reg_clk 1 clk 49
+export SCAN_COLUMN_UM = 12
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

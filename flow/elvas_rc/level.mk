@@ -30,6 +30,7 @@ ELVAS_RC_RTL = rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*.
 ELVAS_RC_PORT_BUDGET_PS = 650
 
 .PHONY: elvas_rc-views elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-timing elvas_rc-image elvas_rc-early
+.PHONY: elvas_rc-cts elvas_rc-grt elvas_rc-route elvas_rc-finish
 
 # Write the partition views: from a placed database when the partition has
 # one, else from its floorplan script and planned outline
@@ -75,6 +76,10 @@ elvas_rc-place:
 	$(call elvas_rc_orfs,clean_place)
 	$(call elvas_rc_orfs,place)
 	$(MAKE) -f $(ELVAS_RC_DIR)/level.mk elvas_rc-timing
+
+# Later stages continue from the placed database
+elvas_rc-cts elvas_rc-grt elvas_rc-route elvas_rc-finish: elvas_rc-%:
+	$(call elvas_rc_orfs,$*)
 
 elvas_rc-timing:
 	ODB=$(ELVAS_RC_RESULTS)/3_place.odb SDC=$(abspath flow/elvas_rc/func.sdc) \

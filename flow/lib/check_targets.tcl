@@ -361,7 +361,7 @@ for {set chain $first_chain} {$chain < $chain_total} {incr chain} {
   set domains {}
   set ended 0
   for {set steps 0} {$steps < 100000} {incr steps} {
-    lassign [next_on_chain $net "scan_out\[$chain\]" 6] kind found
+    lassign [next_on_chain $net "scan_out\[$chain\]" 16] kind found
     if {$kind eq "port"} {
       set ended 1
       break

@@ -47,8 +47,14 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_post.tcl
+
+# Routing and final stages
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lib/route_pre.tcl
+# The SRAM views have no layout, so the GDS leaves them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*|DFFHQN[VH][24].*
 
 export SKIP_REPORT_METRICS = 1

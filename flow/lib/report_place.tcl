@@ -21,14 +21,17 @@ foreach name [dict keys $macros] {
   read_liberty $platform/lib/NLDM/$name.lib
 }
 
-# Read the real constraints and estimate wires from the placement
-# After the clock tree, the port budgets count from the tree's mean arrival.
+# Estimate wires from the placement, then read the real constraints
+# After the clock tree, the port budgets count from the tree's mean arrival,
+# so the wires must be known before the SDC picks its reference register.
+# Clock wires are estimated on M5, as the tree builder and repair saw them.
+source $platform/setRC.tcl
 if {[info exists ::env(CLOCK_TREE)]} {
   set ::clock_tree_built 1
+  set_wire_rc -clock -layer M5
 }
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
 estimate_parasitics -placement
+read_sdc $::env(SDC)
 
 # Count cells by kind and threshold
 set counts [dict create all 0 flops 0 gates 0 slvt 0 lvt 0 rvt 0 taps 0]

@@ -9,10 +9,14 @@ module fakeram7_64x28 (
   input  logic         ce_in
 );
 
-  logic [27:0] mem [0:63];
-  bit           stuck = 1'b0;
+  localparam int DEPTH = 64;
+  localparam int TOP_BIT = 5;
+
+  logic [27:0] mem [0:DEPTH-1];
   string        path = "";
   string        faults = "";
+  string        kind = "";
+  bit           spent = 1'b0;
 
   // match whole hierarchy levels of a path: this instance or one above it
   function automatic bit names(string where, string levels);
@@ -62,6 +66,11 @@ module fakeram7_64x28 (
     return result;
   endfunction
 
+  function automatic bit known(string name);
+    return name == "sa1" || name == "sa0" || name == "tf" || name == "once" || name == "af" || name == "rise_up" ||
+           name == "fall_up" || name == "rise_down" || name == "fall_down";
+  endfunction
+
   // start from all ones, which makes a stale tag word look valid
   initial begin
     foreach (mem[i]) begin
@@ -69,36 +78,110 @@ module fakeram7_64x28 (
     end
   end
 
-  // stick read bit 0 at one when +fault=PATH[,PATH] names this instance or one above it
+  // the fault that +fault=[KIND:]PATH[,...] gives this instance, stuck-at-one when no kind is given
+  function automatic string pick_kind(string where, string list);
+    string entry;
+    string entry_kind;
+    string result;
+    int start;
+    int colon;
+    result = "";
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        entry = (i > start) ? list.substr(start, i - 1) : "";
+        entry_kind = "sa1";
+        colon = -1;
+        for (int c = 0; c < entry.len(); c++) begin
+          if (entry[c] == ":") begin
+            colon = c;
+          end
+        end
+        if (colon >= 0) begin
+          entry_kind = entry.substr(0, colon - 1);
+          entry = entry.substr(colon + 1, entry.len() - 1);
+        end
+        if (names(where, entry)) begin
+          if (!known(entry_kind)) begin
+            $error("fault: unknown kind %s for %s", entry_kind, where);
+          end
+          if (result.len() > 0) begin
+            $error("fault: %s is named twice", where);
+          end
+          result = entry_kind;
+        end
+        start = i + 1;
+      end
+    end
+    return result;
+  endfunction
+
   initial begin
     path = plain($sformatf("%m"));
     if ($value$plusargs("fault=%s", faults)) begin
-      int start;
-      start = 0;
-      for (int i = 0; i <= faults.len(); i++) begin
-        if (i == faults.len() || faults[i] == ",") begin
-          if (i > start && names(path, faults.substr(start, i - 1))) begin
-            stuck = 1'b1;
-          end
-          start = i + 1;
-        end
-      end
+      kind = pick_kind(path, faults);
     end
-    if (stuck) begin
-      $display("fault: read bit 0 of %s stuck at one", path);
+    if (kind.len() > 0) begin
+      $display("fault: %s on %s", kind, path);
     end
     if ($test$plusargs("fault_paths")) begin
       $display("fault path %s from %m", path);
     end
   end
 
+  // store a word with the write faults of this instance
+  task automatic store(logic [5:0] address, logic [27:0] data);
+    logic [27:0] word;
+    logic [5:0] low;
+    word = data;
+    low = address & ~(6'(1) << TOP_BIT);
+
+    // lose a rising write of bit 0 (once: the first solid zero-to-one write only)
+    if (kind == "tf" && !mem[address][0] && data[0]) begin
+      word[0] = 1'b0;
+    end
+    if (kind == "once" && !spent && mem[address] == '0 && data == '1) begin
+      word[0] = 1'b0;
+      spent = 1'b1;
+    end
+    mem[address] <= word;
+
+    // a write with the top address bit set also lands on the word below it
+    if (kind == "af" && address[TOP_BIT]) begin
+      mem[low] <= word;
+    end
+
+    // a change of bit 0 in word 1 copies into word 2 (up) or word 0 (down)
+    if (address == 6'd1 && mem[address][0] != data[0]) begin
+      if ((kind == "rise_up" && data[0]) || (kind == "fall_up" && !data[0])) begin
+        mem[2][0] <= data[0];
+      end
+      if ((kind == "rise_down" && data[0]) || (kind == "fall_down" && !data[0])) begin
+        mem[0][0] <= data[0];
+      end
+    end
+  endtask
+
+  // read a word with the stuck bits of this instance
+  function automatic logic [27:0] fetch(logic [5:0] address);
+    logic [27:0] word;
+    word = mem[address];
+    if (kind == "sa1") begin
+      word[0] = 1'b1;
+    end
+    if (kind == "sa0") begin
+      word[0] = 1'b0;
+    end
+    return word;
+  endfunction
+
   // a write replaces the word and leaves rd_out as it was, as does a cycle without ce_in
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= wd_in;
+        store(addr_in, wd_in);
       end else begin
-        rd_out <= mem[addr_in] | 28'(stuck);
+        rd_out <= fetch(addr_in);
       end
     end
   end
