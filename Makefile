@@ -103,6 +103,7 @@ ci:
 	$(MAKE) rc_bank-check
 	$(call orfs,rc_front,synth)
 	signoff run signoff/rc_front.toml --early $(call results,rc_front)/1_2_yosys.v
+	$(MAKE) elvas_rc-views
 	$(MAKE) elvas_rc-synth
 	signoff run signoff/elvas_rc.toml --early build/elvas_rc/synth.v
 

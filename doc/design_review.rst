@@ -55,22 +55,28 @@ plusargs in ``design.json``.
        its widest cut, holds the fill broadcast and the far banks' buses
        with their register stages.
      - Top-level global route with no overflow in the spine and flat
-       timing on the far bank's buses. Not yet run.
+       timing on the far bank's buses. Not yet run. The count of the
+       widest cut gave 1,806 nets and a 71 um spine (Elvas-RC design
+       plan, section Top floorplan).
    * - R5
      - high
      - With mirroring only, one bank design cannot meet the corner region
        with both its bottom and its right edge.
      - Every partition's interface edge is horizontal and faces the spine.
        The top-row copies face down and ``u_bank1`` is mirrored to face up.
-     - Pin-side and macro-orientation check in CI on the top's floorplan.
+     - ``make elvas_rc-check`` on the placed top (run elvas_rc place-5):
+       pin edges, orientations, channels and the notch keep-out pass. It
+       runs outside CI, which does not place the top.
    * - R6
      - medium
      - At 3 to 5 W/mm2 in the banks the top grid reaches 2.4 to 2.7% of
        drop against its 2.0% share, and the plan gave no feed pitch.
      - The split stays 2.0% top and 1.0% partition. The M9 feed pitch is
        derived from the measured power, 40 um per rail or less.
-     - ``signoff`` ir at every level with the stated feed points. Not yet
-       run.
+     - ``signoff`` ir at every level with the stated feed points. The
+       front end's own run gave 1.31% against its 1.0% share (an
+       estimate on the SRAMs' typical power). The bank and the top are not
+       yet run.
    * - R7
      - high
      - Tags name a block only by its reference slot and coordinates. When a

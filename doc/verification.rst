@@ -158,19 +158,25 @@ Runs
      - Orderings that the bank models and the design review's R1 guard
        against: an early sector and a join, an error sector and a join, an
        error line read again, a second line of a set while the first is
-       pending. Late joins with the last beat 0 to 15 cycles after the second
-       request. One absent block two and three times back to back, two absent
-       blocks of one set, overlapping footprints, five misses on one set (the
-       fifth allocates nothing until a way completes), one-sector lines with
-       300 to 500 cycle answers to fill the fill tables. Then, bank by bank,
-       20 lone one-sector misses with the data reads held until all 16 fill
-       table rows are taken, and 40 more while the rows free in random order.
-       Then 160 random footprints, some across the wrap at 8191
+       pending, the first and the last again in every bank. Late joins with
+       the last beat 0 to 15 cycles after the second request. One absent
+       block two and three times back to back, two groups of one absent
+       metadata line (one metadata read), two absent blocks of one set,
+       overlapping footprints, five misses on one set (the fifth allocates
+       nothing until a way completes), one-sector lines with 300 to 500 cycle
+       answers. Then, bank by bank: 20 one-sector misses, four to a set, with
+       the data reads held until all 16 fill table rows are taken and then
+       answered in row order, and again in reverse order. 200 lookups of
+       lines of one to four sectors crowd four sets (2% error answers). In
+       every row from 0 to 14, a line of up to four sectors with two joins,
+       one after a single good sector and one after the others but the last
+       arrived with errors. Then 160 random footprints, some across the wrap
+       at 8191
      -
    * - ``meta``
-     - Four tiles of one metadata set touched in turn, where every miss must
-       replace the way that was not used last (the plan's metadata
-       replacement rule), counted in metadata reads. A metadata error answer
+     - Four tiles of each of the 64 metadata sets touched in turn, where
+       every miss must replace the way that was not used last (the plan's
+       metadata replacement rule), counted in metadata reads. A metadata error answer
        while a group waits (its blocks must be error blocks), the line read
        again, then 120 footprints over many tiles with 6% metadata error
        answers. AXI_ERR, then CLEAR_ERR
@@ -211,12 +217,13 @@ Runs
      -
    * - ``registers``
      - ID, CONTROL, STATUS and unlisted addresses, writes to read-only and
-       unlisted addresses, address bits 1:0, frame table read-back. Four
-       slots fill every way of one window, then INVAL_REF of a rewritten
-       slot and of a second slot, each of which must leave the other three
-       slots cached with no data read. INVAL_ALL
-       alone and over INVAL_REF, a command during traffic, AXI_ERR, META_ERR
-       and CLEAR_ERR
+       unlisted addresses, address bits 1:0, frame table read-back. INVAL_REF
+       of a rewritten slot next to a second slot whose metadata lines avoid
+       set 0 (no read of the second slot, a new metadata read for the first).
+       Four slots in every way of one window, then INVAL_REF of a rewritten
+       slot and of a second slot, each of which must leave the other slots
+       cached with no data read. INVAL_ALL alone and over INVAL_REF, a command
+       during traffic, AXI_ERR, META_ERR and CLEAR_ERR
      -
    * - ``errors``
      - A forced SLVERR that two requests wait for (both get the error), the
@@ -300,37 +307,80 @@ Results
 -------
 
 The table gives the RTL results of the runs as listed in ``design.json``,
-from ``signoff run signoff/elvas_rc.toml --only design,bench,coverage``.
-The whole set took 14.9 s of simulation, the longest run 4.8 s.
+from ``signoff run signoff/elvas_rc.toml --only
+lock,design,bench,coverage,mutants``. The runs took 14.8 s of simulation
+together, the longest (``miss``) 3.9 s. The bench check alone takes about
+65 s, most of it the Verilator build.
 
 ==================  ========  =======  =============================
 Run                 Result    Cycles   Figures
 ==================  ========  =======  =============================
 ``workload``        pass      13,847   1,995 sectors per 1,000 cycles
-``latency``         pass      7,930    11 cycles
-``miss``            pass      104,826
-``meta``            pass      72,806
+``latency``         pass      9,760    11 cycles
+``miss``            pass      185,651
+``meta``            pass      88,380
 ``backpressure``    pass      135,060
 ``bist``            pass      27,033   2,587 cycles
-``bist_fault``      pass      3,402
+``bist_fault``      pass      6,270
 ``reset_core``      pass      18,996
 ``reset_reg``       pass      54,184
-``registers``       pass      23,599
+``registers``       pass      31,245
 ``errors``          pass      41,990
 ``miss_rate``       pass      20,380   384 sectors per 1,000 cycles
 ==================  ========  =======  =============================
 
-Together the runs reach every line of the RTL (1,260) and 465 of its 467
-branches. ``signoff run signoff/elvas_rc.toml --only mutants`` catches 26
-of 30 mutants over all modules (bar 26) and 16 of 20 in control logic (bar
-14). Its survivors are a clock gate fed an inverted clock, the busy flag
-of a fill table, a reset of a credit stage, a bit of a rewritten tag word,
-a bypass select in a wait queue, and three fill table and commit terms
-that the traffic does not reach.
+Together the runs reach every line of the RTL (1,266) and 467 of its 469
+branches. The two branches left are the scan input of the reset
+synchronizer, which needs ``scan_en``, and an arm of the gather's sector
+step that its own conditions exclude (a lone item that is not the end of
+its block always has a second item).
+
+Mutants
+~~~~~~~
+
+``signoff run --only mutants`` draws 30 mutants over all modules (bar 26)
+and 20 in control logic (bar 14). The table gives the caught counts of the
+testbench before the checks above were added and now, on the same RTL, for
+three draws. One mutants check takes 8 to 11 minutes with four cores.
+
+======  ===========  ============  ============  ============  ============
+Seed    Run          All, before   All, now      Control,      Control, now
+                                                 before
+======  ===========  ============  ============  ============  ============
+1       ``--seed 1``  26 of 30      27 of 30      17 of 20      20 of 20
+2       ``--seed 2``  28 of 30      29 of 30      19 of 20      19 of 20
+3       ``--seed 3``  25 of 30      SEED3ALL      18 of 20      SEED3CTL
+======  ===========  ============  ============  ============  ============
+
+The survivors that are left change no port in any way that the
+specification constrains:
+
+=====  =========================================  ==========================================================
+Seed   Mutant                                     Why no test sees it
+=====  =========================================  ==========================================================
+1      Fill broadcast valids lose their reset     ``axi_rready`` falls with the synchronized reset, one edge
+                                                  before these registers are reset, so they load zero anyway
+1      Frame table word gate on an inverted       The word loads half a cycle early with the same data.
+       clock                                      Only a request for that slot during the write could see
+                                                  it, and the specification leaves that outcome free
+1      A fill table's busy summary stuck at zero  A busy row always has a waiting queue entry, which keeps
+                                                  the bank from reporting idle on its own
+2      BIST broadcast copy to bank 0 not reset    The bank registers hold the collars in functional mode
+                                                  through the reset in either case
+2      Fill request fields loaded every cycle     The front end takes them only with ``fr_valid``
+SEED3ROWS
+=====  =========================================  ==========================================================
+
+Partitions
+~~~~~~~~~~
+
+PARTITIONS
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
 
 To see the checks fail, one-line faults were put into a scratch copy of
-the RTL and every run was repeated on each. Fourteen of sixteen failed a
-run:
+the RTL and every run was repeated on each. All but one failed a run:
 
 ==========================================================  ==============================================
 Fault                                                       First failing check
@@ -346,12 +396,20 @@ Error block in lane 1 without ``out_err``                   Error block (``meta`
 META_ERR set by AXI errors                                  STATUS (``registers``)
 Register address bit 2 stuck                                Read target (``workload``)
 Bank or metadata tag walk stops at set 31                   Data or length (``miss``, wrapping slot)
-BIST march always ascending                                 Not caught
-BIST fail bits never cleared                                Not caught
+BIST march always ascending, or always descending           BIST_FAIL_HI/LO (``bist_fault``)
+Either descending element run ascending                     BIST_FAIL_HI/LO (``bist_fault``)
+Collar fail bits never cleared                              BIST_FAIL_HI/LO (``bist_fault``), STATUS
+                                                            (``bist``)
+``axi_rready`` high during initialization                   Initialization (every run)
+``axi_arlen`` nonzero while ``axi_arvalid`` is low          Read address (every run)
+Every command clears BIST_DONE                              BIST outputs (``bist``)
+Metadata hits do not mark their way as used                 Metadata reads (``meta``)
+Controller fail register not cleared by BIST_START          Not caught
 ==========================================================  ==============================================
 
-The two BIST faults are invisible to a stuck-at-one read bit, which is
-the only fault the SRAM models inject. The gate-level runs have not been
+The last fault shows only between the BIST_START write and the first
+compare of the new run, and the specification does not say what
+BIST_FAIL reads while a run is pending. The gate-level runs have not been
 made yet.
 
 Limits

@@ -21,3 +21,18 @@ elvas_rc-place-2,elvas_rc,3_place,-166.1,-267.7,,,,8204.5,44527,elvas_rc-place.r
 elvas_rc-place-3,elvas_rc,3_place (no timing-driven placement),-602.0,-7321.6,,,,,,elvas_rc-place.rst
 elvas_rc-place-4,elvas_rc,3_place,-166.1,-267.7,,,,8204.5,44527,elvas_rc-place.rst
 elvas_rc-place-5,elvas_rc,3_place,-176.7,-291.0,,,,8328.1,45232,elvas_rc-place.rst
+bank-cts-3,rc_bank,4_cts,-2.1,-3.6,17.2,,,4751.9,26998,partitions_cts.rst
+bank-cts-4,rc_bank,4_cts,-1.3,-1.8,15.7,,,4747.7,26934,partitions_cts.rst
+bank-cts-5,rc_bank,4_cts,-0.2,-0.2,18.1,,,4735.6,26768,partitions_cts.rst
+front-cts-1,rc_front,4_cts,7.5,0.0,12.4,,,2568.0,18460,partitions_cts.rst
+front-cts-2,rc_front,4_cts,7.8,0.0,12.8,,,2489.7,17384,partitions_cts.rst
+front-grt-1,rc_front,5_1_grt (failed),,,,GRT-0229,,,,partitions_route.rst
+front-grt-2,rc_front,5_1_grt,0.5,0.0,10.0,0,,,,partitions_route.rst
+bank-grt-1,rc_bank,5_1_grt (failed),,,,321,,,,partitions_route.rst
+bank-grt-2,rc_bank,5_1_grt,-8.3,-9.8,-38.7,0,,,,partitions_route.rst
+front-route-1,rc_front,6_final,0.5,0.0,-19.9,0,0,2519.5,18161,partitions_route.rst
+front-eco-2,rc_front,6_final (eco),5.2,0.0,-0.3,0,0,2525.2,18181,partitions_route.rst
+front-eco-3,rc_front,6_final (eco),4.6,0.0,3.3,0,0,2525.4,18179,partitions_route.rst
+front-eco-4,rc_front,6_eco (failed),,,,,,,,partitions_route.rst
+bank-route-1,rc_bank,6_final,-59.1,-1814.0,-25.5,0,0,4718.0,27881,partitions_route.rst
+bank-eco-1,rc_bank,6_eco (failed),,,,,,,,partitions_route.rst

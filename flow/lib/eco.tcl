@@ -64,11 +64,6 @@ foreach name $upsized {
   replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
 }
 puts "ECO: [llength $upsized] signal buffers upsized"
-
-# Split the widest nets as well
-# A few select nets fan out to about 100 pins across the band, and their
-# routed detours break the slew limit where the estimate sees none.
-set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -allow_setup_violations
@@ -111,8 +106,24 @@ puts "ECO: [llength [$block getInsts]] cells, [dict size $changed] nets to route
 global_route -end_incremental
 
 # Route the changed nets, then fill and connect the supplies
+# A pin that lost its access point (DRT-1231) next to a new cell stops the
+# router, so that pin's net loses its wires too and the route is run again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $attempt == 6} {
+    error $message
+  }
+  set separator [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+  puts "ECO: $pin_name has no access point, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
