@@ -79,8 +79,15 @@ models' one-cycle reads, not on SRAM timing.
   `signoff` run with these misses (`signoff/pending`): static drop 1.31%
   against its 1.0% share (an estimate on the SRAMs' typical power), clock
   pin slew 76.5 ps against 60 ps at 43 gated leaves, 45 slew misses at SS,
-  and 17 of 30 mutants caught at the partition level. The bank has been
-  through the clock tree and routing, with no whole run yet.
+  and 17 of 30 mutants caught at the partition level. The bank's whole run
+  missed setup by 59.1 ps at SS (51 endpoints, the wait queue's head select
+  into the response register), hold by 25.5 ps at FF (9 scan endpoints),
+  port skew (59.2 against 50 ps), clock slew (191.3 against 60 ps at 13
+  pins), 49 slew limits, a static drop of 2.13% against its 1.0% share (an
+  estimate) and 11 of 30 mutants at the partition level. The final
+  utilization is 57.6% in the bank and 55.0% in the front end against 54%
+  and 52%: the trees and hold buffers added 13 to 15% of cell area where the
+  outlines allowed 6%.
 * Not run yet: the top's clock tree, routing and drop; flat timing across
   the levels; the scan shift simulation through every chain; the
   four-state reset check; the at-speed BIST run on the netlist; `make
