@@ -75,13 +75,45 @@ route stopped on a pin it had not touched::
 
   [ERROR DRT-1231] Pin g_queue\[1\].u_queue.g_entry\[2\].entry\[12\]$_DFF_P_/SI does not have access point
 
-The split was dropped, and front-eco-3 is the front end's database. The
-bank's first sign-off and its ECO round are in the table of the runs.
+The split was dropped, and front-eco-3 is the front end's database
+(``signoff run signoff/rc_front.toml -D variant=eco``).
+
+The routed bank missed setup by 59.1 ps on 51 endpoints, all from the
+wait queue's head select into the response register, and hold by 25.5 ps
+at the fast corner on nine scan inputs inside wait queue entry 3. Its
+clock tree broke the slew limits on the leaves of entries 3 and 12 (a
+0.506 ns edge into one leaf buffer, 191 ps at 13 clock pins), and three
+port registers arrive up to 59 ps from the mean. Its ECO round repaired
+setup to +0.04 ps and hold in the flow's view, but the detailed route
+stopped on a pin next to a resized cell, twice::
+
+  [ERROR DRT-1231] Pin u_wait_queue.rsp_data\[17\]$_DFF_P_/SE does not have access point
+
+The bank's database is therefore the routed one (bank-route-1).
+
+=========================  ============  ============
+Bank, sign-off             bank-route-1  bank-eco-1/2
+=========================  ============  ============
+Setup WNS, SS (ps)         -59.1         stopped
+Setup TNS, SS (ps)         -1,814        stopped
+Hold WNS, TT / FF (ps)     -4.8 / -25.5  stopped
+Slew, pins over 0.32 ns    49            stopped
+Clock pins over 60 ps      13            stopped
+Tag to address, SS (ps)    +112.3        stopped
+Cells placed               27,881        stopped
+=========================  ============  ============
 
 Not settled
 -----------
 
-The front end's drop (1.31% against 1.0%) needs a denser grid over the tag
-SRAMs, which means a new floorplan run. The frame table's clock leaves and
-the two wide select nets need buffers split by location, which the ECO
-does not do yet.
+The drop inside each partition is over its 1.0% share at the tag SRAMs
+(front end 1.31%, bank 2.13%), which needs a denser grid over them and so
+a new floorplan run. The frame table's clock leaves, the wait queue's
+long leaves and the front end's two wide select nets need buffers split by
+location, which the ECO does not do yet. The bank's ECO needs a way past
+DRT-1231, such as padding around the cells that it resizes. Both
+partitions end over their utilization targets (bank 57.6%, front end
+55.0%), because the hold buffers (3,766 and 2,497) and the tree added 13
+and 15% to the placed cell area. Mutant scores (bank 36.7%, front end
+56.7%) belong to the bench and were not worked on here. Every figure
+that touches an SRAM rests on its typical-only view and is an estimate.

@@ -36,3 +36,4 @@ front-eco-3,rc_front,6_final (eco),4.6,0.0,3.3,0,0,2525.4,18179,partitions_route
 front-eco-4,rc_front,6_eco (failed),,,,,,,,partitions_route.rst
 bank-route-1,rc_bank,6_final,-59.1,-1814.0,-25.5,0,0,4718.0,27881,partitions_route.rst
 bank-eco-1,rc_bank,6_eco (failed),,,,,,,,partitions_route.rst
+bank-eco-2,rc_bank,6_eco (failed),,,,,,,,partitions_route.rst

@@ -106,24 +106,8 @@ puts "ECO: [llength [$block getInsts]] cells, [dict size $changed] nets to route
 global_route -end_incremental
 
 # Route the changed nets, then fill and connect the supplies
-# A pin that lost its access point (DRT-1231) next to a new cell stops the
-# router, so that pin's net loses its wires too and the route is run again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $attempt == 6} {
-    error $message
-  }
-  set separator [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-  puts "ECO: $pin_name has no access point, routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
