@@ -32,15 +32,15 @@ The runs are the ``plusargs`` entries of the ``bench`` entry in
 command appends ``+period_ns`` (the ``clk`` period, 1.0). The bench reads
 these plusargs:
 
-=================  ===============================================================
-Plusarg            Meaning
-=================  ===============================================================
-``+test=NAME``     The run to perform (table below)
-``+seed=N``        Seed of the memory contents and of the first random draws
-``+period_ns=P``   Period of ``clk`` in ns
+==================  ===============================================================
+Plusarg             Meaning
+==================  ===============================================================
+``+test=NAME``      The run to perform (table below)
+``+seed=N``         Seed of the memory contents and of the first random draws
+``+period_ns=P``    Period of ``clk`` in ns
 ``+fault=K:P,K:P``  SRAM instances, or partitions, and the fault kind of each (below)
-``+fault_paths``   Prints the path that every SRAM model matches faults against
-=================  ===============================================================
+``+fault_paths``    Prints the path that every SRAM model matches faults against
+==================  ===============================================================
 
 Every run prints ``progress:`` lines as it goes, ``FIGURE name value``
 lines for its measurements, and ends with ``BENCH PASS``. The first failed
@@ -105,8 +105,9 @@ Read targets                   A data read names a sector of a block in flight, 
                                sector of its ID. A metadata read names the line of a block in flight
                                and has ID bits 11:7 clear. No address is read twice at once
 Reads per block                Directed tests count reads: one per sector for a block twice in flight,
-                               none for lines that an invalidation of another slot must keep, and
-                               metadata reads where the replacement rule decides
+                               none for lines that an invalidation of another slot must keep or that
+                               share a set with a pending line, and metadata reads where the
+                               replacement rule decides
 Reset                          No handshake on any edge while ``rst_n`` or ``reg_rst_n`` is low, and
                                ``req_ready``, ``out_valid``, ``axi_arvalid``, ``axi_rready`` and
                                ``reg_ack`` low within 50 ps of the fall
@@ -167,9 +168,12 @@ Runs
        answers. Then, bank by bank: 20 one-sector misses, four to a set, with
        the data reads held until all 16 fill table rows are taken and then
        answered in row order, and again in reverse order. 200 lookups of
-       lines of one to four sectors crowd four sets (2% error answers). In
-       every row from 0 to 14, a line of up to four sectors with two joins,
-       one after a single good sector and one after the others but the last
+       lines of one to four sectors crowd four sets (2% error answers). Then,
+       for every row from 0 to 14 after INVAL_ALL, a line of up to four
+       sectors in that row and in way 3 of a set whose ways 0 to 2 hold
+       one-sector lines. Those lines must hit while way 3 is pending, a fifth
+       line must take another way, and the long line gets two joins, one
+       after a single good sector and one after the others but the last
        arrived with errors. Then 160 random footprints, some across the wrap
        at 8191
      -
@@ -307,17 +311,16 @@ Results
 -------
 
 The table gives the RTL results of the runs as listed in ``design.json``,
-from ``signoff run signoff/elvas_rc.toml --only
-lock,design,bench,coverage,mutants``. The runs took 14.8 s of simulation
-together, the longest (``miss``) 3.9 s. The bench check alone takes about
-65 s, most of it the Verilator build.
+from ``signoff run signoff/elvas_rc.toml --only lock,design,bench``. The
+runs took 16.4 s of simulation together, the longest (``miss``) 4.9 s.
+The bench check takes 1 to 2.5 minutes, most of it the Verilator build.
 
 ==================  ========  =======  =============================
 Run                 Result    Cycles   Figures
 ==================  ========  =======  =============================
 ``workload``        pass      13,847   1,995 sectors per 1,000 cycles
 ``latency``         pass      9,760    11 cycles
-``miss``            pass      185,651
+``miss``            pass      207,994
 ``meta``            pass      88,380
 ``backpressure``    pass      135,060
 ``bist``            pass      27,033   2,587 cycles
@@ -329,7 +332,8 @@ Run                 Result    Cycles   Figures
 ``miss_rate``       pass      20,380   384 sectors per 1,000 cycles
 ==================  ========  =======  =============================
 
-Together the runs reach every line of the RTL (1,266) and 467 of its 469
+In ``signoff run --only coverage`` the runs reach every line of the RTL
+(1,266) and 467 of its 469
 branches. The two branches left are the scan input of the reset
 synchronizer, which needs ``scan_en``, and an arm of the gather's sector
 step that its own conditions exclude (a lone item that is not the end of
@@ -341,40 +345,70 @@ Mutants
 ``signoff run --only mutants`` draws 30 mutants over all modules (bar 26)
 and 20 in control logic (bar 14). The table gives the caught counts of the
 testbench before the checks above were added and now, on the same RTL, for
-three draws. One mutants check takes 8 to 11 minutes with four cores.
+three draws (``signoff run signoff/elvas_rc.toml --only mutants --seed N``).
+One mutants check takes 9 to 10 minutes with four cores, and 12.5 minutes
+when coverage runs beside it.
 
-======  ===========  ============  ============  ============  ============
-Seed    Run          All, before   All, now      Control,      Control, now
-                                                 before
-======  ===========  ============  ============  ============  ============
-1       ``--seed 1``  26 of 30      27 of 30      17 of 20      20 of 20
-2       ``--seed 2``  28 of 30      29 of 30      19 of 20      19 of 20
-3       ``--seed 3``  25 of 30      SEED3ALL      18 of 20      SEED3CTL
-======  ===========  ============  ============  ============  ============
+====  ==============  ===========  =================  ===============
+Seed  All, before     All, now     Control, before    Control, now
+====  ==============  ===========  =================  ===============
+1     26 of 30        27 of 30     17 of 20           20 of 20
+2     28 of 30        29 of 30     19 of 20           19 of 20
+3     25 of 30        28 of 30     18 of 20           19 of 20
+====  ==============  ===========  =================  ===============
 
-The survivors that are left change no port in any way that the
-specification constrains:
+The seed 3 draw failed its bar of 26 before. The survivors that are left
+change no port in a way that the specification constrains:
 
-=====  =========================================  ==========================================================
-Seed   Mutant                                     Why no test sees it
-=====  =========================================  ==========================================================
-1      Fill broadcast valids lose their reset     ``axi_rready`` falls with the synchronized reset, one edge
-                                                  before these registers are reset, so they load zero anyway
-1      Frame table word gate on an inverted       The word loads half a cycle early with the same data.
-       clock                                      Only a request for that slot during the write could see
-                                                  it, and the specification leaves that outcome free
-1      A fill table's busy summary stuck at zero  A busy row always has a waiting queue entry, which keeps
-                                                  the bank from reporting idle on its own
-2      BIST broadcast copy to bank 0 not reset    The bank registers hold the collars in functional mode
-                                                  through the reset in either case
-2      Fill request fields loaded every cycle     The front end takes them only with ``fr_valid``
-SEED3ROWS
-=====  =========================================  ==========================================================
+====  ============================================  ========================================================
+Seed  Mutant                                        Why no test sees it
+====  ============================================  ========================================================
+1     Fill broadcast valids lose their reset        ``axi_rready`` falls with the synchronized reset, one
+                                                    edge before these registers are reset, so they load
+                                                    zero anyway
+1     Frame table word gate on an inverted clock    The word loads half a cycle early with the same data.
+                                                    Only a request for that slot during the write could
+                                                    see it, and the specification leaves that outcome free
+1     A fill table's busy summary stuck at zero     A busy row always has a waiting queue entry, which
+                                                    keeps the bank from reporting idle on its own
+2     BIST broadcast copy to bank 0 not reset       The bank registers hold the collars in functional mode
+                                                    through the reset in either case
+2     Fill request fields loaded every cycle        The front end takes them only with ``fr_valid``
+3     Front end busy terms dropped from its idle    Every request counts as outstanding in STATUS and in
+      flag                                          the command drain until its last sector leaves
+3     First stage of the core reset synchronizer    The reset ends one edge early, and the specification
+      not reset                                     gives the initialization only as about 70 cycles
+3     Frame table access fields loaded in every     The fields are stable for two cycles before the
+      cycle but the first                           synchronized request starts the access
+====  ============================================  ========================================================
 
 Partitions
 ~~~~~~~~~~
 
-PARTITIONS
+The partitions are tested where they stand, through this testbench, with
+``signoff run signoff/rc_bank.toml`` and ``signoff/rc_front.toml``. Their
+configurations name ``+test=workload`` as their only run, so their
+coverage and mutants checks see the workload alone, and the bank then
+catches 11 of 30 mutants. With the twelve runs of this table in their
+place (a scratch copy, ``--only design,bench,coverage,mutants``, seed 1)
+both partitions pass coverage and mutants:
+
+============  ========  ========  ========  ============================================
+Partition     All       Control   Minutes   Survivors
+============  ========  ========  ========  ============================================
+``rc_bank``   28 of 30  20 of 20  8         A fill table row gate on an inverted clock
+                                            (loads the same fields half a cycle early),
+                                            the next-entry select of entry 4 (costs a
+                                            cycle, never a sector)
+``rc_front``  29 of 30  18 of 20  7.5       The idle flag stuck high, a frame table word
+                                            write enable held on (rewrites the same
+                                            word), the walk's early end of busy
+                                            (``req_ready`` is closed at the top then)
+============  ========  ========  ========  ============================================
+
+Before the fill table sweeps and the metadata checks, the same scratch
+runs caught 21 of 30 bank mutants and 27 of 30 and 16 of 20 in the front
+end.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -422,7 +456,13 @@ META_ERR. Whether a request that arrives while an error line is still
 settling sees the error is left open by the error window, and so is
 whether a group held behind a metadata miss on the same line becomes an
 error block. The test ports are held at zero, and ``scan_out`` is not
-read.
+read. BIST_FAIL, BIST_FAIL_LO and BIST_FAIL_HI are not read between a
+BIST_START write and the end of its run, since the specification does not
+say what they show then.
+
+The ``latency`` run holds every hit to the plan's figure for its bank (9
+or 11 cycles), which is tighter than the specification's 12. A change to
+the plan's latency budget must therefore change the testbench too.
 
 After ``rst_n`` the frame table reads zero, and a row shift below 5 gives
 data addresses that are not 32-byte aligned. The request held through the

@@ -925,36 +925,50 @@ module elvas_rc_tb;
     wait_drain("two lines of one set");
   endtask
 
-  // Hold one-sector misses in the rows below the given one, so that a line of up to four
-  // sectors takes that row. The one-sector lines are answered and leave. One sector of the
-  // long line arrives and a second lookup joins the row, then the others but the last arrive
-  // with errors and a third lookup joins, then the last sector arrives. A lost error flag
-  // shows as flipped data.
+  // Put a line of up to four sectors in a chosen fill table row and in way 3 of a set whose
+  // other ways are valid, by holding one-sector misses in the rows below it. The other ways
+  // must hit while it is pending, and two lookups join it. A lost error flag shows as
+  // flipped data.
   task automatic scenario_join_row(input int slot, input int y0, input int parity, input int row, ref int column);
     int x [$];
     int y [$];
+    int mate [$];
     int count;
     int long_x;
     int long_y;
     int first;
     int late;
+    longint reads_before;
     logic [39:0] address [4];
     count = (16 - row < 4) ? 16 - row : 4;
     $display("progress: a %0d-sector line and its join in fill table row %0d", count, row);
 
-    // take blocks from four rows of a tile, so that few metadata lines are read
-    long_x = -1;
+    // the long line, four more lines of its set, and one-sector lines of other sets from four
+    // rows of a tile, so that few metadata lines are read
     if (column % 2 != parity) begin
       column++;
     end
-    while (x.size() < row || long_x < 0) begin
-      for (int dy = 0; dy < 8; dy += 2) begin
-        if (x.size() < row && good_count(slot, column, y0 + dy) == 1) begin
-          x.push_back(column);
-          y.push_back(y0 + dy);
-        end else if (long_x < 0 && good_count(slot, column, y0 + dy) == count) begin
+    long_x = -1;
+    while (long_x < 0) begin
+      for (int dy = 0; dy < 8 && long_x < 0; dy += 2) begin
+        if (good_count(slot, column, y0 + dy) == count) begin
           long_x = column;
           long_y = y0 + dy;
+        end
+      end
+      column += 2;
+    end
+    for (int k = 1; mate.size() < 4; k++) begin
+      if (good_count(slot, (long_x + 16 * k) % 8192, long_y) == 1) begin
+        mate.push_back((long_x + 16 * k) % 8192);
+      end
+    end
+    while (x.size() < row) begin
+      for (int dy = 0; dy < 8; dy += 2) begin
+        if (x.size() < row && good_count(slot, column, y0 + dy) == 1 &&
+            (column % 16 != long_x % 16 || (y0 + dy) % 16 != long_y % 16)) begin
+          x.push_back(column);
+          y.push_back(y0 + dy);
         end
       end
       column += 2;
@@ -962,6 +976,13 @@ module elvas_rc_tb;
     for (int s = 0; s < count; s++) begin
       address[s] = u_model.sector_address(slot, 13'(long_x), 13'(long_y), s);
     end
+    command(CTRL_INVAL_ALL, "INVAL_ALL before a chosen row");
+    for (int k = 0; k < 3; k++) begin
+      send(slot, mate[k], long_y, 1, 1);
+      wait_drain("lines of the set of a chosen row");
+    end
+
+    // hold the rows below, then the long line
     u_axi.hold = 1'b1;
     foreach (x[i]) begin
       send(slot, x[i], y[i], 1, 1);
@@ -977,6 +998,20 @@ module elvas_rc_tb;
         fail("one-sector lines below a chosen row did not come back");
       end
     end
+
+    // the other ways of the set hit, and a new line does not take the pending way
+    reads_before = u_model.data_reads;
+    for (int k = 0; k < 3; k++) begin
+      send(slot, mate[k], long_y, 1, 1);
+    end
+    wait_cycles(40);
+    if (u_model.data_reads != reads_before) begin
+      fail($sformatf("row %0d: a line of the set of a pending line missed", row));
+    end
+    send(slot, mate[3], long_y, 1, 1);
+    open_block(slot, mate[3], long_y, "fifth line of the set of a chosen row");
+
+    // two joins
     late = row % count;
     first = (late + 1) % count;
     u_axi.release_read(1'b0, address[first]);
