@@ -52,8 +52,8 @@ typical view.
 | SLVT share | at most 28% of cells | bank 17.2%, front end 1.7% at placement | bank-place-4, front-place-3 |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run at the top | |
-| Coverage | 90% lines and branches | 100% of lines, 465 of 467 branches | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run --only mutants`, seed 1 |
+| Coverage | 90% lines and branches | 1,266 of 1,266 lines, 467 of 469 branches | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (seeds 2 and 3: 29 and 28 of 30) | `signoff run --only mutants`, seed 1 |
 
 Bench figures come from `signoff run signoff/elvas_rc.toml --only
 lock,design,bench`. Latency, throughput and BIST counts rest on the SRAM
