@@ -144,6 +144,7 @@ module elvas_rc
   logic [META_SET_BITS-1:0]         mfill_set;
   logic                             mfill_way;
   logic                             read_open;
+  logic                             read_open_next;
   logic                             read_err;
   logic [BANKS-1:0]                 bank_fill_valid;
   logic [FILL_BITS-1:0]             bank_fill [BANKS];
@@ -656,7 +657,7 @@ module elvas_rc
     .cfg_busy(cfg_busy),
     .cfg_idle(cfg_idle),
     .req_open(req_open),
-    .read_open(read_open),
+    .read_open_next(read_open_next),
     .req_accepted(req_accepted),
     .footprints_done(footprints_done),
     .read_err(read_err),
@@ -689,6 +690,17 @@ module elvas_rc
     .bist_clear(bist_bcast[0]),
     .fail_in(bist_fail_in),
     .fail(bist_result)
+  );
+
+  // The read ready leaves from this register, outside the register block's
+  // region, so that placement can take it next to the AXI pins.
+  rc_top_reg #(
+    .WIDTH(1)
+  ) u_read_open (
+    .clk(clk),
+    .rst_n(top_rst_n),
+    .d(read_open_next),
+    .q(read_open)
   );
 
   // copy the broadcast next to each partition, the same delay for all

@@ -31,7 +31,7 @@ module rc_reg_core
 
   // traffic
   output logic                  req_open,
-  output logic                  read_open,
+  output logic                  read_open_next,
   input  logic                  req_accepted,
   input  logic [1:0]            footprints_done,
   input  logic                  read_err,
@@ -282,6 +282,9 @@ module rc_reg_core
     endcase
   end
 
+  // open the AXI read channel once out of INIT
+  assign read_open_next = state_next != INIT;
+
   // The drain counts only cycles in which everything is quiet, so a flag
   // still in flight restarts it. The other waits count from their start.
   assign counting = (state == DRAIN) ? quiet : 1'b1;
@@ -293,7 +296,6 @@ module rc_reg_core
       settle <= '0;
       awake <= 1'b0;
       req_open <= 1'b0;
-      read_open <= 1'b0;
       cfg_inval <= 1'b0;
       bist_start <= 1'b0;
     end else begin
@@ -307,7 +309,6 @@ module rc_reg_core
         awake <= 1'b1;
       end
       req_open <= state_next == READY;
-      read_open <= state_next != INIT;
       cfg_inval <= state_next == INVAL;
       bist_start <= (state == DRAIN) & (state_next == BIST);
     end

@@ -48,10 +48,12 @@ front-place-3 every target was met::
   pass 28 chains hold all 6612 scan flops, longest 237 (limit 300)
   pass 12 chains hold all 3045 scan flops, longest 254 (limit 300)
 
-``tests/cases/targets_fault.tcl`` plants three faults in a copy of the
+``tests/cases/targets_fault.tcl`` plants four faults in a copy of the
 placed bank (``u_data2`` turned to R0, chain 5 cut after its input buffer,
-``rsp_data[7]`` moved to the top edge). The check then exits with an error::
+``rsp_data[7]`` moved to the top edge, a third of the cells swapped to
+SLVT). The check then exits with an error::
 
+  FAIL SLVT share 55.9% (12713 of 22725 cells), over 28%
   FAIL macro u_data2.u_ram is R0, expected MY
   FAIL 1337 cells in keep-outs: {place4969 near u_data2.u_ram} ...
   FAIL 1 pins off their edge: {rsp_data[7] at (15.28, 114.16)}

@@ -92,3 +92,55 @@ partition chain inputs), since the top's configuration gives no Liberty for
 
 Not run: clock tree, routing and the IR-drop analysis. The slack rests on
 the partitions' abstracts and ideal clocks, so it is an estimate.
+
+Read ready from its own register
+--------------------------------
+
+The read ready now leaves from a register of its own in the top
+(``u_read_open``), loaded with the register block's next state, so it
+rises in the same cycle as before and the bench runs unchanged. It
+belongs to no region, so placement takes it next to the AXI pins. The
+top was synthesized and placed again (place-6 to place-8).
+
+Place-6 stopped in legalization on one buffer in the notch::
+
+  [INFO DPL-0035]  wire29144
+  [ERROR DPL-0036] Detailed placement failed.
+
+Timing-driven global placement had left 203 cells in the notch (184 of
+them its own ``place`` buffers), since the L's rows alone do not keep it
+out. A placement blockage over the notch (place-7) made the regions'
+density negative and global placement diverged::
+
+  [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The blockage was dropped. Before legalization, ``regions.tcl`` now moves
+each cell in the notch just outside it, on the edge nearer the pins it
+connects to, and runs ``repair_design`` and ``repair_timing`` again on the
+nets it lengthened. Moving each cell to the nearer edge of the notch
+alone (place-8b) took a fill-data buffer 300 um away from its loads and
+left -93.5 ps; choosing the edge by the connected pins (place-8c) moved
+431 cells and repair then cleared every path but one::
+
+  Regions: 431 cells moved out of the notch
+  Startpoint: u_bank3 (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: scan_out[108] (output port clocked by clk)
+                              -0.3   slack (VIOLATED)
+  axi_rready (output)                   420.0  403.0   17.0 (MET)
+
+The worst path is a ``u_bank3`` scan output, against the 20% budget of
+the period in functional mode. ``make elvas_rc-check`` passes every
+target on place-8c, with an SLVT share of 8.9% (4,111 of 46,198 cells)
+and 50 chains holding 13,418 scan flops (longest 273). The report still
+lists slew misses on repair buffers (worst 447.9 ps against 320 ps at
+``place20873/A``), which are left to the repair after the clock tree.
+
+=========================  ===========  ===========  ===========
+Figure                     place-5      place-8b     place-8c
+=========================  ===========  ===========  ===========
+Read ready register        test region  own, free    own, free
+Notch cells moved to       legalizer    nearer edge  edge by pins
+Setup WNS (ps)             -176.7       -93.5        -0.3
+Setup TNS (ps)             -291         -404         -0.3
+Cells (no taps)            45,232                    46,198
+=========================  ===========  ===========  ===========

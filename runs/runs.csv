@@ -37,3 +37,7 @@ front-eco-4,rc_front,6_eco (failed),,,,,,,,partitions_route.rst
 bank-route-1,rc_bank,6_final,-59.1,-1814.0,-25.5,0,0,4718.0,27881,partitions_route.rst
 bank-eco-1,rc_bank,6_eco (failed),,,,,,,,partitions_route.rst
 bank-eco-2,rc_bank,6_eco (failed),,,,,,,,partitions_route.rst
+elvas_rc-place-6,elvas_rc,3_5_place_dp (failed DPL-0036),,,,,,,,elvas_rc-place.rst
+elvas_rc-place-7,elvas_rc,3_3_place_gp (failed GPL-0304),,,,,,,,elvas_rc-place.rst
+elvas_rc-place-8b,elvas_rc,3_place,-93.5,-403.6,,,,,,elvas_rc-place.rst
+elvas_rc-place-8c,elvas_rc,3_place,-0.3,-0.3,,,,8774.0,46198,elvas_rc-place.rst

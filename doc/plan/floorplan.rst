@@ -229,22 +229,19 @@ databases and ideal clocks. The slack is read at the slow corner with the
 functional constraints and estimated wires, so it is an estimate.
 
 ================================  ==================================
-Figure                            Placed top
+Figure                            Placed top (run place-8c)
 ================================  ==================================
-Top cells, taps aside             45,232
-Top cell area                     8,328 um2
-Sequential cells                  13,476
-SLVT share                        9.8%
-Gather registers in the hub       10,532 of 10,532
-Scan chains                       1 on ``reg_clk`` (87 flops), 49 on
-                                  ``clk`` (at most 273)
-Setup WNS                         -176.7 ps (``axi_rready``)
-Setup TNS                         -291 ps, 15 endpoints
-Bank responses to the hub         +230.0 ps
+Top cells, taps aside             46,198
+Top cell area                     8,774 um2
+SLVT share                        8.9%
+Scan chains                       1 on ``reg_clk``, 49 on ``clk``,
+                                  13,418 scan flops, at most 273
+Setup WNS                         -0.3 ps (``scan_out[108]``)
+Setup TNS                         -0.3 ps, 1 endpoint
+AXI read ready                    +17.0 ps
+Bank responses to the hub         +226.7 ps
 ================================  ==================================
 
-The worst path is the AXI read ready, which starts in the register block
-in the test region, about 500 um from its pin on the top edge. The next are
-four scan outputs of ``u_bank3``, which cross the whole spine to the left
-edge within 200 ps. The clock tree, routing and the IR-drop analysis have
-not been run.
+The read ready leaves from a register of its own, which placement takes
+next to the AXI pins. The worst path is a scan output of ``u_bank3``, which
+crosses the whole spine to the left edge within 200 ps.

@@ -30,13 +30,32 @@ ELVAS_RC_RTL = rtl/rc_pkg.sv $(filter-out rtl/rc_pkg.sv,$(sort $(wildcard rtl/*.
 ELVAS_RC_PORT_BUDGET_PS = 650
 
 .PHONY: elvas_rc-views elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-timing elvas_rc-image elvas_rc-early
-.PHONY: elvas_rc-cts elvas_rc-grt elvas_rc-route elvas_rc-finish
+.PHONY: elvas_rc-cts elvas_rc-grt elvas_rc-route elvas_rc-finish elvas_rc-place-resume elvas_rc-flat
 
-# Write the partition views: from a placed database when the partition has
-# one, else from its floorplan script and planned outline
+# Write the partition views: a routed partition's own views when it has
+# them, else from a placed database, else from its floorplan script and
+# planned outline
 elvas_rc-views:
 	mkdir -p $(ELVAS_RC_VIEWS)
-	$(foreach p,rc_bank rc_front,$(call elvas_rc_view_rule,$(p),$(call elvas_rc_partition_db,$(p))))
+	$(foreach p,rc_bank rc_front,$(if $(wildcard build/$(p)/views/$(p)_SS.lib),\
+	  $(call elvas_rc_routed_view_rule,$(p)),\
+	  $(call elvas_rc_view_rule,$(p),$(call elvas_rc_partition_db,$(p)))))
+
+# Copy a routed partition's views, and take its insertion delay at SS from
+# its whole sign-off run, for the top's clock branches
+ELVAS_RC_SIGNOFF_rc_bank ?= build/rc_bank/signoff-full
+ELVAS_RC_SIGNOFF_rc_front ?= build/rc_front/signoff-full
+define elvas_rc_routed_view_rule
+	@echo "Views of $(1): routed views in build/$(1)/views"
+	cp build/$(1)/views/$(1).lef $(ELVAS_RC_VIEWS)/$(1).lef
+	cp build/$(1)/views/$(1)_SS.lib $(ELVAS_RC_VIEWS)/$(1)_slow.lib
+	cp build/$(1)/views/$(1)_TT.lib $(ELVAS_RC_VIEWS)/$(1)_typical.lib
+	cp build/$(1)/views/$(1)_FF.lib $(ELVAS_RC_VIEWS)/$(1)_fast.lib
+	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["clock_arrival_clk_func_SS_ns"])' \
+	  $(ELVAS_RC_SIGNOFF_$(1))/report.json > $(ELVAS_RC_VIEWS)/$(1)_insertion.txt
+	@echo "Views of $(1): insertion delay at SS $$(cat $(ELVAS_RC_VIEWS)/$(1)_insertion.txt) ns"
+
+endef
 
 define elvas_rc_view_rule
 	@echo "Views of $(1): $(if $(2),database $(2),floorplan $(call elvas_rc_partition_die,$(1)))"
@@ -97,3 +116,23 @@ elvas_rc-image:
 # Early sign-off checks on the placed top
 elvas_rc-early:
 	signoff run signoff/elvas_rc.toml --early $(ELVAS_RC_RESULTS)/3_place.odb
+
+# Continue a placement from its last saved step
+elvas_rc-place-resume:
+	$(call elvas_rc_orfs,place)
+	$(MAKE) -f $(ELVAS_RC_DIR)/level.mk elvas_rc-timing
+
+# Flat timing across both levels from the sign-off runs' netlists and
+# parasitics, one corner a session
+ELVAS_RC_SIGNOFF ?= build/elvas_rc/signoff-full
+ELVAS_RC_FLAT_SDC ?= flow/elvas_rc/func.sdc
+elvas_rc-flat:
+	mkdir -p $(ELVAS_RC_REPORTS)
+	status=0; for corner in SS TT FF; do \
+	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(ELVAS_RC_FLAT_SDC) \
+	  TOP_NETLIST=$(ELVAS_RC_SIGNOFF)/layout/final.v TOP_SPEF=$(ELVAS_RC_SIGNOFF)/parasitics/$$corner.spef \
+	  BANK_NETLIST=$(ELVAS_RC_SIGNOFF_rc_bank)/layout/final.v BANK_SPEF=$(ELVAS_RC_SIGNOFF_rc_bank)/parasitics/$$corner.spef \
+	  FRONT_NETLIST=$(ELVAS_RC_SIGNOFF_rc_front)/layout/final.v FRONT_SPEF=$(ELVAS_RC_SIGNOFF_rc_front)/parasitics/$$corner.spef \
+	  sta -no_init -exit $(ELVAS_RC_DIR)/flat_timing.tcl > $(ELVAS_RC_REPORTS)/flat_$$corner.rpt 2>&1 || status=1; \
+	  grep -E '^(FAIL|FLAT TIMING|Flat timing:)' $(ELVAS_RC_REPORTS)/flat_$$corner.rpt; \
+	done; exit $$status

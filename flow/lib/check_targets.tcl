@@ -83,6 +83,29 @@ if {[llength $utilization_band] == 0} {
   }
 }
 
+# Check the SLVT share of the cells, taps and fill aside
+set slvt 0
+set counted 0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name]} {
+    continue
+  }
+  incr counted
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
+set figure [format "SLVT share %.1f%% (%d of %d cells)" $share $slvt $counted]
+if {$counted == 0} {
+  fail "SLVT share: no cells counted"
+} elseif {$share > 28.0} {
+  fail "$figure, over 28%"
+} else {
+  pass "$figure, at most 28%"
+}
+
 # Check the plain channels between neighbouring macros
 foreach rule $channels {
   lassign $rule left_name right_name

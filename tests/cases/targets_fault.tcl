@@ -37,4 +37,23 @@ set layer [[ord::get_db_tech] findLayer M5]
 odb::dbBox_create $pin $layer [$box xMin] [expr {[$die yMax] - $height}] [$box xMax] [$die yMax]
 puts "fault: rsp_data\[7\] moved to the top edge"
 
+# Swap cells to SLVT until they are a third of all cells
+set insts [$block getInsts]
+set swapped 0
+foreach inst $insts {
+  if {$swapped > [llength $insts] / 3} {
+    break
+  }
+  set name [[$inst getMaster] getName]
+  if {![regsub {_(R|L)$} $name _SL slvt_name]} {
+    continue
+  }
+  set slvt [[ord::get_db] findMaster $slvt_name]
+  if {$slvt ne "NULL" && $slvt ne ""} {
+    $inst swapMaster $slvt
+    incr swapped
+  }
+}
+puts "fault: $swapped cells swapped to SLVT"
+
 write_db $::env(BAD_ODB)

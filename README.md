@@ -16,7 +16,7 @@ laid out as an L around the interpolator's notch.
 
 ![Placed top level](doc/images/elvas_rc_placed.png)
 
-The placed top level (run elvas_rc place-2): the four banks and the front
+The placed top level (run elvas_rc place-8c): the four banks and the front
 end in the upper row with their interface edges on the bus spine,
 `u_bank1` mirrored in the lower-left quarter, the hub at the inner corner
 and the notch at the lower right. The partitions' own placements are in
@@ -44,7 +44,7 @@ typical view.
 | Sustained hits | at least 1,980 sectors per 1,000 cycles | 1,995 | bench `+test=workload` |
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 | bench `+test=bist`, `+test=bist_fault` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
-| Setup at SS, 5% OCV, 30 ps, placed | worst slack no worse than -50 ps (this stage) | bank +4.7 ps, front end +6.4 ps, top -166.1 ps | bank-place-4, front-place-3, elvas_rc place-2 |
+| Setup at SS, 5% OCV, 30 ps, placed | worst slack no worse than -50 ps (this stage) | bank +4.7 ps, front end +6.4 ps, top -0.3 ps | bank-place-4, front-place-3, elvas_rc place-8c |
 | Functional paths through SRAM pins | at least 30 ps | tag-to-address +155.5 ps at placement (estimate) | bank-place-3 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 50.8% / 47.9% at placement | bank-place-3, front-place-3 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-2 |
@@ -61,13 +61,11 @@ models' one-cycle reads, not on SRAM timing.
 
 ## What is open
 
-* Top timing at placement: worst setup slack -176.7 ps (run
-  elvas_rc place-5) against -50 ps. The worst path runs from the command
-  sequencer's `read_open` register in the test region to `axi_rready` on
-  the top edge, about 500 um. It needs a register next to the AXI pins,
-  placed there, with the same reset behaviour. Next come four `u_bank3`
-  scan outputs to the left edge (-27.3 ps against the functional-mode
-  budget of 20% of the period) and one gather lane select (-12 ps).
+* Top timing at placement is met within the trial target (-0.3 ps at a
+  ``u_bank3`` scan output, run elvas_rc place-8c); the read ready now leaves
+  from a register of its own next to the AXI pins. The same run lists slew
+  misses on repair buffers (worst 447.9 ps against 320 ps), left to the
+  repair after the clock tree.
 * The spine is 71 um, from a widest cut of 1,806 nets, where the plan
   estimated 1,000 nets and 40 um (Elvas-RC design plan, section Top
   floorplan).
