@@ -25,10 +25,16 @@ $(1)-clean:
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call clean_rules,$(level))))
 
+# From the clock tree on, hold repair may use the HB delay cells, which the
+# platform's *xp* pattern bars together with the weak gates
+HOLD_STAGES = cts grt route finish
+PARTITION_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
 define level_rules
 .PHONY: $(1)-$(2)
 $(1)-$(2):
-	$$(call orfs,$(1),$(2))
+	$$(call orfs,$(1),$(if $(filter $(2),$(HOLD_STAGES)),DONT_USE_CELLS='$(PARTITION_DONT_USE)') $(2))
 endef
 $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),$(eval $(call level_rules,$(level),$(stage)))))
 
@@ -84,8 +90,9 @@ $(1)-eco:
 	cp $(call results,$(1))/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
 	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
-	  SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT_$(1))/parasitics RUN_LOG_NAME_STEM=6_eco run)
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds)
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT_$(1))/parasitics \
+	  RUN_LOG_NAME_STEM=6_eco run)
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef
 ECO_VARIANT ?= eco
 $(foreach level,$(PARTITIONS),$(eval $(call eco_rules,$(level))))
@@ -118,6 +125,9 @@ $(foreach level,$(PARTITIONS) elvas_rc,$(eval $(call check_rules,$(level))))
 
 # The top's stages
 include flow/elvas_rc/level.mk
+
+# Gate-level checks of the final netlists
+-include checks/checks.mk
 
 # Every level to GDS, then sign-off
 signoff: $(addsuffix -finish,$(PARTITIONS)) elvas_rc-finish

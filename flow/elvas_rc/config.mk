@@ -80,8 +80,21 @@ export SCAN_COLUMN_UM = 12
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
 
 # Clock tree
+# The partitions get branches of their own from the clock port, each leading
+# the top's registers by the partition's insertion delay (clock_post.tcl).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_post.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_post.tcl
+
+# Routing and final stages
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rc_bank/results/asap7/rc_bank/$(BANK_VARIANT)/6_final.gds \
+  $(PROJECT_DIR)/build/rc_front/results/asap7/rc_front/$(FRONT_VARIANT)/6_final.gds
+BANK_VARIANT ?= base
+FRONT_VARIANT ?= base
+# The SRAM views have no layout, so the GDS leaves them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*|DFFHQN[VH][24].*
 
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,182 @@
+# Top clock branches to the partitions
+
+# The hook is sourced inside a procedure, so the names that the procedures
+# below share are global.
+set block [ord::get_db_block]
+set ::buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set ::buffer_count 0
+set clock_net [[$block findBTerm clk] getNet]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read each partition's insertion delay at SS, from its sign-off run
+set insertion [dict create]
+foreach entry $::partition_clock_pins {
+  set name [lindex $entry 0]
+  set master [[[$block findInst $name] getMaster] getName]
+  set path $::env(VIEW_DIR)/${master}_insertion.txt
+  if {![file exists $path]} {
+    utl::error FLW 940 "Clock post: no insertion delay of $master at $path"
+  }
+  set stream [open $path r]
+  dict set insertion $name [string trim [read $stream]]
+  close $stream
+}
+
+# Return the mean clock arrival of the top's registers on clk
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Place a clock buffer at a point and drive a new net from it
+proc clock_buffer {kind x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::buffer_master clkbuf_${kind}_$::buffer_count]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_${kind}_$::buffer_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  incr ::buffer_count
+  return $net
+}
+
+# Find the spine's middle, between u_bank1 and the upper row
+set lower_top [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] yMax]]
+set upper_bottom [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMin]]
+set spine_y [expr {($lower_top + $upper_bottom) / 2}]
+set root_box [[$block findBTerm clk] getBBox]
+set root_x [ord::dbu_to_microns [expr {([$root_box xMin] + [$root_box xMax]) / 2}]]
+set root_y [ord::dbu_to_microns [expr {([$root_box yMin] + [$root_box yMax]) / 2}]]
+
+# Run a buffered branch from the clock port to each partition
+# The branch goes up to the spine's middle, along it, and then to the pin,
+# with a buffer every 60 um at most.
+set branch_end [dict create]
+foreach entry $::partition_clock_pins {
+  set name [lindex $entry 0]
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set pin_y [ord::dbu_to_microns $pin_y]
+  set corners [list $root_x $root_y $root_x $spine_y $pin_x $spine_y $pin_x $pin_y]
+  set length [expr {abs($spine_y - $root_y) + abs($pin_x - $root_x) + abs($pin_y - $spine_y)}]
+  set stages [expr {max(1, int(ceil($length / 60.0)))}]
+  set net $clock_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set distance [expr {2.0 + $stage * $length / $stages}]
+    foreach {x0 y0 x1 y1} [list {*}[lrange $corners 0 3] {*}[lrange $corners 2 5] {*}[lrange $corners 4 7]] {
+      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $leg || ($x1 == $pin_x && $y1 == $pin_y)} {
+        set share [expr {$leg > 0 ? min(1.0, $distance / $leg) : 0.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $share}]
+        set y [expr {$y0 + ($y1 - $y0) * $share}]
+        break
+      }
+      set distance [expr {$distance - $leg}]
+    }
+    set net [clock_buffer branch $x $y $net]
+  }
+  $pin connect $net
+  dict set branch_end $name [list $pin_x $pin_y]
+  puts [format "Clock post: %s branch of %.0f um in %d buffers" $name $length $stages]
+}
+
+# Add a chain of delay buffers in front of a set of loads, at a point
+proc delay_loads {iterms count x y} {
+  set net [[lindex $iterms 0] getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [clock_buffer delay $x $y $net]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Balance the branches against the register tree
+# A partition is on time when its pin leads the registers' mean by its own
+# insertion delay. The latest partition sets the delay that goes in at the
+# register tree's root, and each earlier one gets delay buffers next to its
+# pin. The delay of one buffer is measured at each round.
+set tolerance 8.0
+set step 17.0
+set last_mean ""
+set last_count 0
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set mean [register_mean]
+  if {$last_count > 0 && $mean > $last_mean} {
+    set step [expr {($mean - $last_mean) / $last_count}]
+  }
+  set late 0.0
+  set errors [dict create]
+  foreach entry $::partition_clock_pins {
+    set name [lindex $entry 0]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set error [expr {$arrival - ($mean - [dict get $insertion $name] * 1000.0)}]
+    dict set errors $name $error
+    set late [expr {max($late, $error)}]
+    puts [format "Clock post: round %d, %s clock at %.1f ps, %.1f ps off its target (registers' mean %.1f ps)" \
+      $round $name $arrival $error $mean]
+  }
+  set last_mean $mean
+  set last_count 0
+  if {$late > $tolerance} {
+    set roots {}
+    foreach iterm [$clock_net getITerms] {
+      if {![string match clkbuf_branch_* [[$iterm getInst] getName]]} {
+        lappend roots $iterm
+      }
+    }
+    set last_count [expr {max(1, int(round($late / $step)))}]
+    puts [format "Clock post: %d delay buffers at the register tree's root, %.1f ps each" $last_count $step]
+    delay_loads $roots $last_count $root_x $root_y
+    continue
+  }
+  set changed 0
+  dict for {name error} $errors {
+    if {$error < -$tolerance} {
+      set count [expr {max(1, int(round(-$error / $step)))}]
+      lassign [dict get $branch_end $name] x y
+      puts [format "Clock post: %d delay buffers at %s" $count $name]
+      delay_loads [list [[$block findInst $name] findITerm clk]] $count $x $y
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+# Read the constraints again, now against the built tree
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+detailed_placement
+estimate_parasitics -placement
+foreach entry $::partition_clock_pins {
+  set name [lindex $entry 0]
+  puts [format "Clock post: %s clock at %.1f ps, target %.1f ps" $name \
+    [get_property [get_pins $name/clk] arrival_max_rise] [expr {[register_mean] - [dict get $insertion $name] * 1000.0}]]
+}
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement
+global_connect
