@@ -560,7 +560,6 @@ module elvas_rc
   rc_fill_bcast u_fill_bcast (
     .clk(clk),
     .rst_n(top_rst_n),
-    .scan_en(scan_en),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rid(axi_rid),

@@ -5,7 +5,6 @@ module rc_fill_bcast
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_en,
 
   // AXI read data channel
   input  logic                     axi_rvalid,
@@ -32,7 +31,6 @@ module rc_fill_bcast
 );
 
   logic                   beat;
-  logic                   beat_clk;
   logic [9:0]             id;
 
   assign beat = axi_rvalid & axi_rready;
@@ -50,15 +48,10 @@ module rc_fill_bcast
     end
   end
 
-  // capture the beat
-  rc_clock_gate u_gate (
-    .clk(clk),
-    .enable(beat),
-    .test_enable(scan_en),
-    .gated_clk(beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // Capture the beat fields on every edge. A clock gate enabled by the AXI
+  // valid sits high in the clock tree, so its enable check came 200 ps short
+  // at the top's clock latency. The fields are used only with a valid.
+  always_ff @(posedge clk) begin
     id <= axi_rid[9:0];
     fill_err <= axi_rresp[1];
     fill_data <= axi_rdata;

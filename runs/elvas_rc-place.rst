@@ -144,3 +144,29 @@ Setup WNS (ps)             -176.7       -93.5        -0.3
 Setup TNS (ps)             -291         -404         -0.3
 Cells (no taps)            45,232                    46,198
 =========================  ===========  ===========  ===========
+
+Placement with the routed partition views
+-----------------------------------------
+
+With the partitions' views from their routed databases, the placement
+left an output buffer on the die's bottom edge, 400 um from its port on
+the top edge, and repair then buffered the long net to it::
+
+  output607/Y (BUFx16f_ASAP7_75t_SL)   92.0 fF   580.0 ps to axi_araddr[6]
+  -662.6   slack (VIOLATED)
+
+Each port buffer now goes next to its pin before legalization (place-9b:
+222 buffers moved, +0.4 ps). The tree stage then showed a bank response
+whose repair buffers ran from ``u_bank1`` down to the bottom edge beside
+the notch and back, 800 ps in all. Removing every repair buffer and
+buffering again (place-10) was stopped after 15 minutes in
+``repair_design``, which had not finished its first pass over the
+unbuffered high-fanout nets. Place-11 removes only chains of single-load
+repair buffers whose path is more than 1.5 times, and 40 um, longer than
+the straight distance from driver to loads::
+
+  Regions: 222 port buffers moved next to their ports
+  Regions: 350 detoured chains of 1158 repair buffers removed
+  Regions: 398 cells moved out of the notch
+
+and met timing at placement (+4.0 ps).

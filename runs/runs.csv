@@ -41,3 +41,11 @@ elvas_rc-place-6,elvas_rc,3_5_place_dp (failed DPL-0036),,,,,,,,elvas_rc-place.r
 elvas_rc-place-7,elvas_rc,3_3_place_gp (failed GPL-0304),,,,,,,,elvas_rc-place.rst
 elvas_rc-place-8b,elvas_rc,3_place,-93.5,-403.6,,,,,,elvas_rc-place.rst
 elvas_rc-place-8c,elvas_rc,3_place,-0.3,-0.3,,,,8774.0,46198,elvas_rc-place.rst
+elvas_rc-place-9b,elvas_rc,3_place,0.4,0.0,,,,,,elvas_rc-place.rst
+elvas_rc-cts-1,elvas_rc,4_1_cts (failed in hook),,,,,,,,elvas_rc-cts.rst
+elvas_rc-cts-2,elvas_rc,4_1_cts (branches not balanced),,,,,,,,elvas_rc-cts.rst
+elvas_rc-cts-3,elvas_rc,4_1_cts (stopped),,,,,,,,elvas_rc-cts.rst
+elvas_rc-cts-4,elvas_rc,4_cts,-210.7,,-33.6,,,,,elvas_rc-cts.rst
+elvas_rc-place-11,elvas_rc,3_place,4.0,0.0,,,,,,elvas_rc-place.rst
+elvas_rc-cts-5,elvas_rc,4_cts,-208.0,-492.9,-11.1,,,,,elvas_rc-cts.rst
+elvas_rc-place-10,elvas_rc,3_5_place_dp (stopped),,,,,,,,elvas_rc-place.rst

@@ -24,7 +24,9 @@ Outline
 
 The outline follows from the partitions' sizes, the channels and the spine.
 The partition sizes are those of the partitions' own floorplans, which
-replaced the plan's first estimates (170 x 105 um and 95 x 105 um). When a
+replaced the plan's first estimates (170 x 105 um and 95 x 105 um), grown
+by 0.54 um (bank) and 1.62 um (front end) in height for their final
+utilization targets. When a
 partition's outline changes, the outline below is derived again and set in
 the level's configuration, and the floorplan script stops with an error if
 the partitions no longer fit it.
@@ -32,23 +34,23 @@ the partitions no longer fit it.
 ===============================  ====================  ===================================
 Figure                           Value                 Source
 ===============================  ====================  ===================================
-Bank partition                   180.36 x 114.21 um    bank floorplan
-Front-end partition              88.56 x 93.96 um      front-end floorplan
+Bank partition                   180.36 x 114.75 um    bank floorplan
+Front-end partition              88.56 x 95.58 um      front-end floorplan
 Core margin at every edge        1.08 um               four rows
 Channel between partitions       10.8 um               at most 12 um
 Top strip above the upper row    5.4 um                port buffers of the AXI pins
 Spine height                     71.01 um              widest cut (below)
-Bounding box                     664.308 x 383.4 um    upper row and upper arm
-Notch                            332.154 x 191.7 um    lower right quarter
-Inner corner                     (332.154, 191.7)      half the box
-Die area of the L                191,022 um2           box less notch
+Bounding box                     664.308 x 384.48 um   upper row and upper arm
+Notch                            332.154 x 192.24 um   lower right quarter
+Inner corner                     (332.154, 192.24)     half the box
+Die area of the L                191,560 um2           box less notch
 ===============================  ====================  ===================================
 
 The width is the upper row, ``3 x 180.36 + 88.56 + 3 x 10.8 = 662.04 um``,
 and the two margins, 664.2 um, rounded up to 664.308 um so that the notch's
 vertical edge falls on the site grid and the copies keep a little room to
 move onto their tracks. The upper arm is the margin, the top strip, the bank
-height and the spine, ``1.08 + 5.4 + 114.21 + 71.01 = 191.7 um``, which is
+height and the spine, ``1.08 + 5.4 + 114.75 + 71.01 = 192.24 um``, which is
 half the height because the notch is a quarter of the box. The front end
 then starts at x = 383.4 um, beyond the inner corner, so it lies wholly over
 the notch's horizontal edge.
@@ -67,10 +69,10 @@ Partitions
 =============  ============================  ===========  ====================
 Instance       Lower left corner (um)        Orientation  Interface edge
 =============  ============================  ===========  ====================
-``u_bank2``    (1.104, 262.71)               R0           down
-``u_bank0``    (192.24, 262.71)              R0           down
-``u_front``    (383.424, 262.71)             R0           down, AXI up
-``u_bank3``    (482.784, 262.71)             MY           down
+``u_bank2``    (1.104, 263.25)               R0           down
+``u_bank0``    (192.24, 263.25)              R0           down
+``u_front``    (383.424, 263.25)             R0           down, AXI up
+``u_bank3``    (482.784, 263.25)             MY           down
 ``u_bank1``    (1.104, 77.49)                MX           up
 =============  ============================  ===========  ====================
 
@@ -90,7 +92,7 @@ Spine
 -----
 
 The spine spans the full width between the upper row and the lower quarter,
-from y = 191.7 um to 262.71 um. It holds the register stages of the far
+from y = 192.24 um to 263.25 um. It holds the register stages of the far
 banks' lookup, fill request and response buses, and the fill broadcast with
 its two stages. Its height is set by the number of nets that cross its
 widest vertical cut, at 70% of the M4 and M6 tracks.
@@ -141,7 +143,7 @@ spine. The test region under it (5.4 to 181.5 um in x, 1.08 to 76.95 um in
 y) holds the register port, the register block and the BIST controller,
 next to their pins on the left edge. The hub fills the rest of the quarter,
 from the channel right of ``u_bank1`` to the notch's vertical edge (192.3
-to 326.8 um in x, 1.08 to 191.7 um in y). It holds the gather with its
+to 326.8 um in x, 1.08 to 192.24 um in y). It holds the gather with its
 response buffers. The data output leaves the hub on the notch's vertical
 edge, and the core clock enters at the inner corner.
 
@@ -181,6 +183,26 @@ Ports                                            Edge                         La
 
 Pins are spread evenly over their span, on tracks, with each scan input next
 to its output. All chain ends reach the left edge through the spine.
+
+Clock tree
+----------
+
+Each partition has its own tree, with its SRAM clock pins on the register
+tree. At the top, the tree builder clocks only the top's own registers and
+clock gates. The partitions' ``clk`` pins are taken off the net before the
+tree is built, and each then gets a branch of its own from the clock port:
+up to the middle of the spine, along it and to the pin, with a
+``BUFx12f`` every 60 um at most.
+
+A partition's registers must see the clock within 30 ps of the top's
+registers at SS, so its pin must lead the top's registers' mean arrival
+by the partition's insertion delay, which is the mean clock arrival at its
+registers in its own sign-off run (``clock_arrival_clk_func_SS_ns``). The
+latest branch sets a chain of delay buffers at the root of the register
+tree, and every earlier branch gets delay buffers next to its pin, each
+buffer's delay being measured. The branches settle within 8 ps of their
+targets, and the flat timing run checks the result on the extracted
+netlists of both levels.
 
 Power grid
 ----------

@@ -175,6 +175,25 @@ foreach entry $::partition_clock_pins {
     [get_property [get_pins $name/clk] arrival_max_rise] [expr {[register_mean] - [dict get $insertion $name] * 1000.0}]]
 }
 
+# Delay the clock of gates whose enable misses its check
+# A clock gate sits higher in the tree than its registers, so an enable
+# that comes from a port meets the gate's check up to 250 ps before the
+# registers' mean arrival, against which the port is budgeted. Delay buffers
+# in front of the gate's clock pin move the gate and its registers later
+# together, by the enable's shortfall and 10 ps more, 150 ps at most.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set slack [get_property [get_pins [get_full_name $gate]/ENA] slack_max]
+  if {$slack eq "" || $slack >= 0} {
+    continue
+  }
+  set count [expr {min(int(ceil((10.0 - $slack) / $step)), int(150.0 / $step))}]
+  set inst [$block findInst [get_full_name $gate]]
+  lassign [$inst getLocation] x y
+  puts [format "Clock post: %d delay buffers at %s, enable slack %.1f ps" $count [get_full_name $gate] $slack]
+  delay_loads [list [$inst findITerm CLK]] $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+estimate_parasitics -placement
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement

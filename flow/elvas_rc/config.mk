@@ -42,8 +42,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(VIEW_DI
 # Outline
 # The die is the bounding box of the L. The core is the L itself, so rows
 # stop at the notch, and the floorplan blocks the notch for routing.
-export DIE_AREA = 0 0 664.308 0 664.308 383.4 0 383.4
-export CORE_AREA = 1.08 1.08 331.074 1.08 331.074 192.78 663.228 192.78 663.228 382.32 1.08 382.32
+export DIE_AREA = 0 0 664.308 0 664.308 384.48 0 384.48
+export CORE_AREA = 1.08 1.08 331.074 1.08 331.074 193.32 663.228 193.32 663.228 383.4 1.08 383.4
 export SPINE_HEIGHT_UM = 71.01
 export CHANNEL_UM = 10.8
 export TOP_STRIP_UM = 5.4

@@ -18,15 +18,15 @@ foreach region [$block getRegions] {
 }
 
 # Move cells out of the notch
-# Timing-driven placement and repair put buffers of long nets at their
-# loads' centroid, which may lie in the notch, farther from any row than the
-# legalizer searches. Each such cell goes to the point just outside the
-# notch, on its upper or its left edge, that is nearest to the pins it
-# connects to, and the nets that it lengthened are then repaired again.
-# The hook is sourced inside a procedure, so the shared names are global.
+# Each cell left in the notch goes to the centroid of the pins it connects
+# to, or, where that lies in the notch too, to the nearer edge of the notch
+# from there. The hook is sourced inside a procedure, so the names that the
+# procedures share are global.
 set ::notch_die [$block getDieArea]
-proc neighbour_distance {inst x y} {
-  set total 0
+proc pin_centroid {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -37,15 +37,22 @@ proc neighbour_distance {inst x y} {
       if {$other_inst eq $inst} {
         continue
       }
-      lassign [$other_inst getLocation] other_x other_y
-      set total [expr {$total + abs($other_x - $x) + abs($other_y - $y)}]
+      lassign [$other_inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      set total [expr {$total + abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+      incr count
     }
   }
-  return $total
+  if {$count == 0} {
+    return [$inst getLocation]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 proc move_out_of_notch {} {
@@ -63,16 +70,15 @@ proc move_out_of_notch {} {
     if {$x + $width <= $corner_x || $y >= $corner_y} {
       continue
     }
-    set best ""
-    set best_distance ""
-    foreach candidate [list [list [expr {$corner_x - $width - $step}] $y] [list $x [expr {$corner_y + $step}]]] {
-      set distance [neighbour_distance $inst {*}$candidate]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
+    lassign [pin_centroid $inst] x y
+    if {$x + $width > $corner_x && $y < $corner_y} {
+      if {$x + $width - $corner_x < $corner_y - $y} {
+        set x [expr {$corner_x - $width - $step}]
+      } else {
+        set y [expr {$corner_y + $step}]
       }
     }
-    $inst setLocation {*}$best
+    $inst setLocation $x $y
     incr moved
   }
   puts "Regions: $moved cells moved out of the notch"
@@ -81,9 +87,8 @@ proc move_out_of_notch {} {
 
 # Move the port buffers to their ports
 # Timing-driven placement has left an output buffer on the far side of the
-# die from its port (output607 of axi_araddr[6], 400 um away, -662 ps), and
-# repair then buffered the long net to it instead of moving it. Each port
-# buffer goes just inside the core next to its pin.
+# die from its port (output607 of axi_araddr[6], 400 um away, -662 ps).
+# Each port buffer goes just inside the core next to its pin.
 proc move_port_buffers {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -111,7 +116,6 @@ proc move_port_buffers {} {
       lassign [$inst getLocation] old_x old_y
       if {abs($old_x - $x) + abs($old_y - $y) > [ord::microns_to_dbu 20]} {
         $inst setLocation $x $y
-        lappend ::moved_port_buffers $inst
         incr moved
       }
     }
@@ -120,51 +124,85 @@ proc move_port_buffers {} {
   return $moved
 }
 
-# Return the repair buffers in a single-load chain from a port buffer
-# The chain runs back from an output port's buffer and forward from an input
-# port's buffer, as far as a cell that is no buffer or a net with other loads.
-proc repair_chain {inst} {
-  set chain {}
-  set output [expr {[string match output* [$inst getName]]}]
-  for {set depth 0} {$depth < 50} {incr depth} {
-    if {$output} {
-      set net [[$inst findITerm A] getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
-        break
-      }
-      set inst [$driver getInst]
-    } else {
-      set net [[$inst findITerm Y] getNet]
-      set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]]
-      if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-        break
-      }
-      set inst [[lindex $loads 0] getInst]
-    }
-    if {![regexp {^(wire|place|rebuffer|split)[0-9]+$} [$inst getName]]} {
-      break
-    }
-    lappend chain [$inst getName]
-  }
-  return $chain
+move_port_buffers
+
+# Remove detoured repair buffer chains and buffer again
+# Global placement's own buffers hug the notch where their nets cross it
+# (one of u_bank1's responses went down to the die's bottom edge and back,
+# 800 ps). A chain of single-load repair buffers is removed when its path is
+# more than 1.5 times, and 40 um, longer than the straight distance from its
+# driver to its loads, and repair then buffers those nets again from the
+# cells' places. Removing every repair buffer instead left repair_design
+# with the unbuffered high-fanout nets, on which it had not finished after
+# 15 minutes.
+proc repair_buffer {inst} {
+  return [regexp {^(wire|place|rebuffer|split)[0-9]+$} [$inst getName]]
 }
 
-set ::moved_port_buffers {}
-set port_buffers [move_port_buffers]
+proc single_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
 set stale {}
-foreach inst $::moved_port_buffers {
-  lappend stale {*}[repair_chain $inst]
+set chains 0
+foreach inst [$block getInsts] {
+  if {![repair_buffer $inst]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [repair_buffer [$driver getInst]]} {
+    continue
+  }
+  set chain [list $inst]
+  set points [list [[$driver getInst] getLocation] [$inst getLocation]]
+  while {[set next [single_load [lindex $chain end]]] ne "" && [repair_buffer $next]} {
+    lappend chain $next
+    lappend points [$next getLocation]
+  }
+  set last [lindex $chain end]
+  set ends [lmap iterm [[[$last findITerm Y] getNet] getITerms] {
+    expr {[$iterm getInst] eq $last ? [continue] : [[$iterm getInst] getLocation]}
+  }]
+  if {![llength $ends]} {
+    continue
+  }
+  set end_x [expr {[tcl::mathop::+ {*}[lmap point $ends {lindex $point 0}]] / [llength $ends]}]
+  set end_y [expr {[tcl::mathop::+ {*}[lmap point $ends {lindex $point 1}]] / [llength $ends]}]
+  lappend points [list $end_x $end_y]
+  set path 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set path [expr {$path + [distance [lindex $points [expr {$index - 1}]] [lindex $points $index]]}]
+  }
+  set direct [distance [lindex $points 0] [lindex $points end]]
+  if {$path > 1.5 * $direct + [ord::microns_to_dbu 40]} {
+    lappend stale {*}[lmap buffer $chain {$buffer getName}]
+    incr chains
+  }
 }
 if {[llength $stale]} {
-  puts "Regions: [llength $stale] repair buffers removed from the moved port buffers' nets"
+  puts "Regions: $chains detoured chains of [llength $stale] repair buffers removed"
   remove_buffers {*}$stale
 }
-if {[move_out_of_notch] + $port_buffers} {
-  estimate_parasitics -placement
-  repair_design
-  move_out_of_notch
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
-  move_out_of_notch
-}
+move_out_of_notch
+estimate_parasitics -placement
+repair_design
+move_out_of_notch
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+move_out_of_notch
