@@ -170,3 +170,18 @@ the straight distance from driver to loads::
   Regions: 398 cells moved out of the notch
 
 and met timing at placement (+4.0 ps).
+
+Final partition outlines
+------------------------
+
+Place-12 repeats the flow from synthesis on the outline grown to
+664.308 x 384.48 um for the partitions' new heights (bank 114.75 um, front
+end 95.58 um), with the fill broadcast's beat register ungated and the
+partitions' routed views. It meets timing at placement, and ``make
+elvas_rc-check`` passes every target::
+
+  Endpoint: axi_rready (output port clocked by clk)
+                               1.4   slack (MET)
+  pass SLVT share 10.1% (4616 of 45499 cells), at most 28%
+  pass channel u_bank2 to u_bank0 is 10.78 um (limit 12.0)
+  pass 50 chains hold all 13418 scan flops, longest 273 (limit 300)

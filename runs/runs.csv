@@ -49,3 +49,23 @@ elvas_rc-cts-4,elvas_rc,4_cts,-210.7,,-33.6,,,,,elvas_rc-cts.rst
 elvas_rc-place-11,elvas_rc,3_place,4.0,0.0,,,,,,elvas_rc-place.rst
 elvas_rc-cts-5,elvas_rc,4_cts,-208.0,-492.9,-11.1,,,,,elvas_rc-cts.rst
 elvas_rc-place-10,elvas_rc,3_5_place_dp (stopped),,,,,,,,elvas_rc-place.rst
+bank-grid-1,rc_bank,2_floorplan (trial of the tag SRAM grid),,,,,,,,partitions_signoff.rst
+front-grid-1,rc_front,2_floorplan (trial of the tag SRAM grid),,,,,,,,partitions_signoff.rst
+bank-place-5,rc_bank,3_place (outline of 115.83 um dropped),,,,,,4263.3,,partitions_signoff.rst
+front-place-4,rc_front,3_place,,,,,,2225.8,,partitions_signoff.rst
+bank-cts-6,rc_bank,4_cts (three-round split; replaced),-60.4,-2399.2,10.5,,,4698.9,25413,partitions_signoff.rst
+bank-cts-6a,rc_bank,4_cts (variant ctsA; three-round split),-32.8,-32.8,3.0,,,4642.0,24888,partitions_signoff.rst
+bank-cts-6b,rc_bank,4_cts (variant ctsB; no split),-15.1,-120.6,16.1,,,4606.1,24910,partitions_signoff.rst
+bank-cts-6c,rc_bank,4_cts (variant ctsC; one-round split),-15.8,-72.9,-12.1,,,4560.8,24383,partitions_signoff.rst
+front-cts-3,rc_front,4_cts (three-round split; replaced),2.8,0.0,22.8,,,2422.9,16209,partitions_signoff.rst
+front-cts-4,rc_front,4_cts,2.5,0.0,22.6,,,2423.5,16212,partitions_signoff.rst
+front-grt-3,rc_front,5_1_grt,-1.7,-3.4,10.0,0,,,,partitions_signoff.rst
+front-route-2,rc_front,6_final,-13.4,-29.2,-15.6,0,0,2406.5,16338,partitions_signoff.rst
+bank-place-6,rc_bank,3_place,,,,,,4265.6,,partitions_signoff.rst
+bank-cts-7,rc_bank,4_cts,-27.4,-297.2,30.4,,,4632.0,24964,partitions_signoff.rst
+bank-grt-3,rc_bank,5_1_grt,-82.4,-129.8,-5.5,0,,,,partitions_signoff.rst
+front-route-3,rc_front,6_final,-4.5,-7.3,1.1,0,0,2432.5,16473,partitions_signoff.rst
+bank-route-2,rc_bank,6_final,-80.7,-239.5,-15.6,0,0,4608.1,25745,partitions_signoff.rst
+front-eco-5,rc_front,6_final (eco),-36.7,-36.7,0.8,0,0,2434.2,16482,partitions_signoff.rst
+bank-eco-3,rc_bank,6_eco (failed DRT-1231),,,,,,,,partitions_signoff.rst
+elvas_rc-place-12,elvas_rc,3_place,1.4,0.0,,,,8642.0,45499,elvas_rc-place.rst

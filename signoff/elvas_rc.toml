@@ -1,10 +1,11 @@
 include = ["signoff/elvas_rc.limits.toml", "signoff/elvas_rc.power.toml"]
 design = "design.json"
 
-# Flow variants of the partitions' final databases
+# Flow variants of the partitions' final databases, and the top's stage
 [vars]
 bank_variant = "base"
 front_variant = "base"
+stage = "6_final"
 
 [[mode]]
 name = "func"
@@ -45,7 +46,60 @@ gds = "build/rc_front/results/asap7/rc_front/$front_variant/6_final.gds"
 lib = { slow = "build/elvas_rc/views/rc_front_slow.lib", typical = "build/elvas_rc/views/rc_front_typical.lib", fast = "build/elvas_rc/views/rc_front_fast.lib" }
 report = "build/rc_front/signoff-full/report.json"
 
+# Inputs that the design reads only in part
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]", "reg_addr[0]", "reg_addr[1]"]
+reason = "every read is a single beat, so each beat is the last; only RRESP[1] tells an error (SLVERR or DECERR) from OKAY or EXOKAY; the register port takes word addresses, so the byte offset is unused"
+
+# Crossings between the register port and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.access_req", "u_reg_core.access_ack"]
+reason = "request and acknowledge of the held register access, each through a two-stage rc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_we"]
+reason = "held access words, stable from before the request toggles until the acknowledge returns; the core reads them only once its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.access_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held by the core until the next request; the port loads it on its synchronized acknowledge"
+
+# Resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through u_reset.u_core_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "register port reset, asserted asynchronously and released through u_reset.u_reg_sync"
+
+# Constant outputs of the front end
+[[crossing]]
+scheme = "static"
+from = ["u_front.axi_arsize", "u_front.axi_arlen", "u_front.axi_arburst"]
+reason = "fixed AXI read attributes (one 32-byte beat, INCR) that the front end ties off, so its timing view has no arc for them"
+
+# Scan outputs of the reg_clk chains
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.reg_rdata", "u_reset.u_reg_sync.rst_sync_n"]
+to = ["scan_out"]
+reason = "last flops of chains 125 and 126 on reg_clk, whose scan outputs the SDC times against clk; they shift only in shift mode, where one test clock drives both domains"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains (126 to 175) are stitched after global placement, and the flops are swapped to scan flops after the floorplan"
+
 [files]
 synth = "build/elvas_rc/results/asap7/elvas_rc/base/1_2_yosys.v"
-odb = "build/elvas_rc/results/asap7/elvas_rc/base/6_final.odb"
+odb = "build/elvas_rc/results/asap7/elvas_rc/base/$stage.odb"
 gds = "build/elvas_rc/results/asap7/elvas_rc/base/6_final.gds"

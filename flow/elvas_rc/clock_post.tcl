@@ -95,28 +95,49 @@ foreach entry $::partition_clock_pins {
   puts [format "Clock post: %s branch of %.0f um in %d buffers" $name $length $stages]
 }
 
-# Add a chain of delay buffers in front of a set of loads, at a point
+# Add a chain of delay buffers in front of a set of loads, at a point, and
+# return the buffers from the loads' side
 proc delay_loads {iterms count x y} {
   set net [[lindex $iterms 0] getNet]
+  set buffers {}
   for {set index 0} {$index < $count} {incr index} {
     set net [clock_buffer delay $x $y $net]
+    set buffers [linsert $buffers 0 [[$net getFirstOutput] getInst]]
   }
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
   }
+  return $buffers
+}
+
+# Take the delay buffers nearest a pin out of its chain
+proc undelay_pin {iterm buffers count} {
+  set removed [lrange $buffers 0 [expr {$count - 1}]]
+  set source [[[lindex $removed end] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $source
+  foreach buffer $removed {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return [lrange $buffers $count end]
 }
 
 # Balance the branches against the register tree
 # A partition is on time when its pin leads the registers' mean by its own
 # insertion delay. The latest partition sets the delay that goes in at the
 # register tree's root, and each earlier one gets delay buffers next to its
-# pin. The delay of one buffer is measured at each round.
+# pin, nine tenths of the estimate at first so that the root need not move
+# again. A partition that ends up late loses buffers of its own. The delay
+# of one buffer is measured at each round.
 set tolerance 8.0
 set step 17.0
 set last_mean ""
 set last_count 0
-for {set round 1} {$round <= 8} {incr round} {
+set pin_delays [dict create]
+for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -placement
   set mean [register_mean]
   if {$last_count > 0 && $mean > $last_mean} {
@@ -129,7 +150,9 @@ for {set round 1} {$round <= 8} {incr round} {
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
     set error [expr {$arrival - ($mean - [dict get $insertion $name] * 1000.0)}]
     dict set errors $name $error
-    set late [expr {max($late, $error)}]
+    if {![dict exists $pin_delays $name] || ![llength [dict get $pin_delays $name]]} {
+      set late [expr {max($late, $error)}]
+    }
     puts [format "Clock post: round %d, %s clock at %.1f ps, %.1f ps off its target (registers' mean %.1f ps)" \
       $round $name $arrival $error $mean]
   }
@@ -149,11 +172,18 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set changed 0
   dict for {name error} $errors {
+    set pin [[$block findInst $name] findITerm clk]
+    set own [expr {[dict exists $pin_delays $name] ? [dict get $pin_delays $name] : {}}]
     if {$error < -$tolerance} {
-      set count [expr {max(1, int(round(-$error / $step)))}]
+      set count [expr {max(1, int(round(([llength $own] ? 1.0 : 0.9) * -$error / $step)))}]
       lassign [dict get $branch_end $name] x y
       puts [format "Clock post: %d delay buffers at %s" $count $name]
-      delay_loads [list [[$block findInst $name] findITerm clk]] $count $x $y
+      dict set pin_delays $name [concat [delay_loads [list $pin] $count $x $y] $own]
+      set changed 1
+    } elseif {$error > $tolerance && [llength $own]} {
+      set count [expr {min([llength $own], max(1, int(round($error / $step))))}]
+      puts [format "Clock post: %d delay buffers taken from %s" $count $name]
+      dict set pin_delays $name [undelay_pin $pin $own $count]
       set changed 1
     }
   }
@@ -174,25 +204,6 @@ foreach entry $::partition_clock_pins {
   puts [format "Clock post: %s clock at %.1f ps, target %.1f ps" $name \
     [get_property [get_pins $name/clk] arrival_max_rise] [expr {[register_mean] - [dict get $insertion $name] * 1000.0}]]
 }
-
-# Delay the clock of gates whose enable misses its check
-# A clock gate sits higher in the tree than its registers, so an enable
-# that comes from a port meets the gate's check up to 250 ps before the
-# registers' mean arrival, against which the port is budgeted. Delay buffers
-# in front of the gate's clock pin move the gate and its registers later
-# together, by the enable's shortfall and 10 ps more, 150 ps at most.
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set slack [get_property [get_pins [get_full_name $gate]/ENA] slack_max]
-  if {$slack eq "" || $slack >= 0} {
-    continue
-  }
-  set count [expr {min(int(ceil((10.0 - $slack) / $step)), int(150.0 / $step))}]
-  set inst [$block findInst [get_full_name $gate]]
-  lassign [$inst getLocation] x y
-  puts [format "Clock post: %d delay buffers at %s, enable slack %.1f ps" $count [get_full_name $gate] $slack]
-  delay_loads [list [$inst findITerm CLK]] $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-}
-estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
 repair_timing_helper

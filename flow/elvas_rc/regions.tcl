@@ -206,3 +206,6 @@ move_out_of_notch
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 move_out_of_notch
+
+# Tie the new cells' supply pins
+global_connect
