@@ -62,7 +62,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=miss +seed=3",
+      "+test=meta +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=bist +seed=6 +fault=once:u_bank3.u_data5,once:u_front.u_mtag0",
+      "+test=bist_fault +seed=7 +fault=u_bank1,sa0:u_bank2,tf:u_bank3,rise_up:u_bank0.u_tag1,rise_down:u_bank0.u_tag2,af:u_bank0.u_tag3,fall_up:u_bank0.u_data1,fall_down:u_bank0.u_data2,sa0:u_bank0.u_data3,tf:u_bank0.u_data4,sa1:u_bank0.u_data5,af:u_bank0.u_data6,once:u_bank0.u_data7,fall_down:u_front.u_mtag1,rise_down:u_front.u_mdata1",
+      "+test=reset_core +seed=8",
+      "+test=reset_reg +seed=13",
+      "+test=registers +seed=9",
+      "+test=errors +seed=10",
+      "+test=miss_rate +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

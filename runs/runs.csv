@@ -69,3 +69,4 @@ bank-route-2,rc_bank,6_final,-80.7,-239.5,-15.6,0,0,4608.1,25745,partitions_sign
 front-eco-5,rc_front,6_final (eco),-36.7,-36.7,0.8,0,0,2434.2,16482,partitions_signoff.rst
 bank-eco-3,rc_bank,6_eco (failed DRT-1231),,,,,,,,partitions_signoff.rst
 elvas_rc-place-12,elvas_rc,3_place,1.4,0.0,,,,8642.0,45499,elvas_rc-place.rst
+bank-eco-4,rc_bank,6_eco (stopped in detailed route),,,,,3601,,,partitions_signoff.rst

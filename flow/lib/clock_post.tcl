@@ -3,6 +3,11 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Split the slow clock nets
+if {[info exists ::env(CLOCK_SPLIT_SLEW_PS)] && $::env(CLOCK_SPLIT_SLEW_PS) ne ""} {
+  source $::env(PROJECT_DIR)/flow/lib/clock_split.tcl
+}
+
 # Find the registers' mean clock arrival
 set arrivals {}
 foreach pin [all_registers -clock_pins] {

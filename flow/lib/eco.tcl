@@ -83,17 +83,37 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Drop the wires of every net whose pins changed or moved
-set changed {}
+# Drop the wires of every net whose pins changed or moved, and of the
+# cells within 0.5 um of them in their row, whose pins lose their access
+# otherwise
+set touched {}
+set rows [dict create]
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  lappend touched $inst
+}
+set reach [ord::microns_to_dbu 0.5]
+set changed {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  set group [list $inst]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max neighbour
+    if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+      lappend group $neighbour
+    }
+  }
+  foreach member $group {
+    foreach iterm [$member getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
     }
   }
 }
@@ -106,8 +126,31 @@ puts "ECO: [llength [$block getInsts]] cells, [dict size $changed] nets to route
 global_route -end_incremental
 
 # Route the changed nets, then fill and connect the supplies
+# The router can stop with DRT-1231 on a pin next to a changed cell whose
+# own net was not touched. That net's wires are dropped too, and the route
+# runs again, up to three times.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  set pin_name [lindex $pins end]
+  set separator [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+  puts "ECO: attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -46,8 +46,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/place_post.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 
+# Repair slew to 85% of the limit
+# The estimated wires miss the detours of routed nets with about 100 loads,
+# which then broke the 0.32 ns limit after routing.
+export SLEW_MARGIN = 15
+
 # Clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
+export CLOCK_SPLIT_SLEW_PS = 65 130
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/clock_post.tcl

@@ -17,8 +17,11 @@ if {![info exists ::env(CORNER)]} {
 # With several corners loaded, every view would get the slow corner's
 # clock-to-output delays and hide hold misses at the top.
 set corner $::env(CORNER)
+# A library that the platform links under an older name is read once.
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*]] {
-  read_liberty $lib
+  if {[file type $lib] ne "link"} {
+    read_liberty $lib
+  }
 }
 foreach lib [glob $platform/lib/NLDM/fakeram*.lib] {
   read_liberty $lib
@@ -39,10 +42,13 @@ close $sdc_in
 close $sdc_out
 
 # Read the extracted parasitics of this corner, then the constraints
+# The parasitics are read again after the constraints, since a port load
+# set after them is timed wrongly until they are read once more.
 set ::clock_tree_built 1
 read_spef $::env(SPEF)
 read_sdc $sdc_path
 set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 puts "Views: $view_dir/${level}_$corner.lib from $::env(ODB) and $::env(SPEF)"

@@ -10,8 +10,13 @@ MACRO_NAMES = fakeram7_64x28 fakeram_256x128
 include $(PROJECT_DIR)/flow/lib/partition.mk
 
 # Outline
-export DIE_AREA = 0 0 180.36 114.21
-export CORE_AREA = 1.08 1.08 179.28 113.13
+export DIE_AREA = 0 0 180.36 114.75
+export CORE_AREA = 1.08 1.08 179.28 113.67
+
+# Repair setup with 15 ps to spare
+# The wait queue's head select into the response register lost about 50 ps
+# between the tree and sign-off's extracted parasitics.
+export SETUP_SLACK_MARGIN = 15
 
 # Scan
 export SCAN_CHAINS = 28

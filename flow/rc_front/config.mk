@@ -10,8 +10,11 @@ MACRO_NAMES = fakeram7_64x28 fakeram7_64x256
 include $(PROJECT_DIR)/flow/lib/partition.mk
 
 # Outline
-export DIE_AREA = 0 0 88.56 93.96
-export CORE_AREA = 1.08 1.08 87.48 92.88
+export DIE_AREA = 0 0 88.56 95.58
+export CORE_AREA = 1.08 1.08 87.48 94.50
+
+# Give the frame table's clock leaves that span an SRAM a buffer on each side
+export CLOCK_SPLIT_ACROSS_MACROS = 1
 
 # Scan
 export SCAN_CHAINS = 12

@@ -21,5 +21,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the SRAMs' M4 supply stripes to the M5 straps above them
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram7_64x256 fakeram7_64x28} -orient {R0 MY MX R180}
+  -cells {fakeram7_64x256} -orient {R0 MY MX R180}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Cross each tag SRAM with its own M5 straps
+# Its M4 stripes are 0.096 um wide and only two core straps of each net
+# cross its 14.6 um, so the stripes between them carried the drop
+# (14.9 mV at u_tag0 with the core grid alone).
+define_pdn_grid -name tag -voltage_domains CORE -macro \
+  -cells {fakeram7_64x28} -orient {R0 MY MX R180}
+add_pdn_stripe -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
