@@ -129,11 +129,22 @@ include flow/elvas_rc/level.mk
 # Gate-level checks of the final netlists
 -include checks/checks.mk
 
-# Every level to GDS, then sign-off
-signoff: $(addsuffix -finish,$(PARTITIONS)) elvas_rc-finish
-	signoff run signoff/rc_bank.toml
-	signoff run signoff/rc_front.toml
-	signoff run signoff/elvas_rc.toml
+# Every level to GDS, then the whole sign-off of each level and the
+# project's own checks. The partitions come first, since the top's views
+# and clock branches are taken from their sign-off runs. A level that does
+# not pass does not stop the next one, and the target fails at the end.
+signoff:
+	$(MAKE) rc_bank-finish rc_front-finish
+	status=0; \
+	signoff run signoff/rc_bank.toml --out $(SIGNOFF_OUT_rc_bank) || status=1; \
+	signoff run signoff/rc_front.toml --out $(SIGNOFF_OUT_rc_front) || status=1; \
+	$(MAKE) rc_bank-views rc_front-views elvas_rc-views || exit 1; \
+	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish || exit 1; \
+	signoff run signoff/elvas_rc.toml --out $(ELVAS_RC_SIGNOFF) || status=1; \
+	$(MAKE) elvas_rc-flat || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) rc_bank-check rc_front-check elvas_rc-check || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model model

@@ -4,7 +4,7 @@ design = "design.json"
 # Flow variants of the partitions' final databases, and the top's stage
 [vars]
 bank_variant = "base"
-front_variant = "base"
+front_variant = "eco"
 stage = "6_final"
 
 [[mode]]

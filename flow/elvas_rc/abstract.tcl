@@ -13,7 +13,7 @@ if {![info exists ::env(CORNER)]} {
 
 # Read the corner's libraries alone, so the view gets this corner's delays
 set corner $::env(CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${tag}_nldm_2*.lib*]] {
   read_liberty $lib

@@ -62,7 +62,7 @@ define elvas_rc_view_rule
 	$(if $(2),\
 	  PARTITION=$(1) ODB=$(2) SDC=$(abspath flow/$(1)/func.sdc) VIEW_DIR=$(ELVAS_RC_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_init -exit $(ELVAS_RC_DIR)/abstract.tcl && \
-	  for corner in slow fast; do \
+	  for corner in slow typical fast; do \
 	    PARTITION=$(1) ODB=$(2) SDC=$(abspath flow/$(1)/func.sdc) VIEW_DIR=$(ELVAS_RC_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
 	      openroad -no_init -exit $(ELVAS_RC_DIR)/abstract.tcl || exit 1; \
 	  done,\

@@ -134,13 +134,15 @@ foreach bterm [$block getBTerms] {
 # Budget timing views
 # Every port is registered inside the partition, which keeps its share of
 # the cycle (the period less the port budget and the setup uncertainty) on
-# each side. The fast corner takes half of it, and no hold margin is
-# assumed until a placed partition gives the real views.
+# each side. The typical corner takes three quarters of it and the fast
+# corner half, and no hold margin is assumed until a placed partition gives
+# the real views.
 set share [expr {1000 - $::env(PORT_BUDGET_PS) - 30}]
 set budgets [list \
   slow [list delay_ps $share transition_ps 20 voltage 0.63 temperature 100] \
+  typical [list delay_ps [expr {$share * 3 / 4}] transition_ps 15 voltage 0.7 temperature 25] \
   fast [list delay_ps [expr {$share / 2}] transition_ps 10 voltage 0.77 temperature 25]]
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   set budget [dict get $budgets $corner]
   set lib [open $out_dir/${partition}_$corner.lib w]
   puts $lib "library ([set partition]_$corner) \{"

@@ -430,9 +430,9 @@ if {$traced != $scan_flops} {
 
 # Check the routing layers against the locked limits
 set config [read [open [file join $project flow $level config.mk]]]
-set shared [read [open [file join $project flow lib partition.mk]]]
+set partition_settings [read [open [file join $project flow lib partition.mk]]]
 if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> max_layer] &&
-    ![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $shared -> max_layer]} {
+    ![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $partition_settings -> max_layer]} {
   fail "no MAX_ROUTING_LAYER in the flow settings"
   set max_layer ""
 }

@@ -35,6 +35,8 @@ module fakeram7_64x28 (
   endfunction
 
   // drop netlist escapes and write a generate loop's g_name[i].u_name as u_namei
+  // The gate-level simulation of a partition renames its flattened SRAM
+  // instance \u_data0.u_ram to u_u_data0.u_ram, so a doubled u_ is dropped.
   function automatic string plain(string name);
     string result;
     int open;
@@ -42,7 +44,11 @@ module fakeram7_64x28 (
     result = "";
     for (int i = 0; i < name.len(); i++) begin
       if (name[i] != "\\" && name[i] != " ") begin
-        result = {result, name.substr(i, i)};
+        if (!(name.substr(i, i + 3) == "u_u_" && (i == 0 || name[i - 1] == "."))) begin
+          result = {result, name.substr(i, i)};
+        end else begin
+          i++;
+        end
       end
     end
     for (int i = 0; i + 2 < result.len(); i++) begin
