@@ -32,16 +32,22 @@ Utilization target                          54%              52%
 Core area needed, cells                     8,356 um2        4,536 um2
 SRAM footprints                             11,587 um2       3,288 um2
 Core (width x height)                       178.20 x 112.05  86.40 x 91.80
-Die (width x height)                        180.36 x 114.21  88.56 x 93.96
+Die (width x height), first                 180.36 x 114.21  88.56 x 93.96
 Utilization at placement                    50.8%            47.9%
 Expected final utilization                  53.8%            50.8%
+Die (width x height), final                 180.36 x 114.75  88.56 x 95.58
+Final utilization, routed                   55.6%            51.5%
 ==========================================  ===============  ===============
 
 The width of each core is set by its SRAM row and channels (below), and
 the height then by the area. Heights are whole rows (0.27 um) and widths
-whole sites (0.054 um). The 6% allowance is checked on the routed
-database. A first clock tree of the bank added 15% (mostly hold buffers),
-so the outlines stay as they are until the tree is settled.
+whole sites (0.054 um). The 6% allowance proved too small: the first
+routed databases grew 13% (bank) and 15% (front end) from placement, most
+of it hold buffers, and ended at 57.6% and 55.0%. With the HB delay cells
+allowed for hold repair and the outlines two rows (bank) and six rows
+(front end) taller, the routed partitions end at 55.6% and 51.5% (run
+record Partitions, closure and sign-off), inside the bank's band and half a point under the
+front end's.
 
 Bank
 ----

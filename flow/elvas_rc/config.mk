@@ -88,7 +88,10 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_post.tcl
 
 # Routing and final stages
+# Repair after global routing is left out: its hold repair on the top did
+# not converge (1,540 rounds, stuck at -15 ps over the gather's inputs).
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rc_bank/results/asap7/rc_bank/$(BANK_VARIANT)/6_final.gds \
   $(PROJECT_DIR)/build/rc_front/results/asap7/rc_front/$(FRONT_VARIANT)/6_final.gds

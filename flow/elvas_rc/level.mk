@@ -136,3 +136,9 @@ elvas_rc-flat:
 	  sta -no_init -exit $(ELVAS_RC_DIR)/flat_timing.tcl > $(ELVAS_RC_REPORTS)/flat_$$corner.rpt 2>&1 || status=1; \
 	  grep -E '^(FAIL|FLAT TIMING|Flat timing:)' $(ELVAS_RC_REPORTS)/flat_$$corner.rpt; \
 	done; exit $$status
+
+# Show that flat timing fails on constraints that no layout can meet
+.PHONY: elvas_rc-flat-fault
+elvas_rc-flat-fault:
+	! $(MAKE) -f $(ELVAS_RC_DIR)/level.mk elvas_rc-flat ELVAS_RC_FLAT_SDC=tests/cases/flat_timing_tight.sdc \
+	  ELVAS_RC_REPORTS=$(ELVAS_RC_BUILD)/flat_fault
