@@ -85,3 +85,24 @@ The slack of these runs is read with estimated wires and the partitions'
 views, so it is an estimate. The trials stopped at the tree; the outlines
 then changed (bank 114.75 um and front end 95.58 um high), and the top was
 run again from synthesis.
+
+Final outlines
+--------------
+
+On the final outlines (place-12), cts-6 still delayed the clock of every
+gate whose enable missed its check. The slack that the hook read just
+after the constraints were sourced again was far off (-520.8 ps at
+``u_left_fill_stage.u_gate.u_icg``, which a fresh session put at about
++100 ps before the delay), so eight delay buffers went in front of that
+gate and its fill stage then launched 130 ps late into the banks::
+
+  u_bank2/fill_data[208] (rc_bank)     1376.94 1545.73 -168.79 (VIOLATED)
+
+The gate delay step was taken out. The balancing loop also overshot the
+front end by 47 ps with 18 buffers at once, and the root then moved
+twice. It now inserts nine tenths of the estimate at a partition's first
+step, and takes buffers off a partition that ends up late instead of
+moving the root. Cts-7 balanced every branch within 8 ps (registers'
+mean 649.5 ps at SS; banks at 256 to 260 ps against 263.5 ps, front end
+at 400.3 against 400.2 ps) and ended at -55.0 ps setup (``u_bank3``'s
+scan inputs, against the 20% budget of the period) and +10.0 ps hold.

@@ -70,3 +70,6 @@ front-eco-5,rc_front,6_final (eco),-36.7,-36.7,0.8,0,0,2434.2,16482,partitions_s
 bank-eco-3,rc_bank,6_eco (failed DRT-1231),,,,,,,,partitions_signoff.rst
 elvas_rc-place-12,elvas_rc,3_place,1.4,0.0,,,,8642.0,45499,elvas_rc-place.rst
 bank-eco-4,rc_bank,6_eco (stopped in detailed route),,,,,3601,,,partitions_signoff.rst
+elvas_rc-cts-6,elvas_rc,4_cts,-161.8,,8.8,,,,,elvas_rc-cts.rst
+elvas_rc-cts-7,elvas_rc,4_cts,-55.0,,10.0,,,,,elvas_rc-cts.rst
+elvas_rc-grt-1,elvas_rc,5_1_grt (stopped in hold repair),-149.1,,-15.1,0,,,,elvas_rc-route.rst

@@ -1,0 +1,29 @@
+Top routing
+===========
+
+The top was routed from its clock-tree database (cts-7, on the final
+partition outlines), with M2 to M7 for signals and 15% of every layer's
+tracks held back.
+
+Repair after global routing
+---------------------------
+
+Global routing itself finished without overflow (grt-1)::
+
+  M2   3146828   829283   26.35%   0 / 0 / 0
+  M7   1973510     6508    0.33%   0 / 0 / 0
+  Total 16754902  2698699  16.11%  0 / 0 / 0
+
+The flow's repair on the global routes then left setup at -149 ps on the
+scan outputs of ``u_bank3`` and found 2,544 hold violations, most of them
+on the gather's inputs from the banks at the fast corner, where the
+partitions' insertion delay shrinks more than the top's tree. Hold repair
+brought the total from -7,829 ps to -111 ps in 760 rounds, and then stayed
+at -15 ps for another 780 rounds with the total rising again::
+
+  Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+       1540 |       0 |    1694 |            0 |    +0.1% | -15.117 | -120.673 | u_gather...slot_q[409]/SI
+
+The run was stopped after 45 minutes, and the top now skips the
+incremental repair after global routing (``SKIP_INCREMENTAL_REPAIR``), so
+the hold misses that the tree stage's repair left are read at sign-off.
