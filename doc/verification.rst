@@ -278,8 +278,10 @@ block coordinates 8176 and up), which the wrapping traffic requests.
 ``+fault=KIND:PATH,KIND:PATH`` gives a fault to every instance whose path
 holds one of the names as whole hierarchy levels, so ``u_bank2.u_data5``
 names one SRAM and ``u_bank1`` all twelve of that bank. A name without a
-kind gets ``sa1``. Before the comparison, netlist escapes are removed and a
-generate block's ``g_data[5].u_data`` is written ``u_data5``. An instance
+kind gets ``sa1``. Before the comparison, netlist escapes are removed, a
+level that a partition's flattened netlist names ``u_u_data5`` is read as
+``u_data5``, and a generate block's ``g_data[5].u_data`` is written
+``u_data5``. An instance
 named twice is an error. Every instance runs the same code, and nothing
 else depends on the instance.
 
@@ -443,8 +445,10 @@ Controller fail register not cleared by BIST_START          Not caught
 
 The last fault shows only between the BIST_START write and the first
 compare of the new run, and the specification does not say what
-BIST_FAIL reads while a run is pending. The gate-level runs have not been
-made yet.
+BIST_FAIL reads while a run is pending. The bench also runs on the
+netlists: sign-off's gate-level simulation of each level, and the
+project's own at-speed BIST, scan shift and four-state reset checks
+(record Gate-level checks).
 
 Limits
 ------
