@@ -24,13 +24,16 @@ and the notch at the lower right. The partitions' own placements are in
 
 ## Status
 
-Not signed off. No level has given SIGNOFF PASS yet. The RTL, the
-testbench, the bank's Murphi models, the constraints of every level and
-mode, and the flow through placement of every level are in place. The
-partitions have gone on through the clock tree and routing, and the front
-end through a whole `signoff` run; the top stops at placement with setup
-misses. The figures below come from the commit that carries this README,
-unless a row names another run.
+Not signed off. No level has given SIGNOFF PASS. Both partitions are
+routed to GDS and their whole `signoff` runs end OPEN: every miss is a row
+of `signoff/pending`. The top is placed, its clock tree built and balanced
+against the partitions, and globally routed (see What is open). The
+figures below come from the commit that carries this README, unless a row
+names another run.
+
+The RTL is frozen at commit 0bfaf38: later changes need a reason from a
+report, a review or a failing test. The measured outlines are in
+`runs/outlines.rst`.
 
 ## Targets and results
 
@@ -42,58 +45,64 @@ typical view.
 |---|---|---|---|
 | Hit latency | at most 12 cycles | 11 | bench `+test=latency` |
 | Sustained hits | at least 1,980 sectors per 1,000 cycles | 1,995 | bench `+test=workload` |
-| BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 | bench `+test=bist`, `+test=bist_fault` |
+| BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
-| Setup at SS, 5% OCV, 30 ps, placed | worst slack no worse than -50 ps (this stage) | bank +4.7 ps, front end +6.4 ps, top -0.3 ps | bank-place-4, front-place-3, elvas_rc place-8c |
+| Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
+| Setup at SS, signed off | not negative | bank -37.5 ps between registers and -80.7 ps to `scan_out[12]`; front end +6.7 ps between registers and -36.7 ps to `scan_out[10]` | partitions' whole sign-off runs |
+| Hold at FF, signed off | not negative | bank -15.6 ps (2 endpoints), front end +0.8 ps | partitions' whole sign-off runs |
 | Functional paths through SRAM pins | at least 30 ps | tag-to-address +155.5 ps at placement (estimate) | bank-place-3 |
-| Utilization, bank / front end | 54% / 52% within two points, final | 50.8% / 47.9% at placement | bank-place-3, front-place-3 |
-| Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-2 |
-| Scan chains | at most 300 flops | bank 237, front end 254; top 273 in a stitch trial | `make rc_bank-check`, `make rc_front-check` |
-| SLVT share | at most 28% of cells | bank 17.2%, front end 1.7% at placement | bank-place-4, front-place-3 |
+| Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% | `make rc_bank-check`, `make rc_front-check` on the final databases |
+| Clock pin slew at TT | at most 60 ps | bank 59.4 ps, front end 46.6 ps | partitions' whole sign-off runs |
+| Port skew | at most 50 ps | bank 110.8 ps, front end 73.0 ps | partitions' whole sign-off runs |
+| Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-12 |
+| Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
+| SLVT share | at most 28% of cells | bank 17.1%, top 10.1% at placement | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run at the top | |
-| Coverage | 90% lines and branches | 1,266 of 1,266 lines, 467 of 469 branches | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (seeds 2 and 3: 29 and 28 of 30) | `signoff run --only mutants`, seed 1 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74% (estimates, typical SRAM power) | partitions' whole sign-off runs |
+| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
+| Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
+| Scan shift through every chain, final netlists | passes | passes on all 216 chains | `make check-scan` |
+| Four-state reset check | no control output unknown after reset | passes on the RTL and the netlists | `make check-reset`, `make check-reset-netlist` |
 
 Bench figures come from `signoff run signoff/elvas_rc.toml --only
 lock,design,bench`. Latency, throughput and BIST counts rest on the SRAM
-models' one-cycle reads, not on SRAM timing.
+models' one-cycle reads, not on SRAM timing. The gate-level checks are
+described in `runs/checks.rst`; they ran on the partitions' final netlists
+and a netlist of the top written after its clock tree.
 
 ## What is open
 
-* Top timing at placement is met within the trial target (-0.3 ps at a
-  ``u_bank3`` scan output, run elvas_rc place-8c); the read ready now leaves
-  from a register of its own next to the AXI pins. The same run lists slew
-  misses on repair buffers (worst 447.9 ps against 320 ps), left to the
-  repair after the clock tree.
+* The top has no GDS and no whole `signoff` run yet. It is placed on the
+  final outlines with timing met (+1.4 ps, run elvas_rc place-12), its
+  clock tree balances every partition's branch within 8 ps of its target
+  (cts-7), and global routing has no overflow. After the tree, setup is
+  -55.0 ps (`u_bank3`'s scan inputs, which cross the die from the left
+  edge against 20% of the period) and hold +10.0 ps, on estimated wires.
+  Hold repair after global routing did not converge (-15 ps after 1,540
+  rounds) and is now skipped, so hold at the fast corner is left to
+  sign-off. Detailed routing of the top was still running at this commit
+  (21,000 violations in its second pass), so the top's flat timing, drop,
+  power and gate-level runs on its final netlist have not been made.
+
+* The partitions' remaining misses, each a row of `signoff/pending`: the
+  bank's head select into its response register (-37.5 ps, 13 endpoints)
+  and two scan outputs (-80.7 ps at SS), two hold endpoints at FF
+  (-15.6 ps), port skew in both partitions (110.8 and 73.0 ps) where the
+  clock-net split delays scan chain ends and frame-table registers, and 13
+  slew misses in the bank's gated trees. The front end's utilization is
+  half a point under its target band's middle (51.5% against 52%).
+* The top's size: about 45,500 placed cells against the locked 24,000 (the
+  statement of work plans about 12,000), most of them the gather's
+  response buffers (runs record Cell counts at first synthesis). Its
+  synthesized netlist passes the size check (36,970 cells). Nothing was
+  added or cut to change it.
 * The spine is 71 um, from a widest cut of 1,806 nets, where the plan
   estimated 1,000 nets and 40 um (Elvas-RC design plan, section Top
   floorplan).
-* The top's own logic is about 45,000 placed cells against the planned
-  12,000, most of it the gather's response buffers (runs record Cell
-  counts at first synthesis). The front end is 14,981 cells against
-  20,000. Nothing was added or cut to change either.
-* No GDS of any level yet. The front end has been through a whole
-  `signoff` run with these misses (`signoff/pending`): static drop 1.31%
-  against its 1.0% share (an estimate on the SRAMs' typical power), clock
-  pin slew 76.5 ps against 60 ps at 43 gated leaves, 45 slew misses at SS,
-  and 17 of 30 mutants caught at the partition level. The bank's whole run
-  missed setup by 59.1 ps at SS (51 endpoints, the wait queue's head select
-  into the response register), hold by 25.5 ps at FF (9 scan endpoints),
-  port skew (59.2 against 50 ps), clock slew (191.3 against 60 ps at 13
-  pins), 49 slew limits, a static drop of 2.13% against its 1.0% share (an
-  estimate) and 11 of 30 mutants at the partition level. The final
-  utilization is 57.6% in the bank and 55.0% in the front end against 54%
-  and 52%: the trees and hold buffers added 13 to 15% of cell area where the
-  outlines allowed 6%.
-* Not run yet: the top's clock tree, routing and drop; flat timing across
-  the levels; the scan shift simulation through every chain; the
-  four-state reset check; the at-speed BIST run on the netlist; `make
-  signoff` from a clean checkout.
-* The partitions' `[[macro]]` entries at the top carry no views yet, so the
-  top's early check cannot judge paths through them.
-* `sdc` of the top is checked only by `signoff run --early`, which judges
-  no slack.
+* Functional slack through SRAM pins is known only at placement; the flat
+  timing run (`make elvas_rc-flat`) reports it on the extracted netlists
+  once the top's sign-off run has written them.
+* The gate-level checks are zero-delay. Scan capture is not simulated.
 
 ## Using the repository
 
@@ -112,8 +121,10 @@ Other targets:
 | `make LEVEL-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish` | One stage of a level (`rc_bank`, `rc_front`, `elvas_rc`), each saving its database under `build/LEVEL/` |
 | `make LEVEL-report`, `make LEVEL-image` | Timing at placement with the functional constraints, and a layout picture |
 | `make LEVEL-check` | Floorplan and scan targets of a placed partition |
+| `make checks` | The gate-level checks: scan shift through every chain, four-state reset check, at-speed BIST on the netlists (`make check-scan-fault`, `check-reset-fault`, `check-bist-fault` show each failing on a planted fault) |
+| `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` shows it failing) |
 | `make model` | The Murphi models of the bank's ordering rules (needs Debian's `rumur`; outside CI) |
-| `make signoff` | Every level to GDS, then the whole `signoff` of each level |
+| `make signoff` | Every level to GDS, the whole `signoff` of each level, flat timing and the gate-level checks |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only SIGNOFF PASS is signed off), OpenROAD with
