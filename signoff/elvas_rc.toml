@@ -1,6 +1,10 @@
 include = ["signoff/elvas_rc.limits.toml", "signoff/elvas_rc.power.toml"]
 design = "design.json"
 
+# The top holds five partitions and 52 SRAMs, so every tool gets three
+# times its usual time
+patience = 3
+
 # Flow variants of the partitions' final databases, and the top's stage
 [vars]
 bank_variant = "base"
