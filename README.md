@@ -16,7 +16,7 @@ laid out as an L around the interpolator's notch.
 
 ![Placed top level](doc/images/elvas_rc_placed.png)
 
-The placed top level (run elvas_rc place-8c): the four banks and the front
+The placed top level (run elvas_rc place-12, final outlines): the four banks and the front
 end in the upper row with their interface edges on the bus spine,
 `u_bank1` mirrored in the lower-left quarter, the hub at the inner corner
 and the notch at the lower right. The partitions' own placements are in
