@@ -35,18 +35,29 @@ set register [at_mean_arrival reg_clk]
 set budget 2000
 
 # Core ports
-set core_in [get_ports -filter "direction == input" {req_* out_* axi_* scan_en test_mode scan_in*}]
+# Chains 125 and 126 shift on reg_clk, so their scan ports are budgeted
+# against reg_clk with the register port.
+set register_chains {scan_in[125] scan_in[126] scan_out[125] scan_out[126]}
+proc core_ports {direction patterns} {
+  lmap port [get_ports -filter "direction == $direction" $patterns] {
+    if {[get_full_name $port] in $::register_chains} {
+      continue
+    }
+    set port
+  }
+}
+set core_in [core_ports input {req_* out_* axi_* scan_en test_mode scan_in*}]
 set_input_delay {*}$core -max $budget $core_in
 set_input_delay {*}$core -min 0 $core_in
-set core_out [get_ports -filter "direction == output" {req_* out_* axi_* scan_out* bist_*}]
+set core_out [core_ports output {req_* out_* axi_* scan_out* bist_*}]
 set_output_delay {*}$core -max $budget $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-# Register port
-set port_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+# Register port and its chains
+set port_in [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[125] scan_in[126]}]
 set_input_delay {*}$register -max $budget $port_in
 set_input_delay {*}$register -min 0 $port_in
-set port_out [get_ports {reg_ack reg_rdata*}]
+set port_out [get_ports {reg_ack reg_rdata* scan_out[125] scan_out[126]}]
 set_output_delay {*}$register -max $budget $port_out
 set_output_delay {*}$register -min 0 $port_out
 
