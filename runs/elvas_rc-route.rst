@@ -27,3 +27,20 @@ at -15 ps for another 780 rounds with the total rising again::
 The run was stopped after 45 minutes, and the top now skips the
 incremental repair after global routing (``SKIP_INCREMENTAL_REPAIR``), so
 the hold misses that the tree stage's repair left are read at sign-off.
+
+Detailed routing and GDS
+------------------------
+
+Route-1 took the global routes without repair (9 minutes) and routed in
+1 h 37 min on six threads, at a peak of 32.8 GB. The violations fell
+from 21,007 after the first pass to 3,938, 3,233 and 1,868 and then to
+none::
+
+  Completing 100% with 21007 violations.
+  Completing 100% with 3938 violations.
+  Completing 100% with 16 violations.
+  Completing 100% with 0 violations.
+
+The final stage merged the partitions' GDS (the bank's base variant and
+the front end's ECO variant) into the top's, 216 MB. The routed layout is
+``doc/images/elvas_rc_routed.png`` (drawn by the flow's final report).

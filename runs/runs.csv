@@ -73,3 +73,4 @@ bank-eco-4,rc_bank,6_eco (stopped in detailed route),,,,,3601,,,partitions_signo
 elvas_rc-cts-6,elvas_rc,4_cts,-161.8,,8.8,,,,,elvas_rc-cts.rst
 elvas_rc-cts-7,elvas_rc,4_cts,-55.0,,10.0,,,,,elvas_rc-cts.rst
 elvas_rc-grt-1,elvas_rc,5_1_grt (stopped in hold repair),-149.1,,-15.1,0,,,,elvas_rc-route.rst
+elvas_rc-route-1,elvas_rc,6_final,,,,0,0,,,elvas_rc-route.rst

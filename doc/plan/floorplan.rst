@@ -234,8 +234,8 @@ banks are the densest part of the L. Their 54 mW of SRAM power over
 3 to 5 W/mm2. At 5 W/mm2, p = 35 um. The first estimate of the feed-point pitch is therefore
 34.56 um for each rail, every second M9 strap of the rail:
 
-* VDD at x = 4.272 + 34.56 i, y = 4.272 + 34.56 j
-* VSS at x = 12.912 + 34.56 i, y = 21.552 + 34.56 j
+* VDD at x = 13.192 + 34.56 i, y = 4.272 + 34.56 j
+* VSS at x = 4.552 + 34.56 i, y = 21.552 + 34.56 j
 
 for every point inside the L, about 160 of each. This figure rests on the
 SRAMs' typical-only power and the plan's density, so it is an estimate. It

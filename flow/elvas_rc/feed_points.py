@@ -6,9 +6,10 @@ import sys
 
 CONFIG = "flow/elvas_rc/config.mk"
 
-# every second M9 strap of each rail
+# every second M9 strap of each rail, on the straps' centres as the grid
+# places them (VSS first, at 4.552 um, then VDD 8.64 um to its right)
 PITCH = 34.56
-ORIGINS = {"VDD": (4.272, 4.272), "VSS": (12.912, 21.552)}
+ORIGINS = {"VDD": (13.192, 4.272), "VSS": (4.552, 21.552)}
 
 
 def read_outline():

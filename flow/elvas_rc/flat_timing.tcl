@@ -18,7 +18,16 @@ foreach name {TOP_NETLIST BANK_NETLIST FRONT_NETLIST TOP_SPEF BANK_SPEF FRONT_SP
 }
 
 # Read this corner's libraries alone
-set libs [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*]]
+# The platform links one library under two names, so each file is read once.
+set libs {}
+set seen {}
+foreach lib [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*]] {
+  set target [file normalize [expr {[file type $lib] eq "link" ? [file join [file dirname $lib] [file readlink $lib]] : $lib}]]
+  if {$target ni $seen} {
+    lappend seen $target
+    lappend libs $lib
+  }
+}
 if {[llength $libs] != 15} {
   puts "FAIL flat timing: [llength $libs] cell libraries at $corner, expected 15"
   exit 1
@@ -37,7 +46,7 @@ read_verilog $::env(TOP_NETLIST)
 link_design elvas_rc
 set partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_front}
 foreach instance $partitions {
-  if {[llength [get_cells -hierarchical $instance/*]] == 0} {
+  if {[llength [get_cells -quiet $instance/*]] == 0} {
     puts "FAIL flat timing: $instance has no cells, so it was not linked"
     exit 1
   }
@@ -49,6 +58,10 @@ foreach instance $partitions {
   read_spef -path $instance $spef
 }
 read_spef $::env(TOP_SPEF)
+
+# Read the constraints against the built trees, so that the port budgets
+# follow the registers' mean clock arrival as at sign-off
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 puts "Flat timing: $corner, [llength [get_cells -hierarchical *]] cells"
@@ -78,17 +91,26 @@ if {[llength $srams] != 52} {
 }
 set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
 set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
-set to_sram [lindex [find_timing_paths -path_delay max -to $sram_inputs -group_path_count 1] 0]
-set from_sram [lindex [find_timing_paths -path_delay max -through $sram_outputs -group_path_count 1] 0]
-foreach {label path} [list "into SRAM pins" $to_sram "out of SRAM pins" $from_sram] {
-  if {$path eq ""} {
-    fail "no path $label"
+foreach {label pins} [list "into SRAM pins" $sram_inputs "out of SRAM pins" $sram_outputs] {
+  set worst ""
+  set worst_pin ""
+  foreach pin $pins {
+    if {[string match */clk [get_full_name $pin]]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$worst eq ""} {
+    fail "no timed path $label"
     continue
   }
-  set slack [get_property $path slack]
-  puts [format "Flat timing: worst setup slack %s %.1f ps, at %s" $label $slack [get_full_name [get_property $path pin]]]
-  if {$slack < 30.0} {
-    fail "setup slack $label [format %.1f $slack] ps, under 30 ps"
+  puts [format "Flat timing: worst setup slack %s %.1f ps, at %s" $label $worst $worst_pin]
+  if {$worst < 30.0} {
+    fail "setup slack $label [format %.1f $worst] ps, under 30 ps"
   }
 }
 
@@ -117,7 +139,7 @@ foreach pin $clock_pins {
 set top_mean [mean_arrival $top_pins]
 puts [format "Flat timing: top registers' clock at %.1f ps (%d registers)" $top_mean [llength $top_pins]]
 foreach instance $partitions {
-  set pins [get_pins -hierarchical $instance/*/CLK]
+  set pins [get_pins -quiet $instance/*/CLK]
   set mean [mean_arrival $pins]
   if {$mean eq ""} {
     fail "no register clock pins in $instance"
