@@ -230,3 +230,17 @@ What is left out
   inputs and no traffic.
 * The testbench's other runs are not repeated here on the netlists, since
   sign-off's ``gatesim`` check runs them.
+
+Final netlists
+--------------
+
+The checks ran again once the top was routed (run elvas_rc route-1), on
+the top's ``6_final.v`` (SHA-1 ff9d53b353a1) with the partitions' final
+netlists above. ``make check-scan-map`` traced the map anew (the top's
+chains 2 to 273 flops long), and ``check-scan``, ``check-reset-netlist``
+and ``check-bist`` passed::
+
+  CHECK SCAN PASS
+  RESET netlist PASS
+  bist: 2 runs, 0 failed, 382 s in all
+  BIST PASS

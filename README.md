@@ -27,7 +27,8 @@ and the notch at the lower right. The partitions' own placements are in
 Not signed off. No level has given SIGNOFF PASS. Both partitions are
 routed to GDS and their whole `signoff` runs end OPEN: every miss is a row
 of `signoff/pending`. The top is placed, its clock tree built and balanced
-against the partitions, and globally routed (see What is open). The
+against the partitions, and routed to GDS, and its sign-off runs are
+described under What is open, with their misses in `signoff/pending`. The
 figures below come from the commit that carries this README, unless a row
 names another run.
 
@@ -48,17 +49,17 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | bank -37.5 ps between registers and -80.7 ps to `scan_out[12]`; front end +6.7 ps between registers and -36.7 ps to `scan_out[10]` | partitions' whole sign-off runs |
-| Hold at FF, signed off | not negative | bank -15.6 ps (2 endpoints), front end +0.8 ps | partitions' whole sign-off runs |
+| Setup at SS, signed off | not negative | bank -37.5 ps between registers and -80.7 ps to `scan_out[12]`; front end +6.7 ps between registers and -36.7 ps to `scan_out[10]`; top -149.9 ps (165 endpoints) and -45.2 ps to `scan_out[96]` | partitions' whole sign-off runs, top `signoff-timing2` |
+| Hold at FF, signed off | not negative | bank -15.6 ps (2 endpoints), front end +0.8 ps, top -57.8 ps (2,188 endpoints) | partitions' whole sign-off runs, top `signoff-timing2` |
 | Functional paths through SRAM pins | at least 30 ps | tag-to-address +155.5 ps at placement (estimate) | bank-place-3 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% | `make rc_bank-check`, `make rc_front-check` on the final databases |
-| Clock pin slew at TT | at most 60 ps | bank 59.4 ps, front end 46.6 ps | partitions' whole sign-off runs |
-| Port skew | at most 50 ps | bank 110.8 ps, front end 73.0 ps | partitions' whole sign-off runs |
+| Clock pin slew at TT | at most 60 ps | bank 59.4 ps, front end 46.6 ps, top 127.7 ps (15 pins) | partitions' whole sign-off runs, top `signoff-timing2` |
+| Port skew | at most 50 ps | bank 110.8 ps, front end 73.0 ps, top 120.5 ps | partitions' whole sign-off runs, top `signoff-timing2` |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-12 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.1% at placement | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74% (estimates, typical SRAM power) | partitions' whole sign-off runs |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%, top 11.2% (VDD) and 25.1% (VSS) (estimates, typical SRAM power) | partitions' whole sign-off runs, top `signoff-ir` |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 216 chains | `make check-scan` |
@@ -67,23 +68,38 @@ typical view.
 Bench figures come from `signoff run signoff/elvas_rc.toml --only
 lock,design,bench`. Latency, throughput and BIST counts rest on the SRAM
 models' one-cycle reads, not on SRAM timing. The gate-level checks are
-described in `runs/checks.rst`; they ran on the partitions' final netlists
-and a netlist of the top written after its clock tree.
+described in `runs/checks.rst`; they ran again on every level's final
+netlist (the top's from run elvas_rc route-1) and passed: the scan map
+traced anew, the shift through all 216 chains, the reset check and the
+BIST with and without faults.
 
 ## What is open
 
-* The top has no GDS and no whole `signoff` run yet. It is placed on the
-  final outlines with timing met (+1.4 ps, run elvas_rc place-12), its
-  clock tree balances every partition's branch within 8 ps of its target
-  (cts-7), and global routing has no overflow. After the tree, setup is
-  -55.0 ps (`u_bank3`'s scan inputs, which cross the die from the left
-  edge against 20% of the period) and hold +10.0 ps, on estimated wires.
-  Hold repair after global routing did not converge (-15 ps after 1,540
-  rounds) and is now skipped, so hold at the fast corner is left to
-  sign-off. Detailed routing of the top was still running at this commit
-  (21,000 violations in its second pass), so the top's flat timing, drop,
-  power and gate-level runs on its final netlist have not been made.
-
+* The top is routed with no router violation and has a GDS with the
+  partitions merged (run elvas_rc route-1). Its sign-off timing on the
+  extracted layout, by the partitions' views (run `signoff-timing`), misses
+  setup by 149.9 ps at SS (165 endpoints, the fill broadcast into the
+  banks), scan outputs by 45.2 ps, hold by 37.6, 47.7 and 57.8 ps at SS, TT
+  and FF (2,188 endpoints at FF, the bank responses into the gather), and
+  has 1,753 slew misses at SS (worst 1.93 ns on the scan enable of the fill
+  stage's cloned clock gates), port skew of 120.5 ps and 15 clock pins over
+  60 ps. Repair after global routing was skipped because its hold pass did
+  not converge, and no ECO has been run on the routed top. Thirteen AXI
+  outputs (`axi_arburst`, `axi_arlen`, `axi_arsize`) are unconstrained: they
+  are constants inside the front end, whose view has no arc for them.
+  The whole top run on the final layout (`build/elvas_rc/signoff-full`)
+  passed lock, size, design, structure, placement, crossings, equiv, grid,
+  bench, coverage, macros, gatesim, power, rtl, mutants, lvs and routing.
+  Its timing checks stopped on a shift constraints file that was being
+  edited, so they were run again apart (`signoff-timing2`, the figures
+  above); its drop was run apart (`signoff-ir`) once the feed points sat on
+  the real M9 straps, and reads 11.2% on VDD and 25.1% on VSS against the
+  top's 2.0% share, a cause not yet traced. Its DRC deck was still running at this commit.
+* Flat timing (`make elvas_rc-flat`) runs but is not yet usable: `sta`
+  stops with a segmentation fault after the SRAM query at every corner, and
+  the port budgets it reads do not carry the registers' mean clock arrival,
+  so its port paths read up to -684 ps where sign-off reads -150 ps. Its
+  SRAM-pin slack and the 30 ps boundary check therefore have no figure.
 * The partitions' remaining misses, each a row of `signoff/pending`: the
   bank's head select into its response register (-37.5 ps, 13 endpoints)
   and two scan outputs (-80.7 ps at SS), two hold endpoints at FF
