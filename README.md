@@ -94,7 +94,8 @@ BIST with and without faults.
   edited, so they were run again apart (`signoff-timing2`, the figures
   above); its drop was run apart (`signoff-ir`) once the feed points sat on
   the real M9 straps, and reads 11.2% on VDD and 25.1% on VSS against the
-  top's 2.0% share, a cause not yet traced. Its DRC deck was still running at this commit.
+  top's 2.0% share. The worst VSS nodes lie in the rows between `u_bank1` and
+  the spine, which no strap seems to reach; the grid has not been changed. Its DRC deck was still running at this commit.
 * Flat timing (`make elvas_rc-flat`) runs but is not yet usable: `sta`
   stops with a segmentation fault after the SRAM query at every corner, and
   the port budgets it reads do not carry the registers' mean clock arrival,
