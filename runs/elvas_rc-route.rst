@@ -44,3 +44,31 @@ none::
 The final stage merged the partitions' GDS (the bank's base variant and
 the front end's ECO variant) into the top's, 216 MB. The routed layout is
 ``doc/images/elvas_rc_routed.png`` (drawn by the flow's final report).
+
+Sign-off of the routed top
+--------------------------
+
+The whole run (``signoff run signoff/elvas_rc.toml``) passed every check
+of function, logic and layout that had finished when this record was
+written, LVS and the router's checks among them. Its timing checks failed
+to start, since they read ``flow/elvas_rc/shift.sdc`` while it was being
+edited::
+
+  error run: openroad exited with 1: Error: flow/elvas_rc/shift.sdc:42: invalid command name "remove_from_collection"
+
+They were run again apart (``--only slack,clocks,electrical,sdc,constrained,exceptions,corners``)
+and the drop apart (``--only ir``), with these results::
+
+  fail setup/func/SS: -0.14994 ns, u_fill_bcast.fill_data[93]$_DFF_P_/QN to u_bank0/fill_data[93]; 165 of 28815 endpoints miss
+  fail hold/func/FF: -0.057797 ns, g_link[2].g_far.u_rsp_stage.out_data[95]$_DFF_P_/QN to u_gather...slot_q[95]/D; 2188 of 28741 endpoints miss
+  fail port_skew/func/SS/clk: 0.12047 ns (at most 0.05), 39 of 943 port registers over
+  fail slew/func/SS: 1753 pins over; worst clone_1_u_left_fill_stage.u_gate.u_icg/SE 1.926 ns
+  fail endpoints/func: 13 endpoints are unconstrained: axi_arburst[0], axi_arburst[1], axi_arlen[0] ...
+  fail drop/VDD: 11.208 % (at most 2), 78.5 mV at u_bank2 (91.284, 319.227)
+  fail drop/VSS: 25.134 % (at most 2), 176 mV at place27485 (16.524, 192.78)
+
+The shift mode's setup misses of the first timing run (-1.89 ns at
+``scan_in[126]``) are gone now that the two ``reg_clk`` chains' scan
+ports are budgeted against ``reg_clk``. Four hundred of the VSS nodes over
+2% lie in the rows between ``u_bank1`` and the spine. No ECO has been run
+on the routed top.

@@ -74,3 +74,4 @@ elvas_rc-cts-6,elvas_rc,4_cts,-161.8,,8.8,,,,,elvas_rc-cts.rst
 elvas_rc-cts-7,elvas_rc,4_cts,-55.0,,10.0,,,,,elvas_rc-cts.rst
 elvas_rc-grt-1,elvas_rc,5_1_grt (stopped in hold repair),-149.1,,-15.1,0,,,,elvas_rc-route.rst
 elvas_rc-route-1,elvas_rc,6_final,,,,0,0,,,elvas_rc-route.rst
+elvas_rc-signoff-1,elvas_rc,6_final (whole sign-off; timing and drop run apart),-149.9,-5352.0,-57.8,0,0,,,elvas_rc-route.rst
