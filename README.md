@@ -77,7 +77,7 @@ BIST with and without faults.
 
 * The top is routed with no router violation and has a GDS with the
   partitions merged (run elvas_rc route-1). Its sign-off timing on the
-  extracted layout, by the partitions' views (run `signoff-timing`), misses
+  extracted layout, by the partitions' views (run `signoff-timing2`), misses
   setup by 149.9 ps at SS (165 endpoints, the fill broadcast into the
   banks), scan outputs by 45.2 ps, hold by 37.6, 47.7 and 57.8 ps at SS, TT
   and FF (2,188 endpoints at FF, the bank responses into the gather), and
@@ -116,9 +116,10 @@ BIST with and without faults.
 * The spine is 71 um, from a widest cut of 1,806 nets, where the plan
   estimated 1,000 nets and 40 um (Elvas-RC design plan, section Top
   floorplan).
-* Functional slack through SRAM pins is known only at placement; the flat
-  timing run (`make elvas_rc-flat`) reports it on the extracted netlists
-  once the top's sign-off run has written them.
+* Functional slack through SRAM pins has a figure only at placement
+  (+155.5 ps into the bank's data SRAMs' address); inside the partitions it
+  is part of their sign-off slack, which misses only on the paths named
+  above.
 * The gate-level checks are zero-delay. Scan capture is not simulated.
 
 ## Using the repository
