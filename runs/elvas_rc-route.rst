@@ -48,9 +48,11 @@ the front end's ECO variant) into the top's, 216 MB. The routed layout is
 Sign-off of the routed top
 --------------------------
 
-The whole run (``signoff run signoff/elvas_rc.toml``) passed every check
-of function, logic and layout that had finished when this record was
-written, LVS and the router's checks among them. Its timing checks failed
+The whole run (``signoff run signoff/elvas_rc.toml``, 55 minutes, 19
+checks passed) passed every check of function, logic and layout, DRC
+(3,296 s), LVS and the router's checks among them, and ended FAIL. Its
+levels check is open, since both partitions end OPEN, and its record
+check could not run without a top row in ``runs/signoff.csv``. Its timing checks failed
 to start, since they read ``flow/elvas_rc/shift.sdc`` while it was being
 edited::
 

@@ -89,13 +89,18 @@ BIST with and without faults.
   are constants inside the front end, whose view has no arc for them.
   The whole top run on the final layout (`build/elvas_rc/signoff-full`)
   passed lock, size, design, structure, placement, crossings, equiv, grid,
-  bench, coverage, macros, gatesim, power, rtl, mutants, lvs and routing.
+  bench, coverage, macros, gatesim, power, rtl, mutants, lvs, routing,
+  drc and goals.
   Its timing checks stopped on a shift constraints file that was being
   edited, so they were run again apart (`signoff-timing2`, the figures
   above); its drop was run apart (`signoff-ir`) once the feed points sat on
   the real M9 straps, and reads 11.2% on VDD and 25.1% on VSS against the
   top's 2.0% share. The worst VSS nodes lie in the rows between `u_bank1` and
-  the spine, which no strap seems to reach; the grid has not been changed. Its DRC deck was still running at this commit.
+  the spine, which no strap seems to reach; the grid has not been changed.
+  The whole run's DRC passed (55 minutes in all for the run) and its
+  levels check is open, since both partitions' runs end OPEN. Its record
+  check could not run: `runs/signoff.csv` has no top row yet, since the
+  run's timing figures are incomplete. Its verdict is FAIL.
 * Flat timing (`make elvas_rc-flat`) runs but is not yet usable: `sta`
   stops with a segmentation fault after the SRAM query at every corner, and
   the port budgets it reads do not carry the registers' mean clock arrival,
