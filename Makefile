@@ -131,14 +131,18 @@ include flow/elvas_rc/level.mk
 
 # Every level to GDS, then the whole sign-off of each level and the
 # project's own checks. The partitions come first, since the top's views
-# and clock branches are taken from their sign-off runs. A level that does
-# not pass does not stop the next one, and the target fails at the end.
+# and clock branches are taken from their sign-off runs. The front end's
+# final database is a timing ECO on the parasitics of its first run. A
+# level that does not pass does not stop the next one, and the target fails
+# at the end.
 signoff:
 	$(MAKE) rc_bank-finish rc_front-finish
 	status=0; \
 	signoff run signoff/rc_bank.toml --out $(SIGNOFF_OUT_rc_bank) || status=1; \
-	signoff run signoff/rc_front.toml --out $(SIGNOFF_OUT_rc_front) || status=1; \
-	$(MAKE) rc_bank-views rc_front-views elvas_rc-views || exit 1; \
+	signoff run signoff/rc_front.toml --out $(SIGNOFF_OUT_rc_front); \
+	$(MAKE) rc_front-eco || exit 1; \
+	signoff run signoff/rc_front.toml -D variant=eco --out $(SIGNOFF_OUT_rc_front) || status=1; \
+	$(MAKE) rc_bank-views && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
 	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish || exit 1; \
 	signoff run signoff/elvas_rc.toml --out $(ELVAS_RC_SIGNOFF) || status=1; \
 	$(MAKE) elvas_rc-flat || status=1; \
