@@ -5,10 +5,11 @@ design = "design.json"
 # times its usual time
 patience = 3
 
-# Flow variants of the partitions' final databases, and the top's stage
+# Flow variants of the final databases, and the top's stage
 [vars]
 bank_variant = "base"
 front_variant = "eco"
+top_variant = "base"
 stage = "6_final"
 
 [[mode]]
@@ -105,5 +106,5 @@ reason = "the top's own chains (126 to 175) are stitched after global placement,
 
 [files]
 synth = "build/elvas_rc/results/asap7/elvas_rc/base/1_2_yosys.v"
-odb = "build/elvas_rc/results/asap7/elvas_rc/base/$stage.odb"
-gds = "build/elvas_rc/results/asap7/elvas_rc/base/6_final.gds"
+odb = "build/elvas_rc/results/asap7/elvas_rc/$top_variant/$stage.odb"
+gds = "build/elvas_rc/results/asap7/elvas_rc/$top_variant/6_final.gds"

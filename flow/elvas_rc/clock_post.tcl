@@ -125,6 +125,77 @@ proc undelay_pin {iterm buffers count} {
   return [lrange $buffers $count end]
 }
 
+# Return the top's register leaves on clk, each with its clock pins and
+# their mean arrival
+proc register_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match rc_* $master]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list [sta::sta_to_db_pin $pin] $arrival]
+  }
+  return $leaves
+}
+
+# Trim the register tree's early leaves
+# The tree builder balances the gated branches only coarsely, and leaves
+# near the root (the far response stages, the gather's skid registers)
+# came 130 ps ahead of the latest. Each leaf that arrives early gets delay
+# buffers in front of its registers, up to a target taken from the
+# registers' own spread, so that hold and port skew need no repair there.
+set trim_quantile 0.75
+set trim_tolerance 10.0
+set trim_step 15.0
+set trimmed 0
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set leaves [register_leaves]
+  set arrivals {}
+  dict for {net pins} $leaves {
+    foreach entry $pins {
+      lappend arrivals [lindex $entry 1]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int($trim_quantile * ([llength $arrivals] - 1))}]]
+  puts [format "Clock post: trim round %d, %d leaves, registers from %.1f to %.1f ps, target %.1f ps" \
+    $round [dict size $leaves] [lindex $arrivals 0] [lindex $arrivals end] $target]
+  set added 0
+  dict for {net pins} $leaves {
+    set sum 0.0
+    set iterms {}
+    foreach entry $pins {
+      set sum [expr {$sum + [lindex $entry 1]}]
+      lappend iterms [lindex $entry 0]
+    }
+    set mean [expr {$sum / [llength $pins]}]
+    if {$mean >= $target - $trim_tolerance} {
+      continue
+    }
+    set count [expr {max(1, int(round(($target - $mean) / $trim_step)))}]
+    set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    delay_loads $iterms $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    incr added $count
+  }
+  puts "Clock post: trim round $round, $added delay buffers"
+  incr trimmed $added
+  if {$added == 0} {
+    break
+  }
+}
+puts "Clock post: $trimmed delay buffers in the register tree's leaves"
+
 # Balance the branches against the register tree
 # A partition is on time when its pin leads the registers' mean by its own
 # insertion delay. The latest partition sets the delay that goes in at the

@@ -53,7 +53,10 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+# Rows keep 1.35 um from the partitions' top and bottom edges, since pdngen
+# stops the M5 straps up to 1.06 um short of them, and a rail in between
+# has no via to the grid.
+export MACRO_ROWS_HALO_Y = 1.35
 
 # Top cells held in the hub and the test region, as instance name patterns
 # of their registers
@@ -69,6 +72,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# Gate cloning copied clock gates, whose clones then drove their registers
+# without a tree.
+export SKIP_GATE_CLONING = 1
 
 # Scan
 # The top's own chains follow the partitions' and the two reset
@@ -88,9 +94,11 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_post.tcl
 
 # Routing and final stages
-# Repair after global routing is left out: its hold repair on the top did
-# not converge (1,540 rounds, stuck at -15 ps over the gather's inputs).
+# The stock repair after global routing is replaced by the level's own,
+# whose hold pass is bounded: on the first routed top the stock one did not
+# converge (1,540 rounds, stuck at -15 ps over the gather's inputs).
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rc_bank/results/asap7/rc_bank/$(BANK_VARIANT)/6_final.gds \

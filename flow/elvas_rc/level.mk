@@ -123,22 +123,39 @@ elvas_rc-place-resume:
 	$(MAKE) -f $(ELVAS_RC_DIR)/level.mk elvas_rc-timing
 
 # Flat timing across both levels from the sign-off runs' netlists and
-# parasitics, one corner a session
+# parasitics, one corner a session. A session that ends without its verdict
+# line (crash, time-out) fails.
 ELVAS_RC_SIGNOFF ?= build/elvas_rc/signoff-full
 ELVAS_RC_FLAT_SDC ?= flow/elvas_rc/func.sdc
+ELVAS_RC_FLAT_REPORTS ?= $(abspath build/flat/reports)
+ELVAS_RC_FLAT_CORNERS ?= SS TT FF
+ELVAS_RC_FLAT_TIMEOUT ?= 1800
 elvas_rc-flat:
-	mkdir -p $(ELVAS_RC_REPORTS)
-	status=0; for corner in SS TT FF; do \
+	mkdir -p $(ELVAS_RC_FLAT_REPORTS)
+	status=0; for corner in $(ELVAS_RC_FLAT_CORNERS); do \
+	  report=$(ELVAS_RC_FLAT_REPORTS)/flat_$$corner.rpt; \
+	  echo "Flat timing at $$corner: $$report"; \
+	  start=$$(date +%s); \
 	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(ELVAS_RC_FLAT_SDC) \
 	  TOP_NETLIST=$(ELVAS_RC_SIGNOFF)/layout/final.v TOP_SPEF=$(ELVAS_RC_SIGNOFF)/parasitics/$$corner.spef \
 	  BANK_NETLIST=$(ELVAS_RC_SIGNOFF_rc_bank)/layout/final.v BANK_SPEF=$(ELVAS_RC_SIGNOFF_rc_bank)/parasitics/$$corner.spef \
 	  FRONT_NETLIST=$(ELVAS_RC_SIGNOFF_rc_front)/layout/final.v FRONT_SPEF=$(ELVAS_RC_SIGNOFF_rc_front)/parasitics/$$corner.spef \
-	  sta -no_init -exit $(ELVAS_RC_DIR)/flat_timing.tcl > $(ELVAS_RC_REPORTS)/flat_$$corner.rpt 2>&1 || status=1; \
-	  grep -E '^(FAIL|FLAT TIMING|Flat timing:)' $(ELVAS_RC_REPORTS)/flat_$$corner.rpt; \
+	  timeout $(ELVAS_RC_FLAT_TIMEOUT) sta -no_init -exit $(ELVAS_RC_DIR)/flat_timing.tcl > $$report 2>&1; \
+	  code=$$?; \
+	  grep -E '^(FAIL|FLAT TIMING|Flat timing:)' $$report; \
+	  if ! grep -q '^FLAT TIMING \(PASS\|FAIL\) at' $$report; then \
+	    echo "FAIL flat timing at $$corner: sta ended with code $$code before its verdict"; status=1; \
+	  elif [ $$code -ne 0 ]; then status=1; fi; \
+	  echo "Flat timing at $$corner: $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
 
-# Show that flat timing fails on constraints that no layout can meet
+# Show that flat timing fails on constraints that no layout can meet. The
+# run must reach its verdict and report the setup failure, so a crash does
+# not count.
 .PHONY: elvas_rc-flat-fault
 elvas_rc-flat-fault:
 	! $(MAKE) -f $(ELVAS_RC_DIR)/level.mk elvas_rc-flat ELVAS_RC_FLAT_SDC=tests/cases/flat_timing_tight.sdc \
-	  ELVAS_RC_REPORTS=$(ELVAS_RC_BUILD)/flat_fault
+	  ELVAS_RC_FLAT_REPORTS=$(ELVAS_RC_FLAT_REPORTS)/fault ELVAS_RC_FLAT_CORNERS=SS
+	grep -q '^FAIL setup slack' $(ELVAS_RC_FLAT_REPORTS)/fault/flat_SS.rpt
+	grep -q '^FLAT TIMING FAIL at SS: [0-9]* failures' $(ELVAS_RC_FLAT_REPORTS)/fault/flat_SS.rpt
+	@echo "Flat timing fault: the tight constraints fail as they must"

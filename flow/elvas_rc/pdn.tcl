@@ -19,10 +19,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Straps on M8 and M9 over the whole L, fed at the bumps on M9
-# M6 and M8 both run horizontally, so each M9 strap has an M7 strap under it
-# to carry the via stack down to M6.
+# M7 straps stand at half the M9 pitch. They carry the current down to the
+# partitions' M6 pins, and at the full pitch the drop along those pins to
+# the nearest via was most of the top's figure over the banks.
 set strap_pitch 17.28
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 8.096 -pitch $strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch [expr {$strap_pitch / 2}] -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 7.04 -pitch $strap_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 7.04 -pitch $strap_pitch -offset 3.472
 

@@ -204,7 +204,7 @@ estimate_parasitics -placement
 repair_design
 move_out_of_notch
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
 move_out_of_notch
 
 # Tie the new cells' supply pins
