@@ -126,15 +126,15 @@ $(foreach level,$(PARTITIONS) elvas_rc,$(eval $(call check_rules,$(level))))
 # The top's stages
 include flow/elvas_rc/level.mk
 
-# Timing ECO on the routed top with the parasitics of its sign-off run,
-# then the final report and GDS of the ECO variant
+# Timing ECO on the routed top with the flow's own extraction of the final
+# report, then the final report and GDS of the ECO variant
 .PHONY: elvas_rc-eco
 elvas_rc-eco:
 	mkdir -p $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco
 	cp $(ELVAS_RC_RESULTS)/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
 	cp $(ELVAS_RC_RESULTS)/6_final.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
-	  SPEF_DIR=$(CURDIR)/$(ELVAS_RC_SIGNOFF)/parasitics RUN_LOG_NAME_STEM=6_eco run)
+	  ECO_SPEF=$(ELVAS_RC_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_eco run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 
 # Gate-level checks of the final netlists
@@ -143,7 +143,8 @@ elvas_rc-eco:
 # Every level to GDS, then the whole sign-off of each level and the
 # project's own checks. The partitions come first, since the top's views
 # and clock branches are taken from their sign-off runs. The front end's
-# final database is a timing ECO on the parasitics of its first run. A
+# final database is a timing ECO on the parasitics of its first run, and the
+# top's one on the parasitics of its final report. A
 # level that does not pass does not stop the next one, and the target fails
 # at the end.
 signoff:
@@ -155,7 +156,6 @@ signoff:
 	signoff run signoff/rc_front.toml -D variant=eco --out $(SIGNOFF_OUT_rc_front) || status=1; \
 	$(MAKE) rc_bank-views && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
 	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish || exit 1; \
-	signoff run signoff/elvas_rc.toml --out $(ELVAS_RC_SIGNOFF); \
 	$(MAKE) elvas_rc-eco || exit 1; \
 	signoff run signoff/elvas_rc.toml -D top_variant=eco --record --out $(ELVAS_RC_SIGNOFF) || status=1; \
 	$(MAKE) elvas_rc-flat || status=1; \

@@ -4,10 +4,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
 
-# Read sign-off's extracted parasitics, one file a corner
+# Read sign-off's extracted parasitics, one file a corner, or the flow's own
+# extraction for both
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(SPEF_DIR)/FF.spef
+if {[info exists ::env(ECO_SPEF)]} {
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+} else {
+  read_spef -corner slow $::env(SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(SPEF_DIR)/FF.spef
+}
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before"
 
