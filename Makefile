@@ -125,6 +125,7 @@ $(foreach level,$(PARTITIONS) elvas_rc,$(eval $(call check_rules,$(level))))
 
 # The top's stages
 include flow/elvas_rc/level.mk
+include flow/elvas_rc/grid_drop.mk
 
 # Timing ECO on the routed top with the flow's own extraction of the final
 # report, then the final report and GDS of the ECO variant
