@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 # extraction for both
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ECO_SPEF)]} {
-  read_spef -corner slow $::env(ECO_SPEF)
-  read_spef -corner fast $::env(ECO_SPEF)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 } else {
   read_spef -corner slow $::env(SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(SPEF_DIR)/FF.spef
@@ -73,7 +74,9 @@ puts "ECO: [llength $upsized] signal buffers upsized"
 set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$timing_args
-repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$timing_args
+if {![info exists ::env(ECO_SKIP_HOLD)]} {
+  repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$timing_args
+}
 
 # Legalize only the new and resized cells
 set locked {}

@@ -1,0 +1,94 @@
+Top, second routed pass
+=======================
+
+The first routed top (route-1) left four causes behind its sign-off
+misses. This pass rebuilt the top from its floorplan with a fix for each,
+on the same synthesized netlist (``1_2_yosys.v`` unchanged, SHA-1
+0d1d2020) and the same partition views.
+
+Changes before the rerun
+------------------------
+
+The drop on VSS (25.1%) sat on one row. The rail at y 192.78 um, between
+``u_bank1``'s top edge and the spine, had no via to the grid, since pdngen
+stops the M5 straps 0.79 um above a partition's top edge and 1.06 um below
+a bottom edge, and the row halo was 0.54 um. The rows now keep 1.35 um
+from the partitions' top and bottom edges (``MACRO_ROWS_HALO_Y``)::
+
+  FILLER_710_68 VSS M1 4.7790 192.7800 0.175941
+  ROW_713 1.08 193.59 663.228   (first row above u_bank1 now)
+
+The drop on VDD (11.2%) was read at the partitions' own nodes. A grid study
+with the partitions' currents (OpenROAD's solver on the floorplan, each
+bank 92.8 mW) showed that neither wider M8 and M9 straps (2.0 um, the
+layers' maximum) nor a bump pad 16 um long moved the bank's node (45.6 mV),
+and a feed along the whole length of every bumped M9 strap did not either.
+Halving the M7 pitch to 8.64 um took it to 31.7 mV, and 1.0 um M7 straps to
+27.6 mV. The solver's current dump then showed the cause: it draws each
+partition's current at the middle of each M6 supply pin, and over
+``u_bank2`` two via arrays carried 3.8 mA each while the rest carried
+almost nothing::
+
+  M6-M7 vias at y 324.63:  x 65.56 0.09 mA, 82.84 3.80 mA, 100.12 3.64 mA, 117.40 0.09 mA
+
+The M7 straps now stand every 8.64 um (12.6% of the layer), and the
+project's own drop check (``runs/grid_drop.rst``) draws each partition's
+current along its pins.
+
+Port skew (120.5 ps) and most hold misses came from the register tree's
+spread. The tree builder balanced the gated branches coarsely, and leaves
+near the clock root (the far response stages, the gather's skid registers)
+arrived up to 220 ps ahead of the latest. ``clock_post.tcl`` now trims every
+leaf that arrives early, with delay buffers in front of its registers, up
+to the 75th percentile of the registers' arrivals, before it balances the
+partitions' branches. Gate cloning is off in every repair, since its clones
+of clock gates drove their registers without a tree and gave the 1.93 ns
+slew on the fill stage's scan enable.
+
+Setup (-149.9 ps) and slew misses came from skipping repair after global
+routing. The top now has its own repair there (``route_post.tcl``).
+
+Clock tree
+----------
+
+A trial on route-1's placement (``ctstest``) added 2,005 delay buffers and
+brought the register leaves to 648 to 689 ps, against 529 to 752 before.
+In cts-8 on the new placement the trim added 1,169 buffers in two rounds::
+
+  Clock post: trim round 1, 1268 leaves, registers from 428.4 to 568.5 ps, target 495.6 ps
+  Clock post: trim round 1, 912 delay buffers
+  Clock post: trim round 2, 1268 leaves, registers from 478.2 to 568.5 ps, target 502.4 ps
+  Clock post: 1169 delay buffers in the register tree's leaves
+
+With ten delay buffers at the root, the register leaves came to 644 to
+724 ps at SS on the placement estimate, 649 to 673 ps between the 2nd and
+98th percentiles. Each bank's branch settled within 10.4 ps of its target
+and the front end's within 9.2 ps. The tree stage's repair inserted 4,297
+hold buffers (6,551 in cts-7) and left setup at -73.6 ps on ``scan_out[96]``
+in the functional mode.
+
+Repair after global routing
+---------------------------
+
+Global routing had no overflow. ``repair_design`` mended 206 slew
+violations with 193 buffers, and setup repair left six endpoints, all test
+ports in the functional mode (-123.4 ps at ``u_bank3/scan_in[2]``).
+
+Hold took three tries:
+
+* grt-2: hold repair on the live global-route parasitics. Every buffer
+  routed its nets again and scanned the whole grid
+  (``FastRouteCore::check2DEdgesUsage`` under ``RepairHold::makeHoldDelay``),
+  and the first round had not ended after 15 minutes. Stopped.
+* grt-3: hold repair on the placement estimate. It found 2,867 endpoints
+  (1,324 on the global routes) and its 5,260 buffers took setup to
+  -272.2 ps on the global routes (TNS -48.7 ns). Its database was dropped.
+* grt-4: the global routes' parasitics are written to SPEF and read back,
+  so that they stay fixed, and only the new nets are estimated from
+  placement. A trial on route-1's global routes repaired 2,592 endpoints to
+  +10.0 ps with 1,761 buffers in 81 s, with setup unchanged.
+
+Detailed routing
+----------------
+
+(filled in below)
