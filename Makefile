@@ -128,18 +128,14 @@ include flow/elvas_rc/level.mk
 include flow/elvas_rc/grid_drop.mk
 
 # Timing ECO on the routed top with the flow's own extraction of the final
-# report, then the final report and GDS of the ECO variant. It repairs setup
-# at the slow corner alone: with both corners in one session the top's
-# clock latency at the fast corner came out 0.78 of the slow one's (0.62 at
-# sign-off), and hold repair on it added up to 17 buffers to AXI inputs and
-# took setup to -184 ps.
+# report, then the final report and GDS of the ECO variant
 .PHONY: elvas_rc-eco
 elvas_rc-eco:
 	mkdir -p $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco
 	cp $(ELVAS_RC_RESULTS)/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
 	cp $(ELVAS_RC_RESULTS)/6_final.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
-	  ECO_SPEF=$(ELVAS_RC_RESULTS)/6_final.spef ECO_SKIP_HOLD=1 CORNERS=slow RUN_LOG_NAME_STEM=6_eco run)
+	  ECO_SPEF=$(ELVAS_RC_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_eco run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 
 # Gate-level checks of the final netlists

@@ -86,7 +86,30 @@ Hold took three tries:
 * grt-4: the global routes' parasitics are written to SPEF and read back,
   so that they stay fixed, and only the new nets are estimated from
   placement. A trial on route-1's global routes repaired 2,592 endpoints to
-  +10.0 ps with 1,761 buffers in 81 s, with setup unchanged.
+  +10.0 ps with 1,761 buffers in 81 s, with setup unchanged. On the new
+  placement it repaired 1,361 endpoints with 2,371 buffers, and setup fell
+  from -123.4 ps (six test ports) to -184.5 ps over 255 endpoints::
+
+    u_fill_bcast.fill_data[136]$_DFF_P_/D 1650.23 1834.76 -184.54 (VIOLATED)
+
+The path from ``axi_rdata[136]`` now has 17 hold buffers (613 ps at SS).
+Its register sits in the strip above ``u_front``, next to the AXI pins,
+and its clock leaf hangs on a 120 um wire from a buffer in the spine. At
+SS the leaf is on time (695.8 ps against the input's reference register at
+691.0 ps), but a wire's delay hardly changes between corners while a
+buffer's does, so at FF it comes 174 ps after the reference (543.5 against
+369.6 ps), and the wire alone takes 160.9 ps::
+
+  15.71  381.73 ^ wire30178/Y (BUFx16f_ASAP7_75t_SL)
+ 160.87  542.59 ^ clkbuf_leaf_9_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+
+Hold at FF and setup at SS then cannot both be met on that path. A trial
+of ``repair_clock_nets -max_wire_length 40`` on this database found 153
+clock wires over 40 um, inserted 451 buffers and took the leaf to 502.0 ps
+at FF on the placement estimate, and hold from -106.1 to -44.9 ps there.
+The register tree's long wires are now buffered at 60 um in
+``clock_post.tcl`` before the leaf trim, and the tree stage was run again
+(cts-9) with the same placement.
 
 Detailed routing
 ----------------

@@ -75,3 +75,10 @@ elvas_rc-cts-7,elvas_rc,4_cts,-55.0,,10.0,,,,,elvas_rc-cts.rst
 elvas_rc-grt-1,elvas_rc,5_1_grt (stopped in hold repair),-149.1,,-15.1,0,,,,elvas_rc-route.rst
 elvas_rc-route-1,elvas_rc,6_final,,,,0,0,,,elvas_rc-route.rst
 elvas_rc-signoff-1,elvas_rc,6_final (whole sign-off; timing and drop run apart),-149.9,-5352.0,-57.8,0,0,,,elvas_rc-route.rst
+elvas_rc-ctstest,elvas_rc,4_cts (trial of the leaf trim on place-12),-49.4,-255.9,10.0,,,,,elvas_rc-route2.rst
+elvas_rc-ecotest,elvas_rc,6_final (trial of the ECO repair on route-1; not routed),-50.2,-133.0,5.0,,,,,elvas_rc-route2.rst
+elvas_rc-place-13,elvas_rc,3_place,13.1,0.0,,,,,,elvas_rc-route2.rst
+elvas_rc-cts-8,elvas_rc,4_cts,-73.6,-334.7,0.2,,,,,elvas_rc-route2.rst
+elvas_rc-grt-2,elvas_rc,5_1_grt (stopped in hold repair),-123.4,-349.8,-46.5,0,,,,elvas_rc-route2.rst
+elvas_rc-grt-3,elvas_rc,5_1_grt (hold on the placement estimate; dropped),-272.2,-48732.5,-43.8,0,,,,elvas_rc-route2.rst
+elvas_rc-grt-4,elvas_rc,5_1_grt,-184.5,-26339.0,8.6,0,,,,elvas_rc-route2.rst

@@ -9,6 +9,15 @@ set clock_net [[$block findBTerm clk] getNet]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Buffer the register tree's long wires
+# A wire's delay hardly changes between corners while a buffer's does, so a
+# leaf behind a long wire that is on time at SS is late at FF. The fill
+# broadcast's leaf in the strip above u_front hung on 120 um and arrived
+# 174 ps after the registers it samples from at FF, and its hold buffers
+# then broke setup at SS.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
 # Read each partition's insertion delay at SS, from its sign-off run
 set insertion [dict create]
 foreach entry $::partition_clock_pins {

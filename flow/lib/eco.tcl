@@ -74,9 +74,7 @@ puts "ECO: [llength $upsized] signal buffers upsized"
 set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$timing_args
-if {![info exists ::env(ECO_SKIP_HOLD)]} {
-  repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$timing_args
-}
+repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$timing_args
 
 # Legalize only the new and resized cells
 set locked {}
