@@ -144,8 +144,8 @@ elvas_rc-eco:
 # Every level to GDS, then the whole sign-off of each level and the
 # project's own checks. The partitions come first, since the top's views
 # and clock branches are taken from their sign-off runs. The front end's
-# final database is a timing ECO on the parasitics of its first run, and the
-# top's one on the parasitics of its final report. A
+# final database is a timing ECO on the parasitics of its first run. The
+# top's ECO (elvas_rc-eco) is a target of its own and not part of this. A
 # level that does not pass does not stop the next one, and the target fails
 # at the end.
 signoff:
@@ -157,8 +157,7 @@ signoff:
 	signoff run signoff/rc_front.toml -D variant=eco --out $(SIGNOFF_OUT_rc_front) || status=1; \
 	$(MAKE) rc_bank-views && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
 	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish || exit 1; \
-	$(MAKE) elvas_rc-eco || exit 1; \
-	signoff run signoff/elvas_rc.toml -D top_variant=eco --record --out $(ELVAS_RC_SIGNOFF) || status=1; \
+	signoff run signoff/elvas_rc.toml --record --out $(ELVAS_RC_SIGNOFF) || status=1; \
 	$(MAKE) elvas_rc-flat || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) rc_bank-check rc_front-check elvas_rc-check || status=1; \

@@ -5,7 +5,7 @@
 CHECK_BANK_NETLIST ?= build/rc_bank/results/asap7/rc_bank/base/6_final.v
 CHECK_FRONT_VARIANT ?= eco
 CHECK_FRONT_NETLIST ?= build/rc_front/results/asap7/rc_front/$(CHECK_FRONT_VARIANT)/6_final.v
-CHECK_TOP_VARIANT ?= eco
+CHECK_TOP_VARIANT ?= base
 CHECK_TOP_RESULTS = build/elvas_rc/results/asap7/elvas_rc/$(CHECK_TOP_VARIANT)
 CHECK_TOP_ODB ?= $(lastword $(CHECK_TOP_RESULTS)/3_place.odb $(wildcard $(CHECK_TOP_RESULTS)/4_cts.odb $(CHECK_TOP_RESULTS)/5_route.odb))
 CHECK_TOP_WRITTEN = build/checks/elvas_rc_$(basename $(notdir $(CHECK_TOP_ODB))).v
