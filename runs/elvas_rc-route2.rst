@@ -111,6 +111,37 @@ The register tree's long wires are now buffered at 60 um in
 ``clock_post.tcl`` before the leaf trim, and the tree stage was run again
 (cts-9) with the same placement.
 
+Second tree and global routes
+-----------------------------
+
+In cts-9 ``repair_clock_nets`` buffered 81 clock wires with 198 buffers,
+and the trim added 1,806 delay buffers. The register leaves came to 655 to
+691 ps between the 2nd and 98th percentiles at SS on the placement
+estimate; seven leaves of the ungated tree arrive at 732 to 780 ps. The
+branches settled within 4.7 ps of their targets, and the stage's repair
+inserted 4,099 hold buffers.
+
+After global routing (grt-5), setup repair left seven endpoints, the worst
+-64.2 ps at the register port's reset synchronizer, and hold repair found
+731 endpoints (1,361 in grt-4) and inserted 991 buffers. Setup then stood at
+-87.3 ps (TNS -10.4 ns), again on the AXI inputs into the fill broadcast::
+
+  u_gather.u_skid_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1243.02 1330.28  -87.27 (VIOLATED)
+  u_fill_bcast.fill_data[141]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1628.45 1706.06  -77.60 (VIOLATED)
+
+The input's reference register and the fill broadcast's register are
+clocked within 4 ps of each other at SS (681.3 and 677.2 ps) but 136 ps
+apart at FF (355.5 and 491.8 ps). The reference's branch is all buffers
+(0.52 of its SS delay at FF), and the strip's branch still crosses
+``u_front`` on one unbuffered span (``wire30368``, 73.1 ps at SS and
+66.3 ps at FF), since no row lies over the partition or in its channels.
+Hold at FF takes 13 buffers (197 ps at FF and 470 ps at SS) where the
+input's setup budget leaves about 400 ps. The fix that this calls for is
+in placement: keep the AXI input registers out of the strip above
+``u_front``, in the spine, so that the long span is on the data side, where
+it helps hold and costs setup only its SS delay. It was not made in this
+pass.
+
 Detailed routing
 ----------------
 

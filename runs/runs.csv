@@ -78,7 +78,9 @@ elvas_rc-signoff-1,elvas_rc,6_final (whole sign-off; timing and drop run apart),
 elvas_rc-ctstest,elvas_rc,4_cts (trial of the leaf trim on place-12),-49.4,-255.9,10.0,,,,,elvas_rc-route2.rst
 elvas_rc-ecotest,elvas_rc,6_final (trial of the ECO repair on route-1; not routed),-50.2,-133.0,5.0,,,,,elvas_rc-route2.rst
 elvas_rc-place-13,elvas_rc,3_place,13.1,0.0,,,,,,elvas_rc-route2.rst
-elvas_rc-cts-8,elvas_rc,4_cts,-73.6,-334.7,0.2,,,,,elvas_rc-route2.rst
+elvas_rc-cts-8,elvas_rc,4_cts (replaced by cts-9),-73.6,-334.7,0.2,,,,,elvas_rc-route2.rst
 elvas_rc-grt-2,elvas_rc,5_1_grt (stopped in hold repair),-123.4,-349.8,-46.5,0,,,,elvas_rc-route2.rst
 elvas_rc-grt-3,elvas_rc,5_1_grt (hold on the placement estimate; dropped),-272.2,-48732.5,-43.8,0,,,,elvas_rc-route2.rst
-elvas_rc-grt-4,elvas_rc,5_1_grt,-184.5,-26339.0,8.6,0,,,,elvas_rc-route2.rst
+elvas_rc-grt-4,elvas_rc,5_1_grt (replaced by cts-9 and grt-5),-184.5,-26339.0,8.6,0,,,,elvas_rc-route2.rst
+elvas_rc-cts-9,elvas_rc,4_cts,-67.3,-373.6,10.0,,,,,elvas_rc-route2.rst
+elvas_rc-grt-5,elvas_rc,5_1_grt,-87.3,-10417.4,-0.5,0,,,,elvas_rc-route2.rst
