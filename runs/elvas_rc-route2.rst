@@ -145,4 +145,14 @@ pass.
 Detailed routing
 ----------------
 
-(filled in below)
+Global routing of route-2 had no overflow (16.08% of the tracks in use).
+Detailed routing took 1 h 35 min on six threads at a peak of 32.6 GB, and
+its violations fell from 28,002 after the first pass to none::
+
+  Number of violations = 28002.
+  Number of violations = 5113.
+  Number of violations = 3913.
+  Number of violations = 155.
+  Number of violations = 0.
+
+(sign-off figures below)

@@ -74,10 +74,10 @@ GRID_DROP_DIR           build/grid_drop/<variant>          outputs
 
 A run of both nets on ``base_r1`` took 530 s with a peak of 4.6 GB.
 
-Results on base_r1
+Results on route-1
 ------------------
 
-The run used ``base_r1`` (M7 straps every 17.28 um) with the parasitics of
+The run used route-1 (``base_r1``, M7 straps every 17.28 um) with the parasitics of
 ``build/elvas_rc/signoff-full``: 155 VDD and 170 VSS bumps, 92.76 mW in
 each bank, 35.77 mW in the front end and 45.33 mW in the top's cells, so
 452.13 mW in all. The partitions' figures rest on the SRAMs' typical-only
@@ -128,8 +128,35 @@ power from STA itself, drew 436 mW in all and read 4.12% (VDD) and 5.37%
 (VSS) at the cells, with the partitions within 0.1 mV of the table. The
 check now sets every cell's power from STA explicitly, so the solver draws
 exactly the printed total. The committed grid has M7 straps every 8.64 um
-and keeps the rows clear of the M5 straps' gap, so the check must be run
-again on the new ``base`` before any figure goes into the pending list.
+and keeps the rows clear of the M5 straps' gap.
+
+Results on route-2
+------------------
+
+Route-2 (``base``, the committed grid) was run with the parasitics of its
+own final report (``6_final.spef``, linked as ``TT.spef`` under
+``build/grid_drop/r2spef``), in 756 s at a peak of 4.6 GB, and fails::
+
+  make elvas_rc-grid-drop GRID_DROP_SIGNOFF=build/grid_drop/r2spef
+
+===========================  ==============  ==============
+Worst drop (mV, % of 0.7 V)  VDD, 4.32 um    VSS, 4.32 um
+===========================  ==============  ==============
+Top cells                    24.52, 3.50     17.88, 2.55
+``u_bank0``                  17.48, 2.50     3.48, 0.50
+``u_bank1``                  14.45, 2.06     3.96, 0.57
+``u_bank2``                  18.04, 2.58     3.57, 0.51
+``u_bank3``                  17.99, 2.57     3.14, 0.45
+``u_front``                  15.25, 2.18     3.50, 0.50
+Verdict                      FAIL            FAIL
+===========================  ==============  ==============
+
+The rows that failed on route-1 are gone. The worst cells now sit in the
+hub against the notch's vertical edge (``place28316`` at 327.6, 135.8 um on
+VDD and ``place23604`` at 328.1, 146.3 um on VSS), where the gather's
+registers are densest, with the top's cells at the default activity
+(45.41 mW in all). The partitions' nodes read 2.1 to 2.6% on VDD with the
+denser M7 straps, against 2.2 to 2.7% on route-1.
 
 Fault run
 ---------
