@@ -137,3 +137,36 @@ cross a partition edge, ``sta`` joins no parasitics between the levels.
 The wire on the far side of each port is left out, so boundary setup is
 a little optimistic and boundary hold a little pessimistic. The 1,121
 drivers with no parasitics at all are dummy clock loads and unused ports.
+
+Route-2
+-------
+
+The check ran again on the second routed top, from the netlist and
+parasitics of its whole sign-off run (``build/elvas_rc/signoff-full``) and
+the partitions' runs as before, with ``make elvas_rc-flat``. It fails at
+every corner.
+
+==================================  ==========  ==========  ==========
+Figure                              SS          TT          FF
+==================================  ==========  ==========  ==========
+Worst setup slack (ps)              -158.5      30.1        60.3
+Worst hold slack (ps)               -122.6      -82.1       -69.6
+Setup slack into SRAM pins (ps)     15.3        214.9       302.9
+Setup slack out of SRAM pins (ps)   -15.0       30.1        60.3
+``u_bank0`` clock offset (ps)       -71.6       -52.1       -40.6
+``u_bank1`` clock offset (ps)       -59.6       -36.6       -23.7
+``u_bank2`` clock offset (ps)       -66.4       -42.2       -28.5
+``u_bank3`` clock offset (ps)       -84.1       -59.8       -45.6
+``u_front`` clock offset (ps)       -40.0       -34.0       -31.1
+Run time (s)                        271         214         243
+==================================  ==========  ==========  ==========
+
+The top's registers now arrive within a narrower band, and every
+partition's port registers lead the top's registers that face them by more
+than on route-1. The top's branches were balanced so that each partition's
+pin leads the top's mean by the partition's insertion delay as its own
+sign-off run gives it, the mean over all its registers (387.7 ps in the
+bank). Its port registers arrive about 290 ps after its pin at SS (570.7 ps in u_bank0, whose pin was at 273.6 ps on the placement estimate), so the
+partitions sit 60 to 84 ps early. The branches must be balanced to the
+port registers' insertion instead.
+

@@ -12,8 +12,9 @@ while the other vias over the bank carry almost nothing. In the partition
 the current enters its pins at every crossing of its own M5 grid, and the
 drop along the pins is part of the partition's own figure (0.73% in the
 bank's sign-off run). The sign-off figure therefore overstates the top's
-share, and the item is listed as a fault of the tool. The project's own
-check below gives the figure that stands in for it.
+share at the partitions. The project's own check below draws each
+partition's current along its pins instead. It fails as well, so the
+pending row lists the drop as a miss of the grid, with both figures.
 
 How the check works
 -------------------

@@ -84,3 +84,5 @@ elvas_rc-grt-3,elvas_rc,5_1_grt (hold on the placement estimate; dropped),-272.2
 elvas_rc-grt-4,elvas_rc,5_1_grt (replaced by cts-9 and grt-5),-184.5,-26339.0,8.6,0,,,,elvas_rc-route2.rst
 elvas_rc-cts-9,elvas_rc,4_cts,-67.3,-373.6,10.0,,,,,elvas_rc-route2.rst
 elvas_rc-grt-5,elvas_rc,5_1_grt,-87.3,-10417.4,-0.5,0,,,,elvas_rc-route2.rst
+elvas_rc-route-2,elvas_rc,6_final,,,,0,0,10058.5,55307,elvas_rc-route2.rst
+elvas_rc-signoff-2,elvas_rc,6_final (whole sign-off with --record),-107.7,-15490.0,-20.2,0,0,,,elvas_rc-route2.rst

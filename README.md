@@ -26,9 +26,12 @@ and the notch at the lower right. The partitions' own placements are in
 
 Not signed off. No level has given SIGNOFF PASS. Both partitions are
 routed to GDS and their whole `signoff` runs end OPEN: every miss is a row
-of `signoff/pending`. The top is placed, its clock tree built and balanced
-against the partitions, and routed to GDS, and its sign-off runs are
-described under What is open, with their misses in `signoff/pending`. The
+of `signoff/pending`. The top was rebuilt from its floorplan in this pass
+(route-2, `runs/elvas_rc-route2.rst`) with its rows clear of the grid's
+gaps, M7 straps at half pitch, a trimmed register tree and repair after
+global routing, and routed to GDS with no router violation. Its whole
+sign-off run (`build/elvas_rc/signoff-full`, with `--record`) is described
+under What is open, and its misses are rows of `signoff/pending`. The
 figures below come from the commit that carries this README, unless a row
 names another run.
 
@@ -49,17 +52,18 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | bank -37.5 ps between registers and -80.7 ps to `scan_out[12]`; front end +6.7 ps between registers and -36.7 ps to `scan_out[10]`; top -149.9 ps (165 endpoints) and -45.2 ps to `scan_out[96]` | partitions' whole sign-off runs, top `signoff-timing2` |
-| Hold at FF, signed off | not negative | bank -15.6 ps (2 endpoints), front end +0.8 ps, top -57.8 ps (2,188 endpoints) | partitions' whole sign-off runs, top `signoff-timing2` |
-| Functional paths through SRAM pins | at least 30 ps | tag-to-address +155.5 ps at placement (estimate) | bank-place-3 |
+| Setup at SS, signed off | not negative | bank -37.5 ps between registers and -80.7 ps to `scan_out[12]`; front end +6.7 ps between registers and -36.7 ps to `scan_out[10]`; top -107.7 ps (349 endpoints, 254 of them AXI read data into the fill broadcast) and -53.8 ps to `scan_out[96]` | partitions' whole sign-off runs, top route-2 whole run |
+| Hold at FF, signed off | not negative | bank -15.6 ps (2 endpoints), front end +0.8 ps, top -20.2 ps (47 endpoints) | partitions' whole sign-off runs, top route-2 whole run |
+| Functional paths through SRAM pins | at least 30 ps | flat at SS: +15.3 ps into `u_front/u_mtag0` address, -15.0 ps out of `u_bank3/u_data6` read data (estimates) | `make elvas_rc-flat` on route-2 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% | `make rc_bank-check`, `make rc_front-check` on the final databases |
-| Clock pin slew at TT | at most 60 ps | bank 59.4 ps, front end 46.6 ps, top 127.7 ps (15 pins) | partitions' whole sign-off runs, top `signoff-timing2` |
-| Port skew | at most 50 ps | bank 110.8 ps, front end 73.0 ps, top 120.5 ps | partitions' whole sign-off runs, top `signoff-timing2` |
-| Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-12 |
+| Clock pin slew at TT | at most 60 ps | bank 59.4 ps, front end 46.6 ps, top within the limit | partitions' whole sign-off runs, top route-2 whole run |
+| Port skew | at most 50 ps | bank 110.8 ps, front end 73.0 ps, top 108.8 ps | partitions' whole sign-off runs, top route-2 whole run |
+| Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) | `make elvas_rc-flat` on route-2 |
+| Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
-| SLVT share | at most 28% of cells | bank 17.1%, top 10.1% at placement | `make LEVEL-check` |
+| SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%, top 11.2% (VDD) and 25.1% (VSS) (estimates, typical SRAM power) | partitions' whole sign-off runs, top `signoff-ir` |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%; top 9.28% (VDD) and 6.06% (VSS) at sign-off, 2.1 to 2.6% at the partitions and 3.5% at the hub's cells by the own check (estimates, typical SRAM power) | partitions' whole sign-off runs, top route-2 whole run, `make elvas_rc-grid-drop` |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 216 chains | `make check-scan` |
@@ -69,43 +73,51 @@ Bench figures come from `signoff run signoff/elvas_rc.toml --only
 lock,design,bench`. Latency, throughput and BIST counts rest on the SRAM
 models' one-cycle reads, not on SRAM timing. The gate-level checks are
 described in `runs/checks.rst`; they ran again on every level's final
-netlist (the top's from run elvas_rc route-1) and passed: the scan map
-traced anew, the shift through all 216 chains, the reset check and the
-BIST with and without faults.
+netlist (the top's from route-2) and passed: the scan map traced anew
+(`doc/scan_map.csv`), the shift through all 216 chains, the reset check
+and the BIST with and without faults.
 
 ## What is open
 
-* The top is routed with no router violation and has a GDS with the
-  partitions merged (run elvas_rc route-1). Its sign-off timing on the
-  extracted layout, by the partitions' views (run `signoff-timing2`), misses
-  setup by 149.9 ps at SS (165 endpoints, the fill broadcast into the
-  banks), scan outputs by 45.2 ps, hold by 37.6, 47.7 and 57.8 ps at SS, TT
-  and FF (2,188 endpoints at FF, the bank responses into the gather), and
-  has 1,753 slew misses at SS (worst 1.93 ns on the scan enable of the fill
-  stage's cloned clock gates), port skew of 120.5 ps and 15 clock pins over
-  60 ps. Repair after global routing was skipped because its hold pass did
-  not converge, and no ECO has been run on the routed top. Thirteen AXI
-  outputs (`axi_arburst`, `axi_arlen`, `axi_arsize`) are unconstrained: they
-  are constants inside the front end, whose view has no arc for them.
-  The whole top run on the final layout (`build/elvas_rc/signoff-full`)
-  passed lock, size, design, structure, placement, crossings, equiv, grid,
-  bench, coverage, macros, gatesim, power, rtl, mutants, lvs, routing,
-  drc and goals.
-  Its timing checks stopped on a shift constraints file that was being
-  edited, so they were run again apart (`signoff-timing2`, the figures
-  above); its drop was run apart (`signoff-ir`) once the feed points sat on
-  the real M9 straps, and reads 11.2% on VDD and 25.1% on VSS against the
-  top's 2.0% share. The worst VSS nodes lie in the rows between `u_bank1` and
-  the spine, which no strap seems to reach; the grid has not been changed.
-  The whole run's DRC passed (55 minutes in all for the run) and its
-  levels check is open, since both partitions' runs end OPEN. Its record
-  check could not run: `runs/signoff.csv` has no top row yet, since the
-  run's timing figures are incomplete. Its verdict is FAIL.
-* Flat timing (`make elvas_rc-flat`) runs but is not yet usable: `sta`
-  stops with a segmentation fault after the SRAM query at every corner, and
-  the port budgets it reads do not carry the registers' mean clock arrival,
-  so its port paths read up to -684 ps where sign-off reads -150 ps. Its
-  SRAM-pin slack and the 30 ps boundary check therefore have no figure.
+* The top's whole sign-off run on route-2 (`signoff run signoff/elvas_rc.toml
+  --record`, about an hour) passed lock, size, structure, design,
+  placement, crossings, equiv, grid, bench, coverage, macros, parasitics,
+  power, corners, gatesim, rtl, mutants, lvs, exceptions, sdc and routing.
+  DRC passed too (4,417 s of the run's 74 minutes). The verdict was FAIL
+  only because two rows of `signoff/pending` had no miss left under them:
+  the clock-pin slew at TT, which now passes, and the record, which this
+  run wrote to `runs/signoff.csv`. Both rows are removed, and every other
+  check that failed is OPEN.
+  Its misses, each a row of `signoff/pending`: setup at SS -107.7 ps over
+  349 endpoints, 254 of them AXI read data into the fill broadcast, whose
+  registers sit in the strip above `u_front` and get their clock over one
+  unbuffered span across the partition, so that hold at FF and setup at SS
+  cannot both be met there (`runs/elvas_rc-route2.rst`); `scan_out[96]`
+  -53.8 ps; hold -12.8, -15.0 and -20.2 ps at SS, TT and FF (47 endpoints at
+  FF, `u_bank3`'s fill request tags); port skew 108.8 ps; 420 slew misses
+  (worst 0.586 ns); the 13 constant AXI outputs unconstrained; the drop
+  (below); and the levels check, since both partitions end OPEN. No ECO has
+  run on the routed top. `make elvas_rc-eco` was tried only up to its
+  repair, on route-1, where it took setup from -149.9 to -50.2 ps and hold
+  from -57.8 to +5.0 ps in 150 s (not routed).
+* The drop. Sign-off reads 9.28% on VDD and 6.06% on VSS at the partitions'
+  nodes, against the top's 2.0% share. Its solver draws each partition's
+  current at the middle of each M6 supply pin (`runs/grid_drop.rst`), so
+  most of that figure is drop along the partition's own pins, which the
+  partition's own run covers. The project's own check with the current
+  drawn along the pins (`make elvas_rc-grid-drop`) still fails: 2.1 to 2.6%
+  on VDD at the partitions and 3.5% at the hub's cells with the default
+  activity. The top's worst cell at sign-off reads 3.9% on VDD. The grid
+  misses its share.
+* Flat timing on route-2 (`make elvas_rc-flat`, `runs/flat_timing.rst`)
+  fails at every corner: setup -158.5 ps at SS, hold -122.6, -82.1 and
+  -69.6 ps at SS, TT and FF. The partitions' port registers see the clock
+  59.6 to 84.1 ps (banks) and 40.0 ps (front end) before the top's registers
+  that face them at SS, against 30 ps. The top's branches were balanced to
+  each partition's mean insertion over all its registers, which its port
+  registers lead. The SRAM-pin slack is +15.3 ps into the front end's tag
+  SRAM address and -15.0 ps out of a bank's data SRAM at SS, against 30 ps,
+  both on paths inside the partitions (estimates).
 * The partitions' remaining misses, each a row of `signoff/pending`: the
   bank's head select into its response register (-37.5 ps, 13 endpoints)
   and two scan outputs (-80.7 ps at SS), two hold endpoints at FF
@@ -113,18 +125,17 @@ BIST with and without faults.
   clock-net split delays scan chain ends and frame-table registers, and 13
   slew misses in the bank's gated trees. The front end's utilization is
   half a point under its target band's middle (51.5% against 52%).
-* The top's size: about 45,500 placed cells against the locked 24,000 (the
-  statement of work plans about 12,000), most of them the gather's
-  response buffers (runs record Cell counts at first synthesis). Its
-  synthesized netlist passes the size check (36,970 cells). Nothing was
-  added or cut to change it.
+* `make signoff` has not been run from a clean checkout. Its top part
+  (synthesis to GDS, about 2 h 40 min of stages here, 1 h 35 min of them detailed routing) and the
+  partitions' (about 2 h) were each run by their own targets.
+* The top's size: about 55,300 placed cells besides fillers and taps
+  (route-2) against the locked 24,000 (the statement of work plans about
+  12,000), most of them the gather's response buffers and the hold and
+  delay buffers (runs record Cell counts at first synthesis). Its
+  synthesized netlist passes the size check (36,970 cells).
 * The spine is 71 um, from a widest cut of 1,806 nets, where the plan
   estimated 1,000 nets and 40 um (Elvas-RC design plan, section Top
   floorplan).
-* Functional slack through SRAM pins has a figure only at placement
-  (+155.5 ps into the bank's data SRAMs' address); inside the partitions it
-  is part of their sign-off slack, which misses only on the paths named
-  above.
 * The gate-level checks are zero-delay. Scan capture is not simulated.
 
 ## Using the repository
