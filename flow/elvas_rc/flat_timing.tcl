@@ -80,7 +80,7 @@ progress "parasitics read"
 # Count the mean clock arrival over the top's own registers
 # At the top's sign-off the partitions are macros, which the port budgets'
 # mean leaves out. Flat, their registers would pull the reference pin into a
-# partition, so the helper's register list is cut back to the top's each time
+# partition, so the SDC library's register list is cut back to the top's each time
 # the SDC sources it.
 proc top_registers_only {command code result op} {
   if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
