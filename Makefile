@@ -1,16 +1,20 @@
 # Elvas-RC build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PARTITIONS = rc_bank rc_front
 STAGES = synth floorplan place cts grt route finish
 
+# Threads of each partition's runs, pinned so that a run repeats exactly.
+# The two partitions build side by side.
+NUM_CORES_rc_bank ?= 8
+NUM_CORES_rc_front ?= 6
+
 # Run one ORFS target of a level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(2)
+  NUM_CORES=$(NUM_CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(2)
 results = build/$(1)/results/asap7/$(1)/base
 reports = build/$(1)/reports/asap7/$(1)/base
 
@@ -37,6 +41,14 @@ $(1)-$(2):
 	$$(call orfs,$(1),$(if $(filter $(2),$(HOLD_STAGES)),DONT_USE_CELLS='$(PARTITION_DONT_USE)') $(2))
 endef
 $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),$(eval $(call level_rules,$(level),$(stage)))))
+
+# Every stage of a partition in order, each with its own cell list
+define all_rules
+.PHONY: $(1)-all
+$(1)-all:
+	for stage in $(STAGES); do $(MAKE) --no-print-directory $(1)-$$$$stage || exit 1; done
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call all_rules,$(level))))
 
 # Reports at placement and after the tree: timing with the functional SDC, cells, pictures
 define report_rules
@@ -81,8 +93,8 @@ $(1)-views:
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
-# Timing ECO on the routed database with sign-off's parasitics, then the
-# final report and GDS of the ECO variant
+# Timing ECO on the routed database with the final report's extraction,
+# then the final report and GDS of the ECO variant
 define eco_rules
 .PHONY: $(1)-eco
 $(1)-eco:
@@ -90,7 +102,7 @@ $(1)-eco:
 	cp $(call results,$(1))/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
 	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
-	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT_$(1))/parasitics \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' ECO_SPEF=$(CURDIR)/$(call results,$(1))/6_final.spef \
 	  RUN_LOG_NAME_STEM=6_eco run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef
@@ -142,24 +154,24 @@ elvas_rc-eco:
 -include checks/checks.mk
 
 # Every level to GDS, then the whole sign-off of each level and the
-# project's own checks. The partitions come first, since the top's views
-# and clock branches are taken from their sign-off runs. The front end's
-# final database is a timing ECO on the parasitics of its first run. The
-# top's ECO (elvas_rc-eco) is a target of its own and not part of this. A
-# level that does not pass does not stop the next one, and the target fails
-# at the end.
+# project's own checks. The partitions build side by side and come first,
+# since the top's views and clock branches are taken from their sign-off
+# runs. The front end's and the top's final databases are timing ECOs on
+# their routed databases. A level that does not pass does not stop the next
+# one, and the target fails at the end.
 signoff:
-	$(MAKE) rc_bank-finish rc_front-finish
+	$(MAKE) -j2 rc_bank-all rc_front-all
+	$(MAKE) rc_front-eco
 	status=0; \
-	signoff run signoff/rc_bank.toml --out $(SIGNOFF_OUT_rc_bank) || status=1; \
-	signoff run signoff/rc_front.toml --out $(SIGNOFF_OUT_rc_front); \
-	$(MAKE) rc_front-eco || exit 1; \
-	signoff run signoff/rc_front.toml -D variant=eco --out $(SIGNOFF_OUT_rc_front) || status=1; \
+	signoff run signoff/rc_bank.toml --out $(SIGNOFF_OUT_rc_bank) > build/rc_bank/signoff.log 2>&1 & bank=$$!; \
+	signoff run signoff/rc_front.toml -D variant=eco --out $(SIGNOFF_OUT_rc_front) > build/rc_front/signoff.log 2>&1 & front=$$!; \
+	wait $$bank || status=1; tail -n 40 build/rc_bank/signoff.log; \
+	wait $$front || status=1; tail -n 40 build/rc_front/signoff.log; \
 	$(MAKE) rc_bank-views && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
-	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish || exit 1; \
-	signoff run signoff/elvas_rc.toml --record --out $(ELVAS_RC_SIGNOFF) || status=1; \
+	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish elvas_rc-eco || exit 1; \
+	signoff run signoff/elvas_rc.toml -D top_variant=eco --record --out $(ELVAS_RC_SIGNOFF) || status=1; \
 	$(MAKE) elvas_rc-flat || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks CHECK_TOP_VARIANT=eco || status=1; \
 	$(MAKE) rc_bank-check rc_front-check elvas_rc-check || status=1; \
 	exit $$status
 

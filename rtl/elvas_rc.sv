@@ -217,6 +217,13 @@ module elvas_rc
   assign axi_rready = read_open & core_rst_n;
   assign reg_ack = port_ack & reg_side_rst_n;
 
+  // Drive the fixed burst fields from tie cells at the top
+  // The front end's timing view has no arc for its constant outputs, which
+  // left these ports unconstrained at the top.
+  assign axi_arlen = 8'd0;
+  assign axi_arsize = 3'b101;
+  assign axi_arburst = 2'b01;
+
   // front end
   rc_front u_front (
     .clk(clk),
@@ -256,9 +263,9 @@ module elvas_rc
     .axi_arready(front_arready),
     .axi_araddr(axi_araddr),
     .axi_arid(axi_arid),
-    .axi_arlen(axi_arlen),
-    .axi_arsize(axi_arsize),
-    .axi_arburst(axi_arburst),
+    .axi_arlen(),
+    .axi_arsize(),
+    .axi_arburst(),
     .cfg_valid(cfg_valid),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),

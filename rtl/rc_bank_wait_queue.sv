@@ -53,6 +53,8 @@ module rc_bank_wait_queue
   logic [INDEX_BITS-1:0]        head;
   logic [DEPTH-1:0]             head_onehot;
   logic [DEPTH-1:0]             next_onehot;
+  logic [DEPTH-1:0]             head_after;
+  logic [DEPTH-1:0]             pair_select;
   logic [INDEX_BITS-1:0]        tail;
   logic                         beat_valid;
   logic [SECTORS-1:0]           beat_lanes;
@@ -255,10 +257,13 @@ module rc_bank_wait_queue
   assign next_onehot = {head_onehot[DEPTH-2:0], head_onehot[DEPTH-1]};
   assign head_odd = head[0];
 
+  // Select the head and the next entry from a register of their own
+  // The select fans out to every data bit of the queue, and an OR behind the
+  // head pointer cost the response register its setup margin at SS.
   always_comb begin
     for (int j = 0; j < HALF; j++) begin
-      even_select[j] = head_onehot[2*j] | next_onehot[2*j];
-      odd_select[j] = head_onehot[2*j+1] | next_onehot[2*j+1];
+      even_select[j] = pair_select[2*j];
+      odd_select[j] = pair_select[2*j+1];
     end
   end
 
@@ -314,10 +319,19 @@ module rc_bank_wait_queue
   end
 
   // advance the ring pointers
+  always_comb begin
+    case (pop_count)
+      2'd2: head_after = {head_onehot[DEPTH-3:0], head_onehot[DEPTH-1:DEPTH-2]};
+      2'd1: head_after = next_onehot;
+      default: head_after = head_onehot;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       head_onehot <= DEPTH'(1);
+      pair_select <= DEPTH'(3);
       tail <= '0;
       free_count <= COUNT_BITS'(DEPTH);
     end else begin
@@ -326,11 +340,8 @@ module rc_bank_wait_queue
       end else begin
         head <= INDEX_BITS'(32'(head) + 32'(pop_count));
       end
-      if (pop_count == 2'd2) begin
-        head_onehot <= {head_onehot[DEPTH-3:0], head_onehot[DEPTH-1:DEPTH-2]};
-      end else if (pop_count == 2'd1) begin
-        head_onehot <= next_onehot;
-      end
+      head_onehot <= head_after;
+      pair_select <= head_after | {head_after[DEPTH-2:0], head_after[DEPTH-1]};
       if (alloc) begin
         tail <= tail_after;
       end

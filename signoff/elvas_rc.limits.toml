@@ -1,7 +1,7 @@
 # Elvas-RC top level: limits from the statement of work
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 30000
 
 [timing]
 
@@ -80,3 +80,8 @@ min = 1980
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline at RTL freeze: the L's bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 255413

@@ -27,3 +27,8 @@ ir_drop_pct = 1.0
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram7_64x28 = 1.5
+
+# Outline at RTL freeze (54% utilization band)
+[[goal]]
+figure = "die_area_um2"
+max = 20697

@@ -27,3 +27,8 @@ ir_drop_pct = 1.0
 [power]
 macro_mw.fakeram7_64x256 = 10.0
 macro_mw.fakeram7_64x28 = 1.5
+
+# Outline at RTL freeze (52% utilization band)
+[[goal]]
+figure = "die_area_um2"
+max = 8465

@@ -65,12 +65,29 @@ set_output_delay {*}$core -max 550 $axi_out
 set_output_delay {*}$core -min 0 $axi_out
 
 # Test and BIST status, at 20% of the core period
-set test_in [get_ports {scan_en test_mode scan_in*}]
+# Chains 125 and 126 hold only reg_clk flops, so their scan ports take 20% of
+# the register port's period against reg_clk, as in the shift mode.
+set register_chains {scan_in[125] scan_in[126] scan_out[125] scan_out[126]}
+proc core_ports {direction patterns} {
+  lmap port [get_ports -filter "direction == $direction" $patterns] {
+    if {[get_full_name $port] in $::register_chains} {
+      continue
+    }
+    set port
+  }
+}
+set test_in [core_ports input {scan_en test_mode scan_in*}]
 set_input_delay {*}$core -max 200 $test_in
 set_input_delay {*}$core -min 0 $test_in
-set test_out [get_ports {scan_out* bist_done bist_fail}]
+set test_out [core_ports output {scan_out* bist_done bist_fail}]
 set_output_delay {*}$core -max 200 $test_out
 set_output_delay {*}$core -min 0 $test_out
+set register_test_in [get_ports {scan_in[125] scan_in[126]}]
+set_input_delay {*}$register -max 1000 $register_test_in
+set_input_delay {*}$register -min 0 $register_test_in
+set register_test_out [get_ports {scan_out[125] scan_out[126]}]
+set_output_delay {*}$register -max 1000 $register_test_out
+set_output_delay {*}$register -min 0 $register_test_out
 
 # Register port
 set port_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]

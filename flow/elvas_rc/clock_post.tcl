@@ -18,7 +18,7 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 
-# Read each partition's insertion delay at SS, from its sign-off run
+# Read each partition's port registers' insertion delay at SS, from its views
 set insertion [dict create]
 foreach entry $::partition_clock_pins {
   set name [lindex $entry 0]

@@ -17,9 +17,3 @@ unset_case_analysis $bist_select
 # the shift path into every SI pin.
 set_false_path -from [get_ports {scan_en test_mode}]
 set_false_path -through $bist_select
-
-# Leave the reg_clk chain's input untimed at the functional period
-# Data moves from scan_in[126] into the reg_clk chain only while shifting,
-# which sign-off's shift mode times at the shift period. The functional
-# bound on clk to reg_clk paths would otherwise have repair chase it.
-set_false_path -from [get_ports {scan_in[126]}] -to [get_clocks reg_clk]

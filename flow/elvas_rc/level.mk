@@ -9,10 +9,11 @@ ELVAS_RC_VIEWS := $(ELVAS_RC_BUILD)/views
 ELVAS_RC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Run one ORFS target of the top, pinned at six threads
+# Run one ORFS target of the top, pinned at ten threads
+ELVAS_RC_CORES ?= 10
 elvas_rc_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ELVAS_RC_DIR)/config.mk WORK_HOME=$(ELVAS_RC_BUILD) \
-  NUM_CORES=6 DONT_USE_CELLS='$(ELVAS_RC_DONT_USE)' $(1)
+  NUM_CORES=$(ELVAS_RC_CORES) DONT_USE_CELLS='$(ELVAS_RC_DONT_USE)' $(1)
 
 # Partition databases, latest stage first
 elvas_rc_partition_db = $(firstword $(foreach stage,6_final 5_route 4_cts 3_place 3_5_place_dp,\
@@ -41,8 +42,8 @@ elvas_rc-views:
 	  $(call elvas_rc_routed_view_rule,$(p)),\
 	  $(call elvas_rc_view_rule,$(p),$(call elvas_rc_partition_db,$(p)))))
 
-# Copy a routed partition's views, and take its insertion delay at SS from
-# its whole sign-off run, for the top's clock branches
+# Copy a routed partition's views, with its port registers' mean clock
+# arrival at SS, for the top's clock branches
 ELVAS_RC_SIGNOFF_rc_bank ?= build/rc_bank/signoff-full
 ELVAS_RC_SIGNOFF_rc_front ?= build/rc_front/signoff-full
 define elvas_rc_routed_view_rule
@@ -51,9 +52,8 @@ define elvas_rc_routed_view_rule
 	cp build/$(1)/views/$(1)_SS.lib $(ELVAS_RC_VIEWS)/$(1)_slow.lib
 	cp build/$(1)/views/$(1)_TT.lib $(ELVAS_RC_VIEWS)/$(1)_typical.lib
 	cp build/$(1)/views/$(1)_FF.lib $(ELVAS_RC_VIEWS)/$(1)_fast.lib
-	python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["clock_arrival_clk_func_SS_ns"])' \
-	  $(ELVAS_RC_SIGNOFF_$(1))/report.json > $(ELVAS_RC_VIEWS)/$(1)_insertion.txt
-	@echo "Views of $(1): insertion delay at SS $$(cat $(ELVAS_RC_VIEWS)/$(1)_insertion.txt) ns"
+	cp build/$(1)/views/$(1)_port_insertion.txt $(ELVAS_RC_VIEWS)/$(1)_insertion.txt
+	@echo "Views of $(1): port registers' insertion delay at SS $$(cat $(ELVAS_RC_VIEWS)/$(1)_insertion.txt) ns"
 
 endef
 

@@ -3,6 +3,12 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Buffer the tree's long wires
+# The gated trees' branches up the sector channels reached 0.40 ns of slew at
+# SS on wires of over 100 um.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
 # Split the slow clock nets
 if {[info exists ::env(CLOCK_SPLIT_SLEW_PS)] && $::env(CLOCK_SPLIT_SLEW_PS) ne ""} {
   source $::env(PROJECT_DIR)/flow/lib/clock_split.tcl

@@ -78,6 +78,7 @@ dict for {net members} $branches {
   dict lappend domain_members $domain [list [expr {$centre / [llength $members]}] $members]
 }
 set plan {}
+set chain_domain [dict create]
 set chain $first_chain
 foreach {root count} $domain_chains {
   set ordered {}
@@ -94,12 +95,84 @@ foreach {root count} $domain_chains {
   for {set index 0} {$index < $count} {incr index} {
     set length [expr {$flop_count / $count + ($index < $flop_count % $count)}]
     lappend plan $chain [lrange $ordered $start [expr {$start + $length - 1}]]
+    dict set chain_domain $chain $root
     incr start $length
     incr chain
   }
   puts "Scan stitch: $flop_count flops of clock $root in $count chains"
 }
 puts "Scan stitch: [dict size $branches] clock branches"
+
+# Move each chain's ends next to its scan ports
+# A chain that ends deep in the block keeps a long functional path to
+# scan_out, and its last flop often hangs on a late gated leaf, which shows
+# as port skew. The flop nearest each port, preferring those clocked
+# straight from the port's clock net, takes the chain's end.
+proc port_place {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ungated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+proc nearest_flop {chains domains domain used place} {
+  lassign $place px py
+  set best ""
+  set best_cost 0
+  foreach {chain members} $chains {
+    if {[dict get $domains $chain] ne $domain} {
+      continue
+    }
+    foreach inst $members {
+      if {[dict exists $used $inst]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set cost [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+      if {![ungated $inst]} {
+        set cost [expr {$cost + [ord::microns_to_dbu 40]}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $inst
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+set ends [dict create]
+set used [dict create]
+foreach {chain members} $plan {
+  foreach side {in out} {
+    set place [port_place $block "scan_${side}\[$chain\]"]
+    set flop [nearest_flop $plan $chain_domain [dict get $chain_domain $chain] $used $place]
+    dict set used $flop 1
+    dict set ends $chain $side $flop
+  }
+}
+set reordered {}
+foreach {chain members} $plan {
+  set head [dict get $ends $chain in]
+  set tail [dict get $ends $chain out]
+  set body {}
+  foreach inst $members {
+    if {![dict exists $used $inst]} {
+      lappend body $inst
+    }
+  }
+  lappend reordered $chain [list $head {*}$body $tail]
+}
+set plan {}
+foreach {chain members} $reordered {
+  if {[llength $members] > $max_length} {
+    utl::error FLW 903 "Scan stitch: chain $chain has [llength $members] flops after moving its ends"
+  }
+  lappend plan $chain $members
+}
 
 # Insert a buffer between a port and the chain
 proc scan_port_buffer {block port_net inner_net name from_port} {

@@ -52,3 +52,46 @@ read_spef $::env(SPEF)
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 puts "Views: $view_dir/${level}_$corner.lib from $::env(ODB) and $::env(SPEF)"
+
+# Write the port registers' mean clock arrival at SS
+# The top balances its branch to a partition against the registers that
+# face it across the boundary. The mean over every register ran 60 to
+# 80 ps later than the port registers' in the banks.
+if {$corner eq "SS"} {
+  set port_cells [dict create]
+  set inputs [all_inputs -no_clocks]
+  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set port_cells [sta::get_full_name [$pin instance]] 1
+  }
+  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set port_cells [sta::get_full_name [$pin instance]] 1
+  }
+  set sum 0.0
+  set count 0
+  foreach name [dict keys $port_cells] {
+    set cell [get_cells $name]
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "Views: no port register with a clock arrival in $level"
+  }
+  set port_insertion [expr {$sum / $count / 1000.0}]
+  set stream [open $view_dir/${level}_port_insertion.txt w]
+  puts $stream [format "%.4f" $port_insertion]
+  close $stream
+  puts [format "Views: %d port registers of %s, mean clock arrival %.1f ps at SS" $count $level [expr {$port_insertion * 1000.0}]]
+}

@@ -21,3 +21,8 @@ export SETUP_SLACK_MARGIN = 15
 # Scan
 export SCAN_CHAINS = 28
 export SCAN_COLUMN_UM = 12
+
+# Repair hold with 25 ps to spare
+# With 10 ps, two input paths from write_data missed hold at FF by 15.6 ps
+# after routing.
+export HOLD_SLACK_MARGIN = 25
