@@ -237,7 +237,10 @@ banks are the densest part of the L. Their 54 mW of SRAM power over
 * VDD at x = 13.192 + 34.56 i, y = 4.272 + 34.56 j
 * VSS at x = 4.552 + 34.56 i, y = 21.552 + 34.56 j
 
-for every point inside the L, about 160 of each. This figure rests on the
+for every bump inside the L, about 160 of each. Each bump is a 16 um pad
+over one M9 strap of its rail, as in the kit's data point, so it feeds the
+strap at five points 3.6 um apart along it (``flow/elvas_rc/feed_points.py``
+writes them as sign-off's power sources). This figure rests on the
 SRAMs' typical-only power and the plan's density, so it is an estimate. It
 is replaced by the pitch that the measured power and the top's IR-drop
 analysis give.
