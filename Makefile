@@ -112,7 +112,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call eco_rules,$(level))))
 # CI subset: the bench with mutants, the bank through placement with its
 # target check, and every level's early checks
 ci:
-	signoff run signoff/elvas_rc.toml --only lock,design,bench,mutants --out build/ci/elvas_rc-function
+	signoff run signoff/elvas_rc.toml --only lock,design,bench,mutants,coverage --out build/ci/elvas_rc-function
 	signoff run signoff/rc_bank.toml --only lock,design,bench --out build/ci/rc_bank-function
 	signoff run signoff/rc_front.toml --only lock,design,bench --out build/ci/rc_front-function
 	$(call orfs,rc_bank,place)

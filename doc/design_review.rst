@@ -3,7 +3,8 @@ Elvas-RC design review
 
 The plan was reviewed against the statement of work before design work
 began, by working concrete cases through it. A second review later added
-R7 to R9. Each row gives the failing case, its severity, the change made to
+R7 to R9, and R10 to R12 come from the sign-off and flat timing runs of
+the routed top (route-2). Each row gives the failing case, its severity, the change made to
 the plan, and the test or run that covers it. Bench runs are named by their
 plusargs in ``design.json``.
 
@@ -107,3 +108,38 @@ plusargs in ``design.json``.
        fill table before it allocates, and joins a match. A lookup whose
        set's tags changed after its read repeats the read.
      - Murphi cycle model (``make model``). Bench run ``+test=miss``.
+   * - R10
+     - high
+     - The fill broadcast's AXI read-data registers were placed in the strip
+       above ``u_front`` next to the AXI pins. Their clock crossed the
+       partition on one wire that no buffer could break, and came 136 ps
+       after the inputs' reference at FF against 4 ps at SS. Hold buffers
+       for FF then took the setup budget at SS (254 endpoints, -95.2 ps on
+       route-2), and the same registers gave most of the top's port skew.
+     - A placement region holds ``u_fill_bcast`` in the spine between
+       ``u_bank0`` and ``u_bank3``. The read data crosses ``u_front`` on the
+       upper layers ahead of the registers, inside its 450 ps budget.
+     - ``signoff`` slack, clocks (port skew) and electrical at the top.
+   * - R11
+     - medium
+     - The top balanced each partition's clock branch to the partition's mean
+       insertion over all its registers. The port registers, which face the
+       top's registers, lead that mean, so flat timing showed the banks'
+       port registers 59.6 to 84.1 ps before the top's registers at SS,
+       against 30 ps.
+     - Each partition's views carry the mean clock arrival of its port
+       registers at SS, and the top balances its branch to that figure.
+       Each scan chain ends at the flop nearest its ``scan_out`` pin that
+       hangs on an ungated leaf, and starts next to its ``scan_in`` pin,
+       which narrows the port registers' spread.
+     - ``make elvas_rc-flat`` (boundary offsets), ``signoff`` clocks (port
+       skew) at every level.
+   * - R12
+     - medium
+     - The top's power sources were one point at each bump's centre, while
+       the bump pitch was sized from a data point with the feed points on
+       the straps under a 16 um pad. A point source overstates the drop
+       next to each bump.
+     - Each bump feeds its M9 strap at five points 3.6 um apart, which a
+       16 um pad covers.
+     - ``signoff`` ir at the top and ``make elvas_rc-grid-drop``.
