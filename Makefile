@@ -160,7 +160,11 @@ elvas_rc-eco:
 # their routed databases. A level that does not pass does not stop the next
 # one, and the target fails at the end.
 signoff:
-	$(MAKE) -j2 rc_bank-all rc_front-all
+	mkdir -p build/rc_bank build/rc_front
+	$(MAKE) rc_bank-all > build/rc_bank/all.log 2>&1 & bank=$$!; \
+	$(MAKE) rc_front-all > build/rc_front/all.log 2>&1 & front=$$!; \
+	status=0; wait $$bank || status=1; wait $$front || status=1; \
+	tail -n 5 build/rc_bank/all.log build/rc_front/all.log; exit $$status
 	$(MAKE) rc_front-eco
 	status=0; \
 	signoff run signoff/rc_bank.toml --out $(SIGNOFF_OUT_rc_bank) > build/rc_bank/signoff.log 2>&1 & bank=$$!; \

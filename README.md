@@ -158,9 +158,9 @@ Other targets:
 | `make checks` | The gate-level checks: scan shift through every chain, four-state reset check, at-speed BIST on the netlists (`make check-scan-fault`, `check-reset-fault`, `check-bist-fault` show each failing on a planted fault) |
 | `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` shows it failing) |
 | `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` shows it failing) |
-| `make elvas_rc-eco` | Timing ECO on the routed top (repair on the final report's extraction, incremental routing, final report and GDS of the `eco` variant) |
+| `make elvas_rc-eco`, `make rc_front-eco` | Timing ECO on a routed level (repair on the final report's extraction, incremental routing, final report and GDS of the `eco` variant) |
 | `make model` | The Murphi models of the bank's ordering rules (needs Debian's `rumur`; outside CI) |
-| `make signoff` | Every level to GDS, the whole `signoff` of each level, flat timing and the gate-level checks |
+| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10), the timing ECOs of the front end and the top, the whole `signoff` of each level, flat timing and the gate-level checks |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only SIGNOFF PASS is signed off), OpenROAD with
