@@ -60,13 +60,13 @@ puts "Views: $view_dir/${level}_$corner.lib from $::env(ODB) and $::env(SPEF)"
 if {$corner eq "SS"} {
   set port_cells [dict create]
   set inputs [all_inputs -no_clocks]
-  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if {[$pin is_top_level_port]} {
       continue
     }
     dict set port_cells [sta::get_full_name [$pin instance]] 1
   }
-  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[$pin is_top_level_port]} {
       continue
     }
