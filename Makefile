@@ -153,6 +153,9 @@ elvas_rc-eco:
 # Gate-level checks of the final netlists
 -include checks/checks.mk
 
+# Hand-off views and the BIST map
+include flow/handoff.mk
+
 # Every level to GDS, then the whole sign-off of each level and the
 # project's own checks. The partitions build side by side and come first,
 # since the top's views and clock branches are taken from their sign-off

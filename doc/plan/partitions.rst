@@ -179,33 +179,308 @@ Partition     Flip-flops   Chains  Length
 Port budgets
 ------------
 
-Every signal between partitions leaves a flip-flop on one side and enters a
-flip-flop or an SRAM input register on the other. A port budget is the time
-that a signal may spend outside the partition, counted from the mean clock
-arrival at the partition's registers. With 30 ps of uncertainty, whatever
-the budget leaves of the 1000 ps cycle is the time inside. The top's own
-paths between two partitions must then fit the sum of the two outside
-times, less the other partition's inside time. Minimum delays are zero on
-every port, so the partitions alone hold their hold checks.
+Every signal between two partitions, or between a partition and the top's
+own logic, leaves a flip-flop on one side and enters a flip-flop or an
+SRAM's input register on the other. A port budget is the time that a
+signal may spend outside the partition in one cycle. It counts from the
+mean clock arrival at the partition's registers, which each SDC takes from
+the sign-off's ``at_mean_arrival``, so the budget holds the same meaning
+before and after the clock tree. With 1000 ps of period and 30 ps of setup
+uncertainty, a partition keeps ``970 - B`` ps inside for a budget of ``B``.
+Every minimum delay is zero, so each partition holds its hold checks alone
+and the clock offset between the levels decides hold across a boundary.
 
-=======  =======  ===============================  ==================================
-Outside  Inside   Ports (functional and BIST)      Reason
-=======  =======  ===============================  ==================================
-500 ps   470 ps   Bank ``lk_valid``, ``lk_set``,   The set drives the tag SRAMs'
-                  ``lk_tag``, ``lk_count``         address and the fill table's match
-                                                   in the cycle it arrives
-650 ps   320 ps   Every other port of the bank     One flip-flop and the wire to its
-                                                   pin inside
-650 ps   320 ps   Every port of the front end      As above. ``req_`` and ``axi_``
-                                                   pass the top through one gate to
-                                                   the chip's pins, whose budgets are
-                                                   400 and 550 ps
-2000 ps  7970 ps  Every port in the shift mode     20% of the 10 ns shift period
-=======  =======  ===============================  ==================================
+Derivation from the top
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets are stated in ``signoff/rc_bank.toml`` and
+The far side of every partition port is one of two things at the top:
+
+* A register of the top: a spine stage, a gather response buffer, the fill
+  broadcast register, a BIST broadcast copy, the register block or the
+  partition's reset register. The top then owns the whole outside time,
+  which must hold the register's clock-to-output or setup, the wire
+  between the register and the pin, and the clock offset between the two
+  levels (at most 30 ps at SS, section Clock tree of the top floorplan). A
+  bus longer than a bank's width gets a spine stage (section Spine stages
+  of the top level), so no such wire spans more than a bank and a channel,
+  and 650 ps covers it with one flip-flop and its pin wire left inside the
+  partition (320 ps).
+* A port register of another partition, where no spine stage lies between
+  them. These are the buses between ``u_front`` and ``u_bank0``: lookups,
+  fill requests and both credits. The sender keeps ``970 - B_out`` inside
+  and the receiver ``970 - B_in``, so the top's wire and buffers get
+  ``B_out + B_in - 970`` ps.
+
+Lookups are the one exception to 650 ps. A bank's ``lk_set`` goes straight
+to the address of its tag SRAMs, whose input register is the receiving
+register, and to the fill table's match in the cycle it arrives (section
+Pipeline of the cache bank). The bank keeps 470 ps inside for that path,
+which leaves 500 ps outside. Between ``u_front`` and ``u_bank0`` the lookup wire
+then gets ``650 + 500 - 970 = 180`` ps, and the fill requests and credits
+``650 + 650 - 970 = 330`` ps. Banks 1 to 3 see their lookups from a spine
+stage, whose register has the whole 500 ps.
+
+The front end's requests and AXI read address pass the top through one
+gate and a port buffer to the chip's pins, whose budgets are 400 ps
+(``req_``) and 550 ps (``axi_``) in the top's constraints. Inside the front
+end's 650 ps, the top's own share is then 250 ps for ``req_valid``,
+``req_data`` and ``req_ready``, and 100 ps for ``axi_ar*``. The
+``axi_ar*`` pins sit on the top edge directly above ``u_front`` (section
+Pins of the top floorplan), so that short span is enough.
+
+In the shift mode every port, of every level, is held to 20% of the
+10 ns period (2000 ps), and 7970 ps remain inside. A chain end passes both
+a chip pin and a partition pin, so the top's wire along the spine comes on
+top of both 2000 ps budgets. The 7970 ps inside a partition carry it,
+since a scan pin reaches its first or last flip-flop through a buffer. In
+the functional and BIST modes the top holds its scan and BIST status pins
+to 200 ps (20% of the core period), so a partition's ``scan_out`` leaves
+the top ``970 - 320 - 200 = 450`` ps for the wire to the left edge. The
+far bank's chains are the longest such wires.
+
+Budgets by interface
+~~~~~~~~~~~~~~~~~~~~
+
+The functional and BIST modes have the same budgets, since they differ only
+in the case analysis on the collar select. All figures are the maximum
+delay outside the partition, in ps.
+
+.. list-table:: Bank (``u_bank0`` to ``u_bank3``)
+   :header-rows: 1
+   :widths: 18 30 8 8 8 28
+
+   * - Interface
+     - Ports
+     - func
+     - bist
+     - shift
+     - Far side at the top
+   * - Lookups in
+     - ``lk_valid``, ``lk_set``, ``lk_tag``, ``lk_count``
+     - 500
+     - 500
+     - 2000
+     - ``u_front`` (bank 0), lookup stage (banks 1 to 3)
+   * - Lookup credit out
+     - ``lk_credit``
+     - 650
+     - 650
+     - 2000
+     - ``u_front`` (bank 0), credit stage
+   * - Responses out
+     - ``rsp_valid``, ``rsp_err``, ``rsp_data``
+     - 650
+     - 650
+     - 2000
+     - Gather response buffer (bank 0), response stage
+   * - Response credit in
+     - ``rsp_credit``
+     - 650
+     - 650
+     - 2000
+     - Gather, credit stage
+   * - Fill requests out
+     - ``fr_valid``, ``fr_set``, ``fr_way``, ``fr_tag``, ``fr_count``
+     - 650
+     - 650
+     - 2000
+     - ``u_front`` (bank 0), fill request stage
+   * - Fill request credit in
+     - ``fr_credit``
+     - 650
+     - 650
+     - 2000
+     - ``u_front`` (bank 0), credit stage
+   * - Fill beats in
+     - ``fill_*``
+     - 650
+     - 650
+     - 2000
+     - Fill broadcast register (bank 0), stage shared by banks 1 and 2,
+       stage of bank 3
+   * - Reset and register bus in
+     - ``rst_n``, ``cfg_inval``, ``cfg_inval_all``, ``cfg_inval_ref``
+     - 650
+     - 650
+     - 2000
+     - Partition reset register, register block
+   * - Status out
+     - ``cfg_busy``, ``cfg_idle``
+     - 650
+     - 650
+     - 2000
+     - Register block
+   * - BIST broadcast in
+     - ``bist_mode``, ``bist_ce``, ``bist_we``, ``bist_addr``,
+       ``bist_wdata``, ``bist_expect``, ``bist_clear``
+     - 650
+     - 650
+     - 2000
+     - Broadcast copy next to the partition
+   * - BIST fail bits out
+     - ``bist_fail``
+     - 650
+     - 650
+     - 2000
+     - BIST controller's result register, test region
+   * - Scan in
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - 650
+     - 650
+     - 2000
+     - Chip pins on the left edge
+   * - Scan out
+     - ``scan_out``
+     - 650
+     - 650
+     - 2000
+     - Chip pins on the left edge
+
+.. list-table:: Front end (``u_front``)
+   :header-rows: 1
+   :widths: 18 30 8 8 8 28
+
+   * - Interface
+     - Ports
+     - func
+     - bist
+     - shift
+     - Far side at the top
+   * - Requests in
+     - ``req_valid``, ``req_data``
+     - 650
+     - 650
+     - 2000
+     - Chip pins, 400 ps of it outside the top
+   * - Request ready out
+     - ``req_ready``
+     - 650
+     - 650
+     - 2000
+     - Chip pin, 400 ps of it outside the top
+   * - Lookups out
+     - ``lk_valid``, ``lk_set``, ``lk_tag``, ``lk_count`` (four slices)
+     - 650
+     - 650
+     - 2000
+     - ``u_bank0``, lookup stages of banks 1 to 3
+   * - Lookup credits in
+     - ``lk_credit``
+     - 650
+     - 650
+     - 2000
+     - ``u_bank0``, credit stages
+   * - Group descriptors out
+     - ``grp_*``
+     - 650
+     - 650
+     - 2000
+     - Gather group FIFO in the hub
+   * - Group credit in
+     - ``grp_credit``
+     - 650
+     - 650
+     - 2000
+     - Gather
+   * - Fill requests in
+     - ``fr_valid``, ``fr_set``, ``fr_way``, ``fr_tag``, ``fr_count``
+     - 650
+     - 650
+     - 2000
+     - ``u_bank0``, fill request stages
+   * - Fill request credits out
+     - ``fr_credit``
+     - 650
+     - 650
+     - 2000
+     - ``u_bank0``, credit stages
+   * - Metadata fill beats in
+     - ``mfill_*``
+     - 650
+     - 650
+     - 2000
+     - Fill broadcast register
+   * - AXI read address
+     - ``axi_arready`` in, ``axi_ar*`` out
+     - 650
+     - 650
+     - 2000
+     - Chip pins on the top edge, 550 ps of it outside the top
+   * - Reset and register bus in
+     - ``rst_n``, ``cfg_valid``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``,
+       ``cfg_inval``, ``cfg_inval_all``, ``cfg_inval_ref``
+     - 650
+     - 650
+     - 2000
+     - Partition reset register, register block
+   * - Register bus out
+     - ``cfg_rdata``, ``cfg_busy``, ``cfg_idle``
+     - 650
+     - 650
+     - 2000
+     - Register block
+   * - BIST broadcast in
+     - ``bist_*`` inputs
+     - 650
+     - 650
+     - 2000
+     - Broadcast copy next to the partition
+   * - BIST fail bits out
+     - ``bist_fail``
+     - 650
+     - 650
+     - 2000
+     - BIST controller's result register
+   * - Scan
+     - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - 650
+     - 650
+     - 2000
+     - Chip pins on the left edge
+
+The budgets are set in each partition's ``func.sdc``, ``bist.sdc`` and
+``shift.sdc``, and stated again in ``signoff/rc_bank.toml`` and
 ``signoff/rc_front.toml``, where the sign-off's ``sdc`` check holds the
-SDCs to them.
+SDCs to them. The fixed AXI fields (``axi_arlen``, ``axi_arsize``,
+``axi_arburst``) are driven by tie cells at the top, so the front end's
+outputs of the same name are left open there.
+
+Budget views
+~~~~~~~~~~~~
+
+Until a partition had a routed database, the top was built against budget
+views written from its floorplan (``flow/elvas_rc/plan_views.tcl``), with
+``ELVAS_RC_PORT_BUDGET_PS`` at 650 in ``flow/elvas_rc/level.mk``. Every
+input of such a view has a setup of ``1000 - 650 - 30 = 320`` ps and every
+output a clock-to-output of 320 ps at the slow corner, three quarters of
+that at the typical corner and half at the fast corner, with a hold of 0.
+They treat a lookup as any other port, so they understate the bank's
+lookup setup by 150 ps. The routed partitions' views
+(``flow/lib/views.tcl``, one corner a session, sign-off's parasitics)
+replace them and carry each port's own arc.
+
+Checking that the budgets meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's sign-off holds that level to its own budgets and does not
+judge whether the budgets of the two levels add up. ``make elvas_rc-flat``
+does: it times the top's final netlist with the final netlists and
+parasitics of the four bank copies and the front end linked in, at SS, TT
+and FF, so a path that crosses a boundary is timed whole and against one
+clock tree. It also reports the clock offset of each partition's port
+registers against the top's registers that face them (at most 30 ps at SS)
+and the slack on the paths through SRAM pins. It times the functional
+mode only. The BIST budgets are the functional ones, and the shift
+budgets rest on the slack inside the partitions given above.
+
+On route-2 it failed at every corner: setup -158.5 ps at SS, hold -122.6,
+-82.1 and -69.6 ps at SS, TT and FF, and port registers 40.0 to 84.1 ps
+ahead of the top's at SS (run record Flat timing across the levels,
+section Route-2). That record traces the misses to the clock offset
+between the levels: the top balanced each partition's branch to the mean
+over all its registers, which its port registers lead. The views now carry
+the port registers' own mean arrival (``LEVEL_port_insertion.txt``), and
+the same target checks the levels built with them.
 
 Constraints
 -----------
