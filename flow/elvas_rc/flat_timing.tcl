@@ -224,6 +224,36 @@ foreach {label options} [list "into SRAM pins" [list 0 -to $sram_inputs] "out of
     fail "setup slack $label [format %.1f $worst] ps, under 30 ps"
   }
 }
+
+# List the worst setup slack of each SRAM's pin groups at SS
+if {$corner eq "SS"} {
+  set groups {address addr_in* "write data" wd_in* enables {we_in ce_in} "read data" rd_out*}
+  set table [open $::env(SRAM_TABLE) w]
+  puts $table "instance,cell,group,worst_setup_slack_ps,pin"
+  foreach sram $srams {
+    set name [get_full_name $sram]
+    foreach {group patterns} $groups {
+      set worst ""
+      set worst_pin ""
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $name/$pattern] {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      if {$worst eq "" || abs($worst) > 1e6} {
+        fail "no timed path at $name $group"
+        continue
+      }
+      puts $table [format "%s,%s,%s,%.1f,%s" $name [get_property $sram ref_name] $group $worst $worst_pin]
+    }
+  }
+  close $table
+  puts "Flat timing: SRAM pin groups listed in $::env(SRAM_TABLE)"
+}
 progress "SRAM paths checked"
 
 # Compare the clock at the registers on both sides of each boundary

@@ -136,7 +136,7 @@ elvas_rc-flat:
 	  report=$(ELVAS_RC_FLAT_REPORTS)/flat_$$corner.rpt; \
 	  echo "Flat timing at $$corner: $$report"; \
 	  start=$$(date +%s); \
-	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(ELVAS_RC_FLAT_SDC) \
+	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(ELVAS_RC_FLAT_SDC) SRAM_TABLE=$(ELVAS_RC_FLAT_REPORTS)/sram_pins_$$corner.csv \
 	  TOP_NETLIST=$(ELVAS_RC_SIGNOFF)/layout/final.v TOP_SPEF=$(ELVAS_RC_SIGNOFF)/parasitics/$$corner.spef \
 	  BANK_NETLIST=$(ELVAS_RC_SIGNOFF_rc_bank)/layout/final.v BANK_SPEF=$(ELVAS_RC_SIGNOFF_rc_bank)/parasitics/$$corner.spef \
 	  FRONT_NETLIST=$(ELVAS_RC_SIGNOFF_rc_front)/layout/final.v FRONT_SPEF=$(ELVAS_RC_SIGNOFF_rc_front)/parasitics/$$corner.spef \
