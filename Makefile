@@ -78,8 +78,10 @@ SIGNOFF_OUT_rc_bank ?= build/rc_bank/signoff-full
 SIGNOFF_OUT_rc_front ?= build/rc_front/signoff-full
 VARIANT ?= base
 
-# Views for the top from the final database and sign-off's parasitics: the
-# abstract, then one Liberty per corner, each in a session of its own
+# Views for the top from the final database and the final report's
+# extraction (the kit has one set of RC rules, so one SPEF serves every
+# corner; VIEW_SPEF names another): the abstract, then one Liberty per
+# corner, each in a session of its own
 define view_rules
 .PHONY: $(1)-views
 $(1)-views:
@@ -87,7 +89,7 @@ $(1)-views:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/lib/views.tcl
 	for corner in SS TT FF; do \
 	  LEVEL=$(1) ODB=build/$(1)/results/asap7/$(1)/$(VARIANT)/6_final.odb VIEW_DIR=build/$(1)/views CORNER=$$$$corner \
-	    SDC=flow/$(1)/func.sdc SPEF=$(SIGNOFF_OUT_$(1))/parasitics/$$$$corner.spef \
+	    SDC=flow/$(1)/func.sdc SPEF=$(or $(VIEW_SPEF),build/$(1)/results/asap7/$(1)/$(VARIANT)/6_final.spef) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/lib/views.tcl || exit 1; \
 	done
 endef
@@ -157,25 +159,28 @@ elvas_rc-eco:
 include flow/handoff.mk
 
 # Every level to GDS, then the whole sign-off of each level and the
-# project's own checks. The partitions build side by side and come first,
-# since the top's views and clock branches are taken from their sign-off
-# runs. The front end's and the top's final databases are timing ECOs on
-# their routed databases. A level that does not pass does not stop the next
-# one, and the target fails at the end.
+# project's own checks. The bank and the front end build side by side, the
+# front end's timing ECO while the bank still routes. The partitions' views
+# come from their final reports' extraction, so the top starts while the
+# partitions' sign-off runs go on. The top's final database is a timing ECO
+# on its routed database. A level that does not pass does not stop the
+# next one, and the target fails at the end.
+PARTITION_SIGNOFF_CORES ?= 4
 signoff:
 	mkdir -p build/rc_bank build/rc_front
 	$(MAKE) rc_bank-all > build/rc_bank/all.log 2>&1 & bank=$$!; \
-	$(MAKE) rc_front-all > build/rc_front/all.log 2>&1 & front=$$!; \
+	{ $(MAKE) rc_front-all && $(MAKE) rc_front-eco; } > build/rc_front/all.log 2>&1 & front=$$!; \
 	status=0; wait $$bank || status=1; wait $$front || status=1; \
 	tail -n 5 build/rc_bank/all.log build/rc_front/all.log; exit $$status
-	$(MAKE) rc_front-eco
 	status=0; \
-	signoff run signoff/rc_bank.toml --out $(SIGNOFF_OUT_rc_bank) > build/rc_bank/signoff.log 2>&1 & bank=$$!; \
-	signoff run signoff/rc_front.toml -D variant=eco --out $(SIGNOFF_OUT_rc_front) > build/rc_front/signoff.log 2>&1 & front=$$!; \
-	wait $$bank || status=1; tail -n 40 build/rc_bank/signoff.log; \
-	wait $$front || status=1; tail -n 40 build/rc_front/signoff.log; \
+	signoff run signoff/rc_bank.toml -j $(PARTITION_SIGNOFF_CORES) --out $(SIGNOFF_OUT_rc_bank) \
+	  > build/rc_bank/signoff.log 2>&1 & bank=$$!; \
+	signoff run signoff/rc_front.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --out $(SIGNOFF_OUT_rc_front) \
+	  > build/rc_front/signoff.log 2>&1 & front=$$!; \
 	$(MAKE) rc_bank-views && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
 	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish elvas_rc-eco || exit 1; \
+	wait $$bank || status=1; tail -n 40 build/rc_bank/signoff.log; \
+	wait $$front || status=1; tail -n 40 build/rc_front/signoff.log; \
 	signoff run signoff/elvas_rc.toml -D top_variant=eco --record --out $(ELVAS_RC_SIGNOFF) || status=1; \
 	$(MAKE) elvas_rc-flat || status=1; \
 	$(MAKE) checks CHECK_TOP_VARIANT=eco || status=1; \
