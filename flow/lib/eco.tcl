@@ -73,7 +73,10 @@ foreach name $upsized {
 puts "ECO: [llength $upsized] signal buffers upsized"
 set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_last_gasp {*}$timing_args
+# Repair setup with 10 ps to spare
+# After a repair to 0 on the final report's extraction, sign-off read the
+# front end's worst input path 5 ps worse (-1.3 ps).
+repair_timing -setup -setup_margin 10 -skip_last_gasp {*}$timing_args
 repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$timing_args
 
 # Legalize only the new and resized cells
