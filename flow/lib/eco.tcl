@@ -71,6 +71,10 @@ foreach name $upsized {
   replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
 }
 puts "ECO: [llength $upsized] signal buffers upsized"
+# Move port registers far from the port registers' mean clock to leaves
+# nearer it
+source $::env(PROJECT_DIR)/flow/lib/eco_port_clocks.tcl
+
 set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 repair_design -slew_margin 10 -cap_margin 10
 # Repair setup with 10 ps to spare
@@ -126,6 +130,11 @@ foreach inst $touched {
         dict set changed [$net getName] $net
       }
     }
+  }
+}
+foreach {name old_net new_net} $::eco_port_clock_moves {
+  foreach net_name [list $old_net $new_net] {
+    dict set changed $net_name [$block findNet $net_name]
   }
 }
 dict for {name net} $changed {

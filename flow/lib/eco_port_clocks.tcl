@@ -1,0 +1,110 @@
+# Port registers onto earlier clock leaves
+
+# Find the registers on port paths, as sign-off counts them
+proc port_register_cells {} {
+  set cells [dict create]
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        dict set cells $inst [get_pins -of_objects [$pin instance] -filter "lib_pin_name == CLK"]
+      }
+    }
+  }
+  return $cells
+}
+
+# Return 1 when a clock gate lies between a net and the clock port
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+# Move each port register more than 35 ps off the port registers' mean
+# arrival to the ungated leaf nearby that brings it nearest the mean
+# A register far out on a leaf, such as the front end's AXI request
+# registers by the top edge, arrived 71 ps after the mean at SS.
+set block [ord::get_db_block]
+set arrivals [dict create]
+dict for {inst clock} [port_register_cells] {
+  set arrival [get_property $clock arrival_max_rise]
+  if {$arrival ne ""} {
+    dict set arrivals $inst $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+# Only leaves that drive registers alone take a register, so that no
+# branch above them changes
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [behind_gate $net]} {
+    continue
+  }
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {![llength $sinks] || [llength [lmap sink $sinks {expr {[[$sink getMaster] isSequential] ? [continue] : $sink}}]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+  lappend leaves [list $net $x $y $arrival]
+}
+set reach [ord::microns_to_dbu 40]
+set ::eco_port_clock_moves {}
+set taken [dict create]
+dict for {inst arrival} $arrivals {
+  if {abs($arrival - $mean) < 35.0} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [$inst findITerm CLK]
+  if {[behind_gate [$clock_pin getNet]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_error [expr {abs($arrival - $mean)}]
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y leaf_arrival
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance > $reach || ([dict exists $taken $net] && [dict get $taken $net] >= 4)} {
+      continue
+    }
+    set estimate [expr {$leaf_arrival + 3.0 + 0.1 * [ord::dbu_to_microns $distance]}]
+    set error [expr {abs($estimate - $mean)}]
+    if {$error < $best_error - 10.0} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    puts [format "ECO: port register %s at %.1f ps, mean %.1f ps, no leaf nearby" $name $arrival $mean]
+    continue
+  }
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  dict incr taken $best
+  lappend ::eco_port_clock_moves $name [$old_net getName] [$best getName]
+  puts [format "ECO: port register %s at %.1f ps moved from %s to %s (about %.1f ps off the mean %.1f ps)" \
+    $name $arrival [$old_net getName] [$best getName] $best_error $mean]
+}
+puts "ECO: [expr {[llength $::eco_port_clock_moves] / 3}] port registers moved to other leaves"
