@@ -62,7 +62,7 @@ export MACRO_ROWS_HALO_Y = 1.35
 # of their registers
 export HUB_CELLS = u_gather*
 export TEST_CELLS = u_reg_port* u_reg_core* u_bist_ctrl*
-export FILL_CELLS = u_fill_bcast*
+export SPINE_CELLS = u_fill_bcast*
 
 # Placement
 export MIN_ROUTING_LAYER = M2

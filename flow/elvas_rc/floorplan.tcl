@@ -133,7 +133,7 @@ set test [list [expr {$core_left + $port_strip}] $core_bottom [um [$bank1_box xM
 # instead, ahead of the registers.
 set bank0_box [[$block findInst u_bank0] getBBox]
 set bank3_box [[$block findInst u_bank3] getBBox]
-set fill [list [um [$bank0_box xMin]] [expr {$corner_y + $::env(MACRO_ROWS_HALO_Y)}] \
+set spine [list [um [$bank0_box xMin]] [expr {$corner_y + $::env(MACRO_ROWS_HALO_Y)}] \
   [um [$bank3_box xMax]] [expr {$row_y - $::env(MACRO_ROWS_HALO_Y)}]]
 
 # Swap the flops for scan flops before the regions are made, since the swap
@@ -189,14 +189,14 @@ proc fan_in_cone {seeds depth} {
 }
 
 set claims [dict create]
-foreach {region_name patterns} [list hub $::env(HUB_CELLS) test $::env(TEST_CELLS) fill $::env(FILL_CELLS)] {
+foreach {region_name patterns} [list hub $::env(HUB_CELLS) test $::env(TEST_CELLS) spine $::env(SPINE_CELLS)] {
   set seeds($region_name) [region_seeds $patterns]
   foreach inst [fan_in_cone $seeds($region_name) 12] {
     dict lappend claims $inst $region_name
   }
 }
 
-foreach {region_name box} [list hub $hub test $test fill $fill] {
+foreach {region_name box} [list hub $hub test $test spine $spine] {
   set region [odb::dbRegion_create $block $region_name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap v $box {ord::microns_to_dbu $v}]
