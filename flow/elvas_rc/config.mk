@@ -58,8 +58,8 @@ export MACRO_ROWS_HALO_X = 1.08
 # has no via to the grid.
 export MACRO_ROWS_HALO_Y = 1.35
 
-# Top cells held in the hub, the test region and the spine, as instance name patterns
-# of their registers
+# Top cells held in the hub and the test region, and moved into the spine,
+# as instance name patterns of their registers
 export HUB_CELLS = u_gather*
 export TEST_CELLS = u_reg_port* u_reg_core* u_bist_ctrl*
 export SPINE_CELLS = u_fill_bcast*

@@ -126,16 +126,6 @@ set bank1_box [[$block findInst u_bank1] getBBox]
 set hub [list [expr {[um [$bank1_box xMax]] + $channel}] $core_bottom [expr {$corner_x - $margin - $port_strip}] $corner_y]
 set test [list [expr {$core_left + $port_strip}] $core_bottom [um [$bank1_box xMax]] [expr {[um [$bank1_box yMin]] - $::env(MACRO_ROWS_HALO_Y)}]]
 
-# Hold the fill broadcast in the spine between u_bank0 and u_bank3
-# Left free, its registers went to the strip above u_front next to the AXI
-# pins, where their clock crossed the partition on one unbuffered span and
-# came 136 ps late at FF. The read data crosses u_front on the upper layers
-# instead, ahead of the registers.
-set bank0_box [[$block findInst u_bank0] getBBox]
-set bank3_box [[$block findInst u_bank3] getBBox]
-set spine [list [um [$bank0_box xMin]] [expr {$corner_y + $::env(MACRO_ROWS_HALO_Y)}] \
-  [um [$bank3_box xMax]] [expr {$row_y - $::env(MACRO_ROWS_HALO_Y)}]]
-
 # Swap the flops for scan flops before the regions are made, since the swap
 # replaces each flop by a new instance that no group would hold
 source $::env(PROJECT_DIR)/flow/lib/scan_swap.tcl
@@ -189,14 +179,14 @@ proc fan_in_cone {seeds depth} {
 }
 
 set claims [dict create]
-foreach {region_name patterns} [list hub $::env(HUB_CELLS) test $::env(TEST_CELLS) spine $::env(SPINE_CELLS)] {
+foreach {region_name patterns} [list hub $::env(HUB_CELLS) test $::env(TEST_CELLS)] {
   set seeds($region_name) [region_seeds $patterns]
   foreach inst [fan_in_cone $seeds($region_name) 12] {
     dict lappend claims $inst $region_name
   }
 }
 
-foreach {region_name box} [list hub $hub test $test spine $spine] {
+foreach {region_name box} [list hub $hub test $test] {
   set region [odb::dbRegion_create $block $region_name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap v $box {ord::microns_to_dbu $v}]

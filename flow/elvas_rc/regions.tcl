@@ -126,6 +126,35 @@ proc move_port_buffers {} {
 
 move_port_buffers
 
+# Move the fill broadcast out of the strip above u_front
+# Left there next to the AXI pins, its registers got their clock over one
+# span across the partition, 136 ps late at FF against 4 ps at SS. Each
+# goes straight down into the spine under u_front, and the read data
+# crosses the partition on the upper layers instead. A placement region
+# for them made global placement diverge (GPL-0307).
+proc move_into_spine {patterns} {
+  set block [ord::get_db_block]
+  set front [[$block findInst u_front] getBBox]
+  set target [expr {[$front yMin] - [ord::microns_to_dbu 4.0]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y > [$front yMin]} {
+      $inst setLocation $x $target
+      incr moved
+    }
+  }
+  puts "Regions: $moved fill broadcast cells moved into the spine under u_front"
+}
+move_into_spine $::env(SPINE_CELLS)
+
 # Remove detoured repair buffer chains and buffer again
 # Global placement's own buffers hug the notch where their nets cross it
 # (one of u_bank1's responses went down to the die's bottom edge and back,
