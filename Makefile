@@ -159,25 +159,25 @@ elvas_rc-eco:
 include flow/handoff.mk
 
 # Every level to GDS, then the whole sign-off of each level and the
-# project's own checks. The bank and the front end build side by side, the
-# front end's timing ECO while the bank still routes. The partitions' views
+# project's own checks. The bank and the front end build side by side, each
+# with its timing ECO. The partitions' views
 # come from their final reports' extraction, so the top starts while the
-# partitions' sign-off runs go on. The top's final database is a timing ECO
-# on its routed database. A level that does not pass does not stop the
+# partitions' sign-off runs go on. Every level's final database is a timing
+# ECO on its routed database. A level that does not pass does not stop the
 # next one, and the target fails at the end.
 PARTITION_SIGNOFF_CORES ?= 4
 signoff:
 	mkdir -p build/rc_bank build/rc_front
-	$(MAKE) rc_bank-all > build/rc_bank/all.log 2>&1 & bank=$$!; \
+	{ $(MAKE) rc_bank-all && $(MAKE) rc_bank-eco; } > build/rc_bank/all.log 2>&1 & bank=$$!; \
 	{ $(MAKE) rc_front-all && $(MAKE) rc_front-eco; } > build/rc_front/all.log 2>&1 & front=$$!; \
 	status=0; wait $$bank || status=1; wait $$front || status=1; \
 	tail -n 5 build/rc_bank/all.log build/rc_front/all.log; exit $$status
 	status=0; \
-	signoff run signoff/rc_bank.toml -j $(PARTITION_SIGNOFF_CORES) --out $(SIGNOFF_OUT_rc_bank) \
+	signoff run signoff/rc_bank.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --out $(SIGNOFF_OUT_rc_bank) \
 	  > build/rc_bank/signoff.log 2>&1 & bank=$$!; \
 	signoff run signoff/rc_front.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --out $(SIGNOFF_OUT_rc_front) \
 	  > build/rc_front/signoff.log 2>&1 & front=$$!; \
-	$(MAKE) rc_bank-views && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
+	$(MAKE) rc_bank-views VARIANT=eco && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
 	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish elvas_rc-eco || exit 1; \
 	wait $$bank || status=1; tail -n 40 build/rc_bank/signoff.log; \
 	wait $$front || status=1; tail -n 40 build/rc_front/signoff.log; \

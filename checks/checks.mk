@@ -2,7 +2,7 @@
 
 # Netlists under test. Until the top has a final netlist, one is written
 # from its most advanced database.
-CHECK_BANK_NETLIST ?= build/rc_bank/results/asap7/rc_bank/base/6_final.v
+CHECK_BANK_NETLIST ?= build/rc_bank/results/asap7/rc_bank/eco/6_final.v
 CHECK_FRONT_VARIANT ?= eco
 CHECK_FRONT_NETLIST ?= build/rc_front/results/asap7/rc_front/$(CHECK_FRONT_VARIANT)/6_final.v
 CHECK_TOP_VARIANT ?= base

@@ -10,7 +10,7 @@ HANDOFF_MODES = func bist shift
 
 # Final database and sign-off run of each level
 ELVAS_RC_HANDOFF_VARIANT ?= eco
-HANDOFF_VARIANT_rc_bank ?= base
+HANDOFF_VARIANT_rc_bank ?= eco
 HANDOFF_VARIANT_rc_front ?= eco
 HANDOFF_VARIANT_elvas_rc ?= $(ELVAS_RC_HANDOFF_VARIANT)
 HANDOFF_RESULTS_rc_bank ?= build/rc_bank/results/asap7/rc_bank/$(HANDOFF_VARIANT_rc_bank)

@@ -7,7 +7,7 @@ patience = 3
 
 # Flow variants of the final databases, and the top's stage
 [vars]
-bank_variant = "base"
+bank_variant = "eco"
 front_variant = "eco"
 top_variant = "base"
 stage = "6_final"
