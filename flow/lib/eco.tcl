@@ -81,10 +81,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # After a repair to 0 on the final report's extraction, sign-off read the
 # front end's worst input path 5 ps worse (-1.3 ps).
 repair_timing -setup -setup_margin 10 -skip_last_gasp {*}$timing_args
-# Repair hold with 10 ps to spare
-# With 5 ps, sign-off read three of the front end's SRAM write data inputs
-# 1.6 ps short at FF.
-repair_timing -hold -hold_margin 10 -allow_setup_violations {*}$timing_args
+repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$timing_args
 
 # Legalize only the new and resized cells
 set locked {}
