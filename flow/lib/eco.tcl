@@ -81,7 +81,8 @@ repair_design -slew_margin 10 -cap_margin 10
 # After a repair to 0 on the final report's extraction, sign-off read the
 # front end's worst input path 5 ps worse (-1.3 ps).
 repair_timing -setup -setup_margin 10 -skip_last_gasp {*}$timing_args
-repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$timing_args
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$timing_args
 
 # Legalize only the new and resized cells
 set locked {}

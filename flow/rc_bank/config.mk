@@ -26,3 +26,8 @@ export SCAN_COLUMN_UM = 12
 # With 10 ps, two input paths from write_data missed hold at FF by 15.6 ps
 # after routing.
 export HOLD_SLACK_MARGIN = 25
+
+# Repair hold in the ECO with 10 ps to spare
+# The routed bank missed hold by 18.3 ps at SS (an SRAM's read data) and by
+# 14.2 ps at FF (scan inputs into chain heads next to their pins).
+export ECO_HOLD_MARGIN = 10
