@@ -67,7 +67,7 @@ set_output_delay {*}$core -min 0 $axi_out
 # Test and BIST status, at 20% of the core period
 # Chains 125 and 126 hold only reg_clk flops, so their scan ports take 20% of
 # the register port's period against reg_clk, as in the shift mode.
-set register_chains {scan_in[125] scan_in[126] scan_out[125] scan_out[126]}
+set ::register_chains {scan_in[125] scan_in[126] scan_out[125] scan_out[126]}
 proc core_ports {direction patterns} {
   lmap port [get_ports -filter "direction == $direction" $patterns] {
     if {[get_full_name $port] in $::register_chains} {
