@@ -86,3 +86,11 @@ elvas_rc-cts-9,elvas_rc,4_cts,-67.3,-373.6,10.0,,,,,elvas_rc-route2.rst
 elvas_rc-grt-5,elvas_rc,5_1_grt,-87.3,-10417.4,-0.5,0,,,,elvas_rc-route2.rst
 elvas_rc-route-2,elvas_rc,6_final,,,,0,0,10058.5,55307,elvas_rc-route2.rst
 elvas_rc-signoff-2,elvas_rc,6_final (whole sign-off with --record),-107.7,-15490.0,-20.2,0,0,,,elvas_rc-route2.rst
+clean-1,all,2_1_floorplan (failed; make job server race),,,,,,,,closure.rst
+bank-route-3,rc_bank,6_final,-22.4,-930.9,-18.3,0,0,,,closure.rst
+front-route-4,rc_front,6_final,,,,0,0,,,closure.rst
+front-eco-6,rc_front,6_final (eco; setup margin 0),-1.3,-1.3,,0,0,,,closure.rst
+front-eco-7,rc_front,6_final (eco; setup margin 10; port clocks),,,-1.6,0,0,,,closure.rst
+front-eco-8,rc_front,6_final (eco; hold margin 10),-111.3,-2808.0,-1.8,0,0,,,closure.rst
+front-eco-9,rc_front,6_final (eco; as front-eco-7),,,-1.6,0,0,,,closure.rst
+elvas_rc place-14,elvas_rc,3_3_place_gp (failed GPL-0307; spine region),,,,,,,,closure.rst

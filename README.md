@@ -24,20 +24,24 @@ and the notch at the lower right. The partitions' own placements are in
 
 ## Status
 
-Not signed off. No level has given SIGNOFF PASS. Both partitions are
-routed to GDS and their whole `signoff` runs end OPEN: every miss is a row
-of `signoff/pending`. The top was rebuilt from its floorplan in this pass
-(route-2, `runs/elvas_rc-route2.rst`) with its rows clear of the grid's
-gaps, M7 straps at half pitch, a trimmed register tree and repair after
-global routing, and routed to GDS with no router violation. Its whole
-sign-off run (`build/elvas_rc/signoff-full`, with `--record`) is described
-under What is open, and its misses are rows of `signoff/pending`. The
-figures below come from the commit that carries this README, unless a row
-names another run.
+Not signed off. No level has given SIGNOFF PASS. Every level is being
+rebuilt from a clean checkout with the closure fixes of `runs/closure.rst`
+folded in: both partitions are routed, each with a timing ECO on its
+routed database, and the top is in its stages (placed and clock tree
+built). The front end's ECO variant misses only hold at FF, by 1.6 ps on
+three SRAM write data inputs; its setup, scan outputs and port skew now
+pass. The bank's ECO variant is being routed and signed off. The top's
+figures below are still those of route-2, the last routed top
+(`runs/elvas_rc-route2.rst`), until its rebuilt database is signed off.
+Every miss is a row of `signoff/pending`. The figures below come from the
+commit that carries this README, unless a row names another run.
 
-The RTL is frozen at commit 0bfaf38: later changes need a reason from a
-report, a review or a failing test. The measured outlines are in
-`runs/outlines.rst`.
+The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
+sign-off line as its reason: the bank's head select comes from a register
+of its own, and the top drives the constant AXI burst fields itself. The
+bench, mutants and coverage passed after them. The measured outlines are in
+`runs/outlines.rst`, and each level's outline is within its locked
+`die_area_um2` goal.
 
 ## Targets and results
 
@@ -79,27 +83,21 @@ and the BIST with and without faults.
 
 ## What is open
 
-* The top's whole sign-off run on route-2 (`signoff run signoff/elvas_rc.toml
-  --record`, about an hour) passed lock, size, structure, design,
-  placement, crossings, equiv, grid, bench, coverage, macros, parasitics,
-  power, corners, gatesim, rtl, mutants, lvs, exceptions, sdc and routing.
-  DRC passed too (4,417 s of the run's 74 minutes). The verdict was FAIL
-  only because two rows of `signoff/pending` had no miss left under them:
-  the clock-pin slew at TT, which now passes, and the record, which this
-  run wrote to `runs/signoff.csv`. Both rows are removed, and every other
-  check that failed is OPEN.
-  Its misses, each a row of `signoff/pending`: setup at SS -107.7 ps over
-  349 endpoints, 254 of them AXI read data into the fill broadcast, whose
-  registers sit in the strip above `u_front` and get their clock over one
-  unbuffered span across the partition, so that hold at FF and setup at SS
-  cannot both be met there (`runs/elvas_rc-route2.rst`); `scan_out[96]`
-  -53.8 ps; hold -12.8, -15.0 and -20.2 ps at SS, TT and FF (47 endpoints at
-  FF, `u_bank3`'s fill request tags); port skew 108.8 ps; 420 slew misses
-  (worst 0.586 ns); the 13 constant AXI outputs unconstrained; the drop
-  (below); and the levels check, since both partitions end OPEN. No ECO has
-  run on the routed top. `make elvas_rc-eco` was tried only up to its
-  repair, on route-1, where it took setup from -149.9 to -50.2 ps and hold
-  from -57.8 to +5.0 ps in 150 s (not routed).
+* The rebuilt top has not been signed off yet. The figures of route-2's
+  whole sign-off run stand until then: setup at SS -107.7 ps over 349
+  endpoints, `scan_out[96]` -53.8 ps, hold -20.2 ps at FF, port skew
+  108.8 ps, 420 slew misses, the 13 constant AXI outputs unconstrained, the
+  drop (below) and the levels check. The fixes for the fill broadcast, the
+  branch balance, the `reg_clk` chain's ports and the constant outputs are
+  in the rebuilt top (`runs/closure.rst`). After its clock tree, setup at
+  SS is -127.3 ps at `u_bank3/scan_in[1]`: the scan inputs of the chains
+  that cross the die from the left edge to `u_bank3` (estimated wires).
+* The bank's ECO variant is being routed and signed off. Its routed
+  database (base) read setup -22.4 ps at SS over 142 endpoints (lookup
+  inputs into the fill table), hold -18.3 ps at SS and -14.2 ps at FF, and
+  21 slew misses; its scan outputs and its head select passed.
+* The front end's hold at FF: -1.6 ps on three SRAM write data inputs
+  (`runs/closure.rst`).
 * The drop. Sign-off reads 9.28% on VDD and 6.06% on VSS at the partitions'
   nodes, against the top's 2.0% share. Its solver draws each partition's
   current at the middle of each M6 supply pin (`runs/grid_drop.rst`), so
@@ -110,26 +108,17 @@ and the BIST with and without faults.
   activity. The top's worst cell at sign-off reads 3.9% on VDD. The grid
   misses its share.
 * Flat timing on route-2 (`make elvas_rc-flat`, `runs/flat_timing.rst`)
-  fails at every corner: setup -158.5 ps at SS, hold -122.6, -82.1 and
-  -69.6 ps at SS, TT and FF. The partitions' port registers see the clock
-  59.6 to 84.1 ps (banks) and 40.0 ps (front end) before the top's registers
-  that face them at SS, against 30 ps. The top's branches were balanced to
-  each partition's mean insertion over all its registers, which its port
-  registers lead. The SRAM-pin slack is +15.3 ps into the front end's tag
-  SRAM address and -15.0 ps out of a bank's data SRAM at SS, against 30 ps,
-  both on paths inside the partitions (estimates).
-* The partitions' remaining misses, each a row of `signoff/pending`: the
-  bank's head select into its response register (-37.5 ps, 13 endpoints)
-  and two scan outputs (-80.7 ps at SS), two hold endpoints at FF
-  (-15.6 ps), port skew in both partitions (110.8 and 73.0 ps) where the
-  clock-net split delays scan chain ends and frame-table registers, and 13
-  slew misses in the bank's gated trees. The front end's utilization is
-  half a point under its target band's middle (51.5% against 52%).
-* `make signoff` has not been run from a clean checkout. Its top part
-  (synthesis to GDS, about 2 h 40 min of stages here, 1 h 35 min of them detailed routing) and the
-  partitions' (about 2 h) were each run by their own targets.
+  failed at every corner: setup -158.5 ps at SS, hold -122.6, -82.1 and
+  -69.6 ps at SS, TT and FF, boundary clock offsets of -59.6 to -84.1 ps
+  (banks) and -40.0 ps (front end) against 30 ps, and SRAM-pin slack of
+  +15.3 ps in and -15.0 ps out at SS against 30 ps (estimates). It has not
+  run on the rebuilt levels yet.
+* `make signoff` from a clean checkout: the run of this pass built the
+  partitions side by side in about 2 h 30 min, and its recipe changed
+  while it ran (`runs/closure.rst`). It has not yet run from start to end
+  in one go, and its wall time is over the five hours aimed at.
 * The top's size: about 55,300 placed cells besides fillers and taps
-  (route-2) against the locked 24,000 (the statement of work plans about
+  (route-2) against the locked 30,000 (the statement of work plans about
   12,000), most of them the gather's response buffers and the hold and
   delay buffers (runs record Cell counts at first synthesis). Its
   synthesized netlist passes the size check (36,970 cells).
@@ -145,7 +134,7 @@ The test command, which `.ci/run` calls after installing what it needs:
     make ci
 
 It runs `signoff run --only lock,design,bench` on every level with mutants
-at the top, places the bank and holds it to its floorplan and scan targets
+and coverage at the top, places the bank and holds it to its floorplan and scan targets
 (`make rc_bank-check`), and runs `signoff run --early` on every level.
 
 Other targets:
@@ -159,6 +148,8 @@ Other targets:
 | `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` shows it failing) |
 | `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` shows it failing) |
 | `make elvas_rc-eco`, `make rc_front-eco` | Timing ECO on a routed level (repair on the final report's extraction, incremental routing, final report and GDS of the `eco` variant) |
+| `make handoff` | Hand-off views of every level from its final database under `build/handoff/LEVEL/` with a manifest (`make handoff-fault` shows it failing) |
+| `make bist-map` | `doc/bist_map.csv`, the BIST map by SRAM instance, traced from the final netlists (`make bist-map-fault` shows it failing) |
 | `make model` | The Murphi models of the bank's ordering rules (needs Debian's `rumur`; outside CI) |
 | `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10), the timing ECOs of the front end and the top, the whole `signoff` of each level, flat timing and the gate-level checks |
 
