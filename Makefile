@@ -173,9 +173,9 @@ signoff:
 	status=0; wait $$bank || status=1; wait $$front || status=1; \
 	tail -n 5 build/rc_bank/all.log build/rc_front/all.log; exit $$status
 	status=0; \
-	signoff run signoff/rc_bank.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --out $(SIGNOFF_OUT_rc_bank) \
+	signoff run signoff/rc_bank.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT_rc_bank) \
 	  > build/rc_bank/signoff.log 2>&1 & bank=$$!; \
-	signoff run signoff/rc_front.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --out $(SIGNOFF_OUT_rc_front) \
+	signoff run signoff/rc_front.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT_rc_front) \
 	  > build/rc_front/signoff.log 2>&1 & front=$$!; \
 	$(MAKE) rc_bank-views VARIANT=eco && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
 	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish elvas_rc-eco || exit 1; \
