@@ -48,15 +48,18 @@ dict for {inst clock} [port_register_cells] {
   }
 }
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-# Only leaves that drive registers alone take a register, so that no
-# branch above them changes
+# Only leaves that drive flops alone take a register, so that no branch
+# above them changes. An SRAM's clock net is left alone: its new load, which
+# the ECO's parasitics do not see, made three SRAM inputs miss hold at FF.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [behind_gate $net]} {
     continue
   }
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {![llength $sinks] || [llength [lmap sink $sinks {expr {[[$sink getMaster] isSequential] ? [continue] : $sink}}]]} {
+  if {![llength $sinks] || [llength [lmap sink $sinks {
+    expr {[[$sink getMaster] isSequential] && ![[$sink getMaster] isBlock] ? [continue] : $sink}
+  }]]} {
     continue
   }
   set driver [$net getFirstOutput]
