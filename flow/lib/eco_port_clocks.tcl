@@ -36,7 +36,8 @@ proc behind_gate {net} {
 }
 
 # Move each port register more than 35 ps off the port registers' mean
-# arrival to the ungated leaf nearby that brings it nearest the mean
+# arrival to the ungated leaf within 40 um, or else 80 um, that brings it
+# nearest the mean
 # A register far out on a leaf, such as the front end's AXI request
 # registers by the top edge, arrived 71 ps after the mean at SS.
 set block [ord::get_db_block]
@@ -85,19 +86,25 @@ dict for {inst arrival} $arrivals {
   lassign [$inst getLocation] x y
   set best ""
   set best_error [expr {abs($arrival - $mean)}]
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_arrival
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance > $reach || ([dict exists $taken $net] && [dict get $taken $net] >= 4)} {
-      continue
+  foreach reach [list $reach [expr {2 * $reach}]] {
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y leaf_arrival
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > $reach || ([dict exists $taken $net] && [dict get $taken $net] >= 4)} {
+        continue
+      }
+      set estimate [expr {$leaf_arrival + 3.0 + 0.1 * [ord::dbu_to_microns $distance]}]
+      set error [expr {abs($estimate - $mean)}]
+      if {$error < $best_error - 10.0} {
+        set best $net
+        set best_error $error
+      }
     }
-    set estimate [expr {$leaf_arrival + 3.0 + 0.1 * [ord::dbu_to_microns $distance]}]
-    set error [expr {abs($estimate - $mean)}]
-    if {$error < $best_error - 10.0} {
-      set best $net
-      set best_error $error
+    if {$best ne ""} {
+      break
     }
   }
+  set reach [ord::microns_to_dbu 40]
   if {$best eq ""} {
     puts [format "ECO: port register %s at %.1f ps, mean %.1f ps, no leaf nearby" $name $arrival $mean]
     continue
