@@ -96,8 +96,21 @@ inputs::
 A third ECO with a hold margin of 10 ps left those three endpoints as they
 were and took ``req_valid`` to ``u_split.req_ready`` to -111.3 ps at SS
 (52 endpoints), since hold repair may break setup. The margin went back
-to 5 ps, and the front end's final database is the ECO at 5 ps again
-(identical to the second).
+to 5 ps, and a fourth ECO at 5 ps reproduced the second exactly (same
+figures at sign-off). Its whole run read setup +11.9 ps at SS, port skew
+40.2 ps, drop 0.74%, DRC, LVS, equivalence and the gate-level bench all
+passing, and failed only on hold and on the record (this pass's runs had
+no ``--record``).
+
+The three SRAM inputs that miss hold sit behind the tag SRAM's clock net
+(``clknet_sram_1``), onto which the port-clock step had moved eight
+registers. Their load delays the SRAM's clock, and the ECO's parasitics,
+read before the move, do not show it, so its hold repair saw those
+inputs as passing. The step now leaves every net that clocks an SRAM
+alone, and searches leaves within 80 um where none within 40 um serves.
+Without the SRAM nets, ``u_read.axi_arvalid`` moved to ``clknet_split_72``
+(52 registers moved in all). That fifth ECO is the front end's final
+database; its sign-off run is recorded below.
 
 ======================  ======================  ======================
 Front end at sign-off   front-eco-5 (route-2)   this run, ECO
@@ -125,7 +138,22 @@ delay meets a clock later than the mean. The bank therefore gets the same
 ECO stage as the front end, with a hold margin of 10 ps
 (``ECO_HOLD_MARGIN``). Its detailed route stopped once on DRT-1231
 (``u_fill_table.row_arrived[1][22]/D``), and the stage's retry routed that
-net again. The ECO moved 123 port registers to other leaves.
+net again; the stage took 2 h 15 min beside the other runs. The ECO moved 123 port registers to other
+leaves and added 73 hold buffers. Its sign-off run read hold as passing,
+and setup much worse::
+
+  fail setup/func/SS: -0.17966 ns (at least 0), scan_in[17] to u_wait_queue.g_entry[8].data_q[1]$_DFF_P_/SI; 330 of 14537 endpoints miss, by 11.64 ns in all
+  fail slew/func/SS: 12 pins over; worst u_wait_queue.g_entry[6].data_q[155]$_DFF_P_/SI 0.3737 ns (at most 0.32)
+
+The worst path is a scan input into its chain's head, which is a wait
+queue entry behind its clock gate, through five HB4 delay cells (about
+110 ps each): three from the flow's hold repair at its 25 ps margin and two
+from the ECO's at 10 ps, which may break setup. The scan inputs get the
+bank's 650 ps input budget in the functional mode, so the delay cells
+leave no room. The head was chosen as the flop nearest the pin with a
+40 um penalty on gated flops, which a gated flop 40 um nearer still wins.
+Both margins and the choice of heads are the bank's next fixes; the run
+ended too late in this pass for another ECO and sign-off.
 
 Top
 ---
@@ -149,3 +177,51 @@ registers within 10.5 ps (``u_bank0`` at 267.2 ps for 259.6 ps, ``u_front``
 at 419.0 ps for 408.5 ps). Setup at SS after the tree's repair was
 -127.3 ps at ``u_bank3/scan_in[1]``, with 32 endpoints failing, on
 estimated wires.
+
+The fifth front end ECO (``front-eco-10``) moved 52 port registers and
+none onto an SRAM's clock net, and its sign-off run still read hold at FF
+on the same three inputs, 2.6 ps short::
+
+  fail hold/func/FF: -0.002601 ns (at least 0), u_meta.issue_y[9]$_DFF_P_/QN to u_mtag1.u_ram/wd_in[11]; 3 of 6766 endpoints miss
+
+So the SRAM clock net was not the cause. The ECO's own timing, with the
+final report's extraction and both corners loaded, reads these inputs
+above its 5 ps margin, and sign-off, one corner at a time with its own
+extraction, reads them below zero. The difference has not been traced.
+A delay cell on each of the three nets, inserted by name in the ECO, is
+the next try.
+
+Top, after global routing
+-------------------------
+
+Global routing ended with no overflow, and its repairs left setup at
+-115.4 ps at SS (``u_reg_core.outstanding[5]``, TNS -922.7 ps at the
+endpoints) and hold met with 2,297 hold buffers. The detailed route
+started at 17:45 beside the partitions' ECOs and sign-off runs and was
+still in its first iteration at 18:35, when it was stopped so that the
+partitions' sign-off runs could end within the session. The rebuilt top
+therefore has no routed database yet, and its sign-off run, flat timing,
+grid drop and gate-level checks were not run in this pass. The layout
+picture of its placement (place-15) is ``doc/images/elvas_rc_placed.png``.
+
+Summary
+-------
+
+=========================  ==============================  ==============================
+Sign-off item              Last routed run                 This pass (ECO variants)
+=========================  ==============================  ==============================
+Bank setup at SS           -37.5 ps (13 endpoints)         -179.7 ps (330), routed -22.4 ps
+Bank ``scan_out``          -80.7 ps                        passes
+Bank hold                  -15.6 ps at FF                  passes (routed: -18.3 ps at SS)
+Bank port skew             110.8 ps                        72.6 ps
+Bank clock-pin slew, TT    59.4 ps                         65.45 ps (7 pins)
+Bank slew                  13 pins                         12 pins
+Front end setup at SS      +6.7 ps                         passes
+Front end ``scan_out``     -36.7 ps                        passes
+Front end hold at FF       +0.8 ps                         -2.6 ps (3 SRAM inputs)
+Front end port skew        73.0 ps                         40.2 ps (front-eco-9)
+=========================  ==============================  ==============================
+
+Not done in this pass: the top's detailed route and everything after it,
+``make signoff`` from start to end in one run, the hand-off views on final
+databases, and the scan and BIST maps traced from final netlists.

@@ -94,3 +94,9 @@ front-eco-7,rc_front,6_final (eco; setup margin 10; port clocks),,,-1.6,0,0,,,cl
 front-eco-8,rc_front,6_final (eco; hold margin 10),-111.3,-2808.0,-1.8,0,0,,,closure.rst
 front-eco-9,rc_front,6_final (eco; as front-eco-7),,,-1.6,0,0,,,closure.rst
 elvas_rc place-14,elvas_rc,3_3_place_gp (failed GPL-0307; spine region),,,,,,,,closure.rst
+elvas_rc place-15,elvas_rc,3_place (clean rebuild; fill broadcast moved into the spine),,,,,,,,closure.rst
+elvas_rc cts-10,elvas_rc,4_cts (clean rebuild),-127.3,-1560.8,10.0,,,,,closure.rst
+elvas_rc grt-6,elvas_rc,5_1_grt (clean rebuild),-115.4,-922.7,10.0,0,,,,closure.rst
+elvas_rc route-3,elvas_rc,5_2_route (stopped in the first pass at the end of the session),,,,,,,,closure.rst
+bank-eco-5,rc_bank,6_final (eco; hold margin 10; port clocks),-179.7,-11640.0,,0,0,,,closure.rst
+front-eco-10,rc_front,6_final (eco; port clocks without SRAM nets),,,-2.6,0,0,,,closure.rst

@@ -26,18 +26,18 @@ rc_bank,bench_hit_sectors_per_kcycle,1995
 rc_bank,bench_hit_stream_end_ns,13609
 rc_bank,bench_hit_stream_start_ns,4549
 rc_bank,bench_miss_sectors_per_kcycle,384
-rc_bank,cell_area_um2,4608.14
+rc_bank,cell_area_um2,5151.25
 rc_bank,core_area_um2,20063.5
 rc_bank,die_area_um2,20696.3
 rc_bank,excepted_endpoints,0
 rc_bank,exceptions,8
-rc_bank,hold_slack_ns,-0.015635
+rc_bank,hold_slack_ns,0.004779
 rc_bank,period_ns,1
-rc_bank,power_mw,92.7584
-rc_bank,setup_slack_ns,-0.080745
-rc_bank,synth_cells,21609
-rc_bank,timed_endpoints,45299
-rc_bank,wire_length_um,417317
+rc_bank,power_mw,93.0095
+rc_bank,setup_slack_ns,-0.179662
+rc_bank,synth_cells,21497
+rc_bank,timed_endpoints,45395
+rc_bank,wire_length_um,433307
 rc_front,bench_bist_cycles,2587
 rc_front,bench_cycles,13847
 rc_front,bench_hit_latency_cycles,11

@@ -16,32 +16,32 @@ laid out as an L around the interpolator's notch.
 
 ![Placed top level](doc/images/elvas_rc_placed.png)
 
-The placed top level (run elvas_rc place-12, final outlines): the four banks and the front
-end in the upper row with their interface edges on the bus spine,
-`u_bank1` mirrored in the lower-left quarter, the hub at the inner corner
-and the notch at the lower right. The partitions' own placements are in
+The placed top level (run elvas_rc place-15, the clean rebuild of this
+pass): the four banks and the front end in the upper row with their
+interface edges on the bus spine, `u_bank1` mirrored in the lower-left
+quarter, the hub at the inner corner and the notch at the lower right. The
+fill broadcast's registers form the dense band in the spine just under
+`u_front`. The partitions' own placements are in
 `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`.
 
 ## Status
 
-Not signed off. No level has given SIGNOFF PASS. Every level is being
-rebuilt from a clean checkout with the closure fixes of `runs/closure.rst`
-folded in: both partitions are routed, each with a timing ECO on its
-routed database, and the top is in its stages (placed and clock tree
-built). The front end's ECO variant misses only hold at FF, by 1.6 ps on
-three SRAM write data inputs; its setup, scan outputs and port skew now
-pass. The bank's ECO variant is being routed and signed off. The top's
-figures below are still those of route-2, the last routed top
-(`runs/elvas_rc-route2.rst`), until its rebuilt database is signed off.
-Every miss is a row of `signoff/pending`. The figures below come from the
-commit that carries this README, unless a row names another run.
+Not signed off. No level has given SIGNOFF PASS. This pass rebuilt every
+level from a clean checkout with the closure fixes of `runs/closure.rst`
+folded in. Both partitions are routed, each with a timing ECO on its
+routed database, and both have whole sign-off runs on their ECO variants.
+The top was rebuilt through global routing with its fixes, and its
+detailed route was still running when the pass ended, so it has no routed
+database or sign-off run from this pass. The top's figures below are
+those of route-2 (`runs/elvas_rc-route2.rst`). Every miss is a row of
+`signoff/pending`. The figures below come from the commit that carries
+this README, unless a row names another run.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
 sign-off line as its reason: the bank's head select comes from a register
 of its own, and the top drives the constant AXI burst fields itself. The
 bench, mutants and coverage passed after them. The measured outlines are in
-`runs/outlines.rst`, and each level's outline is within its locked
-`die_area_um2` goal.
+`runs/outlines.rst`.
 
 ## Targets and results
 
@@ -56,18 +56,18 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | bank -37.5 ps between registers and -80.7 ps to `scan_out[12]`; front end +6.7 ps between registers and -36.7 ps to `scan_out[10]`; top -107.7 ps (349 endpoints, 254 of them AXI read data into the fill broadcast) and -53.8 ps to `scan_out[96]` | partitions' whole sign-off runs, top route-2 whole run |
-| Hold at FF, signed off | not negative | bank -15.6 ps (2 endpoints), front end +0.8 ps, top -20.2 ps (47 endpoints) | partitions' whole sign-off runs, top route-2 whole run |
+| Setup at SS, signed off | not negative | bank -179.7 ps (330 endpoints, scan inputs into chain heads through hold delay cells; its routed database -22.4 ps); front end passes; scan outputs pass in both; top -107.7 ps and -53.8 ps to `scan_out[96]` (route-2) | partitions' whole runs of this pass on their ECO variants, top route-2 whole run |
+| Hold at FF, signed off | not negative | bank passes at every corner; front end -2.6 ps (3 SRAM write data inputs); top -20.2 ps (route-2, 47 endpoints) | partitions' whole runs of this pass, top route-2 whole run |
 | Functional paths through SRAM pins | at least 30 ps | flat at SS: +15.3 ps into `u_front/u_mtag0` address, -15.0 ps out of `u_bank3/u_data6` read data (estimates) | `make elvas_rc-flat` on route-2 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% | `make rc_bank-check`, `make rc_front-check` on the final databases |
-| Clock pin slew at TT | at most 60 ps | bank 59.4 ps, front end 46.6 ps, top within the limit | partitions' whole sign-off runs, top route-2 whole run |
-| Port skew | at most 50 ps | bank 110.8 ps, front end 73.0 ps, top 108.8 ps | partitions' whole sign-off runs, top route-2 whole run |
-| Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) | `make elvas_rc-flat` on route-2 |
+| Clock pin slew at TT | at most 60 ps | bank 65.45 ps (7 pins on leaves that took moved port registers), front end within the limit (front-eco-9), top within the limit (route-2) | partitions' whole runs of this pass, top route-2 whole run |
+| Port skew | at most 50 ps | bank 72.6 ps, front end 40.2 ps (front-eco-9), top 108.8 ps (route-2) | partitions' whole runs of this pass, top route-2 whole run |
+| Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) on route-2; not run on the rebuilt levels | `make elvas_rc-flat` on route-2 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%; top 9.28% (VDD) and 6.06% (VSS) at sign-off, 2.1 to 2.6% at the partitions and 3.5% at the hub's cells by the own check (estimates, typical SRAM power) | partitions' whole sign-off runs, top route-2 whole run, `make elvas_rc-grid-drop` |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%; top 9.28% (VDD) and 6.06% (VSS) at sign-off, 2.1 to 2.6% at the partitions and 3.5% at the hub's cells by the own check, on route-2 (estimates, typical SRAM power) | partitions' whole runs of this pass, top route-2 whole run, `make elvas_rc-grid-drop` |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 216 chains | `make check-scan` |
@@ -83,21 +83,30 @@ and the BIST with and without faults.
 
 ## What is open
 
-* The rebuilt top has not been signed off yet. The figures of route-2's
-  whole sign-off run stand until then: setup at SS -107.7 ps over 349
-  endpoints, `scan_out[96]` -53.8 ps, hold -20.2 ps at FF, port skew
-  108.8 ps, 420 slew misses, the 13 constant AXI outputs unconstrained, the
-  drop (below) and the levels check. The fixes for the fill broadcast, the
-  branch balance, the `reg_clk` chain's ports and the constant outputs are
-  in the rebuilt top (`runs/closure.rst`). After its clock tree, setup at
-  SS is -127.3 ps at `u_bank3/scan_in[1]`: the scan inputs of the chains
-  that cross the die from the left edge to `u_bank3` (estimated wires).
-* The bank's ECO variant is being routed and signed off. Its routed
-  database (base) read setup -22.4 ps at SS over 142 endpoints (lookup
-  inputs into the fill table), hold -18.3 ps at SS and -14.2 ps at FF, and
-  21 slew misses; its scan outputs and its head select passed.
-* The front end's hold at FF: -1.6 ps on three SRAM write data inputs
-  (`runs/closure.rst`).
+* The top. Its rebuild in this pass reached global routing with no
+  overflow, setup at SS -115.4 ps (`u_reg_core.outstanding[5]`) and hold
+  met on the global routes' parasitics. Its detailed route was stopped in
+  its first iteration when the pass ended, so the rebuilt top has no routed
+  database, sign-off run, flat timing, grid drop or gate-level checks yet.
+  The figures of route-2's whole sign-off run stand until then: setup at SS
+  -107.7 ps over 349 endpoints, `scan_out[96]` -53.8 ps, hold -20.2 ps at
+  FF, port skew 108.8 ps, 420 slew misses, the 13 constant AXI outputs
+  unconstrained, the drop (below) and the levels check. The fixes for the
+  fill broadcast, the branch balance, the `reg_clk` chain's ports and the
+  constant outputs are in the rebuilt top (`runs/closure.rst`).
+* The bank's ECO variant (`signoff run signoff/rc_bank.toml -D
+  variant=eco --record`): setup at SS -179.7 ps over 330 endpoints, scan
+  inputs into chain heads through five hold delay cells from the flow's
+  25 ps and the ECO's 10 ps hold margins; port skew 72.6 ps (chain heads
+  behind wait queue clock gates); clock-pin slew 65.45 ps at TT on 7 pins
+  of leaves that took port registers moved by the ECO; 12 slew misses.
+  Hold, the scan outputs and the head select pass, and so do DRC, LVS,
+  equivalence, the drop (0.73%) and the outline goal. Its routed database
+  before the ECO read setup -22.4 ps over 142 endpoints.
+* The front end's ECO variant misses only hold at FF: -2.6 ps on three
+  write data inputs of its tag SRAM `u_mtag1`, which the ECO's own timing
+  reads as met (`runs/closure.rst`). Setup, the scan outputs, port skew
+  (40.2 ps), the drop (0.74%), DRC and LVS pass.
 * The drop. Sign-off reads 9.28% on VDD and 6.06% on VSS at the partitions'
   nodes, against the top's 2.0% share. Its solver draws each partition's
   current at the middle of each M6 supply pin (`runs/grid_drop.rst`), so
