@@ -184,7 +184,9 @@ on the same three inputs, 2.6 ps short::
 
   fail hold/func/FF: -0.002601 ns (at least 0), u_meta.issue_y[9]$_DFF_P_/QN to u_mtag1.u_ram/wd_in[11]; 3 of 6766 endpoints miss
 
-So the SRAM clock net was not the cause. The ECO's own timing, with the
+Its clock-pin slew at TT also failed, 66.3 ps on four pins of registers
+moved to leaves up to 80 um away (``u_meta.recent_way[24]``), while port
+skew passed. So the SRAM clock net was not the cause of the hold miss. The ECO's own timing, with the
 final report's extraction and both corners loaded, reads these inputs
 above its 5 ps margin, and sign-off, one corner at a time with its own
 extraction, reads them below zero. The difference has not been traced.
@@ -219,9 +221,19 @@ Bank slew                  13 pins                         12 pins
 Front end setup at SS      +6.7 ps                         passes
 Front end ``scan_out``     -36.7 ps                        passes
 Front end hold at FF       +0.8 ps                         -2.6 ps (3 SRAM inputs)
+Front end clock-pin slew   46.6 ps                         66.3 ps (4 pins)
 Front end port skew        73.0 ps                         40.2 ps (front-eco-9)
 =========================  ==============================  ==============================
 
 Not done in this pass: the top's detailed route and everything after it,
 ``make signoff`` from start to end in one run, the hand-off views on final
 databases, and the scan and BIST maps traced from final netlists.
+
+Hand-off
+--------
+
+``make handoff-rc_bank`` ran on the bank's ECO variant and its sign-off
+run and ended with ``HANDOFF PASS rc_bank: 13 views in
+build/handoff/rc_bank`` (GDS, abstract, three timing views, netlist, three
+SPEF files, three mode SDCs, the port registers' insertion delay, and the
+manifest).

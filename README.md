@@ -60,7 +60,7 @@ typical view.
 | Hold at FF, signed off | not negative | bank passes at every corner; front end -2.6 ps (3 SRAM write data inputs); top -20.2 ps (route-2, 47 endpoints) | partitions' whole runs of this pass, top route-2 whole run |
 | Functional paths through SRAM pins | at least 30 ps | flat at SS: +15.3 ps into `u_front/u_mtag0` address, -15.0 ps out of `u_bank3/u_data6` read data (estimates) | `make elvas_rc-flat` on route-2 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% | `make rc_bank-check`, `make rc_front-check` on the final databases |
-| Clock pin slew at TT | at most 60 ps | bank 65.45 ps (7 pins on leaves that took moved port registers), front end within the limit (front-eco-9), top within the limit (route-2) | partitions' whole runs of this pass, top route-2 whole run |
+| Clock pin slew at TT | at most 60 ps | bank 65.45 ps (7 pins on leaves that took moved port registers), front end 66.3 ps (4 pins on moved registers; front-eco-9 within the limit), top within the limit (route-2) | partitions' whole runs of this pass, top route-2 whole run |
 | Port skew | at most 50 ps | bank 72.6 ps, front end 40.2 ps (front-eco-9), top 108.8 ps (route-2) | partitions' whole runs of this pass, top route-2 whole run |
 | Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) on route-2; not run on the rebuilt levels | `make elvas_rc-flat` on route-2 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
@@ -103,10 +103,12 @@ and the BIST with and without faults.
   Hold, the scan outputs and the head select pass, and so do DRC, LVS,
   equivalence, the drop (0.73%) and the outline goal. Its routed database
   before the ECO read setup -22.4 ps over 142 endpoints.
-* The front end's ECO variant misses only hold at FF: -2.6 ps on three
-  write data inputs of its tag SRAM `u_mtag1`, which the ECO's own timing
-  reads as met (`runs/closure.rst`). Setup, the scan outputs, port skew
-  (40.2 ps), the drop (0.74%), DRC and LVS pass.
+* The front end's ECO variant misses hold at FF, -2.6 ps on three write
+  data inputs of its tag SRAM `u_mtag1`, which the ECO's own timing reads
+  as met, and clock-pin slew at TT, 66.3 ps on 4 pins of registers that
+  the ECO moved to leaves up to 80 um away (`runs/closure.rst`). Setup,
+  the scan outputs, port skew, the drop (0.74%), DRC and LVS pass. The ECO
+  before it (front-eco-9) missed only hold, by 1.6 ps.
 * The drop. Sign-off reads 9.28% on VDD and 6.06% on VSS at the partitions'
   nodes, against the top's 2.0% share. Its solver draws each partition's
   current at the middle of each M6 supply pin (`runs/grid_drop.rst`), so
