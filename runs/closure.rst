@@ -226,14 +226,15 @@ Front end port skew        73.0 ps                         40.2 ps (front-eco-9)
 =========================  ==============================  ==============================
 
 Not done in this pass: the top's detailed route and everything after it,
-``make signoff`` from start to end in one run, the hand-off views on final
-databases, and the scan and BIST maps traced from final netlists.
+``make signoff`` from start to end in one run, the top's hand-off views,
+and the scan and BIST maps traced from final netlists.
 
 Hand-off
 --------
 
-``make handoff-rc_bank`` ran on the bank's ECO variant and its sign-off
-run and ended with ``HANDOFF PASS rc_bank: 13 views in
-build/handoff/rc_bank`` (GDS, abstract, three timing views, netlist, three
+``make handoff-rc_bank`` and ``make handoff-rc_front`` ran on the
+partitions' ECO variants and their sign-off runs and ended with ``HANDOFF
+PASS rc_bank: 13 views in build/handoff/rc_bank`` and ``HANDOFF PASS
+rc_front: 13 views in build/handoff/rc_front`` (GDS, abstract, three timing views, netlist, three
 SPEF files, three mode SDCs, the port registers' insertion delay, and the
 manifest).
