@@ -109,6 +109,10 @@ and the BIST with and without faults.
   the ECO moved to leaves up to 80 um away (`runs/closure.rst`). Setup,
   the scan outputs, port skew, the drop (0.74%), DRC and LVS pass. The ECO
   before it (front-eco-9) missed only hold, by 1.6 ps.
+* Hand-off: `make handoff-rc_bank` and `make handoff-rc_front` wrote all
+  13 views of each partition's ECO variant with their manifests. The top's
+  views, `doc/bist_map.csv` and `doc/scan_map.csv` wait for a routed top;
+  the BIST map in the repository was traced from a synthesized netlist.
 * The drop. Sign-off reads 9.28% on VDD and 6.06% on VSS at the partitions'
   nodes, against the top's 2.0% share. Its solver draws each partition's
   current at the middle of each M6 supply pin (`runs/grid_drop.rst`), so
