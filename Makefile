@@ -95,16 +95,22 @@ $(1)-views:
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
-# Timing ECO on the routed database with the final report's extraction,
-# then the final report and GDS of the ECO variant
+# Timing ECO on the routed database with sign-off's own extraction: a
+# timing-only sign-off run of the routed database gives each corner's
+# parasitics, then the ECO, the final report and the GDS of the ECO variant
+ECO_SIGNOFF_CORES ?= 4
 define eco_rules
 .PHONY: $(1)-eco
 $(1)-eco:
 	mkdir -p build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+	-signoff run signoff/$(1).toml --only timing -D variant=base -j $(ECO_SIGNOFF_CORES) \
+	  --out build/$(1)/signoff-base-timing > build/$(1)/signoff-base-timing.log 2>&1
+	tail -n 3 build/$(1)/signoff-base-timing.log
+	test -s build/$(1)/signoff-base-timing/parasitics/SS.spef && test -s build/$(1)/signoff-base-timing/parasitics/FF.spef
 	cp $(call results,$(1))/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
 	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
-	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' ECO_SPEF=$(CURDIR)/$(call results,$(1))/6_final.spef \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
 	  RUN_LOG_NAME_STEM=6_eco run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef

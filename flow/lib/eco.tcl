@@ -4,17 +4,32 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
 
-# Read sign-off's extracted parasitics, one file a corner, or the flow's own
-# extraction for both
-set_propagated_clock [all_clocks]
-if {[info exists ::env(ECO_SPEF)]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
+# Read sign-off's extracted parasitics, one file a corner (SPEF_DIR, the
+# parasitics folder of a sign-off run on the routed database), or else the
+# flow's own extraction for both corners (ECO_SPEF)
+# Sign-off extracts the slow corner with maximum and the fast one with
+# minimum RC. On the flow's single extraction, the front end's ECO read three
+# tag SRAM write data inputs as meeting hold by 5 ps at FF that sign-off then
+# read 2.6 ps short.
+proc eco_read_parasitics {} {
+  if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    read_spef -corner slow $::env(SPEF_DIR)/SS.spef
+    read_spef -corner fast $::env(SPEF_DIR)/FF.spef
+  } else {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
   }
-} else {
-  read_spef -corner slow $::env(SPEF_DIR)/SS.spef
-  read_spef -corner fast $::env(SPEF_DIR)/FF.spef
 }
+set_propagated_clock [all_clocks]
+eco_read_parasitics
+# Read the level's constraints again with the clock tree built, as sign-off
+# does, so that the port budgets count from the registers' mean arrival on
+# these parasitics, then the parasitics again after the SDC's loads
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+eco_read_parasitics
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before"
 
@@ -81,8 +96,36 @@ repair_design -slew_margin 10 -cap_margin 10
 # After a repair to 0 on the final report's extraction, sign-off read the
 # front end's worst input path 5 ps worse (-1.3 ps).
 repair_timing -setup -setup_margin 10 -skip_last_gasp {*}$timing_args
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$timing_args
+# Repair hold to 8 ps
+# The sign-off tool's notes (signoff help closing) give hold inside a
+# block 4 to 6 ps worse in flat timing than in the block alone (the top's
+# clock and drive at its ports).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+# Hold repair keeps setup: with -allow_setup_violations and a 10 ps margin
+# it took the front end's req_valid to u_split.req_ready to -111.3 ps at SS,
+# and the bank's scan inputs to -179.7 ps through five delay cells.
+repair_timing -hold -hold_margin $hold_margin {*}$timing_args
+
+# Mend the endpoints that hold repair left, each with one delay cell ahead
+# of its pin where setup has room for it (repair_timing -hold can leave a
+# few endpoints, RSZ-0064)
+set mended 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [$path pin]
+  set setup_slack [get_property $pin slack_max]
+  if {[$pin is_top_level_port] || $setup_slack eq "" || $setup_slack < 100.0} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set location [$inst getLocation]
+  incr mended
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+}
+puts "ECO: $mended hold endpoints mended with a delay cell"
+puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
 
 # Legalize only the new and resized cells
 set locked {}

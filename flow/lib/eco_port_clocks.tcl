@@ -36,8 +36,9 @@ proc behind_gate {net} {
 }
 
 # Move each port register more than 35 ps off the port registers' mean
-# arrival to the ungated leaf within 40 um, or else 80 um, that brings it
-# nearest the mean
+# arrival to the ungated leaf within 40 um that brings it nearest the mean
+# Leaves up to 80 um away broke the clock-pin slew limit at TT (66.3 ps on
+# four of the front end's registers).
 # A register far out on a leaf, such as the front end's AXI request
 # registers by the top edge, arrived 71 ps after the mean at SS.
 set block [ord::get_db_block]
@@ -86,7 +87,7 @@ dict for {inst arrival} $arrivals {
   lassign [$inst getLocation] x y
   set best ""
   set best_error [expr {abs($arrival - $mean)}]
-  foreach reach [list $reach [expr {2 * $reach}]] {
+  foreach reach [list $reach] {
     foreach leaf $leaves {
       lassign $leaf net leaf_x leaf_y leaf_arrival
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]

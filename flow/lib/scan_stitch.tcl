@@ -118,30 +118,37 @@ proc ungated {inst} {
   return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
 
+# A chain's end is the nearest flop clocked straight from the port's clock
+# net, and a gated flop only where the domain has no free one left
+# With a 40 um penalty on gated flops, a gated wait queue entry still took
+# a bank chain's head; its late clock made the scan input miss hold, and
+# the delay cells that mended it broke setup (-179.7 ps at SS).
 proc nearest_flop {chains domains domain used place} {
   lassign $place px py
-  set best ""
-  set best_cost 0
-  foreach {chain members} $chains {
-    if {[dict get $domains $chain] ne $domain} {
-      continue
-    }
-    foreach inst $members {
-      if {[dict exists $used $inst]} {
+  foreach want_ungated {1 0} {
+    set best ""
+    set best_cost 0
+    foreach {chain members} $chains {
+      if {[dict get $domains $chain] ne $domain} {
         continue
       }
-      set box [$inst getBBox]
-      set cost [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
-      if {![ungated $inst]} {
-        set cost [expr {$cost + [ord::microns_to_dbu 40]}]
-      }
-      if {$best eq "" || $cost < $best_cost} {
-        set best $inst
-        set best_cost $cost
+      foreach inst $members {
+        if {[dict exists $used $inst] || [ungated $inst] != $want_ungated} {
+          continue
+        }
+        set box [$inst getBBox]
+        set cost [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $inst
+          set best_cost $cost
+        }
       }
     }
+    if {$best ne ""} {
+      return $best
+    }
   }
-  return $best
+  return ""
 }
 
 set ends [dict create]

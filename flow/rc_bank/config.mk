@@ -22,12 +22,9 @@ export SETUP_SLACK_MARGIN = 15
 export SCAN_CHAINS = 28
 export SCAN_COLUMN_UM = 12
 
-# Repair hold with 25 ps to spare
+# Repair hold with 15 ps to spare
 # With 10 ps, two input paths from write_data missed hold at FF by 15.6 ps
-# after routing.
-export HOLD_SLACK_MARGIN = 25
-
-# Repair hold in the ECO with 10 ps to spare
-# The routed bank missed hold by 18.3 ps at SS (an SRAM's read data) and by
-# 14.2 ps at FF (scan inputs into chain heads next to their pins).
-export ECO_HOLD_MARGIN = 10
+# after routing. With 25 ps, three delay cells on a scan input into a gated
+# chain head left setup no room (the ECO repairs the rest of hold on
+# sign-off's parasitics).
+export HOLD_SLACK_MARGIN = 15
