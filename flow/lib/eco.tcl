@@ -110,17 +110,27 @@ repair_timing -hold -hold_margin $hold_margin {*}$timing_args
 # of its pin where setup has room for it (repair_timing -hold can leave a
 # few endpoints, RSZ-0064)
 set mended 0
+# The pins are gathered first: a netlist change frees the path ends
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-  set pin [$path pin]
+  set pin [[$path path] pin]
   set setup_slack [get_property $pin slack_max]
   if {[$pin is_top_level_port] || $setup_slack eq "" || $setup_slack < 100.0} {
     continue
   }
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set location [$inst getLocation]
+  lappend hold_pins [get_full_name $pin]
+}
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  # At the pin itself, which on an SRAM lies on its edge, far from its origin
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    lassign $location x y
+  }
   incr mended
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
-    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
 }
 puts "ECO: $mended hold endpoints mended with a delay cell"
