@@ -147,15 +147,21 @@ $(foreach level,$(PARTITIONS) elvas_rc,$(eval $(call check_rules,$(level))))
 include flow/elvas_rc/level.mk
 include flow/elvas_rc/grid_drop.mk
 
-# Timing ECO on the routed top with the flow's own extraction of the final
-# report, then the final report and GDS of the ECO variant
+# Timing ECO on the routed top with sign-off's own extraction, as for the
+# partitions: a timing-only sign-off run of the routed top gives each
+# corner's parasitics, then the ECO, the final report and the GDS of the
+# ECO variant
 .PHONY: elvas_rc-eco
 elvas_rc-eco:
 	mkdir -p $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco
+	-signoff run signoff/elvas_rc.toml --only timing -D top_variant=base -j $(ECO_SIGNOFF_CORES) \
+	  --out build/elvas_rc/signoff-base-timing > build/elvas_rc/signoff-base-timing.log 2>&1
+	tail -n 3 build/elvas_rc/signoff-base-timing.log
+	test -s build/elvas_rc/signoff-base-timing/parasitics/SS.spef && test -s build/elvas_rc/signoff-base-timing/parasitics/FF.spef
 	cp $(ELVAS_RC_RESULTS)/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
 	cp $(ELVAS_RC_RESULTS)/6_final.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
-	  ECO_SPEF=$(ELVAS_RC_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_eco run)
+	  SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 
 # Gate-level checks of the final netlists
@@ -164,34 +170,15 @@ elvas_rc-eco:
 # Hand-off views and the BIST map
 include flow/handoff.mk
 
-# Every level to GDS, then the whole sign-off of each level and the
-# project's own checks. The bank and the front end build side by side, each
-# with its timing ECO. The partitions' views
-# come from their final reports' extraction, so the top starts while the
-# partitions' sign-off runs go on. Every level's final database is a timing
-# ECO on its routed database. A level that does not pass does not stop the
-# next one, and the target fails at the end.
+# Every level to GDS, its timing ECO, then the whole sign-off of each level
+# and the project's own checks, with the levels overlapped
+# (flow/signoff.sh): the partitions build side by side at their pinned
+# threads, the top places on the partitions' clock-tree views and builds its
+# tree on their routed views. A level that does not pass does not stop the
+# others, and the target fails at the end.
 PARTITION_SIGNOFF_CORES ?= 4
 signoff:
-	mkdir -p build/rc_bank build/rc_front
-	{ $(MAKE) rc_bank-all && $(MAKE) rc_bank-eco; } > build/rc_bank/all.log 2>&1 & bank=$$!; \
-	{ $(MAKE) rc_front-all && $(MAKE) rc_front-eco; } > build/rc_front/all.log 2>&1 & front=$$!; \
-	status=0; wait $$bank || status=1; wait $$front || status=1; \
-	tail -n 5 build/rc_bank/all.log build/rc_front/all.log; exit $$status
-	status=0; \
-	signoff run signoff/rc_bank.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT_rc_bank) \
-	  > build/rc_bank/signoff.log 2>&1 & bank=$$!; \
-	signoff run signoff/rc_front.toml -D variant=eco -j $(PARTITION_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT_rc_front) \
-	  > build/rc_front/signoff.log 2>&1 & front=$$!; \
-	$(MAKE) rc_bank-views VARIANT=eco && $(MAKE) rc_front-views VARIANT=eco && $(MAKE) elvas_rc-views || exit 1; \
-	$(MAKE) elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route elvas_rc-finish elvas_rc-eco || exit 1; \
-	wait $$bank || status=1; tail -n 40 build/rc_bank/signoff.log; \
-	wait $$front || status=1; tail -n 40 build/rc_front/signoff.log; \
-	signoff run signoff/elvas_rc.toml -D top_variant=eco --record --out $(ELVAS_RC_SIGNOFF) || status=1; \
-	$(MAKE) elvas_rc-flat || status=1; \
-	$(MAKE) checks CHECK_TOP_VARIANT=eco || status=1; \
-	$(MAKE) rc_bank-check rc_front-check elvas_rc-check || status=1; \
-	exit $$status
+	PARTITION_SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) sh flow/signoff.sh
 
 model:
 	$(MAKE) -C model model

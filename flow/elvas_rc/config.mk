@@ -104,7 +104,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rc_bank/results/asap7/rc_bank/$(BANK_VARIANT)/6_final.gds \
   $(PROJECT_DIR)/build/rc_front/results/asap7/rc_front/$(FRONT_VARIANT)/6_final.gds
-BANK_VARIANT ?= base
+# The partitions' final databases are their timing ECO variants, the ones
+# that their sign-off runs and the top's (signoff/elvas_rc.toml) read
+BANK_VARIANT ?= eco
 FRONT_VARIANT ?= eco
 # The SRAM views have no layout, so the GDS leaves them as empty cells.
 export GDS_ALLOW_EMPTY = fakeram.*|DFFHQN[VH][24].*

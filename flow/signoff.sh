@@ -1,0 +1,116 @@
+#!/bin/sh
+# The whole build and sign-off of Elvas-RC (make signoff), with the levels
+# overlapped:
+#
+#   partitions  routed (base), views of the routed database, timing ECO
+#               (eco), views of the ECO variant, whole sign-off run; the
+#               bank and the front end side by side at their pinned threads
+#   top         synthesis, floorplan and placement once both partitions
+#               have their clock trees (views of 4_cts.odb), the clock
+#               tree and routes once both have routed views (the top's
+#               branches balance to the routed port registers' insertion,
+#               which the clock-tree database overstates by about 40 ps),
+#               then its timing ECO once both partitions' ECO views exist,
+#               its sign-off run, flat timing and the gate-level checks
+#
+# Each level writes build/LEVEL/stage.done markers that the top waits for.
+# A stage that fails ends that level's chain; the top stops at the first
+# marker it cannot get, and the script fails at the end.
+set -u
+cores=${PARTITION_SIGNOFF_CORES:-4}
+mkdir -p build/rc_bank build/rc_front build/elvas_rc
+rm -f build/*/*.done
+
+note() {
+  echo "$(date -u +%Y-%m-%dT%H:%M:%SZ) $*"
+}
+
+# One partition's chain, with a marker after each stage that the top reads
+partition() {
+  level=$1
+  note "$level: build to the routed database"
+  make --no-print-directory $level-all || return 1
+  make --no-print-directory $level-views VARIANT=base || return 1
+  touch build/$level/routed-views.done
+  note "$level: timing ECO"
+  make --no-print-directory $level-eco || return 1
+  make --no-print-directory $level-views VARIANT=eco || return 1
+  touch build/$level/eco-views.done
+  note "$level: sign-off run"
+  signoff run signoff/$level.toml -D variant=eco -j $cores --record --out build/$level/signoff-full \
+    > build/$level/signoff.log 2>&1
+  code=$?
+  tail -n 40 build/$level/signoff.log
+  touch build/$level/signoff.done
+  return $code
+}
+
+# Wait for a marker of both partitions, or for a partition's chain to end
+# without it
+wait_for() {
+  stage=$1
+  for level in rc_bank rc_front; do
+    while [ ! -e build/$level/$stage.done ]; do
+      if [ -e build/$level/chain.end ]; then
+        note "top: $level ended without $stage"
+        return 1
+      fi
+      sleep 30
+    done
+  done
+}
+
+# Wait for both partitions' clock trees
+wait_for_trees() {
+  for level in rc_bank rc_front; do
+    while [ ! -s build/$level/results/asap7/$level/base/4_cts.odb ]; do
+      if [ -e build/$level/chain.end ]; then
+        note "top: $level ended without a clock tree"
+        return 1
+      fi
+      sleep 30
+    done
+  done
+}
+
+top() {
+  wait_for_trees || return 1
+  note "top: synthesis, floorplan and placement on the partitions' clock-tree views"
+  make --no-print-directory elvas_rc-views && make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place \
+    || return 1
+  wait_for routed-views || return 1
+  note "top: clock tree and routes on the partitions' routed views"
+  make --no-print-directory elvas_rc-views || return 1
+  make --no-print-directory elvas_rc-cts elvas_rc-route || return 1
+  make --no-print-directory elvas_rc-finish BANK_VARIANT=base FRONT_VARIANT=base || return 1
+  wait_for eco-views || return 1
+  note "top: timing ECO on the partitions' ECO views"
+  make --no-print-directory elvas_rc-views || return 1
+  make --no-print-directory elvas_rc-eco || return 1
+}
+
+rm -f build/rc_bank/chain.end build/rc_front/chain.end
+{ partition rc_bank; echo $? > build/rc_bank/chain.end; } > build/rc_bank/all.log 2>&1 &
+{ partition rc_front; echo $? > build/rc_front/chain.end; } > build/rc_front/all.log 2>&1 &
+top > build/elvas_rc/all.log 2>&1
+top_code=$?
+wait
+status=0
+for level in rc_bank rc_front; do
+  code=$(cat build/$level/chain.end)
+  note "$level: chain ended with $code"
+  [ "$code" = 0 ] || status=1
+done
+note "top: build ended with $top_code"
+tail -n 20 build/elvas_rc/all.log
+if [ $top_code -ne 0 ]; then
+  exit 1
+fi
+
+# The top's sign-off, flat timing and gate-level checks
+signoff run signoff/elvas_rc.toml -D top_variant=eco --record --out build/elvas_rc/signoff-full || status=1
+make --no-print-directory elvas_rc-flat || status=1
+make --no-print-directory checks CHECK_TOP_VARIANT=eco || status=1
+make --no-print-directory rc_bank-check rc_front-check elvas_rc-check || status=1
+note "make signoff ended with $status"
+exit $status
