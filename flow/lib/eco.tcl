@@ -109,16 +109,33 @@ repair_timing -hold -hold_margin $hold_margin {*}$timing_args
 # Mend the endpoints that hold repair left, each with one delay cell ahead
 # of its pin where setup has room for it (repair_timing -hold can leave a
 # few endpoints, RSZ-0064)
+# An SRAM's inputs get the delay cell below a margin of their own
+# (ECO_SRAM_HOLD_MARGIN, 20 ps): the front end's three tag SRAM write data
+# inputs read +9 ps here and -2.2 ps at sign-off after the step's routing,
+# with sign-off's own parasitics read here
+set sram_hold_margin [expr {[info exists ::env(ECO_SRAM_HOLD_MARGIN)] ? $::env(ECO_SRAM_HOLD_MARGIN) : 20.0}]
 set mended 0
-# The pins are gathered first: a netlist change frees the path ends
+# The pins and slacks are read first: a netlist change, or a query that
+# updates the search (a pin's setup slack), frees the path ends
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $sram_hold_margin] {
+  lappend hold_ends [get_full_name [[$path path] pin]] [sta::time_sta_ui [$path slack]]
+}
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-  set pin [[$path path] pin]
-  set setup_slack [get_property $pin slack_max]
-  if {[$pin is_top_level_port] || $setup_slack eq "" || $setup_slack < 100.0} {
+foreach {name slack} $hold_ends {
+  set pin [get_pins $name]
+  if {$pin eq "" || [$pin is_top_level_port]} {
     continue
   }
-  lappend hold_pins [get_full_name $pin]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack eq "" || $setup_slack < 100.0} {
+    continue
+  }
+  if {$slack >= 0.0 && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  lappend hold_pins $name
 }
 foreach name $hold_pins {
   set pin [get_pins $name]

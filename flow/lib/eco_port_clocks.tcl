@@ -75,6 +75,7 @@ foreach net [$block getNets] {
 set reach [ord::microns_to_dbu 40]
 set ::eco_port_clock_moves {}
 set taken [dict create]
+set far_registers [dict create]
 dict for {inst arrival} $arrivals {
   if {abs($arrival - $mean) < 35.0} {
     continue
@@ -108,6 +109,9 @@ dict for {inst arrival} $arrivals {
   set reach [ord::microns_to_dbu 40]
   if {$best eq ""} {
     puts [format "ECO: port register %s at %.1f ps, mean %.1f ps, no leaf nearby" $name $arrival $mean]
+    if {abs($arrival - $mean) > 45.0} {
+      dict lappend far_registers [[$clock_pin getNet] getName] [list $inst $arrival]
+    }
     continue
   }
   set old_net [$clock_pin getNet]
@@ -119,3 +123,68 @@ dict for {inst arrival} $arrivals {
     $name $arrival [$old_net getName] [$best getName] $best_error $mean]
 }
 puts "ECO: [expr {[llength $::eco_port_clock_moves] / 3}] port registers moved to other leaves"
+
+# Give the registers still more than 45 ps off the mean, with no leaf
+# within 40 um, a clock buffer of their own beside them, fed from the leaf
+# within 100 um that brings them nearest the mean. The registers' pins then
+# see the buffer's short wire, not the long one that broke the clock-pin
+# slew limit when they were joined to a leaf 80 um away.
+# On the front end, u_read.axi_arvalid and u_read.skid_valid by the top
+# edge stayed 71 ps after the mean at SS (port skew against 50 ps).
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set far_reach [ord::microns_to_dbu 100]
+set branches 0
+dict for {old_name group} $far_registers {
+  set sum_x 0
+  set sum_y 0
+  set sum_arrival 0.0
+  foreach entry $group {
+    lassign $entry inst arrival
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    set sum_arrival [expr {$sum_arrival + $arrival}]
+  }
+  set count [llength $group]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set arrival [expr {$sum_arrival / $count}]
+  set best ""
+  set best_error [expr {abs($arrival - $mean)}]
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y leaf_arrival
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance > $far_reach || [$net getName] eq $old_name} {
+      continue
+    }
+    # The leaf's driver, the wire at 0.1 ps a micron and the new buffer
+    set estimate [expr {$leaf_arrival + 0.1 * [ord::dbu_to_microns $distance] + 20.0}]
+    set error [expr {abs($estimate - $mean)}]
+    if {$error < $best_error - 10.0} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    puts [format "ECO: %d port registers on %s at %.1f ps, no leaf within 100 um serves" $count $old_name $arrival]
+    continue
+  }
+  incr branches
+  set buffer [odb::dbInst_create $block $buffer_master eco_port_clkbuf_$branches]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block eco_port_clknet_$branches]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $branch
+  foreach entry $group {
+    set clock_pin [[lindex $entry 0] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $branch
+  }
+  lappend ::eco_port_clock_moves [$buffer getName] $old_name [$best getName] \
+    [$buffer getName] [$best getName] [$branch getName]
+  puts [format "ECO: %d port registers on %s at %.1f ps given buffer %s on %s (about %.1f ps off the mean %.1f ps)" \
+    $count $old_name $arrival [$buffer getName] [$best getName] $best_error $mean]
+}
+puts "ECO: $branches clock buffers added for port registers"
