@@ -117,6 +117,26 @@ endef
 ECO_VARIANT ?= eco
 $(foreach level,$(PARTITIONS),$(eval $(call eco_rules,$(level))))
 
+# A second ECO round on the ECO variant, on sign-off's extraction of the
+# first round's routes: the first round's repairs are judged on the old
+# wires and on estimates for the new ones, and the front end's first round
+# read +10.1 ps of setup in its own timing and -6.3 ps at sign-off
+define eco_again_rules
+.PHONY: $(1)-eco-again
+$(1)-eco-again:
+	-signoff run signoff/$(1).toml --only timing -D variant=$(ECO_VARIANT) -j $(ECO_SIGNOFF_CORES) \
+	  --out build/$(1)/signoff-eco-timing > build/$(1)/signoff-eco-timing.log 2>&1
+	tail -n 3 build/$(1)/signoff-eco-timing.log
+	test -s build/$(1)/signoff-eco-timing/parasitics/SS.spef && test -s build/$(1)/signoff-eco-timing/parasitics/FF.spef
+	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
+	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
+	  RUN_LOG_NAME_STEM=6_eco_again run)
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call eco_again_rules,$(level))))
+
 # CI subset: the bench with mutants, the bank through placement with its
 # target check, and every level's early checks
 ci:
