@@ -35,8 +35,11 @@ proc behind_gate {net} {
   return 1
 }
 
-# Move each port register more than 35 ps off the port registers' mean
+# Move each port register more than 40 ps off the port registers' mean
 # arrival to the ungated leaf within 40 um that brings it nearest the mean
+# Sign-off's limit is 50 ps. At 35 ps the bank's first ECO moved 108
+# registers of a level whose port skew already passed, and sign-off then
+# read its setup at -109.8 ps, against -54.8 ps before the ECO.
 # Leaves up to 80 um away broke the clock-pin slew limit at TT (66.3 ps on
 # four of the front end's registers).
 # A register far out on a leaf, such as the front end's AXI request
@@ -77,7 +80,7 @@ set ::eco_port_clock_moves {}
 set taken [dict create]
 set far_registers [dict create]
 dict for {inst arrival} $arrivals {
-  if {abs($arrival - $mean) < 35.0} {
+  if {abs($arrival - $mean) < 40.0} {
     continue
   }
   set name [$inst getName]
