@@ -91,6 +91,10 @@ puts "ECO: [llength $upsized] signal buffers upsized"
 source $::env(PROJECT_DIR)/flow/lib/eco_port_clocks.tcl
 
 set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
+# The delay cells serve hold repair only. With them free, repair_design
+# took HB1xp67 as a wire buffer on 34 of the bank's nets, and one drove a
+# hold buffer's input at 0.596 ns (the limit is 0.32).
+set_dont_use [get_lib_cells HB*]
 repair_design -slew_margin 10 -cap_margin 10
 # Repair setup with 10 ps to spare
 # After a repair to 0 on the final report's extraction, sign-off read the
@@ -104,6 +108,7 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # Hold repair keeps setup: with -allow_setup_violations and a 10 ps margin
 # it took the front end's req_valid to u_split.req_ready to -111.3 ps at SS,
 # and the bank's scan inputs to -179.7 ps through five delay cells.
+unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin {*}$timing_args
 
 # Mend the endpoints that hold repair left, each with one delay cell ahead
