@@ -129,7 +129,7 @@ $(1)-eco-again:
 	tail -n 3 build/$(1)/signoff-eco-timing.log
 	test -s build/$(1)/signoff-eco-timing/parasitics/SS.spef && test -s build/$(1)/signoff-eco-timing/parasitics/FF.spef
 	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
-	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
+	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
 	  RUN_LOG_NAME_STEM=6_eco_again run)
