@@ -88,7 +88,13 @@ foreach name $upsized {
 puts "ECO: [llength $upsized] signal buffers upsized"
 # Move port registers far from the port registers' mean clock to leaves
 # nearer it
-source $::env(PROJECT_DIR)/flow/lib/eco_port_clocks.tcl
+# (ECO_PORT_CLOCKS = 0 leaves them)
+set ::eco_port_clock_moves {}
+if {![info exists ::env(ECO_PORT_CLOCKS)] || $::env(ECO_PORT_CLOCKS)} {
+  source $::env(PROJECT_DIR)/flow/lib/eco_port_clocks.tcl
+} else {
+  puts "ECO: port registers' clocks left as built (ECO_PORT_CLOCKS = 0)"
+}
 
 set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 # The delay cells serve hold repair only. With them free, repair_design

@@ -28,3 +28,10 @@ export SCAN_COLUMN_UM = 12
 # chain head left setup no room (the ECO repairs the rest of hold on
 # sign-off's parasitics).
 export HOLD_SLACK_MARGIN = 15
+
+# The ECO leaves the port registers' clocks as the tree built them
+# Sign-off read the routed bank's port skew within its 50 ps limit, while
+# the ECO's own count of port registers put their mean at 426.1 ps against
+# sign-off's 397 ps, and moved 108 registers to other leaves; sign-off then
+# read 50.5 ps.
+export ECO_PORT_CLOCKS = 0
