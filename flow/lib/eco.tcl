@@ -82,10 +82,45 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
     lappend upsized [get_full_name $cell]
   }
 }
+# A driver that is already the largest buffer has its farther half of
+# loads split off onto a new buffer at their centre: the front end's
+# BUFx24 (place2666) drove 42 loads over 65 um, 0.3202 ns at the farthest
+# at FF against 0.32
+set split 0
 foreach name $upsized {
-  replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
+  set cell [get_cells $name]
+  if {![string match BUFx24* [get_property $cell ref_name]]} {
+    replace_cell $cell [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
+    continue
+  }
+  set driver [sta::sta_to_db_inst $cell]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  set out [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {[llength $far] < 2} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  incr split
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 3}] \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
 }
-puts "ECO: [llength $upsized] signal buffers upsized"
+puts "ECO: [expr {[llength $upsized] - $split}] signal buffers upsized, $split nets split"
 # Move port registers far from the port registers' mean clock to leaves
 # nearer it
 # (ECO_PORT_CLOCKS = 0 leaves them)
