@@ -5,13 +5,16 @@
 #   partitions  routed (base), views of the routed database, timing ECO
 #               (eco), views of the ECO variant, whole sign-off run; the
 #               bank and the front end side by side at their pinned threads
-#   top         synthesis, floorplan and placement once both partitions
-#               have their clock trees (views of 4_cts.odb), the clock
-#               tree and routes once both have routed views (the top's
-#               branches balance to the routed port registers' insertion,
-#               which the clock-tree database overstates by about 40 ps),
-#               then its timing ECO once both partitions' ECO views exist,
-#               its sign-off run, flat timing and the gate-level checks
+#   top         every stage to the routed database once both partitions
+#               have routed views (the top's branches balance to the
+#               routed port registers' insertion, which the clock-tree
+#               database overstates by about 40 ps), then its timing ECO
+#               once both partitions' ECO views exist, its sign-off run,
+#               flat timing and the gate-level checks
+#
+# A top placed earlier on the partitions' clock-tree views is placed again:
+# ORFS starts the top again from synthesis once the views change, as it did
+# in the second rebuild (runs/rebuild-2.rst).
 #
 # Each level writes build/LEVEL/stage.done markers that the top waits for.
 # A stage that fails ends that level's chain; the top stops at the first
@@ -60,28 +63,11 @@ wait_for() {
   done
 }
 
-# Wait for both partitions' clock trees
-wait_for_trees() {
-  for level in rc_bank rc_front; do
-    while [ ! -s build/$level/results/asap7/$level/base/4_cts.odb ]; do
-      if [ -e build/$level/chain.end ]; then
-        note "top: $level ended without a clock tree"
-        return 1
-      fi
-      sleep 30
-    done
-  done
-}
-
 top() {
-  wait_for_trees || return 1
-  note "top: synthesis, floorplan and placement on the partitions' clock-tree views"
-  make --no-print-directory elvas_rc-views && make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place \
-    || return 1
   wait_for routed-views || return 1
-  note "top: clock tree and routes on the partitions' routed views"
+  note "top: every stage to the routed database on the partitions' routed views"
   make --no-print-directory elvas_rc-views || return 1
-  make --no-print-directory elvas_rc-cts elvas_rc-route || return 1
+  make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route || return 1
   make --no-print-directory elvas_rc-finish BANK_VARIANT=base FRONT_VARIANT=base || return 1
   wait_for eco-views || return 1
   note "top: timing ECO on the partitions' ECO views"
