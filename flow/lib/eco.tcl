@@ -178,7 +178,7 @@ foreach {name slack} $hold_ends {
   if {$setup_slack eq "" || $setup_slack < 100.0} {
     continue
   }
-  if {$slack >= 0.0 && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  if {$slack >= 0.0 && ![string match fakeram* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
     continue
   }
   lappend hold_pins $name
