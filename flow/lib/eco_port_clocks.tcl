@@ -35,6 +35,31 @@ proc behind_gate {net} {
   return 1
 }
 
+# Name the clock port at the root of a clock net, through its buffers, or
+# "" where the trace ends elsewhere
+proc clock_root {net} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    # A buffer's input, or a clock gate's clock input
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Move each port register more than 40 ps off the port registers' mean
 # arrival to the ungated leaf within 40 um that brings it nearest the mean
 # Sign-off's limit is 50 ps. At 35 ps the bank's first ECO moved 108
@@ -46,13 +71,26 @@ proc behind_gate {net} {
 # registers by the top edge, arrived 71 ps after the mean at SS.
 set block [ord::get_db_block]
 set arrivals [dict create]
+set roots [dict create]
 dict for {inst clock} [port_register_cells] {
   set arrival [get_property $clock arrival_max_rise]
   if {$arrival ne ""} {
     dict set arrivals $inst $arrival
   }
 }
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+# Each clock's port registers have a mean of their own, as sign-off counts
+# port skew by clock: a top's reg_clk registers (149 ps) against the clk
+# registers' mean (668 ps) were taken as far off
+set sums [dict create]
+dict for {inst arrival} $arrivals {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  dict set roots $inst $root
+  dict lappend sums $root $arrival
+}
+set means [dict create]
+dict for {root values} $sums {
+  dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
 # Only leaves that drive flops alone take a register, so that no branch
 # above them changes. An SRAM's clock net is left alone: its new load, which
 # the ECO's parasitics do not see, made three SRAM inputs miss hold at FF.
@@ -73,13 +111,14 @@ foreach net [$block getNets] {
   }
   lassign [[$driver getInst] getLocation] x y
   set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-  lappend leaves [list $net $x $y $arrival]
+  lappend leaves [list $net $x $y $arrival [clock_root $net]]
 }
 set reach [ord::microns_to_dbu 40]
 set ::eco_port_clock_moves {}
 set taken [dict create]
 set far_registers [dict create]
 dict for {inst arrival} $arrivals {
+  set mean [dict get $means [dict get $roots $inst]]
   if {abs($arrival - $mean) < 40.0} {
     continue
   }
@@ -89,13 +128,15 @@ dict for {inst arrival} $arrivals {
     continue
   }
   lassign [$inst getLocation] x y
+  set root [clock_root [$clock_pin getNet]]
   set best ""
   set best_error [expr {abs($arrival - $mean)}]
   foreach reach [list $reach] {
     foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y leaf_arrival
+      lassign $leaf net leaf_x leaf_y leaf_arrival leaf_root
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance > $reach || ([dict exists $taken $net] && [dict get $taken $net] >= 4)} {
+      if {$root eq "" || $leaf_root ne $root || $distance > $reach
+          || ([dict exists $taken $net] && [dict get $taken $net] >= 4)} {
         continue
       }
       set estimate [expr {$leaf_arrival + 3.0 + 0.1 * [ord::dbu_to_microns $distance]}]
@@ -152,12 +193,17 @@ dict for {old_name group} $far_registers {
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   set arrival [expr {$sum_arrival / $count}]
+  set root [clock_root [$block findNet $old_name]]
+  if {![dict exists $means $root]} {
+    continue
+  }
+  set mean [dict get $means $root]
   set best ""
   set best_error [expr {abs($arrival - $mean)}]
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_arrival
+    lassign $leaf net leaf_x leaf_y leaf_arrival leaf_root
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance > $far_reach || [$net getName] eq $old_name} {
+    if {$root eq "" || $leaf_root ne $root || $distance > $far_reach || [$net getName] eq $old_name} {
       continue
     }
     # The leaf's driver, the wire at 0.1 ps a micron and the new buffer
