@@ -197,8 +197,14 @@ include flow/handoff.mk
 # tree on their routed views. A level that does not pass does not stop the
 # others, and the target fails at the end.
 PARTITION_SIGNOFF_CORES ?= 4
+# ECO rounds after the first, on sign-off's extraction of the previous
+# round's routes (runs/rebuild-2.rst): the front end met every limit after
+# its third round
+ECO_AGAIN_rc_bank ?= 1
+ECO_AGAIN_rc_front ?= 2
 signoff:
-	PARTITION_SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) sh flow/signoff.sh
+	PARTITION_SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) ECO_AGAIN_rc_bank=$(ECO_AGAIN_rc_bank) \
+	  ECO_AGAIN_rc_front=$(ECO_AGAIN_rc_front) sh flow/signoff.sh
 
 model:
 	$(MAKE) -C model model

@@ -37,6 +37,14 @@ partition() {
   touch build/$level/routed-views.done
   note "$level: timing ECO"
   make --no-print-directory $level-eco || return 1
+  # Further rounds on sign-off's extraction of the previous round's routes
+  rounds=$(eval echo \${ECO_AGAIN_$level:-0})
+  round=0
+  while [ $round -lt $rounds ]; do
+    round=$((round + 1))
+    note "$level: ECO round $((round + 1))"
+    make --no-print-directory $level-eco-again || return 1
+  done
   make --no-print-directory $level-views VARIANT=eco || return 1
   touch build/$level/eco-views.done
   note "$level: sign-off run"
