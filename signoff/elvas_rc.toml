@@ -57,6 +57,12 @@ what = "unread_input"
 names = ["axi_rlast", "axi_rresp[0]", "reg_addr[0]", "reg_addr[1]"]
 reason = "every read is a single beat, so each beat is the last; only RRESP[1] tells an error (SLVERR or DECERR) from OKAY or EXOKAY; the register port takes word addresses, so the byte offset is unused"
 
+# Outputs that the design holds constant
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst[0]", "axi_arburst[1]", "axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]"]
+reason = "every read is one 32-byte beat of an INCR burst (ARLEN 0, ARSIZE 5, ARBURST 1), so these fields are tied at the top"
+
 # Crossings between the register port and the core
 [[crossing]]
 scheme = "synchroniser"
@@ -84,19 +90,6 @@ reason = "core reset, asserted asynchronously and released through u_reset.u_cor
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "register port reset, asserted asynchronously and released through u_reset.u_reg_sync"
-
-# Constant outputs of the front end
-[[crossing]]
-scheme = "static"
-from = ["u_front.axi_arsize", "u_front.axi_arlen", "u_front.axi_arburst"]
-reason = "fixed AXI read attributes (one 32-byte beat, INCR) that the front end ties off, so its timing view has no arc for them"
-
-# Scan outputs of the reg_clk chains
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.reg_rdata", "u_reset.u_reg_sync.rst_sync_n"]
-to = ["scan_out"]
-reason = "last flops of chains 125 and 126 on reg_clk, whose scan outputs the SDC times against clk; they shift only in shift mode, where one test clock drives both domains"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

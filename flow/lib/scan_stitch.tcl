@@ -123,6 +123,14 @@ proc ungated {inst} {
 # With a 40 um penalty on gated flops, a gated wait queue entry still took
 # a bank chain's head; its late clock made the scan input miss hold, and
 # the delay cells that mended it broke setup (-179.7 ps at SS).
+# A synchroniser's first stage (rc_sync's meta, rc_reset_sync's stage)
+# ends no chain: on the second rebuild a top chain ended on
+# u_reg_core.u_req_sync.meta, and sign-off's crossings check failed it,
+# since that stage must feed one flip-flop of its own clock and nothing else
+proc sync_first_stage {inst} {
+  return [regexp {(^|\.)u_[a-z_]*sync\.(meta|stage)(\$|$)} [$inst getName]]
+}
+
 proc nearest_flop {chains domains domain used place} {
   lassign $place px py
   foreach want_ungated {1 0} {
@@ -133,7 +141,7 @@ proc nearest_flop {chains domains domain used place} {
         continue
       }
       foreach inst $members {
-        if {[dict exists $used $inst] || [ungated $inst] != $want_ungated} {
+        if {[dict exists $used $inst] || [ungated $inst] != $want_ungated || [sync_first_stage $inst]} {
           continue
         }
         set box [$inst getBBox]
