@@ -6,7 +6,8 @@ set out_dir $::env(VIEW_DIR)
 # Write the LEF in a session of its own
 if {![info exists ::env(CORNER)]} {
   read_db $::env(ODB)
-  write_abstract_lef -bloat_occupied_layers $out_dir/$partition.lef
+  source [file dirname [info script]]/../lib/abstract_lef.tcl
+  write_die_abstract $out_dir/$partition.lef
   puts "$partition: LEF written from $::env(ODB)"
   exit
 }

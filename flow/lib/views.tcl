@@ -8,7 +8,8 @@ file mkdir $view_dir
 # Write the abstract in a session of its own
 if {![info exists ::env(CORNER)]} {
   read_db $::env(ODB)
-  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  source [file dirname [info script]]/abstract_lef.tcl
+  write_die_abstract $view_dir/$level.lef
   puts "Views: $view_dir/$level.lef from $::env(ODB)"
   exit
 }
