@@ -78,18 +78,21 @@ dict for {inst clock} [port_register_cells] {
     dict set arrivals $inst $arrival
   }
 }
-# Each clock's port registers have a mean of their own, as sign-off counts
-# port skew by clock: a top's reg_clk registers (149 ps) against the clk
-# registers' mean (668 ps) were taken as far off
-set sums [dict create]
+# Sign-off holds each port register within the limit of its clock's mean
+# arrival over all of that clock's registers at each corner, the figure
+# that mean_clock_arrival (from the SDC's helper) gives; the slow corner's
+# is taken here. A mean over the port registers alone put the bank's at
+# 426.1 ps against sign-off's 397 ps, and the top's at 668.1 ps against
+# 622.2 ps, so the step moved registers away from sign-off's mean.
 dict for {inst arrival} $arrivals {
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  dict set roots $inst $root
-  dict lappend sums $root $arrival
+  dict set roots $inst [clock_root [[$inst findITerm CLK] getNet]]
 }
 set means [dict create]
-dict for {root values} $sums {
-  dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+foreach root [lsort -unique [dict values $roots]] {
+  if {$root ne "" && [llength [get_clocks -quiet $root]]} {
+    dict set means $root [mean_clock_arrival $root slow]
+    puts [format "ECO: clock %s, registers' mean arrival %.1f ps at the slow corner" $root [dict get $means $root]]
+  }
 }
 # Only leaves that drive flops alone take a register, so that no branch
 # above them changes. An SRAM's clock net is left alone: its new load, which
@@ -118,6 +121,9 @@ set ::eco_port_clock_moves {}
 set taken [dict create]
 set far_registers [dict create]
 dict for {inst arrival} $arrivals {
+  if {![dict exists $means [dict get $roots $inst]]} {
+    continue
+  }
   set mean [dict get $means [dict get $roots $inst]]
   if {abs($arrival - $mean) < 40.0} {
     continue
