@@ -100,3 +100,14 @@ elvas_rc grt-6,elvas_rc,5_1_grt (clean rebuild),-115.4,-922.7,10.0,0,,,,closure.
 elvas_rc route-3,elvas_rc,5_2_route (stopped in the first pass at the end of the session),,,,,,,,closure.rst
 bank-eco-5,rc_bank,6_final (eco; hold margin 10; port clocks),-179.7,-11640.0,,0,0,,,closure.rst
 front-eco-10,rc_front,6_final (eco; port clocks without SRAM nets),,,-2.6,0,0,,,closure.rst
+bank-route-3,rc_bank,6_final (second rebuild; sign-off timing),-54.8,-441.3,-5.0,0,0,,26418,rebuild-2.rst
+front-route-3,rc_front,6_final (second rebuild; sign-off timing),-22.7,-94.1,5.9,0,0,,16557,rebuild-2.rst
+elvas_rc grt-7,elvas_rc,5_1_grt (second rebuild),-56.1,-108.7,10.0,0,,,,rebuild-2.rst
+elvas_rc route-4,elvas_rc,6_final (second rebuild; sign-off timing),-55.8,-2093.0,-10.5,0,0,,53608,rebuild-2.rst
+front-eco-11,rc_front,6_final (eco round 1),9.9,,-2.2,0,0,,,rebuild-2.rst
+front-eco-12,rc_front,6_final (eco round 1 with SRAM hold margin and port-register buffers),-6.3,-6.3,,0,0,,,rebuild-2.rst
+front-eco-13,rc_front,6_final (eco round 2; one pin 0.2 ps over the slew limit),10.8,0.0,1.6,0,0,2448.7,,rebuild-2.rst
+front-eco-14,rc_front,6_final (eco round 3; SIGNOFF PASS),11.1,0.0,2.9,0,0,2449.3,16618,rebuild-2.rst
+bank-eco-6,rc_bank,6_final (eco round 1; delay cells as wire buffers),-109.8,-1357.0,-14.0,0,0,4699.7,,rebuild-2.rst
+bank-eco-7,rc_bank,6_final (eco round 1 without delay-cell buffers or port moves),-20.9,-162.9,-14.6,0,0,4696.9,,rebuild-2.rst
+elvas_rc eco-1,elvas_rc,6_final (eco round 1),-73.9,-900.8,-17.6,0,,,53978,rebuild-2.rst

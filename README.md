@@ -14,28 +14,29 @@ The design is a top level (`elvas_rc`) with five hardened partitions: four
 banks (`rc_bank`, 12 SRAMs each) and one front end (`rc_front`, 4 SRAMs),
 laid out as an L around the interpolator's notch.
 
-![Placed top level](doc/images/elvas_rc_placed.png)
+![Routed top level](doc/images/elvas_rc_routed.png)
 
-The placed top level (run elvas_rc place-15, the clean rebuild of this
-pass): the four banks and the front end in the upper row with their
-interface edges on the bus spine, `u_bank1` mirrored in the lower-left
-quarter, the hub at the inner corner and the notch at the lower right. The
-fill broadcast's registers form the dense band in the spine just under
-`u_front`. The partitions' own placements are in
+The routed top level (its timing ECO variant, second rebuild,
+`runs/rebuild-2.rst`): the four banks and the front end in the upper row
+with their interface edges on the bus spine, `u_bank1` mirrored in the
+lower-left quarter, the hub at the inner corner and the notch at the lower
+right. The picture shows the top's own cells; the partitions are drawn as
+their outlines. The partitions' own placements are in
 `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`.
 
 ## Status
 
-Not signed off. No level has given SIGNOFF PASS. This pass rebuilt every
-level from a clean checkout with the closure fixes of `runs/closure.rst`
-folded in. Both partitions are routed, each with a timing ECO on its
-routed database, and both have whole sign-off runs on their ECO variants.
-The top was rebuilt through global routing with its fixes, and its
-detailed route was still running when the pass ended, so it has no routed
-database or sign-off run from this pass. The top's figures below are
-those of route-2 (`runs/elvas_rc-route2.rst`). Every miss is a row of
-`signoff/pending`. The figures below come from the commit that carries
-this README, unless a row names another run.
+The front end (`rc_front`) is signed off: its ECO variant gives SIGNOFF
+PASS (`signoff run signoff/rc_front.toml -D variant=eco --record`, second
+rebuild, ECO round 3). The bank (`rc_bank`) and the top (`elvas_rc`) are
+not signed off. Every level was built again in this pass from an empty
+`build/` in a fresh clone (`runs/rebuild-2.rst`): both partitions and the
+top are routed, each with a timing ECO on its routed database, and each
+has a whole sign-off run. Every remaining miss is a row of
+`signoff/pending`. `make signoff` has not run from start to end as one
+command; its recipe now follows the schedule that this pass ran by hand.
+The figures below come from the commit that carries this README, and each
+row names its run.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
 sign-off line as its reason: the bank's head select comes from a register
@@ -56,13 +57,13 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | bank -179.7 ps (330 endpoints, scan inputs into chain heads through hold delay cells; its routed database -22.4 ps); front end passes; scan outputs pass in both; top -107.7 ps and -53.8 ps to `scan_out[96]` (route-2) | partitions' whole runs of this pass on their ECO variants, top route-2 whole run |
-| Hold at FF, signed off | not negative | bank passes at every corner; front end -2.6 ps (3 SRAM write data inputs); top -20.2 ps (route-2, 47 endpoints) | partitions' whole runs of this pass, top route-2 whole run |
-| Functional paths through SRAM pins | at least 30 ps | flat at SS: +15.3 ps into `u_front/u_mtag0` address, -15.0 ps out of `u_bank3/u_data6` read data (estimates) | `make elvas_rc-flat` on route-2 |
-| Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% | `make rc_bank-check`, `make rc_front-check` on the final databases |
-| Clock pin slew at TT | at most 60 ps | bank 65.45 ps (7 pins on leaves that took moved port registers), front end 66.3 ps (4 pins on moved registers; front-eco-9 within the limit), top within the limit (route-2) | partitions' whole runs of this pass, top route-2 whole run |
-| Port skew | at most 50 ps | bank 72.6 ps, front end 40.2 ps (front-eco-9), top 108.8 ps (route-2) | partitions' whole runs of this pass, top route-2 whole run |
-| Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) on route-2; not run on the rebuilt levels | `make elvas_rc-flat` on route-2 |
+| Setup at SS, signed off | not negative | front end +11.1 ps; bank BANK_SETUP; top -73.9 ps (42 endpoints, AXI read data into the fill broadcast's valid flags and the gather's output lanes); scan outputs pass at every level | front-eco-14, BANK_RUN, elvas_rc eco-1 whole runs |
+| Hold, signed off | not negative at SS, TT, FF | front end +2.9 ps; bank BANK_HOLD; top -13.5, -14.9 and -17.6 ps at SS, TT and FF (3, 5 and 7 endpoints, scan paths into `g_bist[3].u_copy`) | front-eco-14, BANK_RUN, elvas_rc eco-1 |
+| Functional paths through SRAM pins | at least 30 ps | flat at SS: +15.3 ps into `u_front/u_mtag0` address, -15.0 ps out of `u_bank3/u_data6` read data (estimates); not run on the second rebuild | `make elvas_rc-flat` on route-2 |
+| Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
+| Clock pin slew at TT | at most 60 ps | front end passes; bank BANK_CLKSLEW; top 78.3 ps on 2 pins (`g_bist[3].u_copy.q[8]`, a register the ECO moved to another leaf) | front-eco-14, BANK_RUN, elvas_rc eco-1 |
+| Port skew | at most 50 ps | front end passes; bank passes; top 63.9 ps at SS, 59.5 at TT, 55.3 at FF (12 of 941 port registers, `g_bist[3].u_copy`; 56.6 ps at SS before its ECO, 108.8 ps on route-2) | front-eco-14, BANK_RUN, elvas_rc eco-1 and route-4 |
+| Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) on route-2; not run on the second rebuild | `make elvas_rc-flat` on route-2 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
