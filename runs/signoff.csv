@@ -45,15 +45,15 @@ rc_front,bench_hit_sectors_per_kcycle,1995
 rc_front,bench_hit_stream_end_ns,13609
 rc_front,bench_hit_stream_start_ns,4549
 rc_front,bench_miss_sectors_per_kcycle,384
-rc_front,cell_area_um2,2445.59
+rc_front,cell_area_um2,2449.31
 rc_front,core_area_um2,8071.49
 rc_front,die_area_um2,8464.56
 rc_front,excepted_endpoints,0
 rc_front,exceptions,8
-rc_front,hold_slack_ns,-0.002601
+rc_front,hold_slack_ns,0.002932
 rc_front,period_ns,1
-rc_front,power_mw,35.86
-rc_front,setup_slack_ns,0.011739
+rc_front,power_mw,35.869
+rc_front,setup_slack_ns,0.011073
 rc_front,synth_cells,14627
 rc_front,timed_endpoints,21234
-rc_front,wire_length_um,146081
+rc_front,wire_length_um,146144

@@ -57,18 +57,18 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | front end +11.1 ps; bank BANK_SETUP; top -73.9 ps (42 endpoints, AXI read data into the fill broadcast's valid flags and the gather's output lanes); scan outputs pass at every level | front-eco-14, BANK_RUN, elvas_rc eco-1 whole runs |
-| Hold, signed off | not negative at SS, TT, FF | front end +2.9 ps; bank BANK_HOLD; top -13.5, -14.9 and -17.6 ps at SS, TT and FF (3, 5 and 7 endpoints, scan paths into `g_bist[3].u_copy`) | front-eco-14, BANK_RUN, elvas_rc eco-1 |
+| Setup at SS, signed off | not negative | front end +11.1 ps; bank -5.4 ps (5 endpoints, `lk_set` inputs into `u_fill_table.tag_hit`); top -73.9 ps (42 endpoints, AXI read data into the fill broadcast's valid flags and the gather's output lanes); scan outputs pass at every level | front-eco-14, bank-eco-8, elvas_rc eco-1 whole runs |
+| Hold, signed off | not negative at SS, TT, FF | front end +2.9 ps; bank passes; top -13.5, -14.9 and -17.6 ps at SS, TT and FF (3, 5 and 7 endpoints, scan paths into `g_bist[3].u_copy`) | front-eco-14, bank-eco-8, elvas_rc eco-1 |
 | Functional paths through SRAM pins | at least 30 ps | flat at SS: +15.3 ps into `u_front/u_mtag0` address, -15.0 ps out of `u_bank3/u_data6` read data (estimates); not run on the second rebuild | `make elvas_rc-flat` on route-2 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
-| Clock pin slew at TT | at most 60 ps | front end passes; bank BANK_CLKSLEW; top 78.3 ps on 2 pins (`g_bist[3].u_copy.q[8]`, a register the ECO moved to another leaf) | front-eco-14, BANK_RUN, elvas_rc eco-1 |
-| Port skew | at most 50 ps | front end passes; bank passes; top 63.9 ps at SS, 59.5 at TT, 55.3 at FF (12 of 941 port registers, `g_bist[3].u_copy`; 56.6 ps at SS before its ECO, 108.8 ps on route-2) | front-eco-14, BANK_RUN, elvas_rc eco-1 and route-4 |
+| Clock pin slew at TT | at most 60 ps | front end passes; bank passes; top 78.3 ps on 2 pins (`g_bist[3].u_copy.q[8]`, a register the ECO moved to another leaf) | front-eco-14, bank-eco-8, elvas_rc eco-1 |
+| Port skew | at most 50 ps | front end passes; bank passes; top 63.9 ps at SS, 59.5 at TT, 55.3 at FF (12 of 941 port registers, `g_bist[3].u_copy`; 56.6 ps at SS before its ECO, 108.8 ps on route-2) | front-eco-14, bank-eco-8, elvas_rc eco-1 and route-4 |
 | Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) on route-2; not run on the second rebuild | `make elvas_rc-flat` on route-2 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%; top 9.28% (VDD) and 6.06% (VSS) at sign-off, 2.1 to 2.6% at the partitions and 3.5% at the hub's cells by the own check, on route-2 (estimates, typical SRAM power) | partitions' whole runs of this pass, top route-2 whole run, `make elvas_rc-grid-drop` |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% and 0.73%, front end 0.73% and 0.74% (VDD, VSS; bank-eco-8, front-eco-14); top 5.76% (VDD) and 5.90% (VSS) by sign-off's solver on eco-1 (9.28% and 6.06% on route-2); the own check read 2.1 to 2.6% on route-2 (estimates, typical SRAM power) | partitions' whole runs, elvas_rc eco-1, `make elvas_rc-grid-drop` on route-2 |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 216 chains | `make check-scan` |
@@ -84,60 +84,45 @@ and the BIST with and without faults.
 
 ## What is open
 
-* The top. Its rebuild in this pass reached global routing with no
-  overflow, setup at SS -115.4 ps (`u_reg_core.outstanding[5]`) and hold
-  met on the global routes' parasitics. Its detailed route was stopped in
-  its first iteration when the pass ended, so the rebuilt top has no routed
-  database, sign-off run, flat timing, grid drop or gate-level checks yet.
-  The figures of route-2's whole sign-off run stand until then: setup at SS
-  -107.7 ps over 349 endpoints, `scan_out[96]` -53.8 ps, hold -20.2 ps at
-  FF, port skew 108.8 ps, 420 slew misses, the 13 constant AXI outputs
-  unconstrained, the drop (below) and the levels check. The fixes for the
-  fill broadcast, the branch balance, the `reg_clk` chain's ports and the
-  constant outputs are in the rebuilt top (`runs/closure.rst`).
-* The bank's ECO variant (`signoff run signoff/rc_bank.toml -D
-  variant=eco --record`): setup at SS -179.7 ps over 330 endpoints, scan
-  inputs into chain heads through five hold delay cells from the flow's
-  25 ps and the ECO's 10 ps hold margins; port skew 72.6 ps (chain heads
-  behind wait queue clock gates); clock-pin slew 65.45 ps at TT on 7 pins
-  of leaves that took port registers moved by the ECO; 12 slew misses.
-  Hold, the scan outputs and the head select pass, and so do DRC, LVS,
-  equivalence, the drop (0.73%) and the outline goal. Its routed database
-  before the ECO read setup -22.4 ps over 142 endpoints.
-* The front end's ECO variant misses hold at FF, -2.6 ps on three write
-  data inputs of its tag SRAM `u_mtag1`, which the ECO's own timing reads
-  as met, and clock-pin slew at TT, 66.3 ps on 4 pins of registers that
-  the ECO moved to leaves up to 80 um away (`runs/closure.rst`). Setup,
-  the scan outputs, port skew, the drop (0.74%), DRC and LVS pass. The ECO
-  before it (front-eco-9) missed only hold, by 1.6 ps.
-* Hand-off: `make handoff-rc_bank` and `make handoff-rc_front` wrote all
-  13 views of each partition's ECO variant with their manifests. The top's
-  views, `doc/bist_map.csv` and `doc/scan_map.csv` wait for a routed top;
-  the BIST map in the repository was traced from a synthesized netlist.
-* The drop. Sign-off reads 9.28% on VDD and 6.06% on VSS at the partitions'
-  nodes, against the top's 2.0% share. Its solver draws each partition's
-  current at the middle of each M6 supply pin (`runs/grid_drop.rst`), so
-  most of that figure is drop along the partition's own pins, which the
-  partition's own run covers. The project's own check with the current
-  drawn along the pins (`make elvas_rc-grid-drop`) still fails: 2.1 to 2.6%
-  on VDD at the partitions and 3.5% at the hub's cells with the default
-  activity. The top's worst cell at sign-off reads 3.9% on VDD. The grid
-  misses its share.
-* Flat timing on route-2 (`make elvas_rc-flat`, `runs/flat_timing.rst`)
-  failed at every corner: setup -158.5 ps at SS, hold -122.6, -82.1 and
-  -69.6 ps at SS, TT and FF, boundary clock offsets of -59.6 to -84.1 ps
-  (banks) and -40.0 ps (front end) against 30 ps, and SRAM-pin slack of
-  +15.3 ps in and -15.0 ps out at SS against 30 ps (estimates). It has not
-  run on the rebuilt levels yet.
-* `make signoff` from a clean checkout: the run of this pass built the
-  partitions side by side in about 2 h 30 min, and its recipe changed
-  while it ran (`runs/closure.rst`). It has not yet run from start to end
-  in one go, and its wall time is over the five hours aimed at.
-* The top's size: about 55,300 placed cells besides fillers and taps
-  (route-2) against the locked 30,000 (the statement of work plans about
-  12,000), most of them the gather's response buffers and the hold and
-  delay buffers (runs record Cell counts at first synthesis). Its
-  synthesized netlist passes the size check (36,970 cells).
+* The bank is 5.4 ps short of SIGNOFF PASS. Its second ECO round
+  (bank-eco-8, `signoff run signoff/rc_bank.toml -D variant=eco
+  --record`) misses only setup at SS, -5.4 ps on 5 endpoints from the
+  `lk_set` inputs into `u_fill_table.tag_hit` against the 650 ps input
+  budget. Hold, slew, port skew, clock-pin slew, the scan outputs, DRC,
+  LVS, equivalence, the gate-level bench and the drop pass. A third ECO
+  round was started from it when this README was written
+  (`runs/rebuild-2.rst`).
+* The top (`elvas_rc eco-1`): setup -73.9 ps at SS on 42 endpoints, hold
+  -13.5 to -17.6 ps on up to 7 scan endpoints into `g_bist[3].u_copy`,
+  port skew 63.9 ps at SS and clock-pin slew 78.3 ps on registers that
+  its ECO moved against the wrong mean (fixed in the step since), the drop
+  (below), one scan chain ending on a synchroniser's first stage, and the
+  bank's abstract differing from the one the layout was made with. The
+  last two have fixes that take effect only when the top is placed and
+  floorplanned again. The `levels` check needs both partitions signed off
+  on the GDS that the top merges.
+* The drop. Sign-off's solver reads 5.76% on VDD and 5.90% on VSS on the
+  ECO variant of the second rebuild against the top's 2.0% share (9.28%
+  and 6.06% on route-2). It draws each partition's current at the middle
+  of each M6 supply pin (`runs/grid_drop.rst`). The project's own check
+  (`make elvas_rc-grid-drop`) last read 2.1 to 2.6% on route-2 and was not
+  run on the second rebuild. The grid misses its share (estimates,
+  typical SRAM power).
+* Flat timing, the gate-level checks on the final netlists, the scan and
+  BIST maps traced from them, and the top's hand-off views were not run on
+  the second rebuild; the figures above from route-2 stand until then.
+* `make signoff` from a clean checkout: this pass ran its stages by hand
+  from a fresh clone, with the ECO script changed between rounds
+  (`runs/rebuild-2.rst`). The partitions were routed in 59 and 34 minutes
+  and the top in 1 h 44 min from its views; `flow/signoff.sh` now runs
+  that schedule and the ECO rounds. It has not run from start to end as
+  one command.
+* Size: the top has 53,978 placed cells besides fill and taps (eco-1),
+  the bank 26,418 (routed, before its ECO) and the front end 16,618 (its
+  final variant), about 176,000 in the whole design with four banks,
+  against the statement's 112,000 and the locked top size of 30,000. Most
+  of the top's cells are the gather's response buffers and hold and delay
+  buffers (runs record Cell counts at first synthesis).
 * The spine is 71 um, from a widest cut of 1,806 nets, where the plan
   estimated 1,000 nets and 40 um (Elvas-RC design plan, section Top
   floorplan).
@@ -163,11 +148,11 @@ Other targets:
 | `make checks` | The gate-level checks: scan shift through every chain, four-state reset check, at-speed BIST on the netlists (`make check-scan-fault`, `check-reset-fault`, `check-bist-fault` show each failing on a planted fault) |
 | `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` shows it failing) |
 | `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` shows it failing) |
-| `make elvas_rc-eco`, `make rc_front-eco` | Timing ECO on a routed level (repair on the final report's extraction, incremental routing, final report and GDS of the `eco` variant) |
+| `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant |
 | `make handoff` | Hand-off views of every level from its final database under `build/handoff/LEVEL/` with a manifest (`make handoff-fault` shows it failing) |
 | `make bist-map` | `doc/bist_map.csv`, the BIST map by SRAM instance, traced from the final netlists (`make bist-map-fault` shows it failing) |
 | `make model` | The Murphi models of the bank's ordering rules (needs Debian's `rumur`; outside CI) |
-| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10), the timing ECOs of the front end and the top, the whole `signoff` of each level, flat timing and the gate-level checks |
+| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10, `flow/signoff.sh`), each level's timing ECO rounds, the whole `signoff` of each level, flat timing and the gate-level checks |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only SIGNOFF PASS is signed off), OpenROAD with
