@@ -197,12 +197,23 @@ Setup at SS                     -5.4 ps (5 endpoints)           +11.1 ps        
 Hold                            passes                          +2.9 ps                         -17.6 ps at FF (7 endpoints)
 Port skew                       passes                          passes                          63.9 ps at SS
 Clock-pin slew at TT            passes                          passes                          78.3 ps (2 pins)
-Slew and capacitance            pass                            pass                            see ``signoff/pending``
-Drop (VDD, VSS)                 0.72%, 0.73%                    0.73%, 0.74%                    5.76%, 5.90% (solver's logs)
+Slew and capacitance            pass                            pass                            71 pins over at SS
+Drop (VDD, VSS)                 0.72%, 0.73%                    0.73%, 0.74%                    5.76%, 5.90%
+DRC, LVS                        pass                            pass                            pass
 ==============================  ==============================  ==============================  ==============================
 
-The top's whole run was still in its DRC when this record was written;
-its DRC, electrical, drop and ``levels`` verdicts are not recorded here.
+The top's whole run (76 minutes at 8 threads, most of it DRC) ended::
+
+  SIGNOFF FAIL elvas_rc (not signed off): 18 passed; failed: structure, crossings, macros, slack, clocks, constrained, goals; open: ir, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+DRC, LVS, routing, equivalence, the bench, coverage, mutants and the
+gate-level simulation pass. ``constrained`` fails only because its
+pending row (the 13 constant AXI outputs) is now met. Slew: 71 pins over
+0.32 ns at SS, worst 0.809 ns at ``wire30125/A`` (467 pins and 0.5516 ns
+before the ECO, whose 293 upsized buffers load their own drivers). The
+``die_area_um2`` goal fails by the limit's own rounding: the outline frozen
+at RTL freeze is 664.308 x 384.48 um, 255,413.14 um2, and the locked goal
+is 255,413 um2.
 Not run on the second rebuild: flat timing (``make elvas_rc-flat``), the
 gate-level checks on the final netlists (``make checks``), the scan and
 BIST maps, the top's own grid drop check, and the top's hand-off views.

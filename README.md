@@ -99,8 +99,14 @@ and the BIST with and without faults.
   (below), one scan chain ending on a synchroniser's first stage, and the
   bank's abstract differing from the one the layout was made with. The
   last two have fixes that take effect only when the top is placed and
-  floorplanned again. The `levels` check needs both partitions signed off
-  on the GDS that the top merges.
+  floorplanned again. Its slew misses 71 pins at SS (worst 0.809 ns).
+  Its DRC, LVS, equivalence, bench and gate-level simulation pass. The
+  `levels` check needs both partitions signed off on the GDS that the top
+  merges.
+* A locked limit misstates the requirement: the top's `die_area_um2` goal
+  is 255,413 um2, while the outline frozen at RTL freeze is 664.308 x
+  384.48 um, 255,413.14 um2, so the frozen outline fails it by 0.14 um2.
+  It is a row of `signoff/pending`; the outline is not changed.
 * The drop. Sign-off's solver reads 5.76% on VDD and 5.90% on VSS on the
   ECO variant of the second rebuild against the top's 2.0% share (9.28%
   and 6.06% on route-2). It draws each partition's current at the middle
