@@ -218,3 +218,33 @@ Not run on the second rebuild: flat timing (``make elvas_rc-flat``), the
 gate-level checks on the final netlists (``make checks``), the scan and
 BIST maps, the top's own grid drop check, and the top's hand-off views.
 ``runs/signoff.csv`` carries the front end's figures from its passing run.
+
+Flat timing
+-----------
+
+``make elvas_rc-flat`` ran on the sign-off runs' netlists and parasitics
+of the top's first ECO round (eco-1), the bank's second ECO round
+(bank-eco-8, copied aside as its third round began) and the front end's
+passing variant: 177,101 cells, about three minutes a corner. It failed
+at every corner:
+
+==========================  ==================  ==================  ==================
+Item                        SS                  TT                  FF
+==========================  ==================  ==================  ==================
+Setup                       -73.9 ps            +80.4 ps            +130.6 ps
+Hold                        -78.3 ps            -65.3 ps            -60.7 ps
+SRAM pins in (at least 30)  +19.9 ps            +221.1 ps           +316.6 ps
+SRAM pins out               +33.3 ps            +149.8 ps           +170.2 ps
+Boundary offset, banks      -29.8 to -47.9 ps   -24.6 to -38.2 ps   -21.4 to -32.7 ps
+Boundary offset, front end  -3.9 ps             -7.1 ps             -9.5 ps
+==========================  ==================  ==================  ==================
+
+The offsets (within 30 ps at SS) fell from -59.6 to -84.1 ps (banks) and
+-40.0 ps (front end) on route-2; ``u_bank0`` now meets it, the others miss
+by 8.6 to 17.9 ps. The worst hold at FF is ``u_bank0``'s
+``u_wait_queue.rsp_data[261]`` (clock at 346.0 ps inside the partition)
+into the gather's ``g_slot[3].slot_q[261]`` (442.2 ps at the top): the
+gather's registers hang on a branch about 60 ps after the top's mean,
+which the top's own run, on the partitions' timing views, does not show.
+The worst SRAM pin is ``u_front/u_mtag0.u_ram/addr_in[0]`` (+19.9 ps at
+SS; estimates, typical-only SRAM views).

@@ -59,11 +59,11 @@ typical view.
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
 | Setup at SS, signed off | not negative | front end +11.1 ps; bank -5.4 ps (5 endpoints, `lk_set` inputs into `u_fill_table.tag_hit`); top -73.9 ps (42 endpoints, AXI read data into the fill broadcast's valid flags and the gather's output lanes); scan outputs pass at every level | front-eco-14, bank-eco-8, elvas_rc eco-1 whole runs |
 | Hold, signed off | not negative at SS, TT, FF | front end +2.9 ps; bank passes; top -13.5, -14.9 and -17.6 ps at SS, TT and FF (3, 5 and 7 endpoints, scan paths into `g_bist[3].u_copy`) | front-eco-14, bank-eco-8, elvas_rc eco-1 |
-| Functional paths through SRAM pins | at least 30 ps | flat at SS: +15.3 ps into `u_front/u_mtag0` address, -15.0 ps out of `u_bank3/u_data6` read data (estimates); not run on the second rebuild | `make elvas_rc-flat` on route-2 |
+| Functional paths through SRAM pins | at least 30 ps | flat at SS: +19.9 ps into `u_front/u_mtag0` address, +33.3 ps out of SRAM read data (estimates) | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
 | Clock pin slew at TT | at most 60 ps | front end passes; bank passes; top 78.3 ps on 2 pins (`g_bist[3].u_copy.q[8]`, a register the ECO moved to another leaf) | front-eco-14, bank-eco-8, elvas_rc eco-1 |
 | Port skew | at most 50 ps | front end passes; bank passes; top 63.9 ps at SS, 59.5 at TT, 55.3 at FF (12 of 941 port registers, `g_bist[3].u_copy`; 56.6 ps at SS before its ECO, 108.8 ps on route-2) | front-eco-14, bank-eco-8, elvas_rc eco-1 and route-4 |
-| Boundary clock offset at SS, flat | within 30 ps | -59.6 to -84.1 ps (banks), -40.0 ps (front end) on route-2; not run on the second rebuild | `make elvas_rc-flat` on route-2 |
+| Boundary clock offset at SS, flat | within 30 ps | banks -29.8 to -47.9 ps, front end -3.9 ps (route-2: -59.6 to -84.1 and -40.0 ps); flat hold -78.3, -65.3 and -60.7 ps at SS, TT and FF | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
@@ -114,9 +114,15 @@ and the BIST with and without faults.
   (`make elvas_rc-grid-drop`) last read 2.1 to 2.6% on route-2 and was not
   run on the second rebuild. The grid misses its share (estimates,
   typical SRAM power).
-* Flat timing, the gate-level checks on the final netlists, the scan and
-  BIST maps traced from them, and the top's hand-off views were not run on
-  the second rebuild; the figures above from route-2 stand until then.
+* Flat timing (`make elvas_rc-flat` on eco-1, bank-eco-8 and
+  front-eco-14) fails at every corner: setup -73.9 ps at SS, hold -78.3,
+  -65.3 and -60.7 ps at SS, TT and FF (the gather's registers about 60 ps
+  after the top's mean, facing the banks' response registers), three banks'
+  boundary offsets 8.6 to 17.9 ps over 30 ps, and +19.9 ps into
+  `u_front/u_mtag0`'s address against 30 ps (`runs/rebuild-2.rst`).
+* The gate-level checks on the final netlists, the scan and BIST maps
+  traced from them, and the top's hand-off views were not run on the
+  second rebuild.
 * `make signoff` from a clean checkout: this pass ran its stages by hand
   from a fresh clone, with the ECO script changed between rounds
   (`runs/rebuild-2.rst`). The partitions were routed in 59 and 34 minutes
