@@ -248,3 +248,25 @@ gather's registers hang on a branch about 60 ps after the top's mean,
 which the top's own run, on the partitions' timing views, does not show.
 The worst SRAM pin is ``u_front/u_mtag0.u_ram/addr_in[0]`` (+19.9 ps at
 SS; estimates, typical-only SRAM views).
+
+Gate-level checks and maps
+--------------------------
+
+``make check-scan-map``, ``make bist-map`` and ``make checks
+CHECK_TOP_VARIANT=eco`` ran on the netlists of the top's first ECO round,
+the bank's second (copied aside as its third began) and the front end's
+passing variant. The scan map was traced anew (214 rows differ from the
+first rebuild's, since the chain ends moved) and the BIST map found all 52
+SRAMs::
+
+  scan: rc_bank 28 of 28 chains shift, 208 to 239 flops, 18 s
+  scan: rc_front 12 of 12 chains shift, 243 to 256 flops, 11 s
+  scan: elvas_rc 176 of 176 chains shift, 2 to 275 flops, 179 s
+  RESET rtl PASS
+  RESET netlist PASS
+  BIST PASS
+  BIST MAP PASS: 52 SRAMs
+
+The first ``make checks`` stopped at ``SCAN MAP FAIL``, since the
+committed map was the first rebuild's; it passed once the map was traced
+again.

@@ -65,22 +65,22 @@ typical view.
 | Port skew | at most 50 ps | front end passes; bank passes; top 63.9 ps at SS, 59.5 at TT, 55.3 at FF (12 of 941 port registers, `g_bist[3].u_copy`; 56.6 ps at SS before its ECO, 108.8 ps on route-2) | front-eco-14, bank-eco-8, elvas_rc eco-1 and route-4 |
 | Boundary clock offset at SS, flat | within 30 ps | banks -29.8 to -47.9 ps, front end -3.9 ps (route-2: -59.6 to -84.1 and -40.0 ps); flat hold -78.3, -65.3 and -60.7 ps at SS, TT and FF | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
-| Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 237, front end 254, top 273 | `make check-scan`, `doc/scan_map.csv` |
+| Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 208 to 239, front end 243 to 256, top 2 to 275 | `make check-scan-map`, `doc/scan_map.csv` (second rebuild) |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% and 0.73%, front end 0.73% and 0.74% (VDD, VSS; bank-eco-8, front-eco-14); top 5.76% (VDD) and 5.90% (VSS) by sign-off's solver on eco-1 (9.28% and 6.06% on route-2); the own check read 2.1 to 2.6% on route-2 (estimates, typical SRAM power) | partitions' whole runs, elvas_rc eco-1, `make elvas_rc-grid-drop` on route-2 |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
-| Scan shift through every chain, final netlists | passes | passes on all 216 chains | `make check-scan` |
+| Scan shift through every chain, final netlists | passes | passes on all 216 chains (top eco-1, bank-eco-8, front-eco-14 netlists) | `make checks` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL and the netlists | `make check-reset`, `make check-reset-netlist` |
 
 Bench figures come from `signoff run signoff/elvas_rc.toml --only
 lock,design,bench`. Latency, throughput and BIST counts rest on the SRAM
 models' one-cycle reads, not on SRAM timing. The gate-level checks are
-described in `runs/checks.rst`; they ran again on every level's final
-netlist (the top's from route-2) and passed: the scan map traced anew
-(`doc/scan_map.csv`), the shift through all 216 chains, the reset check
-and the BIST with and without faults.
+described in `runs/checks.rst`; they ran again on the second rebuild's
+netlists (top eco-1, bank-eco-8, front-eco-14) and passed: the scan map
+traced anew (`doc/scan_map.csv`), the shift through all 216 chains, the
+reset check and the BIST with and without faults.
 
 ## What is open
 
@@ -120,9 +120,12 @@ and the BIST with and without faults.
   after the top's mean, facing the banks' response registers), three banks'
   boundary offsets 8.6 to 17.9 ps over 30 ps, and +19.9 ps into
   `u_front/u_mtag0`'s address against 30 ps (`runs/rebuild-2.rst`).
-* The gate-level checks on the final netlists, the scan and BIST maps
-  traced from them, and the top's hand-off views were not run on the
-  second rebuild.
+* The gate-level checks passed on the netlists of eco-1, bank-eco-8 and
+  front-eco-14 (`make checks`: shift through all 216 chains, the reset
+  check, the BIST with and without faults), and `doc/scan_map.csv` and
+  `doc/bist_map.csv` were traced from them. The bank's third ECO round
+  changes its netlist only by buffers; the checks have not run on it. The
+  top's hand-off views were not written on the second rebuild.
 * `make signoff` from a clean checkout: this pass ran its stages by hand
   from a fresh clone, with the ECO script changed between rounds
   (`runs/rebuild-2.rst`). The partitions were routed in 59 and 34 minutes
