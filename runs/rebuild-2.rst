@@ -125,10 +125,16 @@ Round (commit of the step)  Sign-off of the ECO variant                         
                             0.46 ns (one BUFx24 net); port skew, clock-pin slew, DRC,
                             LVS, drop pass; the routing check's openroad was killed
                             (exit -9) for memory beside the top's ECO
-2 (2bdb909)                 setup -5.4 ps at SS, 5 endpoints (``lk_set[4]`` to           A third round (``make rc_bank-eco-again``, 397d573),
-                            ``u_fill_table.tag_hit[11]``, against the 650 ps input       started when this record was written
+2 (2bdb909)                 setup -5.4 ps at SS, 5 endpoints (``lk_set[4]`` to           A third round (``make rc_bank-eco-again``, 397d573)
+                            ``u_fill_table.tag_hit[11]``, against the 650 ps input
                             budget); hold, slew, capacitance, port skew and clock-pin
                             slew pass
+3 (397d573)                 setup -7.8 ps at SS, 3 endpoints (``lk_set[4]`` to           None yet; ``make signoff`` stops at the second round
+                            ``u_fill_table.pending_ways[3]``); 15 slew misses up to      (``ECO_AGAIN_rc_bank = 1``)
+                            0.4252 ns on the wait queue's clock gate SE pins: the
+                            round's detailed route stopped on DRT-1231 at the same
+                            scan-enable pin as the first round, and the retry routed
+                            that net (``net6610``) again
 ==========================  ===========================================================  ===================================================
 
 The second round's ECO put a delay cell on 60 endpoints (SRAM inputs
@@ -192,7 +198,7 @@ Summary
 ==============================  ==============================  ==============================  ==============================
 Sign-off item                   ``rc_bank`` (bank-eco-8)        ``rc_front`` (front-eco-14)     ``elvas_rc`` (eco-1)
 ==============================  ==============================  ==============================  ==============================
-Verdict                         FAIL                            **SIGNOFF PASS**                FAIL
+Verdict                         FAIL (round 3: -7.8 ps, slew)   **SIGNOFF PASS**                FAIL
 Setup at SS                     -5.4 ps (5 endpoints)           +11.1 ps                        -73.9 ps (42 endpoints)
 Hold                            passes                          +2.9 ps                         -17.6 ps at FF (7 endpoints)
 Port skew                       passes                          passes                          63.9 ps at SS

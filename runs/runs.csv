@@ -111,3 +111,5 @@ front-eco-14,rc_front,6_final (eco round 3; SIGNOFF PASS),11.1,0.0,2.9,0,0,2449.
 bank-eco-6,rc_bank,6_final (eco round 1; delay cells as wire buffers),-109.8,-1357.0,-14.0,0,0,4699.7,,rebuild-2.rst
 bank-eco-7,rc_bank,6_final (eco round 1 without delay-cell buffers or port moves),-20.9,-162.9,-14.6,0,0,4696.9,,rebuild-2.rst
 elvas_rc eco-1,elvas_rc,6_final (eco round 1),-73.9,-900.8,-17.6,0,,,53978,rebuild-2.rst
+bank-eco-8,rc_bank,6_final (eco round 2),-5.4,-14.5,6.1,0,0,4703.9,,rebuild-2.rst
+bank-eco-9,rc_bank,6_final (eco round 3; scan enable routed again),-7.8,-17.2,,0,0,,,rebuild-2.rst

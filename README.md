@@ -90,8 +90,10 @@ reset check and the BIST with and without faults.
   `lk_set` inputs into `u_fill_table.tag_hit` against the 650 ps input
   budget. Hold, slew, port skew, clock-pin slew, the scan outputs, DRC,
   LVS, equivalence, the gate-level bench and the drop pass. A third ECO
-  round was started from it when this README was written
-  (`runs/rebuild-2.rst`).
+  round (bank-eco-9) read -7.8 ps on 3 endpoints and 15 slew misses on
+  the scan-enable net, which its detailed route's retry routed again; it
+  is the bank's database in the build folder of this pass, and `make
+  signoff` stops at the second round (`runs/rebuild-2.rst`).
 * The top (`elvas_rc eco-1`): setup -73.9 ps at SS on 42 endpoints, hold
   -13.5 to -17.6 ps on up to 7 scan endpoints into `g_bist[3].u_copy`,
   port skew 63.9 ps at SS and clock-pin slew 78.3 ps on registers that
