@@ -223,7 +223,7 @@ is 255,413 um2.
 Not run on the second rebuild: flat timing (``make elvas_rc-flat``), the
 gate-level checks on the final netlists (``make checks``), the scan and
 BIST maps, the top's own grid drop check, and the top's hand-off views.
-``runs/signoff.csv`` carries the front end's figures from its passing run.
+``runs/signoff.csv`` carries the figures of the front end's passing run (front-eco-14), the bank's second ECO round (bank-eco-8) and the top's first (eco-1).
 
 Flat timing
 -----------
