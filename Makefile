@@ -99,6 +99,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 # timing-only sign-off run of the routed database gives each corner's
 # parasitics, then the ECO, the final report and the GDS of the ECO variant
 ECO_SIGNOFF_CORES ?= 4
+TOP_ECO_SIGNOFF_CORES ?= 8
 define eco_rules
 .PHONY: $(1)-eco
 $(1)-eco:
@@ -174,7 +175,7 @@ include flow/elvas_rc/grid_drop.mk
 .PHONY: elvas_rc-eco
 elvas_rc-eco:
 	mkdir -p $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco
-	-signoff run signoff/elvas_rc.toml --only timing -D top_variant=base -j $(ECO_SIGNOFF_CORES) \
+	-signoff run signoff/elvas_rc.toml --only timing -D top_variant=base -j $(TOP_ECO_SIGNOFF_CORES) \
 	  --out build/elvas_rc/signoff-base-timing > build/elvas_rc/signoff-base-timing.log 2>&1
 	tail -n 3 build/elvas_rc/signoff-base-timing.log
 	test -s build/elvas_rc/signoff-base-timing/parasitics/SS.spef && test -s build/elvas_rc/signoff-base-timing/parasitics/FF.spef
@@ -197,13 +198,14 @@ include flow/handoff.mk
 # tree on their routed views. A level that does not pass does not stop the
 # others, and the target fails at the end.
 PARTITION_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 12
 # ECO rounds after the first, on sign-off's extraction of the previous
 # round's routes (runs/rebuild-2.rst): the front end met every limit after
 # its third round
 ECO_AGAIN_rc_bank ?= 1
 ECO_AGAIN_rc_front ?= 2
 signoff:
-	PARTITION_SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) ECO_AGAIN_rc_bank=$(ECO_AGAIN_rc_bank) \
+	PARTITION_SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) TOP_SIGNOFF_CORES=$(TOP_SIGNOFF_CORES) ECO_AGAIN_rc_bank=$(ECO_AGAIN_rc_bank) \
 	  ECO_AGAIN_rc_front=$(ECO_AGAIN_rc_front) sh flow/signoff.sh
 
 model:

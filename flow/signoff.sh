@@ -21,8 +21,17 @@
 # marker it cannot get, and the script fails at the end.
 set -u
 cores=${PARTITION_SIGNOFF_CORES:-4}
+top_cores=${TOP_SIGNOFF_CORES:-12}
 mkdir -p build/rc_bank build/rc_front build/elvas_rc
 rm -f build/*/*.done
+
+# The stages that need most memory take one lock, so that no two of them run
+# at once: the top's detailed route (31 GB at its peak in the second
+# rebuild), the top's ECO (35 GB) and a bank ECO round (15 GB) on a 47 GB
+# machine. The front end's ECO (9 GB) fits beside any of them.
+heavy() {
+  flock build/heavy.lock "$@"
+}
 
 note() {
   echo "$(date -u +%Y-%m-%dT%H:%M:%SZ) $*"
@@ -36,14 +45,16 @@ partition() {
   make --no-print-directory $level-views VARIANT=base || return 1
   touch build/$level/routed-views.done
   note "$level: timing ECO"
-  make --no-print-directory $level-eco || return 1
+  lock=""
+  [ $level = rc_bank ] && lock=heavy
+  $lock make --no-print-directory $level-eco || return 1
   # Further rounds on sign-off's extraction of the previous round's routes
   rounds=$(eval echo \${ECO_AGAIN_$level:-0})
   round=0
   while [ $round -lt $rounds ]; do
     round=$((round + 1))
     note "$level: ECO round $((round + 1))"
-    make --no-print-directory $level-eco-again || return 1
+    $lock make --no-print-directory $level-eco-again || return 1
   done
   make --no-print-directory $level-views VARIANT=eco || return 1
   touch build/$level/eco-views.done
@@ -75,12 +86,14 @@ top() {
   wait_for routed-views || return 1
   note "top: every stage to the routed database on the partitions' routed views"
   make --no-print-directory elvas_rc-views || return 1
-  make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-route || return 1
+  make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-grt || return 1
+  note "top: detailed route"
+  heavy make --no-print-directory elvas_rc-route || return 1
   make --no-print-directory elvas_rc-finish BANK_VARIANT=base FRONT_VARIANT=base || return 1
   wait_for eco-views || return 1
   note "top: timing ECO on the partitions' ECO views"
   make --no-print-directory elvas_rc-views || return 1
-  make --no-print-directory elvas_rc-eco || return 1
+  heavy make --no-print-directory elvas_rc-eco || return 1
 }
 
 rm -f build/rc_bank/chain.end build/rc_front/chain.end
@@ -102,7 +115,9 @@ if [ $top_code -ne 0 ]; then
 fi
 
 # The top's sign-off, flat timing and gate-level checks
-signoff run signoff/elvas_rc.toml -D top_variant=eco --record --out build/elvas_rc/signoff-full || status=1
+note "top: sign-off run"
+signoff run signoff/elvas_rc.toml -D top_variant=eco -j $top_cores --record --out build/elvas_rc/signoff-full || status=1
+note "top: flat timing and gate-level checks"
 make --no-print-directory elvas_rc-flat || status=1
 make --no-print-directory checks CHECK_TOP_VARIANT=eco || status=1
 make --no-print-directory rc_bank-check rc_front-check elvas_rc-check || status=1
