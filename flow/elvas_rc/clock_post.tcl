@@ -153,6 +153,143 @@ proc register_leaves {} {
   return $leaves
 }
 
+# Take delay out of late gated branches
+# The tree builder balances each clock gate as a sink, with delay buffers in
+# front of its clock pin, before the long wires inside its branch are
+# buffered above. The gather's slot registers and the far response stage
+# then came 50 to 80 ps after the other registers (probe of the second
+# rebuild's placed top), and flat timing read hold at -60.7 ps at FF from
+# the banks' response registers into those slots. A chain of the tree
+# builder's delay buffers whose registers arrive later than the target of
+# the trim below (nine tenths of them, since the spread inside a gated
+# branch stays and the trim then delays its early leaves) loses as many of
+# its buffers, from its end, as that lateness takes.
+set gate_tolerance 10.0
+set gate_quantile 0.9
+
+# Return the registers' clock pins behind a net, through buffers and clock
+# gates
+proc registers_behind {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set out ""
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[regexp {^BUF} $master]} {
+        set out [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set out [[$inst findITerm GCLK] getNet]
+      }
+      if {$out ne "" && $out ne "NULL"} {
+        lappend nets $out
+      }
+    }
+  }
+  return $found
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || [string match rc_* $master]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+set arrivals [lsort -real $arrivals]
+set gate_target [lindex $arrivals [expr {int(0.75 * ([llength $arrivals] - 1))}]]
+set chain_ends {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set end 1
+  foreach iterm [$out getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match delaybuf_* [[$iterm getInst] getName]]} {
+      set end 0
+    }
+  }
+  if {$end} {
+    lappend chain_ends $inst
+  }
+}
+set gate_removed 0
+set gate_count 0
+foreach last $chain_ends {
+  set end_net [[$last findITerm Y] getNet]
+  set behind {}
+  foreach name [registers_behind $end_net] {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend behind $arrival
+    }
+  }
+  set count [llength $behind]
+  if {!$count} {
+    continue
+  }
+  set behind [lsort -real $behind]
+  set late [expr {[lindex $behind [expr {int($gate_quantile * ($count - 1))}]] - $gate_target}]
+  if {$late <= $gate_tolerance} {
+    continue
+  }
+  # The chain, from its end, while each buffer feeds only the next
+  set buffers [list $last]
+  while 1 {
+    set net [[[lindex $buffers end] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {[llength [$net getITerms]] != 2 || $driver eq "NULL" || $driver eq ""
+        || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend buffers [$driver getInst]
+  }
+  set chain_start [get_property [get_pins [[lindex $buffers end] getName]/A] arrival_max_rise]
+  set chain_end [get_property [get_pins [$last getName]/Y] arrival_max_rise]
+  set each [expr {max(1.0, ($chain_end - $chain_start) / [llength $buffers])}]
+  set remove [expr {min([llength $buffers], int(round($late / $each)))}]
+  if {$remove < 1} {
+    continue
+  }
+  # Move the chain's loads ahead of the buffers taken out
+  set last_name [$last getName]
+  set source [[[lindex $buffers [expr {$remove - 1}]] findITerm A] getNet]
+  foreach iterm [$end_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  foreach buffer [lrange $buffers 0 [expr {$remove - 1}]] {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  incr gate_removed $remove
+  incr gate_count
+  puts [format "Clock post: %s, %d registers %.1f ps after the target, %d of %d delay buffers taken out" \
+    $last_name $count $late $remove [llength $buffers]]
+}
+puts [format "Clock post: %d delay buffers taken out of %d chains (target %.1f ps)" \
+  $gate_removed $gate_count $gate_target]
+
 # Trim the register tree's early leaves
 # The tree builder balances the gated branches only coarsely, and leaves
 # near the root (the far response stages, the gather's skid registers)
