@@ -170,3 +170,48 @@ bank). Its port registers arrive about 290 ps after its pin at SS (570.7 ps in u
 partitions sit 60 to 84 ps early. The branches must be balanced to the
 port registers' insertion instead.
 
+
+Crossing nets stitched (third closure session)
+----------------------------------------------
+
+Reading the worst flat hold path of the second rebuild (-60.7 ps at FF,
+``u_bank0/u_wait_queue.rsp_data[261]`` into
+``u_gather.g_bank[0].u_buffer.g_slot[3].slot_q[261]``) beside the same
+endpoint in the top's own sign-off timing (FF, the bank's fast view) showed
+the cause in the check, not in the layout. The top's timing loads the
+bank's pin with 25.4 fF and 33.0 ps of wire to the register; flat timing
+loaded the bank's output buffer with 1.05 fF and no wire::
+
+  top sign-off   2   25.41   67.90  296.00  431.47 v u_bank0/rsp_data[261] (rc_bank)
+                      121.01   33.02  464.49 v u_gather...g_slot[3].slot_q[261]$_DFF_P_/D
+  flat (before)  2    1.05    5.59   11.07  394.69 v u_bank0/output581/Y (BUFx2_ASAP7_75t_L)
+                        5.59    0.00  394.69 v u_gather...g_slot[3].slot_q[261]$_DFF_P_/D
+
+Flat, the timer keys a crossing net's parasitics on the top's net, whose
+RC network ends at the partition's pin and has no node for the driver
+inside the partition, so every crossing net was only partially annotated
+(4,214 drivers, which the report listed but did not fail on). The flat
+recipe now stitches each partition's port net into the top's crossing net
+(``flow/elvas_rc/stitch_spef.py``) and reads that copy of the top's SPEF,
+and a partially annotated driver now fails the check.
+
+On the second rebuild's inputs (top eco-1, bank-eco-8, front-eco-14) at
+FF, run by hand with ``flow/elvas_rc/flat_timing.tcl``:
+
+==========================================  ===================  ===================
+Figure at FF                                Before (unstitched)  Stitched
+==========================================  ===================  ===================
+Partially annotated drivers                 4,214                0
+Worst hold slack                            -60.7 ps (gather)    -17.6 ps (the top's
+                                                                 own scan path into
+                                                                 ``g_bist[3].u_copy``)
+Worst setup slack                           130.6 ps             130.6 ps
+Boundary offsets, banks                     -21.4 to -32.7 ps    -11.7 to -22.9 ps
+Boundary offset, front end                  -9.5 ps              +2.4 ps
+==========================================  ===================  ===================
+
+The stitched figure equals the top's own sign-off hold at FF (-17.6 ps on
+the same path). The check with the unstitched SPEF now ends in
+``FAIL 4214 drivers partially annotated``, and ``make elvas_rc-stitch-fault``
+shows the stitcher failing on a partition that meets no net of the top.
+SS and TT were not run again on these inputs.

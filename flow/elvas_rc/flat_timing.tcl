@@ -163,6 +163,11 @@ puts "Flat timing: $unannotated unannotated drivers ([llength $listed] other tha
 foreach name [lrange $listed 0 19] {
   puts "  unannotated $name"
 }
+# A partially annotated driver sees its pins' loads without the wire across
+# the boundary, so its paths cannot be judged
+if {$partial > 0} {
+  fail "$partial drivers partially annotated: the partitions' port wires are not stitched into the top's nets"
+}
 
 # Check setup and hold over every path
 set setup [worst_slack -max]

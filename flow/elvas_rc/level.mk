@@ -124,7 +124,9 @@ elvas_rc-place-resume:
 
 # Flat timing across both levels from the sign-off runs' netlists and
 # parasitics, one corner a session. A session that ends without its verdict
-# line (crash, time-out) fails.
+# line (crash, time-out) fails. The top's SPEF is read with the partitions'
+# port wires stitched into its crossing nets (stitch_spef.py), since read
+# apart the crossing nets were only partially annotated.
 ELVAS_RC_SIGNOFF ?= build/elvas_rc/signoff-full
 ELVAS_RC_FLAT_SDC ?= flow/elvas_rc/func.sdc
 ELVAS_RC_FLAT_REPORTS ?= $(abspath build/flat/reports)
@@ -136,8 +138,13 @@ elvas_rc-flat:
 	  report=$(ELVAS_RC_FLAT_REPORTS)/flat_$$corner.rpt; \
 	  echo "Flat timing at $$corner: $$report"; \
 	  start=$$(date +%s); \
+	  stitched=$(ELVAS_RC_FLAT_REPORTS)/top_stitched_$$corner.spef; \
+	  python3 -B $(ELVAS_RC_DIR)/stitch_spef.py --top $(ELVAS_RC_SIGNOFF)/parasitics/$$corner.spef \
+	    $(foreach i,0 1 2 3,--partition u_bank$(i)=$(ELVAS_RC_SIGNOFF_rc_bank)/parasitics/$$corner.spef) \
+	    --partition u_front=$(ELVAS_RC_SIGNOFF_rc_front)/parasitics/$$corner.spef --out $$stitched \
+	    || { echo "FAIL flat timing at $$corner: the partitions' port wires could not be stitched"; status=1; continue; }; \
 	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(ELVAS_RC_FLAT_SDC) SRAM_TABLE=$(ELVAS_RC_FLAT_REPORTS)/sram_pins_$$corner.csv \
-	  TOP_NETLIST=$(ELVAS_RC_SIGNOFF)/layout/final.v TOP_SPEF=$(ELVAS_RC_SIGNOFF)/parasitics/$$corner.spef \
+	  TOP_NETLIST=$(ELVAS_RC_SIGNOFF)/layout/final.v TOP_SPEF=$$stitched \
 	  BANK_NETLIST=$(ELVAS_RC_SIGNOFF_rc_bank)/layout/final.v BANK_SPEF=$(ELVAS_RC_SIGNOFF_rc_bank)/parasitics/$$corner.spef \
 	  FRONT_NETLIST=$(ELVAS_RC_SIGNOFF_rc_front)/layout/final.v FRONT_SPEF=$(ELVAS_RC_SIGNOFF_rc_front)/parasitics/$$corner.spef \
 	  timeout $(ELVAS_RC_FLAT_TIMEOUT) sta -no_init -exit $(ELVAS_RC_DIR)/flat_timing.tcl > $$report 2>&1; \
@@ -147,7 +154,20 @@ elvas_rc-flat:
 	    echo "FAIL flat timing at $$corner: sta ended with code $$code before its verdict"; status=1; \
 	  elif [ $$code -ne 0 ]; then status=1; fi; \
 	  echo "Flat timing at $$corner: $$(( $$(date +%s) - start )) s"; \
+	  rm -f $$stitched; \
 	done; exit $$status
+
+# Show that the stitcher fails when a partition it is given meets no net of
+# the top: the front end's parasitics named under an instance that the top
+# does not have
+.PHONY: elvas_rc-stitch-fault
+elvas_rc-stitch-fault:
+	mkdir -p $(ELVAS_RC_FLAT_REPORTS)/fault
+	! python3 -B $(ELVAS_RC_DIR)/stitch_spef.py --top $(ELVAS_RC_SIGNOFF)/parasitics/FF.spef \
+	  --partition u_bank9=$(ELVAS_RC_SIGNOFF_rc_bank)/parasitics/FF.spef \
+	  --out $(ELVAS_RC_FLAT_REPORTS)/fault/stitched.spef > $(ELVAS_RC_FLAT_REPORTS)/fault/stitch.log 2>&1
+	grep -q '^FAIL stitch_spef: no net of the top.s SPEF reaches a pin of u_bank9' $(ELVAS_RC_FLAT_REPORTS)/fault/stitch.log
+	@echo "Stitch fault: a partition that meets no net of the top fails as it must"
 
 # Show that flat timing fails on constraints that no layout can meet. The
 # run must reach its verdict and report the setup failure, so a crash does
