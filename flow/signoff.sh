@@ -117,9 +117,15 @@ fi
 # The top's sign-off, flat timing and gate-level checks
 note "top: sign-off run"
 signoff run signoff/elvas_rc.toml -D top_variant=eco -j $top_cores --record --out build/elvas_rc/signoff-full || status=1
-note "top: flat timing and gate-level checks"
+note "top: flat timing, the grid's own drop check and gate-level checks"
+# The grid's own drop check runs on one thread beside the rest (13 minutes
+# and 4.6 GB on route-2)
+make --no-print-directory elvas_rc-grid-drop GRID_DROP_VARIANT=eco > build/elvas_rc/grid_drop.log 2>&1 &
+grid_drop=$!
 make --no-print-directory elvas_rc-flat || status=1
 make --no-print-directory checks CHECK_TOP_VARIANT=eco || status=1
 make --no-print-directory rc_bank-check rc_front-check elvas_rc-check || status=1
+wait $grid_drop || status=1
+tail -n 12 build/elvas_rc/grid_drop.log
 note "make signoff ended with $status"
 exit $status
