@@ -184,3 +184,38 @@ What it leaves out
   45.33 mW, where sign-off's power check gives 14.61 mW from the bench, so
   the top's share is taken high.
 * Current-density limits, which the ASAP7 technology LEF does not give.
+
+Results on the second rebuild (eco-1)
+-------------------------------------
+
+The check ran on the top's ECO variant of the second rebuild with
+sign-off's TT extraction and the partitions' powers from their whole runs
+(bank 92.88 mW, front end 35.87 mW, top cells 48.03 mW at the default
+activity, 455.42 mW in all), in 529 s at a peak of 4.6 GB::
+
+  make elvas_rc-grid-drop GRID_DROP_VARIANT=eco
+
+The ECO variant keeps its constraints as ``6_1_fill.sdc``; the recipe now
+takes that file when ``6_final.sdc`` is absent (the first attempt stopped
+with ``cannot read .../eco/6_final.sdc``).
+
+===========================  ==============  ==============
+Worst drop (mV, % of 0.7 V)  VDD, 4.32 um    VSS, 4.32 um
+===========================  ==============  ==============
+Top cells                    16.35, 2.34     20.89, 2.98
+``u_bank0``                  4.04, 0.58      3.17, 0.45
+``u_bank1``                  3.69, 0.53      3.54, 0.51
+``u_bank2``                  4.22, 0.60      3.22, 0.46
+``u_bank3``                  4.02, 0.57      2.89, 0.41
+``u_front``                  3.30, 0.47      3.17, 0.45
+Verdict                      FAIL            FAIL
+===========================  ==============  ==============
+
+Every partition's node is within the top's 2.0% share; the top's own cells
+are not. Both worst cells (``place23990`` at 327.24, 136.89 um on VDD and
+``place23992`` at 327.35, 136.62 um on VSS) lie in the hub against the
+notch's vertical edge, the same place as on route-2, three micrometres
+from a VDD bump, so the drop there is in the lower layers under the
+gather's dense cells (M1 and M2 rails, M5 straps every 5.4 um and the
+top's M6 straps every 10.8 um, twice the partitions' pitch). The grid was
+not changed in this pass: the change needs the top floorplanned again.

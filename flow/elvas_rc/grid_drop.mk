@@ -11,6 +11,9 @@ GRID_DROP_POWER ?= signoff/elvas_rc.power.toml
 GRID_DROP_BANK_REPORT ?= build/rc_bank/signoff-full/report.json
 GRID_DROP_FRONT_REPORT ?= build/rc_front/signoff-full/report.json
 GRID_DROP_DIR ?= build/grid_drop/$(GRID_DROP_VARIANT)
+# The routed variant's constraints; an ECO variant keeps them as 6_1_fill.sdc
+GRID_DROP_SDC ?= $(firstword $(wildcard $(GRID_DROP_RESULTS)/6_final.sdc $(GRID_DROP_RESULTS)/6_1_fill.sdc) \
+  $(GRID_DROP_RESULTS)/6_final.sdc)
 GRID_DROP_NETS ?= VDD VSS
 GRID_DROP_PIECE_UM ?= 4.32
 GRID_DROP_LIMIT_PCT = 2.0
@@ -34,7 +37,7 @@ elvas_rc-grid-drop:
 	  test -s $(GRID_DROP_DIR)/6_final.def || exit 1; \
 	else ln -sf $(abspath $$def) $(GRID_DROP_DIR)/6_final.def; fi
 	{ PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(GRID_DROP_VIEWS) WORK_DIR=$(GRID_DROP_DIR) \
-	  DEF=$(GRID_DROP_DIR)/6_final.def SDC=$(GRID_DROP_RESULTS)/6_final.sdc \
+	  DEF=$(GRID_DROP_DIR)/6_final.def SDC=$(GRID_DROP_SDC) \
 	  SPEF=$(GRID_DROP_SIGNOFF)/parasitics/TT.spef SOURCES=$(GRID_DROP_DIR)/sources.txt \
 	  PARTITION_REPORTS="rc_bank $(abspath $(GRID_DROP_BANK_REPORT)) rc_front $(abspath $(GRID_DROP_FRONT_REPORT))" \
 	  NETS="$(GRID_DROP_NETS)" PIECE_UM=$(GRID_DROP_PIECE_UM) LIMIT_PCT=$(GRID_DROP_LIMIT_PCT) \
