@@ -4,6 +4,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
 
+# Return the lowest index N for which INST_PREFIX N names no cell and
+# NET_PREFIX N no net
+# A second ECO round works on the first round's database, whose names it
+# must not take again: the front end's second round stopped when
+# dbInst_create gave NULL for the first round's eco_port_clkbuf_1.
+proc eco_free_index {inst_prefix net_prefix} {
+  set block [ord::get_db_block]
+  set index 1
+  while {[$block findInst ${inst_prefix}$index] ne "NULL" || [$block findNet ${net_prefix}$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 # Read sign-off's extracted parasitics, one file a corner (SPEF_DIR, the
 # parasitics folder of a sign-off run on the routed database), or else the
 # flow's own extraction for both corners (ECO_SPEF)
@@ -116,9 +130,10 @@ foreach name $upsized {
     incr sum_y [lindex $load 2]
   }
   incr split
+  set index [eco_free_index eco_split_ eco_split_net_]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 3}] \
     -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
-    -buffer_name eco_split_$split -net_name eco_split_net_$split
+    -buffer_name eco_split_$index -net_name eco_split_net_$index
 }
 puts "ECO: [expr {[llength $upsized] - $split}] signal buffers upsized, $split nets split"
 # Move port registers far from the port registers' mean clock to leaves
@@ -192,9 +207,10 @@ foreach name $hold_pins {
     lassign $location x y
   }
   incr mended
+  set index [eco_free_index eco_hold_ eco_hold_net_]
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
 }
 puts "ECO: $mended hold endpoints mended with a delay cell"
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\

@@ -225,10 +225,14 @@ dict for {old_name group} $far_registers {
     continue
   }
   incr branches
-  set buffer [odb::dbInst_create $block $buffer_master eco_port_clkbuf_$branches]
+  set index [eco_free_index eco_port_clkbuf_ eco_port_clknet_]
+  set buffer [odb::dbInst_create $block $buffer_master eco_port_clkbuf_$index]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 941 "ECO: cannot create clock buffer eco_port_clkbuf_$index"
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block eco_port_clknet_$branches]
+  set branch [odb::dbNet_create $block eco_port_clknet_$index]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $branch
