@@ -146,6 +146,12 @@ if {![info exists ::env(ECO_PORT_CLOCKS)] || $::env(ECO_PORT_CLOCKS)} {
   puts "ECO: port registers' clocks left as built (ECO_PORT_CLOCKS = 0)"
 }
 
+# Delay the clock of early registers that miss setup, where their own
+# paths leave room (ECO_USEFUL_SKEW = 1)
+if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+  source $::env(PROJECT_DIR)/flow/lib/eco_useful_skew.tcl
+}
+
 set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_ARGS) : {}}]
 # The delay cells serve hold repair only. With them free, repair_design
 # took HB1xp67 as a wire buffer on 34 of the bank's nets, and one drove a

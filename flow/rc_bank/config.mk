@@ -35,3 +35,11 @@ export HOLD_SLACK_MARGIN = 15
 # sign-off's 397 ps, and moved 108 registers to other leaves; sign-off then
 # read 50.5 ps.
 export ECO_PORT_CLOCKS = 0
+
+# The ECO delays the clock of early registers that miss setup, where their
+# own paths leave room (flow/lib/eco_useful_skew.tcl): the last misses were
+# lk_set inputs into u_fill_table, whose registers take their clock before
+# the mean. On bank-eco-9's database with its sign-off parasitics the step
+# gave three leaves a buffer each and took u_fill_table.pending_ways[3]
+# from -6.7 to +5.4 ps in the ECO's own timing.
+export ECO_USEFUL_SKEW = 1
