@@ -163,13 +163,13 @@ Other targets:
 | `make LEVEL-report`, `make LEVEL-image` | Timing at placement with the functional constraints, and a layout picture |
 | `make LEVEL-check` | Floorplan and scan targets of a placed partition |
 | `make checks` | The gate-level checks: scan shift through every chain, four-state reset check, at-speed BIST on the netlists (`make check-scan-fault`, `check-reset-fault`, `check-bist-fault` show each failing on a planted fault) |
-| `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` shows it failing) |
+| `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, the partitions' port wires stitched into the top's crossing nets (`flow/elvas_rc/stitch_spef.py`), per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` and `make elvas_rc-stitch-fault` show it failing) |
 | `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` shows it failing) |
 | `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant |
 | `make handoff` | Hand-off views of every level from its final database under `build/handoff/LEVEL/` with a manifest (`make handoff-fault` shows it failing) |
 | `make bist-map` | `doc/bist_map.csv`, the BIST map by SRAM instance, traced from the final netlists (`make bist-map-fault` shows it failing) |
 | `make model` | The Murphi models of the bank's ordering rules (needs Debian's `rumur`; outside CI) |
-| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10, `flow/signoff.sh`), each level's timing ECO rounds, the whole `signoff` of each level, flat timing and the gate-level checks |
+| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10, `flow/signoff.sh`), each level's timing ECO rounds, the whole `signoff` of each level, flat timing, the grid's own drop check and the gate-level checks; the stages that need most memory (the top's detailed route and ECO, a bank ECO round) take turns |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only SIGNOFF PASS is signed off), OpenROAD with
