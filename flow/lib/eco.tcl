@@ -73,10 +73,45 @@ foreach pin [all_registers -clock_pins] {
     lappend upsized [get_full_name $cell]
   }
 }
+# A clock buffer that is already the largest has its farther half of
+# registers split off onto a new clock buffer at their centre: after the
+# front end's third round a BUFx24 drove twelve registers of a frame-table
+# word over 30.8 fF, and sign-off read 96.1 ps at the farthest clock pin at
+# TT (14.2 ps at the driver, 31.1 ps of wire)
+set clock_split 0
 foreach name $upsized {
-  replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
+  set cell [get_cells $name]
+  if {![string match BUFx24* [get_property $cell ref_name]]} {
+    replace_cell $cell [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+  set loads {}
+  set out [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  if {[llength $far] < 2} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  incr clock_split
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [lmap load $far {lindex $load 3}] \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
+    -buffer_name eco_clock_split_ -net_name eco_clock_split_net_
 }
-puts "ECO: [llength $upsized] clock buffers upsized"
+puts "ECO: [expr {[llength $upsized] - $clock_split}] clock buffers upsized, $clock_split clock nets split"
 
 # Upsize the buffers that drive a slow edge into any input
 # repair_design judges nets by their estimated wires, which miss the
