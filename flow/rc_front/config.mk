@@ -19,3 +19,9 @@ export CLOCK_SPLIT_ACROSS_MACROS = 1
 # Scan
 export SCAN_CHAINS = 12
 export SCAN_COLUMN_UM = 12
+
+# The ECO delays the clock of early registers that miss setup, where their
+# own paths leave room (flow/lib/eco_useful_skew.tcl), as in the bank: the
+# front end's fourth round in the third rebuild missed only setup, -3.3 ps
+# from req_valid into u_split.req_ready at SS.
+export ECO_USEFUL_SKEW = 1
