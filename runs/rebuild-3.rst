@@ -1,0 +1,84 @@
+Third rebuild: make signoff from a fresh clone
+==============================================
+
+``make signoff`` was started as one command at 03:14 UTC in a fresh clone
+of commit 1c055bc with an empty ``build/`` (a link to an empty folder).
+While it ran, files that later stages read were changed and pulled into the
+clone (``git pull``) before those stages started; no stage that had started
+was run again except where this record says so. The changes, in the order
+they reached the clone:
+
+=========  =====  ===========================================  ==========================================
+Commit     UTC    Change                                       First stage that read it
+=========  =====  ===========================================  ==========================================
+d7472ce    03:40  Top clock: delay chains in front of late     Top clock tree (04:40)
+                  gated branches shortened
+b40422d    03:50  Flat timing with the partitions' port wires  Flat timing at the end
+                  stitched into the top's crossing nets
+cb25c01    04:11  Grid drop check takes an ECO variant's SDC   Grid drop check, run by hand at the end
+4829941    04:26  ECO names new cells apart from earlier       Front end's second round (resumed by
+                  rounds' cells                                hand), bank's first round
+af0575e    04:44  Bank ECO: useful skew                        Bank's second round
+f5b49a7    05:31  ECO: a BUFx24 clock buffer with a slow       Front end's fourth round (by hand)
+                  register pin has its far registers split
+ac411a4    06:14  Front end ECO: useful skew                   Front end's fifth round (by hand)
+=========  =====  ===========================================  ==========================================
+
+The running ``flow/signoff.sh`` is the one of 1c055bc (the shell reads the
+file it started with); the grid's own drop check that later commits add to
+it was run by hand after it.
+
+Partitions to the routed database
+---------------------------------
+
+Both partitions built side by side from synthesis (bank at 8 threads, front
+end at 6), as in the second rebuild and with the same results: the front
+end was routed at 03:48 (global route 123 s, detailed route 1,179 s) and
+the bank at 04:15 (677 s and 2,267 s). Both wrote their routed views, and
+the top started at 04:19.
+
+Front end: ECO rounds
+---------------------
+
+The front end's chain stopped in its second ECO round at 04:22: the
+port-register step created its clock buffers under the first round's names
+(``eco_port_clkbuf_1``), ``dbInst_create`` returned NULL and the script
+ended with ``invalid command name "NULL"`` (``eco.tcl``, line 132). New
+cells and nets now take names no earlier round used (4829941), and the
+chain was resumed by hand from its second round in the same clone.
+
+==========================  ===========================================================
+Round                       Sign-off of the variant after the round
+==========================  ===========================================================
+1 (1c055bc)                 timing only: setup -5.4 ps, hold -19.2 ps (slack, clocks)
+2 (4829941, by hand)        timing only: setup +10.5 ps, hold -23.3 ps (slack, clocks,
+                            electrical)
+3 (4829941, by hand)        whole run: SIGNOFF FAIL on ``clocks`` alone, clock-pin slew
+                            96.1 ps at TT on 6 of 3,045 pins
+                            (``u_frames.g_slot[0].slot_meta_low[25]``); setup +6.5 ps,
+                            hold +2.4 ps; 26 checks pass
+4 (f5b49a7, by hand)        whole run: SIGNOFF FAIL on ``slack`` alone, setup -3.3 ps at
+                            SS on one endpoint (``req_valid`` to ``u_split.req_ready``);
+                            clock-pin slew passes; 26 checks pass
+5 (ac411a4, by hand)        see below
+==========================  ===========================================================
+
+The slow clock pins after round 3 hung on a BUFx24 that the ECO had already
+upsized: it drove twelve frame-table registers over 30.8 fF, with 14.2 ps
+at its output and 96.1 ps at the farthest pin after 31.1 ps of wire. The
+ECO could not upsize it again, so a clock buffer that is already the
+largest now has its farther registers split onto a new clock buffer; on
+round 3's database the step split three clock nets, and round 4's sign-off
+read the clock-pin slew within its limit.
+
+Bank: ECO rounds
+----------------
+
+The bank's first round (4829941's script) read setup -54.8 ps and hold
+-5.7 ps before its repair and -0.1 ps and +4.3 ps after it. Its detailed
+route stopped on DRT-1231 at ``u_wait_queue.g_entry[13].data_q[132]/SE``
+and its retry routed the scan-enable net (``net6610``) again, as in the
+second rebuild's third round. Sign-off's timing of the result read setup
+-20.9 ps (34 endpoints, ``u_wait_queue.pair_select`` to ``rsp_data``), hold
+-14.6 ps at SS (SRAM read data into the wait queue, 2 endpoints) and 27
+slew misses up to 0.46 ns at SS on that net's loads.
