@@ -200,10 +200,10 @@ include flow/handoff.mk
 PARTITION_SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 12
 # ECO rounds after the first, on sign-off's extraction of the previous
-# round's routes (runs/rebuild-2.rst): the front end met every limit after
-# its third round
+# round's routes: the front end met every limit after its fifth round in
+# the third rebuild (runs/rebuild-3.rst), after its third in the second
 ECO_AGAIN_rc_bank ?= 1
-ECO_AGAIN_rc_front ?= 2
+ECO_AGAIN_rc_front ?= 4
 signoff:
 	PARTITION_SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) TOP_SIGNOFF_CORES=$(TOP_SIGNOFF_CORES) ECO_AGAIN_rc_bank=$(ECO_AGAIN_rc_bank) \
 	  ECO_AGAIN_rc_front=$(ECO_AGAIN_rc_front) sh flow/signoff.sh
