@@ -113,6 +113,16 @@ elvas_rc-image:
 	klayout -zz -r $(ELVAS_RC_DIR)/image.py -rd shapes_file=$(ELVAS_RC_BUILD)/placed_shapes.txt \
 	  -rd image_file=$(CURDIR)/doc/images/elvas_rc_placed.png
 
+# Layout picture of the routed top's final variant (ECO, or base)
+ELVAS_RC_IMAGE_VARIANT ?= eco
+.PHONY: elvas_rc-image-routed
+elvas_rc-image-routed:
+	mkdir -p doc/images
+	ODB=$(ELVAS_RC_BUILD)/results/asap7/elvas_rc/$(ELVAS_RC_IMAGE_VARIANT)/6_final.odb SHAPES=$(ELVAS_RC_BUILD)/routed_shapes.txt \
+	  openroad -no_init -exit $(ELVAS_RC_DIR)/image.tcl
+	klayout -zz -r $(ELVAS_RC_DIR)/image.py -rd shapes_file=$(ELVAS_RC_BUILD)/routed_shapes.txt \
+	  -rd image_file=$(CURDIR)/doc/images/elvas_rc_routed.png
+
 # Early sign-off checks on the placed top
 elvas_rc-early:
 	signoff run signoff/elvas_rc.toml --early $(ELVAS_RC_RESULTS)/3_place.odb
