@@ -60,8 +60,22 @@ Round                       Sign-off of the variant after the round
 4 (f5b49a7, by hand)        whole run: SIGNOFF FAIL on ``slack`` alone, setup -3.3 ps at
                             SS on one endpoint (``req_valid`` to ``u_split.req_ready``);
                             clock-pin slew passes; 26 checks pass
-5 (ac411a4, by hand)        see below
+5 (ac411a4, by hand)        whole run: **SIGNOFF PASS**, setup +11.2 ps at SS, hold
+                            +7.8 ps; the ECO's own timing read +10.8 and +7.6 ps, with
+                            42 endpoints mended by a delay cell and no register moved
 ==========================  ===========================================================
+
+The passing run (``signoff run signoff/rc_front.toml -D variant=eco -j 4
+--record``, 06:30 to 06:48) ended::
+
+  SIGNOFF PASS rc_front: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with cell area 2,462.3 um2, wire 147,340 um and power 35.96 mW. ``make
+handoff-rc_front`` then wrote its 13 views (``HANDOFF PASS rc_front: 13
+views in build/handoff/rc_front``). ``make signoff`` now runs five rounds
+on the front end (``ECO_AGAIN_rc_front = 4``). Rounds 1 to 3 ran without
+the clock split and useful skew that rounds 4 and 5 had, so a new run
+with the final scripts need not repeat these rounds exactly.
 
 The slow clock pins after round 3 hung on a BUFx24 that the ECO had already
 upsized: it drove twelve frame-table registers over 30.8 fF, with 14.2 ps
