@@ -96,3 +96,43 @@ second rebuild's third round. Sign-off's timing of the result read setup
 -20.9 ps (34 endpoints, ``u_wait_queue.pair_select`` to ``rsp_data``), hold
 -14.6 ps at SS (SRAM read data into the wait queue, 2 endpoints) and 27
 slew misses up to 0.46 ns at SS on that net's loads.
+
+The bank's second round (af0575e's useful skew on three leaves) stopped
+on DRT-1231 as well, and its retry routed ``net5019`` (``u_data5`` write
+enable) again. Its views were written at 07:18, and its whole run (07:18
+to 07:42) ended::
+
+  SIGNOFF FAIL rc_bank: 25 passed
+
+on three items:
+
+* ``slack``: setup -0.4 ps at SS, one endpoint (``fill_data[51]`` to
+  ``fill_data_q[51]``), an input path against its port budget;
+* ``slack``: hold -4.8 ps in the shift mode at FF, two endpoints
+  (``bist_mode_q`` to ``u_tag3.u_ram/addr_in[1]``), through the BIST
+  collar's address multiplexer, which the ECO's hold repair does not see
+  in the functional constraints it reads;
+* ``pending``: the row for the bank's slew is to be removed, since the
+  slew now passes (27 pins over the limit after the first round, none
+  after the second).
+
+Top
+---
+
+The top started at 04:19 on the partitions' routed views. Its clock
+step after the tree took seven delay buffers out of five chains in front
+of late gated branches (d7472ce) and trimmed 2,061 buffers. Global route
+took 876 s, and detailed route 3,438 s (05:19 to 06:16, 33.9 GB at its
+peak) with no violation left; global route had read setup -48.3 ps. The
+top's ECO started at 07:18 on both partitions' ECO views.
+
+End of the run
+--------------
+
+The machine that ran this rebuild was replaced at about 07:45, during the
+top's ECO. All of ``build/`` was lost with it, and the run ended there:
+the top's whole sign-off, flat timing, the grid's own drop check and the
+gate-level checks did not run on this rebuild. The rows that ``signoff
+run --record`` had written into the clone's ``runs/signoff.csv`` were lost
+with it; the figures above were read off the logs while the run went on.
+The fourth rebuild starts again from synthesis (``runs/rebuild-4.rst``).

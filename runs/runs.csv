@@ -113,3 +113,11 @@ bank-eco-7,rc_bank,6_final (eco round 1 without delay-cell buffers or port moves
 elvas_rc eco-1,elvas_rc,6_final (eco round 1),-73.9,-900.8,-17.6,0,,,53978,rebuild-2.rst
 bank-eco-8,rc_bank,6_final (eco round 2),-5.4,-14.5,6.1,0,0,4703.9,,rebuild-2.rst
 bank-eco-9,rc_bank,6_final (eco round 3; scan enable routed again),-7.8,-17.2,,0,0,,,rebuild-2.rst
+front-r3-eco-1,rc_front,6_final (eco round 1),-5.4,,-19.2,0,0,,,rebuild-3.rst
+front-r3-eco-2,rc_front,6_final (eco round 2),10.5,,-23.3,0,0,,,rebuild-3.rst
+front-r3-eco-3,rc_front,6_final (eco round 3; clock-pin slew 96.1 ps),6.5,,2.4,0,0,,,rebuild-3.rst
+front-r3-eco-4,rc_front,6_final (eco round 4; clock split),-3.3,,,0,0,,,rebuild-3.rst
+front-r3-eco-5,rc_front,6_final (eco round 5; useful skew; SIGNOFF PASS),11.2,0,7.8,0,0,2462.3,,rebuild-3.rst
+bank-r3-eco-1,rc_bank,6_final (eco round 1; scan enable routed again),-20.9,,-14.6,0,0,,,rebuild-3.rst
+bank-r3-eco-2,rc_bank,6_final (eco round 2; useful skew; SIGNOFF FAIL),-0.4,-0.4,-4.8,0,0,,,rebuild-3.rst
+elvas_rc r3-route,elvas_rc,5_route (machine replaced during its ECO),,,,0,0,,,rebuild-3.rst
