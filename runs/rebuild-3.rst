@@ -110,8 +110,8 @@ on three items:
   ``fill_data_q[51]``), an input path against its port budget;
 * ``slack``: hold -4.8 ps in the shift mode at FF, two endpoints
   (``bist_mode_q`` to ``u_tag3.u_ram/addr_in[1]``), through the BIST
-  collar's address multiplexer, which the ECO's hold repair does not see
-  in the functional constraints it reads;
+  collar's address multiplexer; the flow's constraints, which the ECO
+  reads, leave paths through the collar select untimed;
 * ``pending``: the row for the bank's slew is to be removed, since the
   slew now passes (27 pins over the limit after the first round, none
   after the second).
