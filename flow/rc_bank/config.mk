@@ -43,3 +43,7 @@ export ECO_PORT_CLOCKS = 0
 # gave three leaves a buffer each and took u_fill_table.pending_ways[3]
 # from -6.7 to +5.4 ps in the ECO's own timing.
 export ECO_USEFUL_SKEW = 1
+
+# The ECO repairs hold from the BIST collar select as well (flow/lib/eco.tcl):
+# the shift mode times those paths, which the flow's constraints leave out.
+export ECO_HOLD_COLLAR_SELECT = 1
