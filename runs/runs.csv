@@ -121,3 +121,6 @@ front-r3-eco-5,rc_front,6_final (eco round 5; useful skew; SIGNOFF PASS),11.2,0,
 bank-r3-eco-1,rc_bank,6_final (eco round 1; scan enable routed again),-20.9,,-14.6,0,0,,,rebuild-3.rst
 bank-r3-eco-2,rc_bank,6_final (eco round 2; useful skew; SIGNOFF FAIL),-0.4,-0.4,-4.8,0,0,,,rebuild-3.rst
 elvas_rc r3-route,elvas_rc,5_route (machine replaced during its ECO),,,,0,0,,,rebuild-3.rst
+front-r4-eco-5,rc_front,6_final (eco round 5; SIGNOFF PASS),7.0,0,3.8,0,0,2465.3,,rebuild-4.rst
+bank-r4-eco-2,rc_bank,6_final (eco round 2; SIGNOFF FAIL),-7.8,-12.5,-6.2,0,0,4706.2,,rebuild-4.rst
+elvas_rc r4-eco,elvas_rc,6_final (eco round 1; own timing after repair),-4.9,,8.1,0,,,,rebuild-4.rst
