@@ -60,8 +60,8 @@ Cell area 4,706.2 um2, wire 428,870 um, power 92.93 mW.
 Top
 ---
 
-The top's stages to global route took 36 minutes; its detailed route ran
-10:57 to about 12:50. Its ECO started at 12:54 on both partitions' ECO
+The top's stages to global route took 36 minutes; its detailed route
+started at 10:57. Its ECO started at 12:54 on both partitions' ECO
 views and read setup -57.2 ps and hold -8.8 ps before repair, -4.9 ps and
 +8.1 ps after, in its own timing on sign-off's parasitics. The top's whole
 sign-off run was going on when this record was written (14:15); its

@@ -26,17 +26,20 @@ their outlines. The partitions' own placements are in
 
 ## Status
 
-The front end (`rc_front`) is signed off: its ECO variant gives SIGNOFF
-PASS (`signoff run signoff/rc_front.toml -D variant=eco --record`, second
-rebuild, ECO round 3). The bank (`rc_bank`) and the top (`elvas_rc`) are
-not signed off. Every level was built again in this pass from an empty
-`build/` in a fresh clone (`runs/rebuild-2.rst`): both partitions and the
-top are routed, each with a timing ECO on its routed database, and each
-has a whole sign-off run. Every remaining miss is a row of
-`signoff/pending`. `make signoff` has not run from start to end as one
-command; its recipe now follows the schedule that this pass ran by hand.
-The figures below come from the commit that carries this README, and each
-row names its run.
+Fourth rebuild (`runs/rebuild-4.rst`): `make signoff` was started as one
+command from a fresh clone with an empty `build/` after the machine of the
+third rebuild was replaced mid-run (`runs/rebuild-3.rst`). In it the
+front end (`rc_front`) gives SIGNOFF PASS again (setup +7.0 ps, hold
++3.8 ps, run front-r4-eco-5). The bank (`rc_bank`) is not signed off:
+SIGNOFF FAIL on setup -7.8 ps at SS (2 endpoints, `fill_data` inputs),
+hold -3.7 to -6.2 ps at FF into `u_tag3.u_ram/addr_in[0]` and 17 slew pins
+at FF (worst 0.3292 ns on the scan-enable net), run bank-r4-eco-2. The
+top (`elvas_rc`) is not signed off: its ECO read setup -4.9 ps and hold
++8.1 ps in its own timing; its whole sign-off, flat timing and the
+gate-level checks of this rebuild had not ended at the commit that
+carries this README, so the top's rows below still come from the second
+rebuild (elvas_rc eco-1). Every remaining miss is a row of
+`signoff/pending`. Release 1.0 has not been made.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
 sign-off line as its reason: the bank's head select comes from a register
