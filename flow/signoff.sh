@@ -114,17 +114,27 @@ if [ $top_code -ne 0 ]; then
   exit 1
 fi
 
-# The top's sign-off, flat timing and gate-level checks
-note "top: sign-off run"
+# The top's sign-off, with the gate-level checks beside it: they read the
+# ECO variant's netlists, not the sign-off run's reports, and waited for the
+# whole run in the fourth rebuild (runs/rebuild-4.rst). Flat timing and the
+# grid's own drop check read the whole run's netlist and parasitics, so
+# they follow it.
+note "top: sign-off run, with the gate-level checks beside it"
+( code=0
+  make --no-print-directory checks CHECK_TOP_VARIANT=eco || code=1
+  make --no-print-directory rc_bank-check rc_front-check elvas_rc-check || code=1
+  exit $code ) > build/elvas_rc/checks.log 2>&1 &
+checks=$!
 signoff run signoff/elvas_rc.toml -D top_variant=eco -j $top_cores --record --out build/elvas_rc/signoff-full || status=1
-note "top: flat timing, the grid's own drop check and gate-level checks"
-# The grid's own drop check runs on one thread beside the rest (13 minutes
-# and 4.6 GB on route-2)
+note "top: flat timing and the grid's own drop check"
+# The grid's own drop check runs on one thread beside flat timing (13
+# minutes and 4.6 GB on route-2)
 make --no-print-directory elvas_rc-grid-drop GRID_DROP_VARIANT=eco > build/elvas_rc/grid_drop.log 2>&1 &
 grid_drop=$!
 make --no-print-directory elvas_rc-flat || status=1
-make --no-print-directory checks CHECK_TOP_VARIANT=eco || status=1
-make --no-print-directory rc_bank-check rc_front-check elvas_rc-check || status=1
+wait $checks || status=1
+note "top: gate-level checks ended"
+tail -n 30 build/elvas_rc/checks.log
 wait $grid_drop || status=1
 tail -n 12 build/elvas_rc/grid_drop.log
 note "make signoff ended with $status"
