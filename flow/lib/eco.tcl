@@ -237,17 +237,26 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
                 -slack_max $sram_hold_margin] {
   lappend hold_ends [get_full_name [[$path path] pin]] [sta::time_sta_ui [$path slack]]
 }
+# A pin takes the delay cell only where setup keeps room for it: 100 ps,
+# or at an SRAM pin ECO_SRAM_SETUP_FLOOR where a level sets it. Each SRAM
+# pin left out is printed.
+set sram_setup_floor [expr {[info exists ::env(ECO_SRAM_SETUP_FLOOR)] ? $::env(ECO_SRAM_SETUP_FLOOR) : 100.0}]
 set hold_pins {}
 foreach {name slack} $hold_ends {
   set pin [get_pins $name]
   if {$pin eq "" || [$pin is_top_level_port]} {
     continue
   }
+  set at_sram [string match fakeram* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]
+  set setup_floor [expr {$at_sram ? $sram_setup_floor : 100.0}]
   set setup_slack [get_property $pin slack_max]
-  if {$setup_slack eq "" || $setup_slack < 100.0} {
+  if {$setup_slack eq "" || $setup_slack < $setup_floor} {
+    if {$at_sram} {
+      puts "ECO: SRAM pin $name left without a delay cell: hold [format %.1f $slack] ps, setup $setup_slack ps"
+    }
     continue
   }
-  if {$slack >= 0.0 && ![string match fakeram* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+  if {$slack >= 0.0 && !$at_sram} {
     continue
   }
   lappend hold_pins $name

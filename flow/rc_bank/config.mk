@@ -47,3 +47,12 @@ export ECO_USEFUL_SKEW = 1
 # The ECO repairs hold from the BIST collar select as well (flow/lib/eco.tcl):
 # the shift mode times those paths, which the flow's constraints leave out.
 export ECO_HOLD_COLLAR_SELECT = 1
+
+# An SRAM input below the ECO's SRAM hold margin takes a delay cell where
+# its setup slack is at least 70 ps, not 100 as at registers: the 30 ps that
+# the plan asks of the paths through SRAM pins at SS plus one HB1xp67 (25 to
+# 35 ps at SS in its Liberty). The fourth rebuild's bank read +4.1 ps of
+# hold after repair and -6.2 ps at sign-off at u_tag3's address
+# (runs/rebuild-4.rst); whether the 100 ps floor left that pin out was not
+# read, its log being lost with the machine.
+export ECO_SRAM_SETUP_FLOOR = 70
