@@ -1,0 +1,83 @@
+Fifth rebuild: make signoff from a fresh clone
+==============================================
+
+The machine of the fourth rebuild was replaced before its top's results
+were read, and every database was lost with it. ``make signoff`` was
+started as one command at 14:57 UTC in a fresh clone of commit 75924f0 with
+an empty ``build/`` (a link to an empty folder). Against the fourth
+rebuild's scripts it changes two things:
+
+=========  =====  ===========================================  ==========================================
+Commit     UTC    Change                                       First stage that read it
+=========  =====  ===========================================  ==========================================
+75924f0    14:57  The top's gate-level checks run beside its    The top's whole sign-off run
+                  whole sign-off run, which they do not read;
+                  flat timing and the grid's own drop check
+                  follow it (``flow/signoff.sh``)
+8926e91    15:02  Bank ECO: an SRAM input takes its hold        Bank's first ECO round (pulled into the
+                  delay cell where setup keeps 70 ps, not 100,  clone before it started)
+                  and each SRAM pin left out is printed
+=========  =====  ===========================================  ==========================================
+
+Partitions
+----------
+
+Both partitions built side by side from synthesis (bank at 8 threads,
+front end at 6). The front end had its routed views at 15:28 (31 min),
+the bank at 15:59 (1 h 02 min); the top started at 15:59.
+
+The bank's sign-off timing on its routed database (``signoff run
+signoff/rc_bank.toml --only timing -D variant=base``, the ECO's first
+step) read setup -54.8 ps at SS (21 endpoints, ``u_wait_queue.pair_select``
+into ``rsp_data``) and hold -5.0 ps at FF (14 endpoints, ``fill_data[231]``
+into ``fill_data_q[231]``).
+
+Causes read on the bank's routed database
+-----------------------------------------
+
+Two of the bank's misses in the fourth rebuild come from clock branches
+whose delay is made of other parts than the registers' mean, so that they
+lead the mean at one corner and trail it at another. The paths below were
+read with OpenSTA on the routed database and sign-off's own parasitics
+(``build/rc_bank/signoff-base-timing``), with the bank's ``func.sdc``.
+
+``fill_data`` inputs. The input budget is set at the registers' mean
+arrival (``at_mean_arrival clk``). ``fill_data_q[215]`` sits on the fill
+gate's branch (three ``delaybuf`` buffers, the ICG ``u_fill_gate`` and its
+own tree):
+
+=========  ===============  ==================  ==============
+Corner     Mean arrival     ``fill_data_q``     Offset
+=========  ===============  ==================  ==============
+SS         427.4 ps         394.1 ps            -33.3 ps
+FF         219.0 ps         268.5 ps            +49.5 ps
+=========  ===============  ==================  ==============
+
+Hold at FF therefore asks for about 50 ps on each input path, and the
+flow's hold repair gave it two HB4xp67 cells: 34.3 and 38.3 ps at FF but
+106.4 and 115.4 ps at SS, where the register's clock comes early. The
+input path reads +5.4 ps of setup at SS and +36.7 ps of hold at FF on
+``fill_data_q[215]``; the fourth rebuild's final miss (-7.8 ps at
+``fill_data_q[1]``) is the same path after the ECO's routing.
+
+SRAM address hold. ``u_tag3.u_ram``'s clock comes from ``clkbuf_sram_*``,
+which ``flow/lib/clock_post.tcl`` hangs on a tree net chosen to match the
+registers' mean on estimated wires. Its three rounds did not settle (the
+group of four SRAM clock pins at (164.7, 104.0) um read 64.7, 25.8 and
+-37.3 ps off the mean in its three rounds, and ``u_tag3`` ended at +23.8 ps
+on the flow's estimate), and the net it took lies
+far from the group, so the buffer's input wire is long (0.3538 ns of slew
+at ``clkbuf_sram_1/A`` at FF in the shift mode). On sign-off's parasitics
+the SRAM's clock is 56.8 ps before the mean at SS (370.6 against
+427.4 ps) and 35.2 ps after it at FF (254.2 against 219.0 ps). The
+address path from ``lk_set[0]`` then keeps +22.4 ps of setup at SS, while
+hold at FF reads +18.9 ps before the ECO. The ECO's own timing read hold
++11.9 to +16.1 ps at ``u_tag3``'s six address pins after its repair, with
+setup of 24.0 to 50.2 ps, so its delay cell step left them out at the
+70 ps floor as well as at 100 ps::
+
+  ECO: SRAM pin u_tag3.u_ram/addr_in[0] left without a delay cell: hold 11.9 ps, setup 24.249825 ps
+
+The floor change therefore does not reach this pin; the fix lies in the
+SRAM clock's branch (a nearby tree net and a buffered, not wired, span),
+which needs the bank's clock tree built again.
