@@ -81,3 +81,43 @@ setup of 24.0 to 50.2 ps, so its delay cell step left them out at the
 The floor change therefore does not reach this pin; the fix lies in the
 SRAM clock's branch (a nearby tree net and a buffered, not wired, span),
 which needs the bank's clock tree built again.
+
+Partition verdicts
+------------------
+
+Front end: five ECO rounds, 15:28 to 17:02. Its whole run, at 17:02 to
+about 17:25, gives the same verdict and figures as the fourth rebuild's,
+so the flow repeats exactly at its pinned threads::
+
+  SIGNOFF PASS rc_front: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +7.0 ps at SS, hold +3.8 ps, cell area 2,465.3 um2, wire
+147,660 um and power 36.08 mW (run front-r5-eco-5). ``make handoff-rc_front``
+then wrote its 13 views with their manifest (``HANDOFF PASS rc_front: 13
+views``).
+
+Bank: its first ECO round (15:59 to 16:58) read setup -54.8 ps and hold
+-5.7 ps before repair, -0.1 and +4.3 ps after, as in the fourth rebuild.
+Its second round waited for the top's detailed route (the memory lock,
+17:57) and read -24.0 and -13.7 ps before repair and -3.7 and +4.1 ps
+after. Its detailed route stopped once on DRT-1231, this time at
+``u_wait_queue.g_entry[0].data_q[43]/D`` (net ``u_wait_queue.lane_data[811]``),
+which the retry routed again. The round's delay-cell step left nine tag
+SRAM address pins out, with hold of 8.3 to 18.2 ps and setup of 51.5 to
+67.6 ps, all below the 70 ps floor (``u_tag3.u_ram/addr_in[0]``: hold
+10.9 ps, setup 67.6 ps). Its whole run (18:40 to 19:05)::
+
+  SIGNOFF OPEN rc_bank (not signed off): 25 passed; open: slack, electrical
+
+* setup -9.3 ps at SS, 4 endpoints (``fill_data[1]`` to ``fill_data_q[1]``,
+  -17.3 ps in all);
+* hold at FF -0.1 ps in func (``u_fill_table.rewrite_set[0]``), -1.4 ps in
+  bist and -2.1 ps in shift (``bist_addr_q[0]``), each 1 endpoint, into
+  ``u_tag3.u_ram/addr_in[0]`` (the fourth rebuild: -3.7, -5.6 and -6.2 ps);
+* slew 32 pins at FF (none at SS or TT), worst 0.3357 ns at ``_21242_/A2``
+  on ``net5952``, a read-data select that one BUFx24 (``place5953``) drives
+  to 64 AO221 gates, and the scan enable at 0.3242 ns.
+
+Cell area 4,706.5 um2, wire 428,924 um, power 92.92 mW (run
+bank-r5-eco-2). Every miss lies under a row of ``signoff/pending``, so the
+verdict is OPEN, not PASS.
