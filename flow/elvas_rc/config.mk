@@ -112,3 +112,13 @@ FRONT_VARIANT ?= eco
 export GDS_ALLOW_EMPTY = fakeram.*|DFFHQN[VH][24].*
 
 export SKIP_REPORT_METRICS = 1
+
+# The ECO leaves the port registers' clocks as the tree built them
+# In the fifth rebuild (runs/rebuild-5.rst) sign-off's timing of the routed
+# top passed port skew and clock-pin slew, and the ECO's port-clock step
+# then gave 18 buffers to registers with no leaf within reach. Their routed
+# nets were long: eco_port_clkbuf_3 took 105.7 ps at FF to its 22
+# registers, hold fell to -69.1 ps at FF in the fill broadcast's scan
+# paths, port skew rose to 107.2 ps at SS (u_fill_bcast.fill_err) and
+# clock-pin slew to 174.1 ps at TT.
+export ECO_PORT_CLOCKS = 0

@@ -26,20 +26,21 @@ their outlines. The partitions' own placements are in
 
 ## Status
 
-Fourth rebuild (`runs/rebuild-4.rst`): `make signoff` was started as one
-command from a fresh clone with an empty `build/` after the machine of the
-third rebuild was replaced mid-run (`runs/rebuild-3.rst`). In it the
-front end (`rc_front`) gives SIGNOFF PASS again (setup +7.0 ps, hold
-+3.8 ps, run front-r4-eco-5). The bank (`rc_bank`) is not signed off:
-SIGNOFF FAIL on setup -7.8 ps at SS (2 endpoints, `fill_data` inputs),
-hold -3.7 to -6.2 ps at FF into `u_tag3.u_ram/addr_in[0]` and 17 slew pins
-at FF (worst 0.3292 ns on the scan-enable net), run bank-r4-eco-2. The
-top (`elvas_rc`) is not signed off: its ECO read setup -4.9 ps and hold
-+8.1 ps in its own timing; its whole sign-off, flat timing and the
-gate-level checks of this rebuild had not ended at the commit that
-carries this README, so the top's rows below still come from the second
-rebuild (elvas_rc eco-1). Every remaining miss is a row of
-`signoff/pending`. Release 1.0 has not been made.
+Fifth rebuild (`runs/rebuild-5.rst`): `make signoff` was started as one
+command at 14:57 UTC from a fresh clone with an empty `build/`, after the
+machine of the fourth rebuild (`runs/rebuild-4.rst`) was replaced with
+every database before the top's results were read. The front end
+(`rc_front`) gives SIGNOFF PASS with the fourth rebuild's figures (setup
++7.0 ps, hold +3.8 ps, run front-r5-eco-5), and `make handoff-rc_front`
+wrote its 13 views. The bank (`rc_bank`) is not signed off: SIGNOFF OPEN,
+every miss a row of `signoff/pending`, on setup -9.3 ps at SS (4
+endpoints, `fill_data` inputs), hold -0.1 to -2.1 ps at FF into
+`u_tag3.u_ram/addr_in[0]` and 32 slew pins at FF (worst 0.3357 ns on a
+read-data select net), run bank-r5-eco-2. The causes of the first two were
+read on the routed database: clock branches (the fill gate's, and the
+SRAM clock buffers that `flow/lib/clock_post.tcl` hangs on distant tree
+nets) that lead the registers' mean at SS and trail it at FF. TOP_STATUS
+Release 1.0 has not been made.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
 sign-off line as its reason: the bank's head select comes from a register
