@@ -121,3 +121,60 @@ SRAM address pins out, with hold of 8.3 to 18.2 ps and setup of 51.5 to
 Cell area 4,706.5 um2, wire 428,924 um, power 92.92 mW (run
 bank-r5-eco-2). Every miss lies under a row of ``signoff/pending``, so the
 verdict is OPEN, not PASS.
+
+Top
+---
+
+The top's stages to global route took 39 minutes (15:59 to 16:38); its
+detailed route waited for the bank's first ECO round (the memory lock)
+and ran from 16:58 to 17:57 with no violations. Sign-off's timing of the
+routed database (``--only timing -D top_variant=base``, the ECO's first
+step) read setup -57.2 ps at SS (62 endpoints, ``u_gather.sel0`` into the
+gather's output lanes), hold -9.0 ps at FF (41 endpoints, ``u_bank3``'s
+credit and request outputs into the far link stages) and 333 slew pins at
+SS (worst 0.5318 ns), and passed port skew and clock-pin slew. Its
+crossing and abstract checks (``--only crossings,macros``) passed too, so
+those two pending rows were taken out before the whole run, with the port
+skew and clock slew rows.
+
+The ECO (18:40 to 19:58, on both partitions' ECO views) read setup
+-57.2 ps and hold -9.0 ps before repair and -4.9 and +8.1 ps after, in its
+own timing, as in the fourth rebuild. It upsized 261 signal buffers and
+gave 18 clock buffers to port registers, many with no leaf within reach::
+
+  ECO: 13 port registers on clknet_delay_1664 at 665.1 ps given buffer eco_port_clkbuf_18 on clknet_leaf_10_clk (about 25.7 ps off the mean 619.9 ps)
+
+The whole run of the ECO variant (from 19:58, 12 threads) reads:
+
+* setup -116.8 ps at SS, 26 endpoints: ``scan_in[94]`` to
+  ``u_bank3/scan_in[10]`` ends in a span of 238 ps at 0.715 ns of slew;
+* hold -42.0, -58.3 and -69.1 ps at SS, TT and FF (29, 42 and 72
+  endpoints): ``u_fill_bcast.fill_data[22]`` to ``fill_data[5]/SI``, whose
+  clock comes through ``eco_port_clkbuf_3`` in 105.7 ps at FF (22
+  registers on one long routed net);
+* port skew 107.2 ps at SS (79.5 at TT, 64.7 at FF) at
+  ``u_fill_bcast.fill_err``, and clock-pin slew 174.1 ps at TT on
+  ``u_fill_bcast.fill_data[134]``, both passed on the routed database;
+* 165 slew pins at SS, worst 0.8902 ns at ``wire29737/A``;
+* drop 5.77% (VDD, at ``u_bank2``) and 5.90% (VSS, at ``u_bank3``).
+
+Size, structure, placement, crossings, design, grid, equivalence, bench,
+coverage, parasitics, corners, macros, gate-level simulation, RTL,
+mutants, exceptions, constraints, SDC, power and LVS passed.
+
+The ECO's port-clock step is therefore off for the top
+(``ECO_PORT_CLOCKS = 0`` in ``flow/elvas_rc/config.mk``), as it has been for
+the bank since the second rebuild; that takes effect on the top's next ECO
+and was not run here.
+
+Gate-level checks
+-----------------
+
+``make checks CHECK_TOP_VARIANT=eco`` ran beside the top's whole run and
+stopped on the scan map: the committed ``doc/scan_map.csv`` differed from
+the new netlists in the top's 50 own chains (the top was placed again
+since the second rebuild). ``make check-scan-map`` traced it again (``SCAN
+MAP PASS``; bank chains 208 to 239 flops, front end 243 to 256, top 2 to
+275), ``make bist-map`` traced the BIST map again (``BIST MAP PASS: 52
+SRAMs``, the same map with new netlist checksums), and the checks were
+started again by hand.

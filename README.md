@@ -39,7 +39,20 @@ endpoints, `fill_data` inputs), hold -0.1 to -2.1 ps at FF into
 read-data select net), run bank-r5-eco-2. The causes of the first two were
 read on the routed database: clock branches (the fill gate's, and the
 SRAM clock buffers that `flow/lib/clock_post.tcl` hangs on distant tree
-nets) that lead the registers' mean at SS and trail it at FF. TOP_STATUS
+nets) that lead the registers' mean at SS and trail it at FF. The top
+(`elvas_rc`) is not signed off. Its routed database passed port skew and
+clock-pin slew in sign-off's timing; its ECO (own timing: setup -4.9 ps,
+hold +8.1 ps) then read, in the whole run: setup -116.8 ps at SS (26
+endpoints, a scan input's long span into `u_bank3`), hold -42.0, -58.3
+and -69.1 ps at SS, TT and FF (fill-broadcast scan paths behind the ECO's
+port-clock buffers), port skew 107.2 ps, clock-pin slew 174.1 ps, 165
+slew pins and the drop of 5.77% (VDD) and 5.90% (VSS). The ECO now leaves
+the top's port-register clocks as built, which takes effect on its next
+run. DRC, flat timing and the grid's own drop check of this rebuild had
+not ended at the commit that carries this README; the gate-level checks
+stopped on the scan map, which the top's new placement changed, and
+`doc/scan_map.csv` and `doc/bist_map.csv` were traced again from the
+final netlists.
 Release 1.0 has not been made.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
@@ -61,18 +74,18 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | front end +11.1 ps; bank -5.4 ps (5 endpoints, `lk_set` inputs into `u_fill_table.tag_hit`); top -73.9 ps (42 endpoints, AXI read data into the fill broadcast's valid flags and the gather's output lanes); scan outputs pass at every level | front-eco-14, bank-eco-8, elvas_rc eco-1 whole runs |
-| Hold, signed off | not negative at SS, TT, FF | front end +2.9 ps; bank passes; top -13.5, -14.9 and -17.6 ps at SS, TT and FF (3, 5 and 7 endpoints, scan paths into `g_bist[3].u_copy`) | front-eco-14, bank-eco-8, elvas_rc eco-1 |
+| Setup at SS, signed off | not negative | front end +7.0 ps; bank -9.3 ps (4 endpoints, `fill_data` inputs on the fill gate's early branch); top -116.8 ps (26 endpoints, `scan_in[94]` into `u_bank3`, after its ECO; -57.2 ps on its routed database) | front-r5-eco-5, bank-r5-eco-2, top eco whole runs (fifth rebuild) |
+| Hold, signed off | not negative at SS, TT, FF | front end +3.8 ps; bank -0.1 to -2.1 ps at FF (1 endpoint, `u_tag3.u_ram/addr_in[0]`); top -42.0, -58.3 and -69.1 ps at SS, TT and FF (fill-broadcast scan paths behind the ECO's port-clock buffers; -9.0 ps at FF on its routed database) | front-r5-eco-5, bank-r5-eco-2, top eco (fifth rebuild) |
 | Functional paths through SRAM pins | at least 30 ps | flat at SS: +19.9 ps into `u_front/u_mtag0` address, +33.3 ps out of SRAM read data (estimates) | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
-| Clock pin slew at TT | at most 60 ps | front end passes; bank passes; top 78.3 ps on 2 pins (`g_bist[3].u_copy.q[8]`, a register the ECO moved to another leaf) | front-eco-14, bank-eco-8, elvas_rc eco-1 |
-| Port skew | at most 50 ps | front end passes; bank passes; top 63.9 ps at SS, 59.5 at TT, 55.3 at FF (12 of 941 port registers, `g_bist[3].u_copy`; 56.6 ps at SS before its ECO, 108.8 ps on route-2) | front-eco-14, bank-eco-8, elvas_rc eco-1 and route-4 |
+| Clock pin slew at TT | at most 60 ps | front end and bank pass; top 174.1 ps on 4 pins (`u_fill_bcast.fill_data[134]`, behind an ECO port-clock buffer); its routed database passes | front-r5-eco-5, bank-r5-eco-2, top eco and base (fifth rebuild) |
+| Port skew | at most 50 ps | front end and bank pass; top 107.2 ps at SS, 79.5 at TT, 64.7 at FF (`u_fill_bcast.fill_err`, after its ECO); its routed database passes | front-r5-eco-5, bank-r5-eco-2, top eco and base (fifth rebuild) |
 | Boundary clock offset at SS, flat | within 30 ps | banks -29.8 to -47.9 ps, front end -3.9 ps (route-2: -59.6 to -84.1 and -40.0 ps); flat hold -78.3, -65.3 and -60.7 ps at SS, TT and FF | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 208 to 239, front end 243 to 256, top 2 to 275 | `make check-scan-map`, `doc/scan_map.csv` (second rebuild) |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% and 0.73%, front end 0.73% and 0.74% (VDD, VSS; bank-eco-8, front-eco-14); top 5.76% (VDD) and 5.90% (VSS) by sign-off's solver on eco-1 (9.28% and 6.06% on route-2); the own check read 2.1 to 2.6% on route-2 (estimates, typical SRAM power) | partitions' whole runs, elvas_rc eco-1, `make elvas_rc-grid-drop` on route-2 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank and front end pass (bank-r5-eco-2, front-r5-eco-5; 0.72% to 0.74% on the second rebuild); top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver on the fifth rebuild's eco, as on eco-1 (9.28% and 6.06% on route-2); the own check read 2.1 to 2.6% on route-2 (estimates, typical SRAM power) | partitions' whole runs, elvas_rc eco-1, `make elvas_rc-grid-drop` on route-2 |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 216 chains (top eco-1, bank-eco-8, front-eco-14 netlists) | `make checks` |
@@ -88,62 +101,51 @@ reset check and the BIST with and without faults.
 
 ## What is open
 
-* The bank is 5.4 ps short of SIGNOFF PASS. Its second ECO round
-  (bank-eco-8, `signoff run signoff/rc_bank.toml -D variant=eco
-  --record`) misses only setup at SS, -5.4 ps on 5 endpoints from the
-  `lk_set` inputs into `u_fill_table.tag_hit` against the 650 ps input
-  budget. Hold, slew, port skew, clock-pin slew, the scan outputs, DRC,
-  LVS, equivalence, the gate-level bench and the drop pass. A third ECO
-  round (bank-eco-9) read -7.8 ps on 3 endpoints and 15 slew misses on
-  the scan-enable net, which its detailed route's retry routed again; it
-  is the bank's database in the build folder of this pass, and `make
-  signoff` stops at the second round (`runs/rebuild-2.rst`).
-* The top (`elvas_rc eco-1`): setup -73.9 ps at SS on 42 endpoints, hold
-  -13.5 to -17.6 ps on up to 7 scan endpoints into `g_bist[3].u_copy`,
-  port skew 63.9 ps at SS and clock-pin slew 78.3 ps on registers that
-  its ECO moved against the wrong mean (fixed in the step since), the drop
-  (below), one scan chain ending on a synchroniser's first stage, and the
-  bank's abstract differing from the one the layout was made with. The
-  last two have fixes that take effect only when the top is placed and
-  floorplanned again. Its slew misses 71 pins at SS (worst 0.809 ns).
-  Its DRC, LVS, equivalence, bench and gate-level simulation pass. The
-  `levels` check needs both partitions signed off on the GDS that the top
-  merges.
+Figures from the fifth rebuild (`runs/rebuild-5.rst`) unless named.
+
+* The bank (bank-r5-eco-2, SIGNOFF OPEN): setup -9.3 ps at SS on the
+  `fill_data` inputs, hold -0.1 to -2.1 ps at FF into
+  `u_tag3.u_ram/addr_in[0]`, and 32 slew pins at FF (worst 0.3357 ns on a
+  read-data select that one BUFx24 drives to 64 gates). The first two come
+  from clock branches that lead the registers' mean at SS and trail it at
+  FF: the fill gate's branch (-33 and +50 ps) and the SRAM clock buffers,
+  which `flow/lib/clock_post.tcl` hangs on distant tree nets (u_tag3: -57
+  and +35 ps). Their fix is in the bank's clock tree and has not been run.
+* The top (its ECO variant): setup -116.8 ps, hold -69.1 ps at FF, port
+  skew 107.2 ps and clock-pin slew 174.1 ps, all made or widened by its ECO
+  (the routed database read -57.2 ps, -9.0 ps, and passed port skew and
+  clock slew); 165 slew pins (333 before the ECO); the drop (below). The
+  ECO's port-clock step is now off for the top; the next run shows what
+  that gains. The `levels` check needs both partitions signed off on the
+  GDS that the top merges.
+* The drop. Sign-off's solver reads 5.77% on VDD and 5.90% on VSS against
+  the top's 2.0% share. It draws each partition's current at the middle of
+  each M6 supply pin (`runs/grid_drop.rst`). The project's own check
+  (`make elvas_rc-grid-drop`) read 2.34% (VDD) and 2.98% (VSS) at the
+  hub's cells on the second rebuild, with every partition node within its
+  share. The grid misses (estimates, typical SRAM power).
 * A locked limit misstates the requirement: the top's `die_area_um2` goal
   is 255,413 um2, while the outline frozen at RTL freeze is 664.308 x
   384.48 um, 255,413.14 um2, so the frozen outline fails it by 0.14 um2.
   It is a row of `signoff/pending`; the outline is not changed.
-* The drop. Sign-off's solver reads 5.76% on VDD and 5.90% on VSS on the
-  ECO variant of the second rebuild against the top's 2.0% share (9.28%
-  and 6.06% on route-2). It draws each partition's current at the middle
-  of each M6 supply pin (`runs/grid_drop.rst`). The project's own check
-  (`make elvas_rc-grid-drop`) last read 2.1 to 2.6% on route-2 and was not
-  run on the second rebuild. The grid misses its share (estimates,
-  typical SRAM power).
-* Flat timing (`make elvas_rc-flat` on eco-1, bank-eco-8 and
-  front-eco-14) fails at every corner: setup -73.9 ps at SS, hold -78.3,
-  -65.3 and -60.7 ps at SS, TT and FF (the gather's registers about 60 ps
-  after the top's mean, facing the banks' response registers), three banks'
-  boundary offsets 8.6 to 17.9 ps over 30 ps, and +19.9 ps into
-  `u_front/u_mtag0`'s address against 30 ps (`runs/rebuild-2.rst`).
-* The gate-level checks passed on the netlists of eco-1, bank-eco-8 and
-  front-eco-14 (`make checks`: shift through all 216 chains, the reset
-  check, the BIST with and without faults), and `doc/scan_map.csv` and
-  `doc/bist_map.csv` were traced from them. The bank's third ECO round
-  changes its netlist only by buffers; the checks have not run on it. The
-  top's hand-off views were not written on the second rebuild.
-* `make signoff` from a clean checkout: this pass ran its stages by hand
-  from a fresh clone, with the ECO script changed between rounds
-  (`runs/rebuild-2.rst`). The partitions were routed in 59 and 34 minutes
-  and the top in 1 h 44 min from its views; `flow/signoff.sh` now runs
-  that schedule and the ECO rounds. It has not run from start to end as
-  one command.
-* Size: the top has 53,978 placed cells besides fill and taps (eco-1),
-  the bank 26,418 (routed, before its ECO) and the front end 16,618 (its
-  final variant), about 176,000 in the whole design with four banks,
-  against the statement's 112,000 and the locked top size of 30,000. Most
-  of the top's cells are the gather's response buffers and hold and delay
-  buffers (runs record Cell counts at first synthesis).
+* Flat timing last ran on the second rebuild and failed at every corner
+  (`runs/rebuild-2.rst`); on the fifth it had not ended at this commit.
+* Gate-level checks: on the fifth rebuild's netlists `make checks` first
+  stopped on the scan map, which the top's new placement changed; the map
+  was traced again (`make check-scan-map`) and the checks restarted. The
+  last full pass is the second rebuild's (shift through all 216 chains,
+  the reset check, the BIST with and without faults).
+* Hand-off: `make handoff-rc_front` wrote the front end's 13 views on the
+  fifth rebuild; the bank's and the top's were not written. Release 1.0
+  has not been made.
+* `make signoff` from a clean checkout took 5 h 01 min from its start to
+  the top's whole run (14:57 to 19:58); the whole target had not ended at
+  this commit, against the statement's five hours.
+* Size: the top has 53,978 placed cells besides fill and taps (second
+  rebuild, eco-1), the bank 26,418 and the front end 16,618, about 176,000
+  in the whole design with four banks, against the statement's 112,000
+  and the locked top size of 30,000 (runs record Cell counts at first
+  synthesis).
 * The spine is 71 um, from a widest cut of 1,806 nets, where the plan
   estimated 1,000 nets and 40 um (Elvas-RC design plan, section Top
   floorplan).
