@@ -178,3 +178,12 @@ MAP PASS``; bank chains 208 to 239 flops, front end 243 to 256, top 2 to
 275), ``make bist-map`` traced the BIST map again (``BIST MAP PASS: 52
 SRAMs``, the same map with new netlist checksums), and the checks were
 started again by hand.
+
+Run again by hand in the clone (``make checks CHECK_TOP_VARIANT=eco``,
+20:22 to 20:39), on the final netlists of bank-r5-eco-2, front-r5-eco-5
+and the top's eco variant, they passed: ``SCAN rc_bank PASS``, ``SCAN
+rc_front PASS``, ``SCAN elvas_rc PASS``, ``RESET rtl PASS``, ``RESET
+netlist PASS`` and ``BIST PASS`` (the BIST with and without the four
+injected faults). The level checks that ``make signoff`` runs after them
+(``make rc_bank-check rc_front-check elvas_rc-check``) passed in its own
+run (``check: all targets met``).

@@ -49,10 +49,10 @@ port-clock buffers), port skew 107.2 ps, clock-pin slew 174.1 ps, 165
 slew pins and the drop of 5.77% (VDD) and 5.90% (VSS). The ECO now leaves
 the top's port-register clocks as built, which takes effect on its next
 run. DRC, flat timing and the grid's own drop check of this rebuild had
-not ended at the commit that carries this README; the gate-level checks
-stopped on the scan map, which the top's new placement changed, and
+not ended at the commit that carries this README. The gate-level checks
+stopped on the scan map, which the top's new placement changed;
 `doc/scan_map.csv` and `doc/bist_map.csv` were traced again from the
-final netlists.
+final netlists, and the checks then passed.
 Release 1.0 has not been made.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
@@ -82,13 +82,13 @@ typical view.
 | Port skew | at most 50 ps | front end and bank pass; top 107.2 ps at SS, 79.5 at TT, 64.7 at FF (`u_fill_bcast.fill_err`, after its ECO); its routed database passes | front-r5-eco-5, bank-r5-eco-2, top eco and base (fifth rebuild) |
 | Boundary clock offset at SS, flat | within 30 ps | banks -29.8 to -47.9 ps, front end -3.9 ps (route-2: -59.6 to -84.1 and -40.0 ps); flat hold -78.3, -65.3 and -60.7 ps at SS, TT and FF | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
-| Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 208 to 239, front end 243 to 256, top 2 to 275 | `make check-scan-map`, `doc/scan_map.csv` (second rebuild) |
+| Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 208 to 239, front end 243 to 256, top 2 to 275 | `make check-scan-map`, `doc/scan_map.csv` (fifth rebuild) |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank and front end pass (bank-r5-eco-2, front-r5-eco-5; 0.72% to 0.74% on the second rebuild); top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver on the fifth rebuild's eco, as on eco-1 (9.28% and 6.06% on route-2); the own check read 2.1 to 2.6% on route-2 (estimates, typical SRAM power) | partitions' whole runs, elvas_rc eco-1, `make elvas_rc-grid-drop` on route-2 |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
-| Scan shift through every chain, final netlists | passes | passes on all 216 chains (top eco-1, bank-eco-8, front-eco-14 netlists) | `make checks` |
+| Scan shift through every chain, final netlists | passes | passes on all 216 chains (bank-r5-eco-2, front-r5-eco-5, top eco netlists of the fifth rebuild) | `make checks`, run again by hand after `make check-scan-map` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL and the netlists | `make check-reset`, `make check-reset-netlist` |
 
 Bench figures come from `signoff run signoff/elvas_rc.toml --only
@@ -131,10 +131,10 @@ Figures from the fifth rebuild (`runs/rebuild-5.rst`) unless named.
 * Flat timing last ran on the second rebuild and failed at every corner
   (`runs/rebuild-2.rst`); on the fifth it had not ended at this commit.
 * Gate-level checks: on the fifth rebuild's netlists `make checks` first
-  stopped on the scan map, which the top's new placement changed; the map
-  was traced again (`make check-scan-map`) and the checks restarted. The
-  last full pass is the second rebuild's (shift through all 216 chains,
-  the reset check, the BIST with and without faults).
+  stopped on the scan map, which the top's new placement changed; traced
+  again (`make check-scan-map`), the scan shift through every chain, the
+  reset checks and the BIST with and without faults passed when run again
+  by hand (`runs/rebuild-5.rst`).
 * Hand-off: `make handoff-rc_front` wrote the front end's 13 views on the
   fifth rebuild; the bank's and the top's were not written. Release 1.0
   has not been made.
