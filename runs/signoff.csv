@@ -26,18 +26,18 @@ rc_bank,bench_hit_sectors_per_kcycle,1995
 rc_bank,bench_hit_stream_end_ns,13609
 rc_bank,bench_hit_stream_start_ns,4549
 rc_bank,bench_miss_sectors_per_kcycle,384
-rc_bank,cell_area_um2,4706.25
+rc_bank,cell_area_um2,4706.48
 rc_bank,core_area_um2,20063.5
 rc_bank,die_area_um2,20696.3
 rc_bank,excepted_endpoints,0
 rc_bank,exceptions,8
-rc_bank,hold_slack_ns,-0.006244
+rc_bank,hold_slack_ns,-0.00206
 rc_bank,period_ns,1
-rc_bank,power_mw,92.9254
-rc_bank,setup_slack_ns,-0.007758
+rc_bank,power_mw,92.9247
+rc_bank,setup_slack_ns,-0.00929
 rc_bank,synth_cells,21497
 rc_bank,timed_endpoints,45395
-rc_bank,wire_length_um,428874
+rc_bank,wire_length_um,428924
 rc_front,bench_bist_cycles,2587
 rc_front,bench_cycles,13847
 rc_front,bench_hit_latency_cycles,11
