@@ -160,7 +160,13 @@ The whole run of the ECO variant (from 19:58, 12 threads) reads:
 
 Size, structure, placement, crossings, design, grid, equivalence, bench,
 coverage, parasitics, corners, macros, gate-level simulation, RTL,
-mutants, exceptions, constraints, SDC, power and LVS passed.
+mutants, exceptions, constraints, SDC, power, LVS, routing and DRC
+passed. The run ended at 20:45 (47 minutes at 12 threads)::
+
+  SIGNOFF FAIL elvas_rc (not signed off): 22 passed; failed: clocks; open: ir, slack, electrical, levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Flat timing and the grid's own drop check started after it and had not
+ended when this record was written.
 
 The ECO's port-clock step is therefore off for the top
 (``ECO_PORT_CLOCKS = 0`` in ``flow/elvas_rc/config.mk``), as it has been for

@@ -6,19 +6,19 @@ elvas_rc,bench_hit_sectors_per_kcycle,1995
 elvas_rc,bench_hit_stream_end_ns,13609
 elvas_rc,bench_hit_stream_start_ns,4549
 elvas_rc,bench_miss_sectors_per_kcycle,384
-elvas_rc,cell_area_um2,9952.89
+elvas_rc,cell_area_um2,9820.68
 elvas_rc,core_area_um2,253152
 elvas_rc,die_area_um2,255413
 elvas_rc,excepted_endpoints,1114
 elvas_rc,exceptions,24
-elvas_rc,hold_slack_ns,-0.01757
+elvas_rc,hold_slack_ns,-0.069144
 elvas_rc,max_delays_ns,1
 elvas_rc,period_ns,1
-elvas_rc,power_mw,423.11
-elvas_rc,setup_slack_ns,-0.073864
+elvas_rc,power_mw,423.404
+elvas_rc,setup_slack_ns,-0.116812
 elvas_rc,synth_cells,36922
-elvas_rc,timed_endpoints,88943
-elvas_rc,wire_length_um,1.56683e+06
+elvas_rc,timed_endpoints,88940
+elvas_rc,wire_length_um,1.5459e+06
 rc_bank,bench_bist_cycles,2587
 rc_bank,bench_cycles,13847
 rc_bank,bench_hit_latency_cycles,11

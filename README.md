@@ -48,8 +48,10 @@ and -69.1 ps at SS, TT and FF (fill-broadcast scan paths behind the ECO's
 port-clock buffers), port skew 107.2 ps, clock-pin slew 174.1 ps, 165
 slew pins and the drop of 5.77% (VDD) and 5.90% (VSS). The ECO now leaves
 the top's port-register clocks as built, which takes effect on its next
-run. DRC, flat timing and the grid's own drop check of this rebuild had
-not ended at the commit that carries this README. The gate-level checks
+run. Its whole run ends `SIGNOFF FAIL elvas_rc: 22 passed; failed: clocks;
+open: ir, slack, electrical, levels, goals`, with DRC and LVS passing;
+flat timing and the grid's own drop check of this rebuild had not ended
+at the commit that carries this README. The gate-level checks
 stopped on the scan map, which the top's new placement changed;
 `doc/scan_map.csv` and `doc/bist_map.csv` were traced again from the
 final netlists, and the checks then passed.
