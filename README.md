@@ -26,8 +26,9 @@ their outlines. The partitions' own placements are in
 
 ## Status
 
-Fifth rebuild (`runs/rebuild-5.rst`): `make signoff` was started as one
-command at 14:57 UTC from a fresh clone with an empty `build/`, after the
+Fifth rebuild (`runs/rebuild-5.rst`; figures from commit 8926e91, with the
+pending rows of 1db5295 read by the top's whole run): `make signoff` was
+started as one command at 14:57 UTC from a fresh clone with an empty `build/`, after the
 machine of the fourth rebuild (`runs/rebuild-4.rst`) was replaced with
 every database before the top's results were read. The front end
 (`rc_front`) gives SIGNOFF PASS with the fourth rebuild's figures (setup
