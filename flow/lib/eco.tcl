@@ -126,64 +126,100 @@ foreach name $upsized {
 }
 puts "ECO: [expr {[llength $upsized] - $clock_split}] clock buffers upsized, $clock_split clock nets split"
 
-# Upsize the buffers that drive a slow edge into any input
+# Upsize the buffers that drive a slow edge into any input, one size at a
+# time, in up to three passes
 # repair_design judges nets by their estimated wires, which miss the
 # detours of the routed ones, so the extracted slews pick the drivers here.
-set upsized {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew < 290.0} {
-    continue
+# The fifth rebuild's top took 261 buffers straight to BUFx24 in one pass:
+# the larger input pins then slowed the nets ahead of them, and sign-off
+# read 0.890 ns at wire29737/A, against 0.53 ns at worst before. Each pass
+# now takes a driver one size up and reads the slews again, so that the
+# driver ahead of an upsized buffer is judged on its new load.
+set buffer_ladder {
+  BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f
+  BUFx6f BUFx8 BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx12f BUFx12f BUFx16f
+  BUFx16f BUFx24
+}
+proc eco_slow_drivers {limit} {
+  set drivers {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $limit} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property $cell ref_name]] && [lsearch -exact $drivers [get_full_name $cell]] < 0} {
+      lappend drivers [get_full_name $cell]
+    }
   }
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  set cell [get_cells -of_objects $driver]
-  if {[string match BUF* [get_property $cell ref_name]] && [lsearch -exact $upsized [get_full_name $cell]] < 0} {
-    lappend upsized [get_full_name $cell]
-  }
+  return $drivers
 }
 # A driver that is already the largest buffer has its farther half of
 # loads split off onto a new buffer at their centre: the front end's
 # BUFx24 (place2666) drove 42 loads over 65 um, 0.3202 ns at the farthest
-# at FF against 0.32
+# at FF against 0.32. One that drives a single load gets a buffer halfway
+# to it.
+set upsized 0
 set split 0
-foreach name $upsized {
-  set cell [get_cells $name]
-  if {![string match BUFx24* [get_property $cell ref_name]]} {
-    replace_cell $cell [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
-    continue
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set slow [eco_slow_drivers 290.0]
+  if {![llength $slow]} {
+    break
   }
-  set driver [sta::sta_to_db_inst $cell]
-  lassign [$driver getLocation] driver_x driver_y
-  set loads {}
-  set out [get_pins -of_objects $cell -filter "direction == output"]
-  foreach pin [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
-    if {[$pin is_top_level_port]} {
+  foreach name $slow {
+    set cell [get_cells $name]
+    set ref [get_property $cell ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $ref -> size vt] || ![dict exists $buffer_ladder $size]
+        && $size ne "BUFx24"} {
       continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    if {$size ne "BUFx24"} {
+      set next [dict get $buffer_ladder $size]
+      replace_cell $cell [lindex [get_lib_cells */${next}_ASAP7_75t_$vt] 0]
+      incr upsized
+      continue
+    }
+    set driver [sta::sta_to_db_inst $cell]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    set loads [lsort -real -index 0 $loads]
+    if {[llength $loads] == 1} {
+      lassign [lindex $loads 0] distance x y
+      set far $loads
+      set at [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+    } else {
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      if {[llength $far] < 2} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set at [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+    }
+    incr split
+    set index [eco_free_index eco_split_ eco_split_net_]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 3}] \
+      -location $at -buffer_name eco_split_$index -net_name eco_split_net_$index
   }
-  set loads [lsort -real -index 0 $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-  if {[llength $far] < 2} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    incr sum_x [lindex $load 1]
-    incr sum_y [lindex $load 2]
-  }
-  incr split
-  set index [eco_free_index eco_split_ eco_split_net_]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 3}] \
-    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
-    -buffer_name eco_split_$index -net_name eco_split_net_$index
+  puts "ECO: slew pass $pass, [llength $slow] slow drivers"
 }
-puts "ECO: [expr {[llength $upsized] - $split}] signal buffers upsized, $split nets split"
+puts "ECO: $upsized signal buffer steps up, $split nets split"
 # Move port registers far from the port registers' mean clock to leaves
 # nearer it
 # (ECO_PORT_CLOCKS = 0 leaves them)
@@ -276,6 +312,54 @@ foreach name $hold_pins {
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
 }
 puts "ECO: $mended hold endpoints mended with a delay cell"
+
+# Step down the delay cells on paths that miss setup, where every hold end
+# behind the cell keeps the hold margin
+# Hold repair sizes its delay cells on estimated wires and at both corners
+# at once. The bank's fill data inputs of the fifth rebuild carried two
+# HB4xp67 each, 106 to 115 ps at SS, for hold that read +36.7 ps at FF
+# with both in place (34 to 38 ps each there), and sign-off read setup 9.3 ps
+# short at SS on them. Each delay cell on a path within 10 ps of setup
+# steps down (HB4 to HB3, HB2, HB1) while the hold ends behind it keep the
+# margin, and goes back one step where they do not.
+set hb_ladder {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+set delay_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0] {
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [$pin instance]
+    if {[string match HB* [get_property $cell ref_name]] && [lsearch -exact $delay_cells [get_full_name $cell]] < 0} {
+      lappend delay_cells [get_full_name $cell]
+    }
+  }
+}
+set trimmed 0
+foreach name $delay_cells {
+  set cell [get_cells $name]
+  set ends [all_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]
+  if {[llength $ends] > 64} {
+    continue
+  }
+  while {[regexp {^(HB[0-9]xp67)_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> size vt]
+         && [dict exists $hb_ladder $size]} {
+    replace_cell $cell [lindex [get_lib_cells */[dict get $hb_ladder $size]_ASAP7_75t_$vt] 0]
+    set worst_hold ""
+    foreach end $ends {
+      set slack [get_property $end slack_min]
+      if {$slack ne "" && ($worst_hold eq "" || $slack < $worst_hold)} {
+        set worst_hold $slack
+      }
+    }
+    if {$worst_hold ne "" && $worst_hold < $hold_margin} {
+      replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
+      break
+    }
+    incr trimmed
+  }
+}
+puts "ECO: [llength $delay_cells] delay cells on paths within 10 ps of setup, $trimmed steps down"
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
 

@@ -49,10 +49,10 @@ export ECO_USEFUL_SKEW = 1
 export ECO_HOLD_COLLAR_SELECT = 1
 
 # An SRAM input below the ECO's SRAM hold margin takes a delay cell where
-# its setup slack is at least 70 ps, not 100 as at registers: the 30 ps that
+# its setup slack is at least 65 ps, not 100 as at registers: the 30 ps that
 # the plan asks of the paths through SRAM pins at SS plus one HB1xp67 (25 to
-# 35 ps at SS in its Liberty). The fourth rebuild's bank read +4.1 ps of
-# hold after repair and -6.2 ps at sign-off at u_tag3's address
-# (runs/rebuild-4.rst); whether the 100 ps floor left that pin out was not
-# read, its log being lost with the machine.
-export ECO_SRAM_SETUP_FLOOR = 70
+# 35 ps at SS in its Liberty). The fifth rebuild's second round left
+# u_tag3's addr_in[0] out at 70 ps (setup 67.6 ps, hold +10.9 ps in the
+# ECO), and sign-off then read hold -0.1 ps in func and -2.1 ps in shift
+# there (runs/rebuild-5.rst).
+export ECO_SRAM_SETUP_FLOOR = 65
