@@ -338,7 +338,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
 set trimmed 0
 foreach name $delay_cells {
   set cell [get_cells $name]
-  set ends [all_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]
+  set ends [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]
   if {[llength $ends] > 64} {
     continue
   }
