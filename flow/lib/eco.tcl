@@ -152,32 +152,58 @@ proc eco_slow_drivers {limit} {
       continue
     }
     set cell [get_cells -of_objects $driver]
-    if {[string match BUF* [get_property $cell ref_name]] && [lsearch -exact $drivers [get_full_name $cell]] < 0} {
-      lappend drivers [get_full_name $cell]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+      dict set drivers $name $slew
     }
   }
   return $drivers
 }
-# A driver that is already the largest buffer has its farther half of
-# loads split off onto a new buffer at their centre: the front end's
-# BUFx24 (place2666) drove 42 loads over 65 um, 0.3202 ns at the farthest
-# at FF against 0.32. One that drives a single load gets a buffer halfway
-# to it.
+# Whether a point lies on a hardened block or an SRAM, where no buffer can
+# stand
+proc eco_on_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+# A driver that is already the largest buffer, or whose own output edge is
+# less than half as slow as the slowest load's (the wire, not the driver,
+# makes the edge), has its farther half of loads split off onto a new
+# buffer at their centre: the front end's BUFx24 (place2666) drove 42 loads
+# over 65 um, 0.3202 ns at the farthest at FF against 0.32. One that drives
+# a single load gets a buffer halfway to it: the fifth rebuild's top had
+# BUFx24 wire buffers with 18 ps at their outputs and 0.73 to 0.89 ns at
+# their single loads 160 um away. A centre on a partition or an SRAM is
+# left, and counted.
 set upsized 0
 set split 0
+set on_block 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set slow [eco_slow_drivers 290.0]
-  if {![llength $slow]} {
+  if {![dict size $slow]} {
     break
   }
-  foreach name $slow {
+  dict for {name load_slew} $slow {
     set cell [get_cells $name]
     set ref [get_property $cell ref_name]
     if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $ref -> size vt] || ![dict exists $buffer_ladder $size]
         && $size ne "BUFx24"} {
       continue
     }
-    if {$size ne "BUFx24"} {
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    set out_slew [get_property $out slew_max]
+    set wire_bound [expr {$out_slew ne "" && $out_slew < 0.5 * $load_slew}]
+    if {$size ne "BUFx24" && !$wire_bound} {
       set next [dict get $buffer_ladder $size]
       replace_cell $cell [lindex [get_lib_cells */${next}_ASAP7_75t_$vt] 0]
       incr upsized
@@ -186,7 +212,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set driver [sta::sta_to_db_inst $cell]
     lassign [$driver getLocation] driver_x driver_y
     set loads {}
-    set out [get_pins -of_objects $cell -filter "direction == output"]
     foreach pin [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
       if {[$pin is_top_level_port]} {
         continue
@@ -198,7 +223,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[llength $loads] == 1} {
       lassign [lindex $loads 0] distance x y
       set far $loads
-      set at [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+      set at_x [expr {($x + $driver_x) / 2}]
+      set at_y [expr {($y + $driver_y) / 2}]
     } else {
       set far [lrange $loads [expr {[llength $loads] / 2}] end]
       if {[llength $far] < 2} {
@@ -210,16 +236,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         incr sum_x [lindex $load 1]
         incr sum_y [lindex $load 2]
       }
-      set at [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+      set at_x [expr {$sum_x / [llength $far]}]
+      set at_y [expr {$sum_y / [llength $far]}]
+    }
+    if {[eco_on_block $at_x $at_y]} {
+      incr on_block
+      continue
     }
     incr split
     set index [eco_free_index eco_split_ eco_split_net_]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $far {lindex $load 3}] \
-      -location $at -buffer_name eco_split_$index -net_name eco_split_net_$index
+      -location [list [ord::dbu_to_microns $at_x] [ord::dbu_to_microns $at_y]] \
+      -buffer_name eco_split_$index -net_name eco_split_net_$index
   }
-  puts "ECO: slew pass $pass, [llength $slow] slow drivers"
+  puts "ECO: slew pass $pass, [dict size $slow] slow drivers"
 }
-puts "ECO: $upsized signal buffer steps up, $split nets split"
+puts "ECO: $upsized signal buffer steps up, $split nets split, $on_block splits left for a centre on a block"
 # Move port registers far from the port registers' mean clock to leaves
 # nearer it
 # (ECO_PORT_CLOCKS = 0 leaves them)
