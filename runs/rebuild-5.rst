@@ -193,3 +193,29 @@ netlist PASS`` and ``BIST PASS`` (the BIST with and without the four
 injected faults). The level checks that ``make signoff`` runs after them
 (``make rc_bank-check rc_front-check elvas_rc-check``) passed in its own
 run (``check: all targets met``).
+
+Flat timing and the grid's own drop check
+-----------------------------------------
+
+``make elvas_rc-flat`` read the whole run's netlist and parasitics of the
+top's eco variant with bank-r5-eco-2 and front-r5-eco-5. At SS it ended::
+
+  Flat timing: worst setup slack -229.0 ps, worst hold slack -42.0 ps (151 s)
+  FAIL setup slack -229.0 ps at SS
+  FAIL hold slack -42.0 ps at SS
+  Flat timing: worst setup slack into SRAM pins 22.1 ps, at u_front/u_mtag0.u_ram/addr_in[0]
+  Flat timing: worst setup slack out of SRAM pins 11.0 ps, at u_bank0/u_tag3.u_ram/rd_out[10]
+  Flat timing: u_bank0 clock 613.4 ps inside (1108 registers), 625.7 ps at the top (2552), offset -12.3 ps, widest pair 133.9 ps
+  Flat timing: u_bank1 clock 602.0 ps inside (1108 registers), 625.4 ps at the top (886), offset -23.4 ps, widest pair 130.6 ps
+  Flat timing: u_bank2 clock 598.4 ps inside (1108 registers), 617.9 ps at the top (886), offset -19.5 ps, widest pair 155.4 ps
+  Flat timing: u_bank3 clock 586.9 ps inside (1108 registers), 616.6 ps at the top (886), offset -29.7 ps, widest pair 118.1 ps
+  Flat timing: u_front clock 619.8 ps inside (1201 registers), 607.0 ps at the top (1454), offset +12.8 ps, widest pair 137.4 ps
+  FLAT TIMING FAIL at SS: 4 failures
+
+The boundary offsets are within 30 ps at every partition (-12.3 to -29.7
+ps at the banks, +12.8 ps at the front end; the second rebuild read -59.6
+to -84.1 and -40.0 ps). Setup and the SRAM-pin slacks fail, on the top's
+ECO variant whose own sign-off failed (above). The TT and FF sessions and
+the grid's own drop check (which had read the partitions' power, 92.92
+and 36.08 mW, and fed VDD at 755 bumps) were ended by the end of the
+session before their verdicts; neither has a figure on this rebuild.
