@@ -185,6 +185,17 @@ elvas_rc-eco:
 	  SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 
+# Placed cells of each level's final database, by kind: standard cells
+# besides fill, decap and taps, as the README counts them. A level whose
+# count line is missing fails the target.
+CELLS_VARIANT ?= eco
+.PHONY: cells
+cells:
+	for level in rc_bank rc_front elvas_rc; do \
+	  ODB=build/$$level/results/asap7/$$level/$(CELLS_VARIANT)/6_final.odb \
+	    openroad -no_init -exit flow/lib/count_cells.tcl 2>&1 | grep '^cells ' || exit 1; \
+	done
+
 # Gate-level checks of the final netlists
 -include checks/checks.mk
 
