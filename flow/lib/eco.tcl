@@ -344,6 +344,8 @@ foreach name $hold_pins {
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
 }
 puts "ECO: $mended hold endpoints mended with a delay cell"
+puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after the mended endpoints"
 
 # Step down the delay cells on paths that miss setup, where every hold end
 # behind the cell keeps the hold margin
@@ -355,27 +357,52 @@ puts "ECO: $mended hold endpoints mended with a delay cell"
 # steps down (HB4 to HB3, HB2, HB1) while the hold ends behind it keep the
 # margin, and goes back one step where they do not.
 set hb_ladder {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
-set delay_cells {}
+# Each delay cell with the ends of the paths found through it
+set delay_cells [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0] {
+  set end [get_full_name [[$path path] pin]]
   foreach pin [[$path path] pins] {
     if {[$pin is_top_level_port]} {
       continue
     }
     set cell [$pin instance]
-    if {[string match HB* [get_property $cell ref_name]] && [lsearch -exact $delay_cells [get_full_name $cell]] < 0} {
-      lappend delay_cells [get_full_name $cell]
+    if {[string match HB* [get_property $cell ref_name]]} {
+      dict lappend delay_cells [get_full_name $cell] $end
     }
   }
 }
+# A cell is judged on the hold ends in its fan-out and on those path ends.
+# One whose hold cannot be read at any end is left: on the fifth rebuild's
+# top a delay cell whose fan-out reached only a partition's pin stepped
+# down twice unread, and the ECO's hold went from -3.7 to -12.2 ps.
 set trimmed 0
-foreach name $delay_cells {
+set unread 0
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set trim_masters [dict create]
+dict for {name path_ends} $delay_cells {
   set cell [get_cells $name]
   set ends [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]
   if {[llength $ends] > 64} {
     continue
   }
+  foreach end [lsort -unique $path_ends] {
+    lappend ends [get_pins $end]
+  }
+  set readable 0
+  foreach end $ends {
+    if {[get_property $end slack_min] ne ""} {
+      set readable 1
+    }
+  }
+  if {!$readable} {
+    incr unread
+    continue
+  }
   while {[regexp {^(HB[0-9]xp67)_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> size vt]
          && [dict exists $hb_ladder $size]} {
+    if {![dict exists $trim_masters $name]} {
+      dict set trim_masters $name ${size}_ASAP7_75t_$vt
+    }
     replace_cell $cell [lindex [get_lib_cells */[dict get $hb_ladder $size]_ASAP7_75t_$vt] 0]
     set worst_hold ""
     foreach end $ends {
@@ -384,14 +411,24 @@ foreach name $delay_cells {
         set worst_hold $slack
       }
     }
-    if {$worst_hold ne "" && $worst_hold < $hold_margin} {
+    if {$worst_hold eq "" || $worst_hold < $hold_margin} {
       replace_cell $cell [lindex [get_lib_cells */${size}_ASAP7_75t_$vt] 0]
       break
     }
     incr trimmed
   }
 }
-puts "ECO: [llength $delay_cells] delay cells on paths within 10 ps of setup, $trimmed steps down"
+# The design's worst hold may not fall below its value before the step, or
+# the hold margin: where it does, every cell goes back to its own master
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_after < $hold_before && $hold_after < $hold_margin} {
+  dict for {name master} $trim_masters {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  }
+  puts "ECO: delay cells put back, hold [format %.1f $hold_after] ps after the step against [format %.1f $hold_before] ps before"
+  set trimmed 0
+}
+puts "ECO: [dict size $delay_cells] delay cells on paths within 10 ps of setup, $trimmed steps down, $unread left with no hold end read"
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
 
