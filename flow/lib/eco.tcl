@@ -354,9 +354,12 @@ puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 # HB4xp67 each, 106 to 115 ps at SS, for hold that read +36.7 ps at FF
 # with both in place (34 to 38 ps each there), and sign-off read setup 9.3 ps
 # short at SS on them. Each delay cell on a path within 10 ps of setup
-# steps down (HB4 to HB3, HB2, HB1) while the hold ends behind it keep the
-# margin, and goes back one step where they do not.
-set hb_ladder {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+# steps down (HB4 to HB3, HB2, HB1, then a BUFx2) while the hold ends
+# behind it keep the margin, and goes back one step where they do not.
+# The bank's third round mended three tag SRAM address pins with an
+# HB1xp67 that took 85.5 ps at SS into the pin, and sign-off read setup
+# -11.5 ps there.
+set hb_ladder {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67 HB1xp67 BUFx2}
 # Each delay cell with the ends of the paths found through it
 set delay_cells [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0] {
