@@ -1,0 +1,93 @@
+Fifth rebuild, continued: further ECO rounds on its databases
+==============================================================
+
+The machine kept the fifth rebuild's clone and databases
+(``runs/rebuild-5.rst``), so the stages that changed were run again on
+them, by hand, in the order that ``make signoff`` runs them
+(``flow/signoff.sh``): the bank's further ECO rounds, its views and whole
+run, the top's ECO on the partitions' final views, its final report and
+GDS, its whole run with the gate-level checks beside it, then flat timing
+and the grid's own drop check. The clone was brought to each commit named
+below with ``git pull`` before the stage that reads it. Nothing earlier
+than the ECO stages was run again. This is not a ``make signoff`` from a
+clean checkout.
+
+What the ECO script changed (``flow/lib/eco.tcl``)
+---------------------------------------------------
+
+Each change has the line of the fifth rebuild that it answers.
+
+* Slow edges (commits 3a863dd, 7cae74a): a buffer that drives an input
+  over 290 ps steps up one size a pass, in up to three passes that read
+  the slews again, in place of one jump to BUFx24. A buffer whose own
+  output edge is under half its slowest load's (the wire makes the edge)
+  is split at once: the farther half of its loads onto a new buffer at
+  their centre, or a single load onto a buffer halfway. A centre on a
+  partition or an SRAM is left and counted. The fifth rebuild's top took
+  261 buffers to BUFx24 at once and sign-off then read 0.890 ns at
+  ``wire29737/A``, whose BUFx24 driver had an output edge of 18 ps and
+  63 fF of routed wire to its one load, 160 um away across ``u_bank1``.
+* Delay cells on paths that miss setup (3a863dd, 93ece0e, 8f5b362,
+  e25d58f): after hold repair, each delay cell on a path within 10 ps of
+  setup steps down (HB4xp67 to HB3, HB2, HB1, then a BUFx2) while every
+  hold end in its fan-out and at the ends of its paths keeps the hold
+  margin (8 ps); a cell whose hold ends cannot be read is left, and every
+  cell goes back if the design's worst hold falls below the margin and
+  below its value before the step. The bank's ``fill_data`` inputs carried
+  two HB4xp67 each (106 to 115 ps at SS) for hold that read +36.7 ps at FF,
+  and sign-off read setup -9.3 ps on them.
+* The bank's SRAM delay-cell floor went from 70 to 65 ps of setup
+  (``flow/rc_bank/config.mk``), since the second round left
+  ``u_tag3.u_ram/addr_in[0]`` out at 67.6 ps and sign-off then read hold
+  -0.1 to -2.1 ps there.
+
+The first version of the delay-cell step used ``all_fanout``, which this
+OpenROAD lacks; a trial on the bank's database in a session of its own
+showed it before the ECO read the script. The same trial read the bank's
+worst setup from -9.8 to -2.6 ps by the step alone, with hold unchanged.
+
+Bank, third ECO round
+---------------------
+
+``make rc_bank-eco-again`` at 93ece0e (21:29 to 22:15 UTC; sign-off's
+timing run of round 2 first, 4 threads, then the ECO at 8)::
+
+  ECO: setup WNS -9.8 ps, hold WNS -2.1 ps before
+  ECO: 2 clock buffers upsized, 0 clock nets split
+  ECO: slew pass 1, 3 slow drivers
+  ECO: 1 signal buffer steps up, 2 nets split
+  ECO: 12 hold endpoints mended with a delay cell
+  ECO: 21 delay cells on paths within 10 ps of setup, 27 steps down
+  ECO: setup WNS -7.8 ps, hold WNS 4.5 ps after repair
+  ECO: 30372 cells, 314 nets to route again
+
+Detailed routing ended with 0 violations. The whole run (``signoff run
+signoff/rc_bank.toml -D variant=eco -j 4 --record``, 22:24 to 23:00 UTC)
+read hold +4.8 ps at FF (``fill_data[28]`` into ``fill_data_q[28]``), no
+slew or capacitance miss at any corner (worst 0.2976 ns at SS), port skew
+49.6 ps at SS and clock-pin slew 51.2 ps, the drop 0.72% on each rail, and
+setup -11.5 ps at SS over four endpoints in func and bist::
+
+  u_tag3.u_ram -0.0115   (lk_set[4] to addr_in[4], through eco_hold_110044, HB1xp67, 85.5 ps at SS)
+  u_tag3.u_ram -0.0073
+  u_tag0.u_ram -0.0039
+  u_fill_gate.u_icg -0.0017   (fill_valid to ENA, clock gating check)
+
+Its verdict was ``SIGNOFF FAIL rc_bank (not signed off): 25 passed;
+failed: slack, electrical``: the two pending rows of hold and slew found
+nothing to cover ("remove the row"), and setup stayed under its row. The
+three SRAM address pins are the ones whose hold the round mended with an
+HB1xp67 under the new 65 ps floor: into the SRAM pin's load that cell
+takes 85.5 ps at SS, not the 25 to 35 ps that the floor assumed. The
+delay-cell step now goes on from HB1xp67 to a BUFx2 (e25d58f); on this
+round's database with sign-off's parasitics, in a session of its own, it
+turned the three cells into BUFx2 and read setup +0.04 ps with hold
+unchanged.
+
+Front end, release bars
+-----------------------
+
+``signoff run signoff/rc_front.toml --release -D variant=eco -j 4`` on
+front-r5-eco-5 (21:47 to 22:12 UTC) ended ``SIGNOFF PASS rc_front: 28
+passed``, with the figures of its whole run (setup +7.0 ps, hold +3.8 ps,
+2,465.3 um2, 36.08 mW).
