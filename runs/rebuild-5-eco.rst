@@ -62,7 +62,7 @@ timing run of round 2 first, 4 threads, then the ECO at 8)::
   ECO: 30372 cells, 314 nets to route again
 
 Detailed routing ended with 0 violations. The whole run (``signoff run
-signoff/rc_bank.toml -D variant=eco -j 4 --record``, 22:24 to 23:00 UTC)
+signoff/rc_bank.toml -D variant=eco -j 4 --record``, 22:24 to 22:47 UTC)
 read hold +4.8 ps at FF (``fill_data[28]`` into ``fill_data_q[28]``), no
 slew or capacitance miss at any corner (worst 0.2976 ns at SS), port skew
 49.6 ps at SS and clock-pin slew 51.2 ps, the drop 0.72% on each rail, and
@@ -88,6 +88,6 @@ Front end, release bars
 -----------------------
 
 ``signoff run signoff/rc_front.toml --release -D variant=eco -j 4`` on
-front-r5-eco-5 (21:47 to 22:12 UTC) ended ``SIGNOFF PASS rc_front: 28
+front-r5-eco-5 (ended 21:48 UTC, 4 threads) ended ``SIGNOFF PASS rc_front: 28
 passed``, with the figures of its whole run (setup +7.0 ps, hold +3.8 ps,
 2,465.3 um2, 36.08 mW).
