@@ -88,6 +88,6 @@ Front end, release bars
 -----------------------
 
 ``signoff run signoff/rc_front.toml --release -D variant=eco -j 4`` on
-front-r5-eco-5 (ended 21:48 UTC, 4 threads) ended ``SIGNOFF PASS rc_front: 28
+front-r5-eco-5 (4 threads, ended at 21:48 UTC) gave ``SIGNOFF PASS rc_front: 28
 passed``, with the figures of its whole run (setup +7.0 ps, hold +3.8 ps,
 2,465.3 um2, 36.08 mW).
