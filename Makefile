@@ -196,6 +196,14 @@ cells:
 	    openroad -no_init -exit flow/lib/count_cells.tcl 2>&1 | grep '^cells ' || exit 1; \
 	done
 
+# Route again the nets that the top's ECO left with routing violations
+# (flow/lib/eco_reroute.tcl), on the ECO variant's database in place; the
+# final report and GDS follow
+.PHONY: elvas_rc-eco-reroute
+elvas_rc-eco-reroute:
+	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
+	  RUN_LOG_NAME_STEM=6_eco_reroute run)
+
 # Gate-level checks of the final netlists
 -include checks/checks.mk
 

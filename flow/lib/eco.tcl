@@ -523,6 +523,10 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
 }
+# Route again the nets that the router left with violations
+# (flow/lib/eco_reroute.tcl), up to two rounds
+source $::env(PROJECT_DIR)/flow/lib/eco_reroute.tcl
+eco_reroute $::env(REPORTS_DIR)/eco_drc.rpt 2
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,0 +1,84 @@
+# Route again the nets that an ECO's detailed route left with violations
+#
+# The fifth rebuild's top, after its second ECO (1,983 nets routed again),
+# ended detailed routing with 288 violations that 64 iterations did not
+# clear, 239 of them shorts between a changed net and its neighbour (30 at
+# the die's left edge between net455 and net33530). Each net named in the
+# router's report loses its wires, and the router runs again on them, up to
+# ECO_REROUTE_ROUNDS times, until the report is empty.
+#
+# Sourced by eco.tcl after its detailed route, or run as a stage of its own
+# on an ECO variant's 6_1_fill.odb (make LEVEL-eco-reroute).
+
+proc eco_violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report r]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO reroute: net $name of $report not found"
+    }
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+proc eco_violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report r]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+proc eco_reroute {report rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [eco_violation_count $report]
+    if {$count == 0} {
+      break
+    }
+    set nets [eco_violation_nets $report]
+    puts "ECO reroute: round $round, $count violations on [dict size $nets] nets"
+    global_route -start_incremental
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+  }
+  set count [eco_violation_count $report]
+  puts "ECO reroute: $count violations left"
+  return $count
+}
+
+# As a stage of its own: the ECO variant's routed database, its report, and
+# the database written back in its place
+if {[info exists ::env(ECO_REROUTE_STAGE)] && $::env(ECO_REROUTE_STAGE)} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 6_1_fill.odb 6_1_fill.sdc
+  set rounds [expr {[info exists ::env(ECO_REROUTE_ROUNDS)] ? $::env(ECO_REROUTE_ROUNDS) : 2}]
+  set left [eco_reroute $::env(REPORTS_DIR)/eco_drc.rpt $rounds]
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  if {$left > 0} {
+    error "ECO reroute: $left routing violations left"
+  }
+}
