@@ -14,7 +14,7 @@ proc eco_violation_nets {report} {
   set block [ord::get_db_block]
   set nets [dict create]
   if {![file exists $report]} {
-    return $nets
+    error "ECO reroute: no router report $report"
   }
   set file [open $report r]
   set text [read $file]
@@ -34,9 +34,11 @@ proc eco_violation_nets {report} {
   return $nets
 }
 
+# The router writes its report, empty when clean, on every run: a missing
+# report is an error, not a clean route
 proc eco_violation_count {report} {
   if {![file exists $report]} {
-    return 0
+    error "ECO reroute: no router report $report"
   }
   set file [open $report r]
   set count [regexp -all {violation type:} [read $file]]
