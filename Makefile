@@ -118,6 +118,20 @@ endef
 ECO_VARIANT ?= eco
 $(foreach level,$(PARTITIONS),$(eval $(call eco_rules,$(level))))
 
+# Clock gates whose enable misses setup take a faster flavour on the ECO
+# variant's routed database (flow/lib/eco_vt_swap.tcl), judged on the whole
+# sign-off run's parasitics; the flavours share their layout, so only the
+# final report and GDS follow
+define eco_vt_rules
+.PHONY: $(1)-eco-vt
+$(1)-eco-vt:
+	test -s $(SIGNOFF_OUT_$(1))/parasitics/SS.spef && test -s $(SIGNOFF_OUT_$(1))/parasitics/FF.spef
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt_swap.tcl \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT_$(1))/parasitics RUN_LOG_NAME_STEM=6_eco_vt run)
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call eco_vt_rules,$(level))))
+
 # A second ECO round on the ECO variant, on sign-off's extraction of the
 # first round's routes: the first round's repairs are judged on the old
 # wires and on estimates for the new ones, and the front end's first round
