@@ -91,3 +91,47 @@ Front end, release bars
 front-r5-eco-5 (4 threads, ended at 21:48 UTC) gave ``SIGNOFF PASS rc_front: 28
 passed``, with the figures of its whole run (setup +7.0 ps, hold +3.8 ps,
 2,465.3 um2, 36.08 mW).
+
+Bank, fourth ECO round
+----------------------
+
+Run by hand at e25d58f on sign-off's extraction of the third round's whole
+run (``SPEF_DIR`` at its parasitics, so without a timing run of its own;
+23:19 to 23:33 UTC, 8 threads), after the top's ECO had left detailed
+routing::
+
+  ECO: setup WNS -9.8 ps, hold WNS 5.6 ps before
+  ECO: slew pass 1, 2 slow drivers
+  ECO: 2 signal buffer steps up, 0 nets split, 0 splits left for a centre on a block
+  ECO: 4 hold endpoints mended with a delay cell
+  ECO: setup WNS -7.6 ps, hold WNS 5.6 ps after the mended endpoints
+  ECO: 3 delay cells on paths within 10 ps of setup, 3 steps down, 0 left with no hold end read
+  ECO: setup WNS 0.0 ps, hold WNS 5.6 ps after repair
+  ECO: 30381 cells, 88 nets to route again
+
+Routing ended with 0 violations. The pending rows of the bank were removed
+before its whole run (47d69ee), which ended at 23:57 UTC::
+
+  SIGNOFF FAIL rc_bank (not signed off): 26 passed; failed: slack
+
+Every item passed but one: setup -1.3 ps at SS in func and bist, from
+``fill_valid`` into ``u_fill_gate.u_icg/ENA``, a clock gating check with
+81.2 ps of the RVT gate's setup time. Hold read +4.5 ps at FF, no slew
+miss.
+
+Bank, clock-gate flavour
+------------------------
+
+``make rc_bank-eco-vt`` (7d00d46, ``flow/lib/eco_vt_swap.tcl``) read the
+fourth round's database with its whole run's parasitics and tried the
+gate's faster flavours; they share the layout, so no wire changed::
+
+  ECO Vt: setup WNS 0.0 ps, hold WNS 5.4 ps before
+  ECO Vt: u_fill_gate.u_icg as ICGx1_ASAP7_75t_L: setup WNS 2.0 ps, hold WNS 8.0 ps
+  ECO Vt: u_fill_gate.u_icg as ICGx1_ASAP7_75t_SL: setup WNS -4.9 ps, hold WNS 8.0 ps
+  ECO Vt: u_fill_gate.u_icg ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L (enable slack 0.0 ps)
+  ECO Vt: 1 clock gates swapped; setup WNS 2.0 ps, hold WNS 8.0 ps after
+
+The SLVT gate passed its enable but moved the fill branch early enough to
+take ``fill_data_q`` setup to -4.9 ps. The final report and GDS followed,
+then the views and the bank's whole run (below).
