@@ -14,7 +14,7 @@ CHECK_NETLISTS = $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) $(CHECK_FRONT_NETLIS
 
 # Cell and SRAM models
 CHECK_CELLS = build/checks/cells.v
-CHECK_MODELS = $(CHECK_CELLS) checks/models/ICGx1_ASAP7_75t_R.v
+CHECK_MODELS = $(CHECK_CELLS) checks/models/ICGx1_ASAP7_75t_R.v checks/models/ICGx1_flavours.v
 CHECK_X_SRAMS = checks/models/fakeram7_64x28.v checks/models/fakeram_256x128.v checks/models/fakeram7_64x256.v
 CHECK_BENCH_SRAMS = tb/models/fakeram7_64x28.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
 CHECK_MAP = doc/scan_map.csv
