@@ -135,3 +135,21 @@ gate's faster flavours; they share the layout, so no wire changed::
 The SLVT gate passed its enable but moved the fill branch early enough to
 take ``fill_data_q`` setup to -4.9 ps. The final report and GDS followed,
 then the views and the bank's whole run (below).
+
+Bank, whole run on the final database
+-------------------------------------
+
+``signoff run signoff/rc_bank.toml -D variant=eco -j 4 --record`` on the
+flavour-swapped database, after ``make rc_bank-views VARIANT=eco`` (23:59
+to 00:21 UTC)::
+
+  SIGNOFF PASS rc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (run bank-r5-eco-4v): setup +0.9 ps at SS (``fill_data[225]``
+into ``fill_data_q[225]``; +97.6 ps at TT, +127.8 ps at FF), hold +8.0 ps
+at FF (``u_wait_queue.beat_data[15]`` into ``g_entry[6].data_q[15]``), port
+skew 49.1 ps at SS against 50, clock-pin slew 51.2 ps at TT against 60, no
+slew or capacitance miss (worst 0.3126 ns at SS), the drop 0.72% (VDD) and
+0.73% (VSS), 4,711.2 um2 of cells, 429,110 um of wire, 92.94 mW. The
+margins of setup and port skew are under 1 ps. ``make handoff-rc_bank``
+then wrote its 13 views (``HANDOFF PASS rc_bank: 13 views``, 00:23 UTC).

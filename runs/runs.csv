@@ -128,3 +128,6 @@ front-r5-eco-5,rc_front,6_final (eco round 5; SIGNOFF PASS),7.0,0,3.8,0,0,2465.3
 bank-r5-eco-2,rc_bank,6_final (eco round 2; SIGNOFF OPEN),-9.3,-17.3,-2.1,0,0,4706.5,,rebuild-5.rst
 elvas_rc r5-base,elvas_rc,6_final (routed; sign-off timing only),-57.2,,-9.0,0,,,,rebuild-5.rst
 elvas_rc r5-eco,elvas_rc,6_final (eco round 1; whole run; SIGNOFF FAIL),-116.8,-728.9,-69.1,0,,,,rebuild-5.rst
+bank-r5-eco-3,rc_bank,6_final (eco round 3; SIGNOFF FAIL on stale pending rows),-11.5,,4.8,0,0,4710.3,,rebuild-5-eco.rst
+bank-r5-eco-4,rc_bank,6_final (eco round 4; SIGNOFF FAIL),-1.3,,4.5,0,0,,,rebuild-5-eco.rst
+bank-r5-eco-4v,rc_bank,6_final (eco round 4 and clock-gate flavour; SIGNOFF PASS),0.9,0,8.0,0,0,4711.2,,rebuild-5-eco.rst
