@@ -234,8 +234,10 @@ PARTITION_SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 12
 # ECO rounds after the first, on sign-off's extraction of the previous
 # round's routes: the front end met every limit after its fifth round in
-# the third rebuild (runs/rebuild-3.rst), after its third in the second
-ECO_AGAIN_rc_bank ?= 1
+# the third rebuild (runs/rebuild-3.rst), after its third in the second;
+# the bank after its fourth and a clock-gate flavour swap in the fifth
+# rebuild's further stages (runs/rebuild-5-eco.rst)
+ECO_AGAIN_rc_bank ?= 3
 ECO_AGAIN_rc_front ?= 4
 signoff:
 	PARTITION_SIGNOFF_CORES=$(PARTITION_SIGNOFF_CORES) TOP_SIGNOFF_CORES=$(TOP_SIGNOFF_CORES) ECO_AGAIN_rc_bank=$(ECO_AGAIN_rc_bank) \

@@ -56,6 +56,13 @@ partition() {
     note "$level: ECO round $((round + 1))"
     $lock make --no-print-directory $level-eco-again || return 1
   done
+  # Clock gates whose enable misses setup take a faster flavour, judged on a
+  # timing run of the last round (the bank's fourth round missed only its
+  # fill gate's enable, by 1.3 ps, in the fifth rebuild's further stages)
+  note "$level: clock-gate flavours"
+  signoff run signoff/$level.toml --only timing -D variant=eco -j $cores --out build/$level/signoff-vt-timing \
+    > build/$level/signoff-vt-timing.log 2>&1
+  make --no-print-directory $level-eco-vt SIGNOFF_OUT_$level=build/$level/signoff-vt-timing || return 1
   make --no-print-directory $level-views VARIANT=eco || return 1
   touch build/$level/eco-views.done
   note "$level: sign-off run"

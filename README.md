@@ -16,47 +16,46 @@ laid out as an L around the interpolator's notch.
 
 ![Routed top level](doc/images/elvas_rc_routed.png)
 
-The routed top level (its timing ECO variant, second rebuild,
-`runs/rebuild-2.rst`): the four banks and the front end in the upper row
-with their interface edges on the bus spine, `u_bank1` mirrored in the
-lower-left quarter, the hub at the inner corner and the notch at the lower
-right. The picture shows the top's own cells; the partitions are drawn as
-their outlines. The partitions' own placements are in
-`doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`.
+The routed top level (its ECO variant after the fifth rebuild's further
+ECO stages, `runs/rebuild-5-eco.rst`): the four banks and the front end in
+the upper row with their interface edges on the bus spine, `u_bank1`
+mirrored in the lower-left quarter, the hub at the inner corner and the
+notch at the lower right. The picture shows the top's own cells; the
+partitions are drawn as their outlines. The partitions' own placements are
+in `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`.
 
 ## Status
 
-Fifth rebuild (`runs/rebuild-5.rst`; figures from commit 8926e91, with the
-pending rows of 1db5295 read by the top's whole run): `make signoff` was
-started as one command at 14:57 UTC from a fresh clone with an empty `build/`, after the
-machine of the fourth rebuild (`runs/rebuild-4.rst`) was replaced with
-every database before the top's results were read. The front end
-(`rc_front`) gives SIGNOFF PASS with the fourth rebuild's figures (setup
-+7.0 ps, hold +3.8 ps, run front-r5-eco-5), and `make handoff-rc_front`
-wrote its 13 views. The bank (`rc_bank`) is not signed off: SIGNOFF OPEN,
-every miss a row of `signoff/pending`, on setup -9.3 ps at SS (4
-endpoints, `fill_data` inputs), hold -0.1 to -2.1 ps at FF into
-`u_tag3.u_ram/addr_in[0]` and 32 slew pins at FF (worst 0.3357 ns on a
-read-data select net), run bank-r5-eco-2. The causes of the first two were
-read on the routed database: clock branches (the fill gate's, and the
-SRAM clock buffers that `flow/lib/clock_post.tcl` hangs on distant tree
-nets) that lead the registers' mean at SS and trail it at FF. The top
-(`elvas_rc`) is not signed off. Its routed database passed port skew and
-clock-pin slew in sign-off's timing; its ECO (own timing: setup -4.9 ps,
-hold +8.1 ps) then read, in the whole run: setup -116.8 ps at SS (26
-endpoints, a scan input's long span into `u_bank3`), hold -42.0, -58.3
-and -69.1 ps at SS, TT and FF (fill-broadcast scan paths behind the ECO's
-port-clock buffers), port skew 107.2 ps, clock-pin slew 174.1 ps, 165
-slew pins and the drop of 5.77% (VDD) and 5.90% (VSS). The ECO now leaves
-the top's port-register clocks as built, which takes effect on its next
-run. Its whole run ends `SIGNOFF FAIL elvas_rc: 22 passed; failed: clocks;
-open: ir, slack, electrical, levels, goals`, with DRC and LVS passing;
-flat timing and the grid's own drop check of this rebuild had not ended
-at the commit that carries this README. The gate-level checks
-stopped on the scan map, which the top's new placement changed;
-`doc/scan_map.csv` and `doc/bist_map.csv` were traced again from the
-final netlists, and the checks then passed.
-Release 1.0 has not been made.
+Figures from the fifth rebuild's databases with further ECO stages run
+again on them by hand (`runs/rebuild-5-eco.rst`; scripts of commit
+5bcfc04, pending rows of TOPPENDING). The fifth rebuild itself was one
+`make signoff` from a fresh clone with an empty `build/` at commit 8926e91
+(`runs/rebuild-5.rst`); the stages after it were not a `make signoff` from
+a clean checkout.
+
+* `rc_front`: **SIGNOFF PASS**, and PASS under the release bars (`signoff
+  run --release`, 28 passed): setup +7.0 ps, hold +3.8 ps, 2,465.3 um2,
+  36.08 mW (run front-r5-eco-5). `make handoff-rc_front` wrote its 13
+  views.
+* `rc_bank`: **SIGNOFF PASS** (27 passed), and PASS under the release bars
+  (28 passed), after two more ECO rounds and one clock gate swapped to its
+  LVT flavour (run bank-r5-eco-4v): setup +0.9 ps at SS, hold +8.0 ps at
+  FF, port skew 49.1 ps (limit 50), clock-pin slew 51.2 ps, no slew miss,
+  drop 0.72% / 0.73%, 4,711.2 um2, 92.94 mW. The setup and port-skew
+  margins are under 1 ps. `make handoff-rc_bank` wrote its 13 views.
+* `elvas_rc` (the top): **not signed off**. TOPVERDICT Its second ECO
+  (port-register clocks left as built, stepwise slew repair, delay cells
+  trimmed on setup-critical paths) and a reroute stage for the 288 routing
+  violations that the ECO's router left gave: hold met at every corner
+  (+2.7 ps at FF, -69.1 ps before), setup -100.3 ps at SS on 5 endpoints,
+  all from `axi_rid[12]` through one ECO hold cell (HB4xp67) that drives
+  11.8 fF over a long wire (199.5 ps), 103 slew pins at SS (worst 0.884 ns,
+  single-load nets across `u_bank1` whose split point lies on the
+  partition), and the drop 5.77% (VDD) and 5.90% (VSS) against its 2.0%
+  share. TOPCLOCKS
+
+Release 1.0 (`VERSION`, `doc/release_notes.rst`) goes out from these
+databases, with the top not signed off.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
 sign-off line as its reason: the bank's head select comes from a register
@@ -175,10 +174,13 @@ Other targets:
 | `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, the partitions' port wires stitched into the top's crossing nets (`flow/elvas_rc/stitch_spef.py`), per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` and `make elvas_rc-stitch-fault` show it failing) |
 | `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` shows it failing) |
 | `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant |
+| `make LEVEL-eco-vt` | Clock gates of a partition's `eco` variant whose enable misses setup take a faster flavour (same layout, new GDS), judged on a sign-off run's parasitics |
+| `make elvas_rc-eco-reroute` | Routes again, in place, the nets that the top's ECO left with routing violations (the ECO now does this itself, `flow/lib/eco_reroute.tcl`) |
+| `make cells` | Placed standard cells of each level's final database, besides fill, decap and taps |
 | `make handoff` | Hand-off views of every level from its final database under `build/handoff/LEVEL/` with a manifest (`make handoff-fault` shows it failing) |
 | `make bist-map` | `doc/bist_map.csv`, the BIST map by SRAM instance, traced from the final netlists (`make bist-map-fault` shows it failing) |
 | `make model` | The Murphi models of the bank's ordering rules (needs Debian's `rumur`; outside CI) |
-| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10, `flow/signoff.sh`), each level's timing ECO rounds, the whole `signoff` of each level, flat timing, the grid's own drop check and the gate-level checks; the stages that need most memory (the top's detailed route and ECO, a bank ECO round) take turns |
+| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10, `flow/signoff.sh`), each level's timing ECO rounds and clock-gate flavours, the whole `signoff` of each level, flat timing, the grid's own drop check and the gate-level checks; the stages that need most memory (the top's detailed route and ECO, a bank ECO round) take turns |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only SIGNOFF PASS is signed off), OpenROAD with
