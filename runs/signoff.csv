@@ -6,19 +6,19 @@ elvas_rc,bench_hit_sectors_per_kcycle,1995
 elvas_rc,bench_hit_stream_end_ns,13609
 elvas_rc,bench_hit_stream_start_ns,4549
 elvas_rc,bench_miss_sectors_per_kcycle,384
-elvas_rc,cell_area_um2,9820.68
+elvas_rc,cell_area_um2,9726.6
 elvas_rc,core_area_um2,253152
 elvas_rc,die_area_um2,255413
 elvas_rc,excepted_endpoints,1114
 elvas_rc,exceptions,24
-elvas_rc,hold_slack_ns,-0.069144
+elvas_rc,hold_slack_ns,0.002723
 elvas_rc,max_delays_ns,1
 elvas_rc,period_ns,1
-elvas_rc,power_mw,423.404
-elvas_rc,setup_slack_ns,-0.116812
+elvas_rc,power_mw,423.203
+elvas_rc,setup_slack_ns,-0.100272
 elvas_rc,synth_cells,36922
 elvas_rc,timed_endpoints,88940
-elvas_rc,wire_length_um,1.5459e+06
+elvas_rc,wire_length_um,1.54447e+06
 rc_bank,bench_bist_cycles,2587
 rc_bank,bench_cycles,13847
 rc_bank,bench_hit_latency_cycles,11
@@ -26,18 +26,18 @@ rc_bank,bench_hit_sectors_per_kcycle,1995
 rc_bank,bench_hit_stream_end_ns,13609
 rc_bank,bench_hit_stream_start_ns,4549
 rc_bank,bench_miss_sectors_per_kcycle,384
-rc_bank,cell_area_um2,4706.48
+rc_bank,cell_area_um2,4711.18
 rc_bank,core_area_um2,20063.5
 rc_bank,die_area_um2,20696.3
 rc_bank,excepted_endpoints,0
 rc_bank,exceptions,8
-rc_bank,hold_slack_ns,-0.00206
+rc_bank,hold_slack_ns,0.008027
 rc_bank,period_ns,1
-rc_bank,power_mw,92.9247
-rc_bank,setup_slack_ns,-0.00929
+rc_bank,power_mw,92.944
+rc_bank,setup_slack_ns,0.000945
 rc_bank,synth_cells,21497
 rc_bank,timed_endpoints,45395
-rc_bank,wire_length_um,428924
+rc_bank,wire_length_um,429110
 rc_front,bench_bist_cycles,2587
 rc_front,bench_cycles,13847
 rc_front,bench_hit_latency_cycles,11
