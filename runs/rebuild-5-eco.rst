@@ -153,3 +153,116 @@ slew or capacitance miss (worst 0.3126 ns at SS), the drop 0.72% (VDD) and
 0.73% (VSS), 4,711.2 um2 of cells, 429,110 um of wire, 92.94 mW. The
 margins of setup and port skew are under 1 ps. ``make handoff-rc_bank``
 then wrote its 13 views (``HANDOFF PASS rc_bank: 13 views``, 00:23 UTC).
+
+Top, second ECO
+---------------
+
+The top's ECO ran at 8f5b362 on its routed database (the fifth rebuild's
+``base`` variant) and the partitions' views of the bank's third round,
+with sign-off's parasitics of that database (``signoff-base-timing``),
+and its port-register clocks left as built (``ECO_PORT_CLOCKS = 0``). A
+first start at 7cae74a was stopped before its route, since it read hold
+-12.2 ps after repair; the cause was not the new delay-cell step (the
+second start printed the same -12.2 ps before that step)::
+
+  ECO: setup WNS -57.2 ps, hold WNS -10.5 ps before
+  ECO: slew pass 1, 261 slow drivers
+  ECO: slew pass 2, 110 slow drivers
+  ECO: slew pass 3, 74 slow drivers
+  ECO: 204 signal buffer steps up, 63 nets split, 167 splits left for a centre on a block
+  ECO: 1 hold endpoints mended with a delay cell
+  ECO: setup WNS 4.7 ps, hold WNS -12.2 ps after the mended endpoints
+  ECO: 1 delay cells on paths within 10 ps of setup, 2 steps down, 0 left with no hold end read
+  ECO: setup WNS 10.0 ps, hold WNS -12.2 ps after repair
+  ECO: 61440 cells, 1983 nets to route again
+
+Its detailed route (22:31 to 23:19 UTC) stopped after 64 iterations at 288
+violations, 239 of them shorts between a changed net and a neighbour
+(30 at the die's left edge between ``net455`` and ``net33530``).
+``make elvas_rc-eco-reroute`` (ff28ff6, ``flow/lib/eco_reroute.tcl``)
+dropped the wires of the 169 nets in the router's report and routed them
+again (23:34 to 00:01 UTC)::
+
+  ECO reroute: round 1, 288 violations on 169 nets
+  ECO reroute: 0 violations left
+
+The ECO now runs this step itself after its route. The final report
+followed, then the GDS merge with the bank's final GDS (after its
+flavour swap) and ``make elvas_rc-views`` with its final views.
+
+Top, whole run
+--------------
+
+``signoff run signoff/elvas_rc.toml -D top_variant=eco -j 10 --record``
+(00:21 to 01:17 UTC), with the pending rows of 47d69ee::
+
+  SIGNOFF FAIL elvas_rc (not signed off): 22 passed; failed: slack, clocks, levels; open: ir, electrical, goals
+
+Run elvas_rc r5-eco-2. What failed, and what passed that had failed before:
+
+* setup -100.3 ps at SS in func and bist, 14 of 28,812 endpoints (-0.45 ns
+  in all), all from ``axi_rid[12]`` into ``u_fill_bcast.fill_valid[0..3]``
+  and ``mfill_valid``: an HB4xp67 hold cell of the ECO drives 11.8 fF of
+  wire at 0.219 ns of slew and takes 199.5 ps. The ECO had timed the new
+  net on estimated parasitics and read +10.0 ps. Shift mode passes.
+* hold met at every corner and mode: +15.9 ps at SS, +12.3 at TT, +2.7 at
+  FF (``axi_rresp[1]`` into ``u_fill_bcast.fill_err``); the first ECO read
+  -69.1 ps. The pending hold row found nothing to cover.
+* port skew 50.5 ps at SS against 50 (``u_fill_bcast.fill_data[1]`` at
+  671.5 ps, mean 621.0 ps, 6 of 940 port registers over); 42.4 ps at TT,
+  37.8 ps at FF. Clock-pin slew passes (48.0 ps at TT).
+* ``levels`` passes: both partitions' whole runs say PASS on the GDS that
+  the top merges. The pending levels row found nothing to cover.
+* slew: 102 pins at SS, 43 at TT, 38 at FF, worst 0.8838 ns at
+  ``wire29729/A``; 41 of the SS pins are the inputs of ``wire`` buffers,
+  single-load nets across ``u_bank1`` whose halfway point lies on the
+  partition.
+* drop 5.77% (VDD) and 5.90% (VSS), as before.
+
+DRC (258 rules), LVS, routing (0 violations, 0 shorts, 0 opens), equivalence,
+bench, coverage, mutants, gate-level simulation, crossings, constraints and
+power passed. Cell area 9,726.6 um2, wire 1,544,500 um, power 423.2 mW.
+
+Flat timing, the grid's own drop check and the gate-level checks
+-----------------------------------------------------------------
+
+``make elvas_rc-flat`` on the whole runs' netlists and parasitics (top
+r5-eco-2, bank-r5-eco-4v, front-r5-eco-5)::
+
+  SS: worst setup -100.3 ps, worst hold -7.1 ps; into SRAM pins 22.1 ps (u_front/u_mtag0 addr_in[0]),
+      out of SRAM pins 17.1 ps (u_bank0/u_tag3 rd_out[10]); offsets u_bank0 -20.5, u_bank1 -29.0,
+      u_bank2 -23.0, u_bank3 -33.6, u_front +10.7 ps; FLAT TIMING FAIL at SS: 5 failures
+  TT: worst setup +63.1 ps, worst hold -4.1 ps; FLAT TIMING FAIL at TT: 1 failures
+  FF: worst setup +135.6 ps, worst hold -8.1 ps (u_gather.g_bank[0] slot registers); FLAT TIMING FAIL at FF: 1 failures
+
+Flat hold reads 7 to 11 ps worse than the top alone, at the gather's slot
+registers that take the banks' response data; the top's own run met hold.
+``make elvas_rc-grid-drop`` (pieces of 4.32 um along the partitions' pins)
+read 1.90% on VDD and 2.46% on VSS at the top's cells (``place23945``,
+327.9, 136.1 um) against 2.0%, and 0.41 to 0.60% at the partitions:
+``GRID DROP FAIL`` on VSS. Route-2 had read 2.34% and 2.98%.
+
+``make checks CHECK_TOP_VARIANT=eco`` first stopped on the bank's scan
+shift, whose compile found no model for the LVT clock gate; with the
+flavour models (5bcfc04) it passed: ``SCAN MAP PASS`` (the committed map
+matches the final netlists), ``SCAN`` PASS on every level, ``RESET rtl``
+and ``RESET netlist`` PASS, ``BIST PASS`` (2 runs, with and without the
+four injected faults).
+
+Hand-off and release bars
+-------------------------
+
+``make handoff-elvas_rc`` (with the partitions' hand-offs it needs) ended
+``HANDOFF PASS`` for rc_bank, rc_front and elvas_rc, 13 views each.
+``signoff run --release`` passed for the bank (``SIGNOFF PASS rc_bank: 28
+passed``, 00:27 to 01:02 UTC) and the front end (above). The top's was
+not run: its whole run fails, and the release bars could only fail it
+too.
+
+Placed cells (``make cells`` on the final databases)::
+
+  rc_bank   26,656 placed standard cells besides fill and taps (12 SRAMs)
+  rc_front  16,765 (4 SRAMs)
+  elvas_rc  52,916 (5 partitions)
+
+With four banks, 176,305 placed standard cells in the whole design.
