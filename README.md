@@ -28,7 +28,7 @@ in `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`.
 
 Figures from the fifth rebuild's databases with further ECO stages run
 again on them by hand (`runs/rebuild-5-eco.rst`; scripts of commit
-5bcfc04, pending rows of TOPPENDING). The fifth rebuild itself was one
+5bcfc04, pending rows of the commit that carries this README). The fifth rebuild itself was one
 `make signoff` from a fresh clone with an empty `build/` at commit 8926e91
 (`runs/rebuild-5.rst`); the stages after it were not a `make signoff` from
 a clean checkout.
@@ -43,16 +43,29 @@ a clean checkout.
   FF, port skew 49.1 ps (limit 50), clock-pin slew 51.2 ps, no slew miss,
   drop 0.72% / 0.73%, 4,711.2 um2, 92.94 mW. The setup and port-skew
   margins are under 1 ps. `make handoff-rc_bank` wrote its 13 views.
-* `elvas_rc` (the top): **not signed off**. TOPVERDICT Its second ECO
+* `elvas_rc` (the top): **not signed off**. Its whole run ends `SIGNOFF
+  FAIL elvas_rc: 22 passed; failed: slack, clocks, levels; open: ir,
+  electrical, goals` (run elvas_rc r5-eco-2); `levels` and hold failed
+  there only on pending rows that had nothing left to cover, and those rows
+  are gone. DRC, LVS and routing pass. Its second ECO
   (port-register clocks left as built, stepwise slew repair, delay cells
   trimmed on setup-critical paths) and a reroute stage for the 288 routing
   violations that the ECO's router left gave: hold met at every corner
-  (+2.7 ps at FF, -69.1 ps before), setup -100.3 ps at SS on 5 endpoints,
-  all from `axi_rid[12]` through one ECO hold cell (HB4xp67) that drives
-  11.8 fF over a long wire (199.5 ps), 103 slew pins at SS (worst 0.884 ns,
+  (+2.7 ps at FF; the first ECO read -69.1 ps), setup -100.3 ps at SS on
+  14 endpoints, all from `axi_rid[12]` through one ECO hold cell (HB4xp67) that drives
+  11.8 fF over a long wire (199.5 ps), 102 slew pins at SS (worst 0.884 ns,
   single-load nets across `u_bank1` whose split point lies on the
   partition), and the drop 5.77% (VDD) and 5.90% (VSS) against its 2.0%
-  share. TOPCLOCKS
+  share (the own check: 1.90% and 2.46%). Port skew reads 50.5 ps at SS
+  against 50 (6 of 940 port registers; TT and FF pass); clock-pin slew
+  passes. Flat timing fails: setup -100.3 ps at SS, hold -7.1, -4.1 and
+  -8.1 ps at SS, TT and FF (the gather's slot registers, 7 to 11 ps worse
+  than the top alone), SRAM-pin slack 22.1 ps in and 17.1 ps out against
+  30, and `u_bank3`'s boundary offset -33.6 ps against 30.
+* Gate-level checks on the final netlists pass: scan map, scan shift on
+  every chain, reset checks on the RTL and the netlists, BIST with and
+  without injected faults. `make handoff` wrote the 13 views of every
+  level.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) goes out from these
 databases, with the top not signed off.
@@ -76,78 +89,77 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | front end +7.0 ps; bank -9.3 ps (4 endpoints, `fill_data` inputs on the fill gate's early branch); top -116.8 ps (26 endpoints, `scan_in[94]` into `u_bank3`, after its ECO; -57.2 ps on its routed database) | front-r5-eco-5, bank-r5-eco-2, top eco whole runs (fifth rebuild) |
-| Hold, signed off | not negative at SS, TT, FF | front end +3.8 ps; bank -0.1 to -2.1 ps at FF (1 endpoint, `u_tag3.u_ram/addr_in[0]`); top -42.0, -58.3 and -69.1 ps at SS, TT and FF (fill-broadcast scan paths behind the ECO's port-clock buffers; -9.0 ps at FF on its routed database) | front-r5-eco-5, bank-r5-eco-2, top eco (fifth rebuild) |
-| Functional paths through SRAM pins | at least 30 ps | flat at SS: +19.9 ps into `u_front/u_mtag0` address, +33.3 ps out of SRAM read data (estimates) | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
+| Setup at SS, signed off | not negative | front end +7.0 ps; bank +0.9 ps; top -100.3 ps (14 endpoints, `axi_rid[12]` through an ECO hold cell on a long wire) | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Hold, signed off | not negative at SS, TT, FF | front end +3.8 ps; bank +8.0 ps; top +2.7 ps at FF (+12.3 at TT, +15.9 at SS) | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Functional paths through SRAM pins | at least 30 ps | flat at SS: +22.1 ps into `u_front/u_mtag0` address, +17.1 ps out of `u_bank0/u_tag3` read data (estimates) | `make elvas_rc-flat` on elvas_rc r5-eco-2, bank-r5-eco-4v, front-r5-eco-5 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
-| Clock pin slew at TT | at most 60 ps | front end and bank pass; top 174.1 ps on 4 pins (`u_fill_bcast.fill_data[134]`, behind an ECO port-clock buffer); its routed database passes | front-r5-eco-5, bank-r5-eco-2, top eco and base (fifth rebuild) |
-| Port skew | at most 50 ps | front end and bank pass; top 107.2 ps at SS, 79.5 at TT, 64.7 at FF (`u_fill_bcast.fill_err`, after its ECO); its routed database passes | front-r5-eco-5, bank-r5-eco-2, top eco and base (fifth rebuild) |
-| Boundary clock offset at SS, flat | within 30 ps | banks -29.8 to -47.9 ps, front end -3.9 ps (route-2: -59.6 to -84.1 and -40.0 ps); flat hold -78.3, -65.3 and -60.7 ps at SS, TT and FF | `make elvas_rc-flat` on eco-1, bank-eco-8, front-eco-14 |
+| Clock pin slew at TT | at most 60 ps | front end and bank pass (bank 51.2 ps); top 48.0 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Port skew | at most 50 ps | front end passes; bank 49.1 ps; top 50.5 ps at SS (6 of 940 port registers), 42.4 at TT, 37.8 at FF | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Boundary clock offset at SS, flat | within 30 ps | banks -20.5 to -33.6 ps (`u_bank3` over), front end +10.7 ps; flat hold -7.1, -4.1 and -8.1 ps at SS, TT and FF; flat setup -100.3 ps at SS | `make elvas_rc-flat` on elvas_rc r5-eco-2, bank-r5-eco-4v, front-r5-eco-5 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 208 to 239, front end 243 to 256, top 2 to 275 | `make check-scan-map`, `doc/scan_map.csv` (fifth rebuild) |
+| Placed cells, final | statement about 112,000 in all; plan bank 20,000, front end 20,000, top 30,000 (locked sizes) | bank 26,656, front end 16,765, top 52,916 own; 176,305 with four banks (standard cells besides fill, decap and taps) | `make cells` on bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2 |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank and front end pass (bank-r5-eco-2, front-r5-eco-5; 0.72% to 0.74% on the second rebuild); top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver on the fifth rebuild's eco, as on eco-1 (9.28% and 6.06% on route-2); the own check read 2.1 to 2.6% on route-2 (estimates, typical SRAM power) | partitions' whole runs, elvas_rc eco-1, `make elvas_rc-grid-drop` on route-2 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% / 0.73%, front end passes; top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver; the own check 1.90% (VDD) and 2.46% (VSS) at the top's cells, 0.41 to 0.60% at the partitions (estimates, typical SRAM power) | bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2, `make elvas_rc-grid-drop` on it |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
-| Scan shift through every chain, final netlists | passes | passes on all 216 chains (bank-r5-eco-2, front-r5-eco-5, top eco netlists of the fifth rebuild) | `make checks`, run again by hand after `make check-scan-map` |
+| Scan shift through every chain, final netlists | passes | passes on all 216 chains, with the scan map matching the final netlists | `make checks` on bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2 |
 | Four-state reset check | no control output unknown after reset | passes on the RTL and the netlists | `make check-reset`, `make check-reset-netlist` |
 
 Bench figures come from `signoff run signoff/elvas_rc.toml --only
 lock,design,bench`. Latency, throughput and BIST counts rest on the SRAM
 models' one-cycle reads, not on SRAM timing. The gate-level checks are
-described in `runs/checks.rst`; they ran again on the second rebuild's
-netlists (top eco-1, bank-eco-8, front-eco-14) and passed: the scan map
-traced anew (`doc/scan_map.csv`), the shift through all 216 chains, the
-reset check and the BIST with and without faults.
+described in `runs/checks.rst`; they ran again on the final netlists
+(bank-r5-eco-4v, front-r5-eco-5, top r5-eco-2) and passed: the scan map
+matching them, the shift through all 216 chains, the reset checks and the
+BIST with and without faults (`runs/rebuild-5-eco.rst`).
 
 ## What is open
 
-Figures from the fifth rebuild (`runs/rebuild-5.rst`) unless named.
+Figures from `runs/rebuild-5-eco.rst` unless named. Both partitions are
+signed off; the top is not, so Elvas-RC as a whole is not.
 
-* The bank (bank-r5-eco-2, SIGNOFF OPEN): setup -9.3 ps at SS on the
-  `fill_data` inputs, hold -0.1 to -2.1 ps at FF into
-  `u_tag3.u_ram/addr_in[0]`, and 32 slew pins at FF (worst 0.3357 ns on a
-  read-data select that one BUFx24 drives to 64 gates). The first two come
-  from clock branches that lead the registers' mean at SS and trail it at
-  FF: the fill gate's branch (-33 and +50 ps) and the SRAM clock buffers,
-  which `flow/lib/clock_post.tcl` hangs on distant tree nets (u_tag3: -57
-  and +35 ps). Their fix is in the bank's clock tree and has not been run.
-* The top (its ECO variant): setup -116.8 ps, hold -69.1 ps at FF, port
-  skew 107.2 ps and clock-pin slew 174.1 ps, all made or widened by its ECO
-  (the routed database read -57.2 ps, -9.0 ps, and passed port skew and
-  clock slew); 165 slew pins (333 before the ECO); the drop (below). The
-  ECO's port-clock step is now off for the top; the next run shows what
-  that gains. The `levels` check needs both partitions signed off on the
-  GDS that the top merges.
-* The drop. Sign-off's solver reads 5.77% on VDD and 5.90% on VSS against
-  the top's 2.0% share. It draws each partition's current at the middle of
-  each M6 supply pin (`runs/grid_drop.rst`). The project's own check
-  (`make elvas_rc-grid-drop`) read 2.34% (VDD) and 2.98% (VSS) at the
-  hub's cells on the second rebuild, with every partition node within its
-  share. The grid misses (estimates, typical SRAM power).
+* Top setup: -100.3 ps at SS on 14 endpoints, all from `axi_rid[12]`: the
+  ECO's hold repair put an HB4xp67 on that input, which drives 11.8 fF of
+  wire (199.5 ps at SS). The ECO timed the new net on estimated parasitics
+  and read +10.0 ps. A second ECO round on sign-off's extraction, whose
+  delay-cell step would see this path, was not run.
+* Top slew: 102 pins at SS (worst 0.884 ns), mostly single-load nets that
+  cross `u_bank1` between BUFx24 wire buffers; the ECO cannot put a buffer
+  halfway on the partition (167 such splits left). The fix is a buffer
+  path along the channel beside `u_bank1`, at placement; not run.
+* Top port skew: 50.5 ps at SS against 50 (6 registers of the fill
+  broadcast); the routed database passed before the ECO, whose routing of
+  changed cells' neighbours moved their clock wires.
+* The drop. Sign-off's solver reads 5.77% (VDD) and 5.90% (VSS) against
+  the top's 2.0% share; it draws each partition's current at the middle of
+  each M6 supply pin (`runs/grid_drop.rst`). The project's own check reads
+  1.90% (VDD) and 2.46% (VSS) at the top's cells and 0.41 to 0.60% at the
+  partitions: the grid misses on VSS at the top's cells (estimates,
+  typical SRAM power).
+* Flat timing fails: setup -100.3 ps at SS (the same path), hold -7.1,
+  -4.1 and -8.1 ps at SS, TT and FF at the gather's slot registers (7 to 11
+  ps worse than the top alone), SRAM-pin slack 22.1 ps in and 17.1 ps out
+  against 30 (estimates), `u_bank3`'s boundary offset -33.6 ps against 30.
+* The bank passes with margins under 1 ps on setup (+0.9 ps) and port
+  skew (49.1 ps). Its SRAM clock buffers still hang on distant tree nets
+  (`flow/lib/clock_post.tcl`), and its fill gate's branch leads the mean
+  at SS and trails it at FF; both were worked round by ECO (delay cells
+  trimmed, the fill gate's LVT flavour), not fixed in the tree.
 * A locked limit misstates the requirement: the top's `die_area_um2` goal
   is 255,413 um2, while the outline frozen at RTL freeze is 664.308 x
   384.48 um, 255,413.14 um2, so the frozen outline fails it by 0.14 um2.
   It is a row of `signoff/pending`; the outline is not changed.
-* Flat timing last ran on the second rebuild and failed at every corner
-  (`runs/rebuild-2.rst`); on the fifth it had not ended at this commit.
-* Gate-level checks: on the fifth rebuild's netlists `make checks` first
-  stopped on the scan map, which the top's new placement changed; traced
-  again (`make check-scan-map`), the scan shift through every chain, the
-  reset checks and the BIST with and without faults passed when run again
-  by hand (`runs/rebuild-5.rst`).
-* Hand-off: `make handoff-rc_front` wrote the front end's 13 views on the
-  fifth rebuild; the bank's and the top's were not written. Release 1.0
-  has not been made.
-* `make signoff` from a clean checkout took 5 h 01 min from its start to
-  the top's whole run (14:57 to 19:58); the whole target had not ended at
-  this commit, against the statement's five hours.
-* Size: the top has 53,978 placed cells besides fill and taps (second
-  rebuild, eco-1), the bank 26,418 and the front end 16,618, about 176,000
-  in the whole design with four banks, against the statement's 112,000
-  and the locked top size of 30,000 (runs record Cell counts at first
-  synthesis).
+* `make signoff` has not run from a clean checkout with this commit's
+  scripts: the fifth rebuild (8926e91) took 5 h 01 min to the start of the
+  top's whole run and about 6 h in all, against the statement's five
+  hours, and the stages after it were run again by hand. `make signoff`
+  now runs four bank ECO rounds and the clock-gate flavour stage.
+* The top's `signoff run --release` was not run: its whole run fails.
+* Size: 176,305 placed standard cells with four banks, against the
+  statement's 112,000; the top's own 52,916 against its locked 30,000
+  (`runs/cell_counts.rst`).
 * The spine is 71 um, from a widest cut of 1,806 nets, where the plan
   estimated 1,000 nets and 40 um (Elvas-RC design plan, section Top
   floorplan).
