@@ -4,7 +4,8 @@ Elvas-RC design review
 The plan was reviewed against the statement of work before design work
 began, by working concrete cases through it. A second review later added
 R7 to R9, and R10 to R12 come from the sign-off and flat timing runs of
-the routed top (route-2). Each row gives the failing case, its severity, the change made to
+the routed top (route-2), and R13 from the bank's sign-off runs after the
+fifth rebuild (runs record Fifth rebuild, continued). Each row gives the failing case, its severity, the change made to
 the plan, and the test or run that covers it. Bench runs are named by their
 plusargs in ``design.json``.
 
@@ -143,3 +144,15 @@ plusargs in ``design.json``.
      - Each bump feeds its M9 strap at five points 3.6 um apart, which a
        16 um pad covers.
      - ``signoff`` ir at the top and ``make elvas_rc-grid-drop``.
+   * - R13
+     - low
+     - The bank's fill gate (``u_fill_gate.u_icg``) sits behind three delay
+       buffers on its branch, and its branch leads the registers' mean at SS
+       and trails it at FF. After four ECO rounds the bank's only miss was
+       setup -1.3 ps at SS from ``fill_valid`` into the gate's enable, of
+       which 81.2 ps was the RVT gate's own setup time.
+     - The gate takes its LVT flavour on the routed database (same layout,
+       a new GDS; ``make rc_bank-eco-vt``), which ``make signoff`` now runs
+       after the bank's ECO rounds. The branch itself is unchanged.
+     - ``signoff`` slack at the bank (bank-r5-eco-4v: setup +0.9 ps, hold
+       +8.0 ps).
