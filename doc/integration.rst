@@ -339,19 +339,20 @@ only, so every layer keeps its preferred direction.
 What stays open
 ---------------
 
-No level has passed sign-off in the runs named here.
+The partitions pass sign-off (bank-r5-eco-4v, front-r5-eco-5); the top
+level does not (elvas_rc r5-eco-2, runs record Fifth rebuild, continued),
+so Elvas-RC as delivered is not signed off.
 
-* Timing at the top on route-2: setup -107.7 ps at SS over 349 endpoints,
-  most of them AXI read data into the fill broadcast; ``scan_out[96]``
-  -53.8 ps in the functional mode; hold -20.2 ps at FF (47 endpoints); port
-  skew 108.8 ps against 50 ps; 420 slew misses. The flow now holds the fill
-  broadcast in the spine (Elvas-RC design review, R10) and ends the top
-  with a timing ECO.
-* Flat timing across the levels failed at every corner on route-2 (setup
-  -158.5 ps at SS, hold -69.6 ps at FF, partitions' port registers 40.0 to
-  84.1 ps ahead of the top's at SS against 30 ps, run record Flat timing
-  across the levels).
-* The static drop misses the top's share (Power, above).
+* Timing at the top: setup -100.3 ps at SS on 14 endpoints from
+  ``axi_rid[12]`` (one hold cell on a long wire inside the top); port skew
+  50.5 ps at SS against 50 ps; 102 slew misses at SS, worst 0.884 ns.
+  Hold is met at every corner.
+* Flat timing across the levels fails: setup -100.3 ps at SS, hold -7.1,
+  -4.1 and -8.1 ps at SS, TT and FF, SRAM-pin slack 22.1 ps in and 17.1 ps
+  out against 30 ps, and ``u_bank3``'s port registers 33.6 ps ahead of the
+  top's at SS against 30 ps.
+* The static drop misses the top's share (Power, above): 5.77% and 5.90%
+  by the sign-off solver, 1.90% and 2.46% by the project's own check.
 * The insertion delay at TT and FF, and that of ``reg_clk``, are not
   recorded.
 * The abstract cannot describe the L (Outline and notch, above).
@@ -359,4 +360,4 @@ No level has passed sign-off in the runs named here.
   above).
 * The SRAMs have typical-only views, so every SRAM timing and power figure
   is an estimate.
-* No hand-off was made from route-2.
+* ``make handoff`` wrote every view of every level from these databases.
