@@ -10,11 +10,12 @@ the notch's two edges. What the ports do is specified in the Elvas-RC
 interface. These notes give what you need to place, power, clock, test and
 time the macro.
 
-Figures name the run that produced them. Route-2 is the second routed top
-(run record Top, second routed pass) with its whole sign-off run, and the
-partitions' figures come from bank-route-2 and front-eco-5 (run record
-Partitions, closure and sign-off). They stand until the next whole run
-of each level replaces them. Timing and power figures that involve the SRAMs rest on their
+Figures name the run that produced them. The final runs are the top's
+r5-eco-2, the bank's bank-r5-eco-4v and the front end's front-r5-eco-5,
+each with its whole sign-off run (runs records Fifth rebuild and Fifth
+rebuild, continued). Route-2 is the second routed top (run record Top,
+second routed pass); figures still taken from it say so. They stand until
+the next whole run of each level replaces them. Timing and power figures that involve the SRAMs rest on their
 typical-only views and are estimates.
 
 Hand-off views
@@ -134,10 +135,10 @@ Clock          Pin                               Period    Shift period  Ports
 Every port budget counts from the mean clock arrival at the macro's own
 registers, not from the clock pin. The constraints take as reference the
 register nearest that mean, which saw ``clk`` 607.5 ps after the pin at SS
-on route-1 (run record Flat timing across the levels). On route-2 the
-top's port registers saw ``clk`` 635.5 ps after the pin on average at SS,
-and the latest of them 744.3 ps after it (108.8 ps of port skew against
-the 50 ps limit, whole sign-off run of route-2). Your registers that face
+on route-1 (run record Flat timing across the levels). On r5-eco-2 the
+top's port registers saw ``clk`` 621.0 ps after the pin on average at SS,
+and the latest of them 671.5 ps after it (50.5 ps of port skew against
+the 50 ps limit; 42.4 ps at TT and 37.8 ps at FF). Your registers that face
 Elvas-RC must see their clock about that long after the ``clk`` pin at SS,
 or you must move the budgets below by the difference. The hand-off's
 ``elvas_rc_port_insertion.txt`` gives the mean over the top's port
@@ -232,10 +233,10 @@ the supply at these points.
 =============================================  ===========  =====================================
 Figure                                         Value        Run
 =============================================  ===========  =====================================
-Power of one copy, bench workload              422.2 mW     route-2 whole sign-off run
-Of it, each bank                               92.8 mW      bank-route-2 sign-off run
-Of it, the front end                           35.8 mW      front-eco-5 sign-off run
-Current per rail of one copy at 0.7 V          603 mA       route-2, from the power above
+Power of one copy, bench workload              423.2 mW     r5-eco-2 whole sign-off run
+Of it, each bank                               92.9 mW      bank-r5-eco-4v sign-off run
+Of it, the front end                           36.1 mW      front-r5-eco-5 sign-off run
+Current per rail of one copy at 0.7 V          605 mA       r5-eco-2, from the power above
 Mean current per bump                          3.9 mA VDD,  route-2, over 155 and 170 bumps
                                                3.5 mA VSS
 =============================================  ===========  =====================================
@@ -250,12 +251,13 @@ the top's grid, measured from the bumps, and 1.0% to each partition's grid,
 measured from the partition's M6 supply pins. Both shares are taken inside
 Elvas-RC, with every bump at the full supply, so the whole 3% is used by
 the macro and none of it is left for your grid. Your grid's drop to the
-bumps counts against your own supply budget. On route-2 the macro misses
-its top share: sign-off reads 9.28% (VDD) and 6.06% (VSS) at the
+bumps counts against your own supply budget. On r5-eco-2 the macro misses
+its top share: sign-off reads 5.77% (VDD) and 5.90% (VSS) at the
 partitions' nodes, and the project's own check with each partition's
-current drawn along its pins reads 2.1 to 2.6% at the partitions and 3.5%
-at the hub's cells (``make elvas_rc-grid-drop``, record Top grid drop). The
-partitions read 0.73% (bank-route-2) and 0.74% (front-eco-5) against their
+current drawn along its pins reads 1.90% (VDD) and 2.46% (VSS) at the
+top's cells and 0.41 to 0.60% at the partitions (``make
+elvas_rc-grid-drop``, record Top grid drop). The partitions read 0.72% and
+0.73% (bank-r5-eco-4v) and 0.73% and 0.74% (front-r5-eco-5) against their
 1.0%.
 
 Memory BIST
@@ -283,7 +285,7 @@ Step  Access                                        Result
 
 A run takes 2,587 ``clk`` cycles from ``req_ready`` falling to
 ``bist_done`` on an idle cache (bench ``+test=bist``, recorded in the
-route-2 sign-off run), against the limit of 20,000. Traffic in flight adds
+r5-eco-2 sign-off run), against the limit of 20,000. Traffic in flight adds
 its drain time. A register access takes about 5 ``reg_clk`` cycles. A
 BIST_START written while BUSY is set is ignored. The results and
 ``bist_done`` hold until the next BIST_START or ``rst_n``.
@@ -309,13 +311,14 @@ Port           Direction  Use
 Shift at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
 ``test_mode`` high. Chains 125 and 126 hold only ``reg_clk`` flops and
 shift on ``reg_clk``, every other chain on ``clk``. Each chain stays inside
-one partition and one clock domain and holds at most 300 flops. On route-2
-the longest were 237 flops in a bank, 254 in the front end and 273 in the
-top (``doc/scan_map.csv``, traced from the route-2 netlists). The kit's
+one partition and one clock domain and holds at most 300 flops. In the final
+netlists the longest are 239 flops in a bank, 256 in the front end and 275
+in the top (``doc/scan_map.csv``, which ``make check-scan-map`` matched to
+them). The kit's
 scan flop has only an inverted output, so some chains invert, as the map's
 ``inverting`` column gives. Hold ``scan_en`` and ``test_mode`` low in
 functional operation. Every chain was shifted in simulation on the
-route-2 and partitions' final netlists (run record Gate-level checks).
+final netlists of all three levels (runs record Fifth rebuild, continued).
 Scan capture has not been simulated.
 
 Keep-outs and layers
