@@ -71,7 +71,7 @@ sign-off gives the same die area.
 
 .. figure:: images/elvas_rc_routed.png
 
-   The routed top (route-2). The notch at the lower right holds nothing of
+   The routed top (r5-eco-2). The notch at the lower right holds nothing of
    Elvas-RC.
 
 The die is the bounding box and the core is the L. Rows, taps, the power

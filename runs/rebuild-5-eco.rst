@@ -255,7 +255,7 @@ Hand-off and release bars
 ``make handoff-elvas_rc`` (with the partitions' hand-offs it needs) ended
 ``HANDOFF PASS`` for rc_bank, rc_front and elvas_rc, 13 views each.
 ``signoff run --release`` passed for the bank (``SIGNOFF PASS rc_bank: 28
-passed``, 00:27 to 01:02 UTC) and the front end (above). The top's was
+passed``, 00:27 to 00:50 UTC) and the front end (above). The top's was
 not run: its whole run fails, and the release bars could only fail it
 too.
 
