@@ -68,7 +68,8 @@ a clean checkout.
   level.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) goes out from these
-databases, with the top not signed off.
+databases, with the top not signed off: its setup, slew, port skew and
+drop miss (below), so Elvas-RC as a whole is not signed off.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
 sign-off line as its reason: the bank's head select comes from a register
