@@ -41,6 +41,12 @@ Each change has the line of the fifth rebuild that it answers.
   ``u_tag3.u_ram/addr_in[0]`` out at 67.6 ps and sign-off then read hold
   -0.1 to -2.1 ps there.
 
+* Leftover routing violations (ff28ff6, b6adcb1): after its detailed
+  route the ECO drops the wires of every net in the router's report and
+  routes them again, up to two rounds (``flow/lib/eco_reroute.tcl``); a
+  missing report is an error. The step ran here as a stage of its own on
+  the top (below); no ECO run has yet called it from ``eco.tcl``.
+
 The first version of the delay-cell step used ``all_fanout``, which this
 OpenROAD lacks; a trial on the bank's database in a session of its own
 showed it before the ECO read the script. The same trial read the bank's
