@@ -131,8 +131,9 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   halfway on the partition (167 such splits left). The fix is a buffer
   path along the channel beside `u_bank1`, at placement; not run.
 * Top port skew: 50.5 ps at SS against 50 (6 registers of the fill
-  broadcast); the routed database passed before the ECO, whose routing of
-  changed cells' neighbours moved their clock wires.
+  broadcast); the routed database passed before the ECO, which left these
+  registers' clocks as built. What moved them was not read; the ECO routes
+  again the nets of cells next to each changed cell, clock nets among them.
 * The drop. Sign-off's solver reads 5.77% (VDD) and 5.90% (VSS) against
   the top's 2.0% share; it draws each partition's current at the middle of
   each M6 supply pin (`runs/grid_drop.rst`). The project's own check reads
