@@ -241,9 +241,12 @@ r5-eco-2, bank-r5-eco-4v, front-r5-eco-5)::
   TT: worst setup +63.1 ps, worst hold -4.1 ps; FLAT TIMING FAIL at TT: 1 failures
   FF: worst setup +135.6 ps, worst hold -8.1 ps (u_gather.g_bank[0] slot registers); FLAT TIMING FAIL at FF: 1 failures
 
-At FF the flat hold misses lie at the gather's slot registers that take
-the banks' response data, which the top's own run reads as met (its worst
-hold +2.7 ps at FF); the SS and TT hold paths were not read.
+The flat hold misses lie at registers of the top that take the banks'
+response data: at SS and TT the far response stages of the links
+(``g_link[1].g_far.u_rsp_stage.out_data[178]``, -7.1 and -4.1 ps), at FF
+the gather's slot registers (-8.1 ps). The top's own run reads them as met
+(its worst hold +2.7 ps at FF), so the difference lies in the banks' clock
+and output timing as flat timing sees them against their views.
 ``make elvas_rc-grid-drop`` (pieces of 4.32 um along the partitions' pins)
 read 1.90% on VDD and 2.46% on VSS at the top's cells (``place23945``,
 327.9, 136.1 um) against 2.0%, and 0.41 to 0.60% at the partitions:

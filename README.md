@@ -59,8 +59,8 @@ a clean checkout.
   share (the own check: 1.90% and 2.46%). Port skew reads 50.5 ps at SS
   against 50 (6 of 940 port registers; TT and FF pass); clock-pin slew
   passes. Flat timing fails: setup -100.3 ps at SS, hold -7.1, -4.1 and
-  -8.1 ps at SS, TT and FF (at FF the gather's slot registers, which the
-  top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out against
+  -8.1 ps at SS, TT and FF (registers of the top that take the banks'
+  response data, which the top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out against
   30, and `u_bank3`'s boundary offset -33.6 ps against 30.
 * Gate-level checks on the final netlists pass: scan map, scan shift on
   every chain, reset checks on the RTL and the netlists, BIST with and
@@ -141,8 +141,8 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   partitions: the grid misses on VSS at the top's cells (estimates,
   typical SRAM power).
 * Flat timing fails: setup -100.3 ps at SS (the same path), hold -7.1,
-  -4.1 and -8.1 ps at SS, TT and FF (at FF the gather's slot registers,
-  which the top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out
+  -4.1 and -8.1 ps at SS, TT and FF (registers of the top that take the
+  banks' response data, which the top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out
   against 30 (estimates), `u_bank3`'s boundary offset -33.6 ps against 30.
 * The bank passes with margins under 1 ps on setup (+0.9 ps) and port
   skew (49.1 ps). Its SRAM clock buffers still hang on distant tree nets
