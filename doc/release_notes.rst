@@ -26,12 +26,15 @@ Level      Whole run                   Release bars                 Run
 =========  ==========================  ===========================  ===================
 rc_front   SIGNOFF PASS (27 passed)    SIGNOFF PASS (28 passed)     front-r5-eco-5
 rc_bank    SIGNOFF PASS (27 passed)    SIGNOFF PASS (28 passed)     bank-r5-eco-4v
-elvas_rc   SIGNOFF FAIL (22 passed)    not run (see below)          elvas_rc r5-eco-2
+elvas_rc   SIGNOFF OPEN (24 passed)    not run (see below)          elvas_rc r5-eco-2
 =========  ==========================  ===========================  ===================
 
 The top level is **not signed off**, and so Elvas-RC as a whole is not
-signed off. Its whole run ends ``SIGNOFF FAIL elvas_rc: 22 passed; failed:
-slack, clocks, levels; open: ir, electrical, goals``. DRC, LVS, routing,
+signed off. Its whole run with the release's pending rows ends ``SIGNOFF
+OPEN elvas_rc: 24 passed; open: ir, slack, clocks, electrical, goals``
+(the first run on these databases, with older rows, ended ``SIGNOFF FAIL``
+on two rows left with nothing to cover and on port skew, then without a
+row). DRC, LVS, routing,
 equivalence, the bench, coverage, mutants and the gate-level simulation
 pass, and so do hold at every corner and the ``levels`` check (both
 partitions signed off on the GDS that the top merges), which failed in that
@@ -52,9 +55,8 @@ Flat timing across the levels also fails (setup -100.3 ps at SS, hold
 -4.1 to -8.1 ps, SRAM-pin slack 22.1 and 17.1 ps against 30, one boundary
 offset of -33.6 ps against 30).
 
-The top's release-bar run was not made: its whole run fails, and the
-release bars only add that nothing may be open, so that run could only
-fail as well.
+The top's release-bar run was not made: its whole run has open items, and
+the release bars fail any open item.
 
 What a chip team receives
 -------------------------

@@ -276,3 +276,16 @@ Placed cells (``make cells`` on the final databases)::
   elvas_rc  52,916 (5 partitions)
 
 With four banks, 176,305 placed standard cells in the whole design.
+
+Top, whole run with the new pending rows
+----------------------------------------
+
+The top's whole run was made again on the same databases with the pending
+rows of 82b4a98 onward (hold and levels rows gone, a port-skew row added),
+without ``--record`` (``signoff run signoff/elvas_rc.toml -D
+top_variant=eco -j 12``, 01:41 to 02:43 UTC)::
+
+  SIGNOFF OPEN elvas_rc (not signed off): 24 passed; open: ir, slack, clocks, electrical, goals
+
+Every miss lies under a pending row; the figures are those of the run
+above.

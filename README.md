@@ -43,11 +43,13 @@ a clean checkout.
   FF, port skew 49.1 ps (limit 50), clock-pin slew 51.2 ps, no slew miss,
   drop 0.72% / 0.73%, 4,711.2 um2, 92.94 mW. The setup and port-skew
   margins are under 1 ps. `make handoff-rc_bank` wrote its 13 views.
-* `elvas_rc` (the top): **not signed off**. Its whole run ends `SIGNOFF
-  FAIL elvas_rc: 22 passed; failed: slack, clocks, levels; open: ir,
-  electrical, goals` (run elvas_rc r5-eco-2); `levels` and hold failed
-  there only on pending rows that had nothing left to cover, and those rows
-  are gone. DRC, LVS and routing pass. Its second ECO
+* `elvas_rc` (the top): **not signed off**. Its whole run (run elvas_rc
+  r5-eco-2) ended `SIGNOFF FAIL` (22 passed; failed: slack, clocks,
+  levels): hold and `levels` now pass and failed there only on pending
+  rows with nothing left to cover, and port skew had no row. Run again on
+  the same databases with this commit's pending rows it ends `SIGNOFF OPEN
+  elvas_rc: 24 passed; open: ir, slack, clocks, electrical, goals`. DRC,
+  LVS and routing pass. Its second ECO
   (port-register clocks left as built, stepwise slew repair, delay cells
   trimmed on setup-critical paths) and a reroute stage for the 288 routing
   violations that the ECO's router left gave: hold met at every corner
