@@ -131,4 +131,4 @@ elvas_rc r5-eco,elvas_rc,6_final (eco round 1; whole run; SIGNOFF FAIL),-116.8,-
 bank-r5-eco-3,rc_bank,6_final (eco round 3; SIGNOFF FAIL on stale pending rows),-11.5,,4.8,0,0,4710.3,,rebuild-5-eco.rst
 bank-r5-eco-4,rc_bank,6_final (eco round 4; SIGNOFF FAIL),-1.3,,4.5,0,0,,,rebuild-5-eco.rst
 bank-r5-eco-4v,rc_bank,6_final (eco round 4 and clock-gate flavour; SIGNOFF PASS),0.9,0,8.0,0,0,4711.2,26656,rebuild-5-eco.rst
-elvas_rc r5-eco-2,elvas_rc,6_final (eco 2 and reroute; whole run; SIGNOFF FAIL),-100.3,-445.7,2.7,0,0,9726.6,52916,rebuild-5-eco.rst
+elvas_rc r5-eco-2,elvas_rc,6_final (eco 2 and reroute; whole run; SIGNOFF FAIL, then OPEN with the new pending rows),-100.3,-445.7,2.7,0,0,9726.6,52916,rebuild-5-eco.rst

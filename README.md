@@ -160,7 +160,8 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   top's whole run and about 6 h in all, against the statement's five
   hours, and the stages after it were run again by hand. `make signoff`
   now runs four bank ECO rounds and the clock-gate flavour stage.
-* The top's `signoff run --release` was not run: its whole run fails.
+* The top's `signoff run --release` was not run: its whole run has open
+  items, which the release bars fail.
 * Size: 176,305 placed standard cells with four banks, against the
   statement's 112,000; the top's own 52,916 against its locked 30,000
   (`runs/cell_counts.rst`).
