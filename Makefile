@@ -196,8 +196,26 @@ elvas_rc-eco:
 	cp $(ELVAS_RC_RESULTS)/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
 	cp $(ELVAS_RC_RESULTS)/6_final.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
-	  SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco run)
+	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
+
+# The top's ECO puts its new delay cells next to their loads, and splits a
+# long single-load net off the blocks (flow/lib/eco.tcl)
+ELVAS_RC_ECO_ARGS ?= ECO_DELAY_AT_LOADS=1 ECO_SPLIT_OFF_BLOCK=1
+
+# A preview of the top's ECO on the routed top and its sign-off timing run
+# (build/elvas_rc/signoff-base-timing): the edits placed and timed on
+# estimated wires, with no route, in variant ECO_PREVIEW_VARIANT
+ECO_PREVIEW_VARIANT ?= eco-preview
+.PHONY: elvas_rc-eco-preview
+elvas_rc-eco-preview:
+	test -s build/elvas_rc/signoff-base-timing/parasitics/SS.spef && test -s build/elvas_rc/signoff-base-timing/parasitics/FF.spef
+	mkdir -p $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/$(ECO_PREVIEW_VARIANT)
+	cp $(ELVAS_RC_RESULTS)/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/$(ECO_PREVIEW_VARIANT)/6_eco_start.odb
+	cp $(ELVAS_RC_RESULTS)/6_final.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/$(ECO_PREVIEW_VARIANT)/6_eco_start.sdc
+	$(call elvas_rc_orfs,FLOW_VARIANT=$(ECO_PREVIEW_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  ECO_TIMING_ARGS=-skip_gate_cloning $(ELVAS_RC_ECO_ARGS) ECO_PREVIEW=1 \
+	  SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco_preview run)
 
 # Placed cells of each level's final database, by kind: standard cells
 # besides fill, decap and taps, as the README counts them. A level whose

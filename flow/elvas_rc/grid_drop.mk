@@ -14,6 +14,9 @@ GRID_DROP_DIR ?= build/grid_drop/$(GRID_DROP_VARIANT)
 # The routed variant's constraints; an ECO variant keeps them as 6_1_fill.sdc
 GRID_DROP_SDC ?= $(firstword $(wildcard $(GRID_DROP_RESULTS)/6_final.sdc $(GRID_DROP_RESULTS)/6_1_fill.sdc) \
   $(GRID_DROP_RESULTS)/6_final.sdc)
+# The top cells' power from sign-off's power check of the same run (the
+# workload's activity); empty for STA's default activity
+GRID_DROP_INSTANCE_POWER ?= $(GRID_DROP_SIGNOFF)/power/instances.tsv
 GRID_DROP_NETS ?= VDD VSS
 GRID_DROP_PIECE_UM ?= 4.32
 GRID_DROP_LIMIT_PCT = 2.0
@@ -37,7 +40,7 @@ elvas_rc-grid-drop:
 	  test -s $(GRID_DROP_DIR)/6_final.def || exit 1; \
 	else ln -sf $(abspath $$def) $(GRID_DROP_DIR)/6_final.def; fi
 	{ PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(GRID_DROP_VIEWS) WORK_DIR=$(GRID_DROP_DIR) \
-	  DEF=$(GRID_DROP_DIR)/6_final.def SDC=$(GRID_DROP_SDC) \
+	  DEF=$(GRID_DROP_DIR)/6_final.def SDC=$(GRID_DROP_SDC) INSTANCE_POWER=$(GRID_DROP_INSTANCE_POWER) \
 	  SPEF=$(GRID_DROP_SIGNOFF)/parasitics/TT.spef SOURCES=$(GRID_DROP_DIR)/sources.txt \
 	  PARTITION_REPORTS="rc_bank $(abspath $(GRID_DROP_BANK_REPORT)) rc_front $(abspath $(GRID_DROP_FRONT_REPORT))" \
 	  NETS="$(GRID_DROP_NETS)" PIECE_UM=$(GRID_DROP_PIECE_UM) LIMIT_PCT=$(GRID_DROP_LIMIT_PCT) \
@@ -58,3 +61,17 @@ elvas_rc-grid-drop-fault:
 	grep -q '^FAIL VDD .* over 2.0%' $(GRID_DROP_FAULT_DIR)/grid_drop.log
 	grep -qx 'GRID DROP FAIL' $(GRID_DROP_FAULT_DIR)/grid_drop.log
 	@echo "Grid drop fault: four bumps fail the check as they must"
+
+# Show that the check stops on a power file that misses the top's cells: a
+# copy of sign-off's file cut to its first 100 instances must end the run
+# with 'no power for' and GRID DROP FAIL
+GRID_DROP_POWER_FAULT_DIR = build/grid_drop/power-fault
+.PHONY: elvas_rc-grid-drop-power-fault
+elvas_rc-grid-drop-power-fault:
+	mkdir -p $(GRID_DROP_POWER_FAULT_DIR)
+	head -n 101 $(GRID_DROP_INSTANCE_POWER) > $(GRID_DROP_POWER_FAULT_DIR)/instances.tsv
+	! $(MAKE) --no-print-directory -f flow/elvas_rc/grid_drop.mk elvas_rc-grid-drop \
+	  GRID_DROP_INSTANCE_POWER=$(GRID_DROP_POWER_FAULT_DIR)/instances.tsv GRID_DROP_DIR=$(GRID_DROP_POWER_FAULT_DIR)
+	grep -q '^Grid drop: cannot run: no power for ' $(GRID_DROP_POWER_FAULT_DIR)/grid_drop.log
+	grep -qx 'GRID DROP FAIL' $(GRID_DROP_POWER_FAULT_DIR)/grid_drop.log
+	@echo "Grid drop power fault: a power file without the top's cells stops the check as it must"

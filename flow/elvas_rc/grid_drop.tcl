@@ -146,16 +146,50 @@ dict for {master report} $reports {
   progress "$master power $value mW from $report"
 }
 
-# Take the top's own cells from STA
+# Take the top's own cells' power from sign-off's power check
+# (INSTANCE_POWER, its power/instances.tsv: the workload's activity at TT,
+# as the statement of work asks for power), or, where INSTANCE_POWER is
+# empty, from STA at the default activity, which read 48.03 mW for the
+# top's cells of the second rebuild against sign-off's 15.35 mW from the
+# workload on the fifth's. A cell missing from the file stops the run.
 # Each cell gets its power explicitly, so the solver draws exactly the total
 # printed here.
+set activity "default activity"
+set instance_w {}
+if {[info exists ::env(INSTANCE_POWER)] && $::env(INSTANCE_POWER) ne ""} {
+  require_file $::env(INSTANCE_POWER)
+  set stream [open $::env(INSTANCE_POWER)]
+  gets $stream header
+  if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {
+    stop "unexpected header in $::env(INSTANCE_POWER): $header"
+  }
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    set watts [lindex $fields end]
+    if {[llength $fields] != 6 || ![string is double -strict $watts]} {
+      stop "unparsed line in $::env(INSTANCE_POWER): $line"
+    }
+    dict set instance_w [lindex $fields 0] $watts
+  }
+  close $stream
+  set activity "sign-off's workload activity"
+  progress "[dict size $instance_w] instance powers from $::env(INSTANCE_POWER)"
+}
 set cell_w 0.0
 set cell_count 0
 foreach inst [sta::network_leaf_instances] {
-  if {[dict exists $partitions [get_full_name $inst]]} {
+  set name [get_full_name $inst]
+  if {[dict exists $partitions $name]} {
     continue
   }
-  set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+  if {[dict size $instance_w]} {
+    if {![dict exists $instance_w $name]} {
+      stop "no power for $name in $::env(INSTANCE_POWER)"
+    }
+    set watts [dict get $instance_w $name]
+  } else {
+    set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+  }
   psm::set_inst_power [sta::sta_to_db_inst $inst] [sta::cmd_scene] $watts
   set cell_w [expr {$cell_w + $watts}]
   incr cell_count
@@ -165,8 +199,8 @@ dict for {name master} $partitions {
   set_pdnsim_inst_power -inst $name -power [expr {[dict get $partition_mw $master] * 1e-3}]
   set total_mw [expr {$total_mw + [dict get $partition_mw $master]}]
 }
-progress [format "top cells %.2f mW over %d instances (TT, default activity), total %.2f mW" \
-  [expr {$cell_w * 1e3}] $cell_count $total_mw]
+progress [format "top cells %.2f mW over %d instances (TT, %s), total %.2f mW" \
+  [expr {$cell_w * 1e3}] $cell_count $activity $total_mw]
 
 # Read the bumps
 require_file $::env(SOURCES)

@@ -164,17 +164,61 @@ proc eco_slow_drivers {limit} {
 }
 # Whether a point lies on a hardened block or an SRAM, where no buffer can
 # stand
-proc eco_on_block {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
+# (the blocks' boxes are read once, and widened by MARGIN database units)
+proc eco_on_block {x y {margin 0}} {
+  if {![info exists ::eco_block_boxes]} {
+    set ::eco_block_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::eco_block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+  }
+  foreach box $::eco_block_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min - $margin && $x <= $x_max + $margin && $y >= $y_min - $margin && $y <= $y_max + $margin} {
       return 1
     }
   }
   return 0
+}
+# The point off every block, with 2 um to spare, that lies nearest to
+# halfway along either L-shaped path from (X0, Y0) to (X1, Y1), as a list
+# {x y}, or an empty list where none lies between a tenth and nine tenths
+# of the way
+proc eco_off_block_point {x0 y0 x1 y1} {
+  set margin [ord::microns_to_dbu 2.0]
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {$dx + $dy}]
+  if {$length == 0} {
+    return {}
+  }
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  for {set step 0} {$step <= 40} {incr step} {
+    foreach sign {1 -1} {
+      set t [expr {0.5 + $sign * $step * 0.01}]
+      set d [expr {$t * $length}]
+      # Across first, then up or down; and up or down first, then across
+      foreach first {x y} {
+        if {$first eq "x"} {
+          set run [expr {min($d, $dx)}]
+          set x [expr {round($x0 + $sx * $run)}]
+          set y [expr {round($y0 + $sy * ($d - $run))}]
+        } else {
+          set run [expr {min($d, $dy)}]
+          set y [expr {round($y0 + $sy * $run)}]
+          set x [expr {round($x0 + $sx * ($d - $run))}]
+        }
+        if {![eco_on_block $x $y $margin]} {
+          return [list $x $y]
+        }
+      }
+    }
+  }
+  return {}
 }
 # A driver that is already the largest buffer, or whose own output edge is
 # less than half as slow as the slowest load's (the wire, not the driver,
@@ -188,6 +232,7 @@ proc eco_on_block {x y} {
 set upsized 0
 set split 0
 set on_block 0
+set off_block 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set slow [eco_slow_drivers 290.0]
   if {![dict size $slow]} {
@@ -239,6 +284,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set at_x [expr {$sum_x / [llength $far]}]
       set at_y [expr {$sum_y / [llength $far]}]
     }
+    # A single load whose halfway point lies on a block takes the buffer at
+    # the point off the blocks nearest to halfway along the route's likely
+    # L shape (ECO_SPLIT_OFF_BLOCK = 1): the fifth rebuild's top left 167
+    # splits, and sign-off read 0.884 ns at wire29729/A, whose BUFx2 driver
+    # in the hub reached its load below u_bank1 over 274 um, 150 of them
+    # on M2
+    if {[eco_on_block $at_x $at_y] && [llength $loads] == 1 && [info exists ::env(ECO_SPLIT_OFF_BLOCK)]
+        && $::env(ECO_SPLIT_OFF_BLOCK)} {
+      set point [eco_off_block_point $driver_x $driver_y $x $y]
+      if {[llength $point]} {
+        lassign $point at_x at_y
+        incr off_block
+      }
+    }
     if {[eco_on_block $at_x $at_y]} {
       incr on_block
       continue
@@ -251,7 +310,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   puts "ECO: slew pass $pass, [dict size $slow] slow drivers"
 }
-puts "ECO: $upsized signal buffer steps up, $split nets split, $on_block splits left for a centre on a block"
+puts "ECO: $upsized signal buffer steps up, $split nets split ($off_block of them off a block, away from\
+  halfway), $on_block splits left for a centre on a block"
 # Move port registers far from the port registers' mean clock to leaves
 # nearer it
 # (ECO_PORT_CLOCKS = 0 leaves them)
@@ -435,6 +495,80 @@ puts "ECO: [dict size $delay_cells] delay cells on paths within 10 ps of setup, 
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
 
+# Put each new delay cell next to its loads (ECO_DELAY_AT_LOADS = 1)
+# Hold repair places its delay cells at the driver, and times their output
+# nets with no wire, since sign-off's extraction has none for a new net
+# (EST-0027), while the driver's own net keeps its extracted wire. The
+# fifth rebuild's top took an HB4xp67 (hold33597) next to the axi_rid[12]
+# port, 115 um from its load: routed, it drove 11.8 fF in 199.5 ps at SS,
+# and sign-off read setup -100.3 ps on 14 endpoints. Next to its loads the
+# cell drives the short net that the repair timed, and the long wire stays
+# with the driver that the repair timed on it. A chain of new delay cells
+# goes to the loads at its end; a cell whose loads' centre lies on a block
+# stays.
+proc eco_final_loads {inst before depth} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst || [$load getIoType] ne "INPUT"} {
+        continue
+      }
+      if {$depth > 0 && ![dict exists $before [$other getName]] && [string match HB* [[$other getMaster] getName]]} {
+        lappend points {*}[eco_final_loads $other $before [expr {$depth - 1}]]
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [$other getLocation] x y
+      }
+      lappend points [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
+}
+if {[info exists ::env(ECO_DELAY_AT_LOADS)] && $::env(ECO_DELAY_AT_LOADS)} {
+  set moved 0
+  set stayed 0
+  set reach [ord::microns_to_dbu 10.0]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set points [eco_final_loads $inst $before 8]
+    if {![llength $points]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set at_x [expr {$sum_x / [llength $points]}]
+    set at_y [expr {$sum_y / [llength $points]}]
+    lassign [$inst getLocation] x y
+    if {abs($at_x - $x) + abs($at_y - $y) < $reach} {
+      continue
+    }
+    if {[eco_on_block $at_x $at_y]} {
+      incr stayed
+      continue
+    }
+    $inst setLocation $at_x $at_y
+    incr moved
+  }
+  puts "ECO: $moved delay cells moved next to their loads, $stayed left where their loads' centre lies on a block"
+}
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
@@ -448,6 +582,24 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# A preview of the edits (ECO_PREVIEW = 1): every net's parasitics
+# estimated from the placement, the worst slacks and slews, and no route
+if {[info exists ::env(ECO_PREVIEW)] && $::env(ECO_PREVIEW)} {
+  estimate_parasitics -placement
+  puts "ECO preview: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps on estimated wires"
+  report_check_types -max_slew -violators
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  foreach pattern {hold33597 wire29729} {
+    foreach cell [get_cells -quiet $pattern] {
+      report_checks -path_delay max -through [get_pins -of_objects $cell -filter "direction == output"] -format full_clock_expanded
+    }
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_preview.odb
+  exit
 }
 
 # Drop the wires of every net whose pins changed or moved, and of the
