@@ -219,3 +219,45 @@ from a VDD bump, so the drop there is in the lower layers under the
 gather's dense cells (M1 and M2 rails, M5 straps every 5.4 um and the
 top's M6 straps every 10.8 um, twice the partitions' pitch). The grid was
 not changed in this pass: the change needs the top floorplanned again.
+
+Top cells at the workload's power (fifth rebuild, further stages)
+-----------------------------------------------------------------
+
+The check took the top's own cells at STA's default activity, which read
+three times the power that sign-off's power check reads from the
+workload, and the statement of work asks for the workload's activity for
+power. It now reads sign-off's per-instance power of the same run
+(``power/instances.tsv`` of the top's whole run; ``GRID_DROP_INSTANCE_POWER``
+names another file, and an empty value goes back to the default activity).
+A cell missing from the file stops the check: ``make
+elvas_rc-grid-drop-power-fault`` cuts the file to its first 100 instances
+and sees ``Grid drop: cannot run: no power for FILLER_0_1014 ...`` and
+``GRID DROP FAIL``.
+
+On the top's ECO variant of the fifth rebuild's further stages, with the
+parasitics and instance powers of its whole run r5-eco-2 (top cells
+15.35 mW over 369,420 instances, 423.20 mW in all, the total that sign-off's
+own drop check draws), in 388 s at a peak of 4.7 GB::
+
+  make elvas_rc-grid-drop GRID_DROP_VARIANT=eco GRID_DROP_SIGNOFF=build/elvas_rc/signoff-full2
+
+===========================  ==============  ==============
+Worst drop (mV, % of 0.7 V)  VDD, 4.32 um    VSS, 4.32 um
+===========================  ==============  ==============
+Top cells                    8.51, 1.22      8.87, 1.27
+``u_bank0``                  4.03, 0.58      3.16, 0.45
+``u_bank1``                  3.67, 0.52      3.51, 0.50
+``u_bank2``                  4.21, 0.60      3.21, 0.46
+``u_bank3``                  4.02, 0.57      2.89, 0.41
+``u_front``                  3.28, 0.47      3.17, 0.45
+Verdict                      PASS            PASS
+===========================  ==============  ==============
+
+The same database at the default activity read 1.90% and 2.46% at the
+top's cells. The worst cells now lie at a leaf clock buffer
+(``clkbuf_leaf_37_clk_regs``, 295.7, 81.3 um), no longer in the gather's
+dense corner by the notch. Sign-off's drop check on the same database
+reads 5.77% (VDD) and 5.90% (VSS) at ``u_bank2`` and ``u_bank3``, with the
+same total power: the difference is the partitions' current, which its
+solver draws at the middle of each M6 supply pin. The row in
+``signoff/pending`` is therefore a ``tool:`` row.
