@@ -132,10 +132,21 @@ $(1)-eco-vt:
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call eco_vt_rules,$(level))))
 
+# Show that the rounds' timing test does not pass a miss or an unreadable
+# report: a slack row left open, and a report without its clocks check
+.PHONY: timing-met-fault
+timing-met-fault:
+	! python3 flow/lib/timing_met.py tests/cases/timing_met_open.json
+	! python3 flow/lib/timing_met.py tests/cases/timing_met_no_clocks.json
+	@echo "Timing met fault: an open slack row and a missing check both ask for a further round"
+
 # A second ECO round on the ECO variant, on sign-off's extraction of the
 # first round's routes: the first round's repairs are judged on the old
 # wires and on estimates for the new ones, and the front end's first round
 # read +10.1 ps of setup in its own timing and -6.3 ps at sign-off
+# Where that timing run meets timing (slack, clocks and electrical pass,
+# flow/lib/timing_met.py), the round is skipped and build/LEVEL/eco-met
+# tells flow/signoff.sh to run no more rounds.
 define eco_again_rules
 .PHONY: $(1)-eco-again
 $(1)-eco-again:
@@ -143,6 +154,13 @@ $(1)-eco-again:
 	  --out build/$(1)/signoff-eco-timing > build/$(1)/signoff-eco-timing.log 2>&1
 	tail -n 3 build/$(1)/signoff-eco-timing.log
 	test -s build/$(1)/signoff-eco-timing/parasitics/SS.spef && test -s build/$(1)/signoff-eco-timing/parasitics/FF.spef
+	rm -f build/$(1)/eco-met
+	if python3 flow/lib/timing_met.py build/$(1)/signoff-eco-timing/report.json; then touch build/$(1)/eco-met; fi
+	test -e build/$(1)/eco-met || $(MAKE) --no-print-directory $(1)-eco-round
+
+# One further ECO round on the timing run above
+.PHONY: $(1)-eco-round
+$(1)-eco-round:
 	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
 	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \

@@ -51,10 +51,15 @@ partition() {
   # Further rounds on sign-off's extraction of the previous round's routes
   rounds=$(eval echo \${ECO_AGAIN_$level:-0})
   round=0
+  # A round whose timing run meets timing is skipped, and so are the rest
   while [ $round -lt $rounds ]; do
     round=$((round + 1))
     note "$level: ECO round $((round + 1))"
     $lock make --no-print-directory $level-eco-again || return 1
+    if [ -e build/$level/eco-met ]; then
+      note "$level: timing met before round $((round + 1)), no further round"
+      break
+    fi
   done
   # Clock gates whose enable misses setup take a faster flavour, judged on a
   # timing run of the last round (the bank's fourth round missed only its

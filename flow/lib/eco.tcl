@@ -653,9 +653,15 @@ global_route -end_incremental
 # The router can stop with DRT-1231 on a pin next to a changed cell whose
 # own net was not touched. That net's wires are dropped too, and the route
 # runs again, up to three times.
+# The route stops after ECO_DROUTE_END_ITER passes (24): after a restart on
+# DRT-1231 the bank's first round of the sixth rebuild held 2,687
+# violations from its tenth pass to its 64th (31 minutes), and the fifth
+# rebuild's 6,090; the nets left with violations are routed again from
+# scratch below.
+set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 24}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 -droute_end_iter $end_iter} message]} {
     break
   }
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
