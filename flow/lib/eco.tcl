@@ -618,6 +618,8 @@ foreach inst [$block getInsts] {
 }
 set reach [ord::microns_to_dbu 0.5]
 set changed {}
+set keep_neighbour_clocks [expr {![info exists ::env(ECO_KEEP_NEIGHBOUR_CLOCKS)] || $::env(ECO_KEEP_NEIGHBOUR_CLOCKS)}]
+set kept_clocks 0
 foreach inst $touched {
   set box [$inst getBBox]
   set group [list $inst]
@@ -630,9 +632,21 @@ foreach inst $touched {
   foreach member $group {
     foreach iterm [$member getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
       }
+      # A neighbour's clock net keeps its wires (ECO_KEEP_NEIGHBOUR_CLOCKS,
+      # 1 unless set to 0). Routed again, such nets took detours: the sixth
+      # rebuild's front end left its last round with a BUFx24 leaf
+      # (clkbuf_split_72, 19 registers) at 65.9 ps on its clock pins at TT
+      # against 60, which the round's own timing had read under its 58 ps
+      # repair threshold at SS, and the fifth rebuild's top went from 49.2
+      # to 50.5 ps of port skew with no port register's clock changed.
+      if {$member ne $inst && $keep_neighbour_clocks && [$net getSigType] eq "CLOCK"} {
+        incr kept_clocks
+        continue
+      }
+      dict set changed [$net getName] $net
     }
   }
 }
@@ -646,7 +660,8 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength [$block getInsts]] cells, [dict size $changed] nets to route again"
+puts "ECO: [llength [$block getInsts]] cells, [dict size $changed] nets to route again,\
+  $kept_clocks clock pins of neighbours left on their wires"
 global_route -end_incremental
 
 # Route the changed nets, then fill and connect the supplies
