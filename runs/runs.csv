@@ -132,3 +132,6 @@ bank-r5-eco-3,rc_bank,6_final (eco round 3; SIGNOFF FAIL on stale pending rows),
 bank-r5-eco-4,rc_bank,6_final (eco round 4; SIGNOFF FAIL),-1.3,,4.5,0,0,,,rebuild-5-eco.rst
 bank-r5-eco-4v,rc_bank,6_final (eco round 4 and clock-gate flavour; SIGNOFF PASS),0.9,0,8.0,0,0,4711.2,26656,rebuild-5-eco.rst
 elvas_rc r5-eco-2,elvas_rc,6_final (eco 2 and reroute; whole run; SIGNOFF FAIL, then OPEN with the new pending rows),-100.3,-445.7,2.7,0,0,9726.6,52916,rebuild-5-eco.rst
+front-r6-eco-5,rc_front,6_final (make signoff from a fresh clone; eco round 5 and clock-gate flavours; SIGNOFF FAIL on clock-pin slew),5.1,0,3.5,0,0,2466.1,16782,rebuild-6.rst
+front-r6-eco-6,rc_front,6_final (eco round 6 by hand; SIGNOFF FAIL on hold),11.1,0,-7.6,0,0,2466.4,,rebuild-6.rst
+front-r6-eco-7,rc_front,6_final (eco round 7 by hand; SIGNOFF PASS),12.5,0,8.1,0,0,2466.8,16787,rebuild-6.rst
