@@ -91,7 +91,12 @@ bank round had held 6,090 in the same way, and its second round cleared
 them. The second round here (from 05:48) read 5,183, stopped on DRT-1231
 again (``u_data5.u_ram/we_in``), and held 293 after its second attempt.
 
-The bank's chain goes on; its later rounds and whole run are below.
+The whole command was stopped at 07:04:16, in the reroute step of the
+bank's second round (3,672 violations after its first pass), to free the
+memory for the top's ECO on the fifth rebuild's databases (below): at
+about an hour a round, the bank's fourth round and whole run would have
+ended near 09:40, too late for any top run in the session. The bank has
+no verdict from this rebuild.
 
 Top
 ---
