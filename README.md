@@ -26,12 +26,12 @@ in `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`.
 
 ## Status
 
-Figures from the fifth rebuild's databases with further ECO stages run
-again on them by hand (`runs/rebuild-5-eco.rst`; scripts of commit
-5bcfc04, pending rows of the commit that carries this README). The fifth rebuild itself was one
-`make signoff` from a fresh clone with an empty `build/` at commit 8926e91
-(`runs/rebuild-5.rst`); the stages after it were not a `make signoff` from
-a clean checkout.
+Release 1.0 and the figures below come from the fifth rebuild's databases
+with further ECO stages run again on them by hand (`runs/rebuild-5-eco.rst`;
+scripts of commit 5bcfc04). The fifth rebuild itself was one `make
+signoff` from a fresh clone with an empty `build/` at commit 8926e91
+(`runs/rebuild-5.rst`); the stages after it were not a `make signoff`
+from a clean checkout.
 
 * `rc_front`: **SIGNOFF PASS**, and PASS under the release bars (`signoff
   run --release`, 28 passed): setup +7.0 ps, hold +3.8 ps, 2,465.3 um2,
@@ -44,30 +44,47 @@ a clean checkout.
   drop 0.72% / 0.73%, 4,711.2 um2, 92.94 mW. The setup and port-skew
   margins are under 1 ps. `make handoff-rc_bank` wrote its 13 views.
 * `elvas_rc` (the top): **not signed off**. Its whole run (run elvas_rc
-  r5-eco-2) ended `SIGNOFF FAIL` (22 passed; failed: slack, clocks,
-  levels): hold and `levels` now pass and failed there only on pending
-  rows with nothing left to cover, and port skew had no row. Run again on
-  the same databases with this commit's pending rows it ends `SIGNOFF OPEN
-  elvas_rc: 24 passed; open: ir, slack, clocks, electrical, goals`. DRC,
-  LVS and routing pass. Its second ECO
-  (port-register clocks left as built, stepwise slew repair, delay cells
-  trimmed on setup-critical paths) and a reroute stage for the 288 routing
-  violations that the ECO's router left gave: hold met at every corner
-  (+2.7 ps at FF; the first ECO read -69.1 ps), setup -100.3 ps at SS on
-  14 endpoints, all from `axi_rid[12]` through one ECO hold cell (HB4xp67) that drives
-  11.8 fF over a long wire (199.5 ps), 102 slew pins at SS (worst 0.884 ns,
-  single-load nets across `u_bank1` whose split point lies on the
-  partition), and the drop 5.77% (VDD) and 5.90% (VSS) against its 2.0%
-  share (the own check: 1.90% and 2.46%). Port skew reads 50.5 ps at SS
-  against 50 (6 of 940 port registers; TT and FF pass); clock-pin slew
-  passes. Flat timing fails: setup -100.3 ps at SS, hold -7.1, -4.1 and
-  -8.1 ps at SS, TT and FF (registers of the top that take the banks'
-  response data, which the top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out against
-  30, and `u_bank3`'s boundary offset -33.6 ps against 30.
+  r5-eco-2), run again with the pending rows of commit 5669244, ends
+  `SIGNOFF OPEN elvas_rc: 24 passed; open: ir, slack, clocks, electrical,
+  goals`. Hold, `levels`, DRC, LVS and routing pass. Open: setup -100.3 ps
+  at SS on 14 endpoints, all from `axi_rid[12]` through one ECO hold cell
+  (HB4xp67) that drives 11.8 fF over a long wire (199.5 ps); 102 slew pins
+  at SS (worst 0.884 ns, single-load nets across `u_bank1` whose split
+  point lies on the partition); port skew 50.5 ps at SS against 50 (6 of
+  940 port registers; TT and FF pass); the drop 5.77% (VDD) and 5.90%
+  (VSS) by sign-off's solver against the top's 2.0% share, now a `tool:`
+  row: the project's own check, with each partition's current drawn along
+  its pins and sign-off's per-instance power from the workload, reads
+  1.22% (VDD) and 1.27% (VSS) at the top's cells and 0.41 to 0.60% at the
+  partitions, `GRID DROP PASS` (`runs/grid_drop.rst`). Flat timing fails:
+  setup -100.3 ps at SS, hold -7.1, -4.1 and -8.1 ps at SS, TT and FF
+  (registers of the top that take the banks' response data, which the
+  top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out
+  against 30, and `u_bank3`'s boundary offset -33.6 ps against 30.
 * Gate-level checks on the final netlists pass: scan map, scan shift on
   every chain, reset checks on the RTL and the netlists, BIST with and
   without injected faults. `make handoff` wrote the 13 views of every
   level.
+
+The sixth rebuild (`runs/rebuild-6.rst`) was a `make signoff` from a fresh
+clone at 5669244, with 0999af6 and da6eed2 pulled in before any stage that
+reads them. It did not finish:
+
+* `rc_front` ended `SIGNOFF FAIL` (26 passed; failed: clocks): clock-pin
+  slew 65.9 ps at TT on eight pins of one BUFx24 leaf, after its fifth
+  ECO round had routed that leaf again as a neighbour of changed cells
+  (run front-r6-eco-5). Two more rounds by hand with the ECO of e280b0c,
+  which keeps the neighbours' clock wires, gave **SIGNOFF PASS rc_front:
+  28 passed** (run front-r6-eco-7: setup +12.5 ps, hold +8.1 ps, port
+  skew 35.5 ps, clock-pin slew 52.9 ps); those two rounds are not a `make
+  signoff`.
+* `rc_bank` read the fifth rebuild's routed timing to the tenth of a
+  picosecond, then spent 1 h 35 min in its first ECO round, whose router
+  held 2,687 violations that two reroutes did not clear; the command was
+  stopped in the second round, at 293 violations, at 07:04 UTC.
+* `elvas_rc` was stopped before its detailed route: under the memory lock,
+  the bank's four rounds at about an hour each left no time for the top's
+  ECO and whole run in the session.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) goes out from these
 databases, with the top not signed off: its setup, slew, port skew and
@@ -104,7 +121,7 @@ typical view.
 | Placed cells, final | statement about 112,000 in all; plan bank 20,000, front end 20,000, top 30,000 (locked sizes) | bank 26,656, front end 16,765, top 52,916 own; 176,305 with four banks (standard cells besides fill, decap and taps) | `make cells` on bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2 |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% / 0.73%, front end passes; top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver; the own check 1.90% (VDD) and 2.46% (VSS) at the top's cells, 0.41 to 0.60% at the partitions (estimates, typical SRAM power) | bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2, `make elvas_rc-grid-drop` on it |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% / 0.73%, front end passes; top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver (a `tool:` row); the own check with sign-off's workload power 1.22% (VDD) and 1.27% (VSS) at the top's cells, 0.41 to 0.60% at the partitions, PASS (estimates, typical SRAM power) | bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2, `make elvas_rc-grid-drop` on it |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 216 chains, with the scan map matching the final netlists | `make checks` on bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2 |
@@ -124,28 +141,39 @@ Figures from `runs/rebuild-5-eco.rst` unless named. Both partitions are
 signed off; the top is not, so Elvas-RC as a whole is not.
 
 * Top setup: -100.3 ps at SS on 14 endpoints, all from `axi_rid[12]`: the
-  ECO's hold repair put an HB4xp67 on that input, which drives 11.8 fF of
-  wire (199.5 ps at SS). The ECO timed the new net on estimated parasitics
-  and read +10.0 ps. A second ECO round on sign-off's extraction, whose
-  delay-cell step would see this path, was not run.
+  ECO's hold repair put an HB4xp67 next to that input port, 115 um from its
+  load, and timed the new net with no wire (+10.0 ps in its own timing);
+  routed, the cell drives 11.8 fF in 199.5 ps at SS. The top's ECO now puts
+  each new delay cell next to its loads (0999af6); on estimated wires the
+  path reads -112.8 ps with it against -237.8 ps without
+  (`make elvas_rc-eco-preview`, `runs/rebuild-6.rst`). The register's clock
+  arrives 85 ps before the input budget's reference at SS and 65 ps after
+  it at FF, so the path's hold and setup leave little room between them.
 * Top slew: 102 pins at SS (worst 0.884 ns), mostly single-load nets that
-  cross `u_bank1` between BUFx24 wire buffers; the ECO cannot put a buffer
-  halfway on the partition (167 such splits left). The fix is a buffer
-  path along the channel beside `u_bank1`, at placement; not run.
+  cross `u_bank1`; the ECO could not put a buffer halfway on the partition
+  (167 such splits left). It now places it at the point off the partitions
+  nearest halfway along the route's L shape (0999af6): 56 left in the
+  preview, 38 placed off a block.
 * Top port skew: 50.5 ps at SS against 50 (6 registers of the fill
-  broadcast); the routed database passed before the ECO, which left these
-  registers' clocks as built. What moved them was not read; the ECO routes
-  again the nets of cells next to each changed cell, clock nets among them.
+  broadcast); the routed database read 49.2 ps before the ECO, which left
+  these registers' clocks as built but routed again the clock nets of
+  changed cells' neighbours. Those now keep their wires (e280b0c).
 * The drop. Sign-off's solver reads 5.77% (VDD) and 5.90% (VSS) against
-  the top's 2.0% share; it draws each partition's current at the middle of
-  each M6 supply pin (`runs/grid_drop.rst`). The project's own check reads
-  1.90% (VDD) and 2.46% (VSS) at the top's cells and 0.41 to 0.60% at the
-  partitions: the grid misses on VSS at the top's cells (estimates,
-  typical SRAM power).
+  the top's 2.0% share, drawing each partition's current at the middle of
+  each M6 supply pin. The project's own check, with that current drawn
+  along the pins and sign-off's own per-instance power of the workload,
+  reads 1.22% (VDD) and 1.27% (VSS) at the top's cells and 0.41 to 0.60% at
+  the partitions, `GRID DROP PASS` (`runs/grid_drop.rst`; estimates,
+  typical SRAM power). The pending row's reason therefore starts with
+  `tool:`. At STA's default activity, three times the workload's power at
+  the top's cells, the same check read 1.90% and 2.46% (FAIL on VSS).
 * Flat timing fails: setup -100.3 ps at SS (the same path), hold -7.1,
   -4.1 and -8.1 ps at SS, TT and FF (registers of the top that take the
-  banks' response data, which the top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out
-  against 30 (estimates), `u_bank3`'s boundary offset -33.6 ps against 30.
+  banks' response data, which the top's own run reads as met; the cause
+  was not read: the bank's FF and SS timing views come out the same
+  whether written from the flow's extraction or sign-off's), SRAM-pin slack 22.1
+  ps in and 17.1 ps out against 30 (estimates), `u_bank3`'s boundary offset
+  -33.6 ps against 30.
 * The bank passes with margins under 1 ps on setup (+0.9 ps) and port
   skew (49.1 ps). Its SRAM clock buffers still hang on distant tree nets
   (`flow/lib/clock_post.tcl`), and its fill gate's branch leads the mean
@@ -155,11 +183,20 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   is 255,413 um2, while the outline frozen at RTL freeze is 664.308 x
   384.48 um, 255,413.14 um2, so the frozen outline fails it by 0.14 um2.
   It is a row of `signoff/pending`; the outline is not changed.
-* `make signoff` has not run from a clean checkout with this commit's
-  scripts: the fifth rebuild (8926e91) took 5 h 01 min to the start of the
-  top's whole run and about 6 h in all, against the statement's five
-  hours, and the stages after it were run again by hand. `make signoff`
-  now runs four bank ECO rounds and the clock-gate flavour stage.
+* `make signoff` has not completed from a clean checkout. The sixth
+  rebuild's (5669244, `runs/rebuild-6.rst`) was stopped after 3 h 53 min:
+  its front end failed on clock-pin slew, its bank's first ECO round took
+  1 h 35 min under the memory lock (routing violations that its reroutes
+  did not clear), and the top's ECO could not have started within the
+  session. Since then the rounds stop once a timing run meets timing, the
+  ECO's route stops after 24 passes before its reroute (22f14e7), and the
+  neighbours' clock wires are kept (e280b0c); none of these has run in a
+  `make signoff`. The statement asks for about five hours; the fifth
+  rebuild took about six with one bank round.
+* The bank's ECO rounds hold routing violations after a DRT-1231 restart
+  (2,687 in the sixth rebuild's first round, 6,090 in the fifth's), in its
+  lower 40 um, where most of the round's new and resized cells sit; a
+  later round cleared them in the fifth rebuild. The cause was not found.
 * The top's `signoff run --release` was not run: its whole run has open
   items, which the release bars fail.
 * Size: 176,305 placed standard cells with four banks, against the
@@ -189,15 +226,16 @@ Other targets:
 | `make LEVEL-check` | Floorplan and scan targets of a placed partition |
 | `make checks` | The gate-level checks: scan shift through every chain, four-state reset check, at-speed BIST on the netlists (`make check-scan-fault`, `check-reset-fault`, `check-bist-fault` show each failing on a planted fault) |
 | `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, the partitions' port wires stitched into the top's crossing nets (`flow/elvas_rc/stitch_spef.py`), per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` and `make elvas_rc-stitch-fault` show it failing) |
-| `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` shows it failing) |
-| `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant |
+| `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins and the top's cells at sign-off's per-instance power of the workload, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` and `make elvas_rc-grid-drop-power-fault` show it failing) |
+| `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant, skipped where its timing run already meets timing (`make timing-met-fault` shows the test asking for a round on a miss) |
+| `make elvas_rc-eco-preview` | The top's ECO up to its routing, timed on estimated wires, in a variant of its own |
 | `make LEVEL-eco-vt` | Clock gates of a partition's `eco` variant whose enable misses setup take a faster flavour (same layout, new GDS), judged on a sign-off run's parasitics |
 | `make elvas_rc-eco-reroute` | Routes again, in place, the nets that the top's ECO left with routing violations (the ECO now does this itself, `flow/lib/eco_reroute.tcl`) |
 | `make cells` | Placed standard cells of each level's final database, besides fill, decap and taps |
 | `make handoff` | Hand-off views of every level from its final database under `build/handoff/LEVEL/` with a manifest (`make handoff-fault` shows it failing) |
 | `make bist-map` | `doc/bist_map.csv`, the BIST map by SRAM instance, traced from the final netlists (`make bist-map-fault` shows it failing) |
 | `make model` | The Murphi models of the bank's ordering rules (needs Debian's `rumur`; outside CI) |
-| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10, `flow/signoff.sh`), each level's timing ECO rounds and clock-gate flavours, the whole `signoff` of each level, flat timing, the grid's own drop check and the gate-level checks; the stages that need most memory (the top's detailed route and ECO, a bank ECO round) take turns |
+| `make signoff` | Every level to GDS (the two partitions side by side, at 8 and 6 threads, the top at 10, `flow/signoff.sh`), each level's timing ECO rounds (until a timing run meets timing) and clock-gate flavours, the whole `signoff` of each level, flat timing, the grid's own drop check and the gate-level checks; the stages that need most memory (the top's detailed route and ECO, a bank ECO round) take turns |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off: only SIGNOFF PASS is signed off), OpenROAD with
