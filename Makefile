@@ -113,6 +113,8 @@ $(1)-eco:
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
 	  RUN_LOG_NAME_STEM=6_eco run)
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef
 ECO_VARIANT ?= eco
@@ -166,6 +168,8 @@ $(1)-eco-round:
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
 	  RUN_LOG_NAME_STEM=6_eco_again run)
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call eco_again_rules,$(level))))
@@ -215,6 +219,8 @@ elvas_rc-eco:
 	cp $(ELVAS_RC_RESULTS)/6_final.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
 	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco run)
+	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
+	  RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 
 # The top's ECO puts its new delay cells next to their loads, and splits a
@@ -247,8 +253,8 @@ cells:
 	done
 
 # Route again the nets that the top's ECO left with routing violations
-# (flow/lib/eco_reroute.tcl), on the ECO variant's database in place; the
-# final report and GDS follow
+# (flow/lib/eco_reroute.tcl), on the ECO variant's database in place, as
+# every ECO rule now does after the ECO; the final report and GDS follow
 .PHONY: elvas_rc-eco-reroute
 elvas_rc-eco-reroute:
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \

@@ -696,10 +696,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
 }
-# Route again the nets that the router left with violations
-# (flow/lib/eco_reroute.tcl), up to two rounds
-source $::env(PROJECT_DIR)/flow/lib/eco_reroute.tcl
-eco_reroute $::env(REPORTS_DIR)/eco_drc.rpt 2
+# The nets that the router left with violations are routed again in a
+# session of their own (flow/lib/eco_reroute.tcl, make's stage after this
+# one): run here, in the router's own session, the sixth rebuild's bank
+# came back to the same 2,687 violations twice and the top to the same 445,
+# where the fifth rebuild's top, in a new session, went from 288 to none.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -7,8 +7,10 @@
 # router's report loses its wires, and the router runs again on them, up to
 # ECO_REROUTE_ROUNDS times, until the report is empty.
 #
-# Sourced by eco.tcl after its detailed route, or run as a stage of its own
-# on an ECO variant's 6_1_fill.odb (make LEVEL-eco-reroute).
+# Run as a stage of its own on an ECO variant's 6_1_fill.odb, after the
+# ECO: in the ECO's own session the router came back to the same
+# violations (the sixth rebuild's bank 2,687 twice, its top 445), while the
+# fifth rebuild's top, in a new session, went from 288 to none.
 
 proc eco_violation_nets {report} {
   set block [ord::get_db_block]

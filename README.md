@@ -230,7 +230,7 @@ Other targets:
 | `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant, skipped where its timing run already meets timing (`make timing-met-fault` shows the test asking for a round on a miss) |
 | `make elvas_rc-eco-preview` | The top's ECO up to its routing, timed on estimated wires, in a variant of its own |
 | `make LEVEL-eco-vt` | Clock gates of a partition's `eco` variant whose enable misses setup take a faster flavour (same layout, new GDS), judged on a sign-off run's parasitics |
-| `make elvas_rc-eco-reroute` | Routes again, in place, the nets that the top's ECO left with routing violations (the ECO now does this itself, `flow/lib/eco_reroute.tcl`) |
+| `make elvas_rc-eco-reroute` | Routes again, in place and in a session of its own, the nets that the top's ECO left with routing violations (`flow/lib/eco_reroute.tcl`); every ECO rule runs this stage after its ECO |
 | `make cells` | Placed standard cells of each level's final database, besides fill, decap and taps |
 | `make handoff` | Hand-off views of every level from its final database under `build/handoff/LEVEL/` with a manifest (`make handoff-fault` shows it failing) |
 | `make bist-map` | `doc/bist_map.csv`, the BIST map by SRAM instance, traced from the final netlists (`make bist-map-fault` shows it failing) |
