@@ -143,3 +143,48 @@ Flow changes after the rebuild started (not run from a clean checkout)
   passes before the reroute step takes over.
 * e280b0c: the ECO keeps the wires of the clock nets of changed cells'
   neighbours (``ECO_KEEP_NEIGHBOUR_CLOCKS``, on unless set to 0).
+
+The top's ECO with the new steps (fifth rebuild's databases)
+------------------------------------------------------------
+
+Once the command was stopped, the top's ECO ran on the fifth rebuild's
+routed top (its ``base`` variant, the partitions' final views and its
+sign-off timing run) as variant ``eco8``, with the scripts of e280b0c
+(delay cells at their loads, splits off the blocks, neighbours' clock
+wires kept), from 07:04 to 09:04 UTC at 10 threads (peak 36.8 GB). Its
+log reads::
+
+  ECO: 204 signal buffer steps up, 101 nets split (38 of them off a block, away from
+    halfway), 56 splits left for a centre on a block
+  ECO: setup WNS 10.0 ps, hold WNS -12.2 ps after repair
+  ECO: 74 delay cells moved next to their loads, 0 left where their loads' centre lies on a block
+  ECO: 61464 cells, 2107 nets to route again, 123 clock pins of neighbours left on their wires
+
+Its detailed route stopped on DRT-1231 once (the same pin as in the fifth
+rebuild), ran again and held 445 violations from its sixth pass to its
+24th; the reroute inside the ECO's session came back to 445 twice, which
+is why the reroute is now a stage of its own (2250b9f; not run on eco8).
+A timing-only sign-off run of eco8 (``signoff run signoff/elvas_rc.toml
+--only timing -D top_variant=eco8``, 14 threads, 15 min) reads, against
+the whole run of r5-eco-2:
+
+=======================  ===========================================  ==========================================
+Item                     r5-eco-2                                     eco8
+=======================  ===========================================  ==========================================
+Setup at SS              -100.3 ps, 14 endpoints, all ``axi_rid[12]``  -95.0 ps, 18 endpoints: ``scan_in[170]``
+                                                                      to ``u_reg_core.req_open/SI``;
+                                                                      ``axi_rid[12]`` now -52.4 ps
+Hold                     +2.7 ps at FF                                +2.1 ps at FF
+Port skew at SS          50.5 ps (6 of 940 over)                      49.3 ps, passes
+Clock-pin slew at TT     48.0 ps                                      48.5 ps
+Slew pins at SS          102, worst 0.884 ns                          76, worst 0.989 ns at ``wire29665/A``
+=======================  ===========================================  ==========================================
+
+The worst setup and slew now sit on the same nets: a BUFx2 wire buffer
+that the ECO's ``repair_design`` put on a scan input's long route
+(``wire33573``) drives 57.7 fF, and the BUFx12f after it takes 475.8 ps
+at 0.989 ns of slew. The ECO times a new net with no wire, so the small
+buffer looked enough; in r5-eco-2 the same kind of buffer (``wire33547``)
+made its worst slew. Not fixed in this session. eco8 is an experiment: it
+has routing violations and no whole run, and the top's figures elsewhere
+stay those of r5-eco-2.
