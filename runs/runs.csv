@@ -135,3 +135,4 @@ elvas_rc r5-eco-2,elvas_rc,6_final (eco 2 and reroute; whole run; SIGNOFF FAIL, 
 front-r6-eco-5,rc_front,6_final (make signoff from a fresh clone; eco round 5 and clock-gate flavours; SIGNOFF FAIL on clock-pin slew),5.1,0,3.5,0,0,2466.1,16782,rebuild-6.rst
 front-r6-eco-6,rc_front,6_final (eco round 6 by hand; SIGNOFF FAIL on hold),11.1,0,-7.6,0,0,2466.4,,rebuild-6.rst
 front-r6-eco-7,rc_front,6_final (eco round 7 by hand; SIGNOFF PASS),12.5,0,8.1,0,0,2466.8,16787,rebuild-6.rst
+elvas_rc eco8,elvas_rc,6_final (eco with delay cells at loads and splits off blocks on the fifth rebuild's base; timing-only run; 445 routing violations),-95.0,-439.8,2.1,0,445,,,rebuild-6.rst

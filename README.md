@@ -143,21 +143,24 @@ signed off; the top is not, so Elvas-RC as a whole is not.
 * Top setup: -100.3 ps at SS on 14 endpoints, all from `axi_rid[12]`: the
   ECO's hold repair put an HB4xp67 next to that input port, 115 um from its
   load, and timed the new net with no wire (+10.0 ps in its own timing);
-  routed, the cell drives 11.8 fF in 199.5 ps at SS. The top's ECO now puts
-  each new delay cell next to its loads (0999af6); on estimated wires the
-  path reads -112.8 ps with it against -237.8 ps without
-  (`make elvas_rc-eco-preview`, `runs/rebuild-6.rst`). The register's clock
+  routed, the cell drives 11.8 fF in 199.5 ps at SS. The register's clock
   arrives 85 ps before the input budget's reference at SS and 65 ps after
-  it at FF, so the path's hold and setup leave little room between them.
+  it at FF, so hold and setup leave that path little room. The top's ECO
+  now puts each new delay cell next to its loads (0999af6). Run with the
+  new steps on the same databases (variant eco8, `runs/rebuild-6.rst`;
+  timing-only sign-off run, no whole run, 445 routing violations left), the
+  path reads -52.4 ps, but the worst is then -95.0 ps at SS from
+  `scan_in[170]`, where a BUFx2 wire buffer of the ECO's `repair_design`,
+  timed with no wire, drives 57.7 fF. Not fixed.
 * Top slew: 102 pins at SS (worst 0.884 ns), mostly single-load nets that
-  cross `u_bank1`; the ECO could not put a buffer halfway on the partition
-  (167 such splits left). It now places it at the point off the partitions
-  nearest halfway along the route's L shape (0999af6): 56 left in the
-  preview, 38 placed off a block.
+  cross `u_bank1`, where the ECO could not put a buffer halfway (167 such
+  splits left). It now places it at the point off the partitions nearest
+  halfway along the route's L shape (0999af6); eco8 read 76 pins, worst
+  0.989 ns on the scan input's net above.
 * Top port skew: 50.5 ps at SS against 50 (6 registers of the fill
-  broadcast); the routed database read 49.2 ps before the ECO, which left
-  these registers' clocks as built but routed again the clock nets of
-  changed cells' neighbours. Those now keep their wires (e280b0c).
+  broadcast); the routed database read 49.2 ps before the ECO, which
+  routed again the clock nets of changed cells' neighbours. Those now keep
+  their wires (e280b0c), and eco8 read 49.3 ps (passes).
 * The drop. Sign-off's solver reads 5.77% (VDD) and 5.90% (VSS) against
   the top's 2.0% share, drawing each partition's current at the middle of
   each M6 supply pin. The project's own check, with that current drawn
