@@ -36,6 +36,21 @@ proc eco_read_parasitics {} {
   }
 }
 set_propagated_clock [all_clocks]
+# Estimate every net from the placement first, and read the extraction over
+# it (ECO_ESTIMATE_NEW_NETS, 1 unless set to 0): the nets that the ECO makes
+# or changes are then estimated again from their placement as the repairs
+# go, where otherwise they are timed with no wire at all (EST-0027), while
+# the nets that it leaves keep their extracted wires. On the fifth
+# rebuild's top (variant eco8) repair_design put a BUFx2 wire buffer
+# (wire33573) on the long route of scan_in[170], timed with no wire on its
+# output: routed, it drove 57.7 fF, and sign-off read setup -95.0 ps at
+# u_reg_core.req_open/SI and 0.989 ns of slew at wire29665/A. On the front
+# end's sixth round, a clock split's new net timed with no wire gave hold
+# +8.7 ps there and -7.6 ps at sign-off.
+if {![info exists ::env(ECO_ESTIMATE_NEW_NETS)] || $::env(ECO_ESTIMATE_NEW_NETS)} {
+  estimate_parasitics -placement
+  puts "ECO: nets estimated from the placement, then the extraction read over them"
+}
 eco_read_parasitics
 # Read the level's constraints again with the clock tree built, as sign-off
 # does, so that the port budgets count from the registers' mean arrival on
@@ -496,9 +511,10 @@ puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
 
 # Put each new delay cell next to its loads (ECO_DELAY_AT_LOADS = 1)
-# Hold repair places its delay cells at the driver, and times their output
-# nets with no wire, since sign-off's extraction has none for a new net
-# (EST-0027), while the driver's own net keeps its extracted wire. The
+# Hold repair places its delay cells at the driver, and (with
+# ECO_ESTIMATE_NEW_NETS = 0) times their output nets with no wire, since
+# sign-off's extraction has none for a new net (EST-0027), while the
+# driver's own net keeps its extracted wire. The
 # fifth rebuild's top took an HB4xp67 (hold33597) next to the axi_rid[12]
 # port, 115 um from its load: routed, it drove 11.8 fF in 199.5 ps at SS,
 # and sign-off read setup -100.3 ps on 14 endpoints. Next to its loads the
