@@ -37,6 +37,21 @@ set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeram_256x128 */fakeram7_64x
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# Partition views
+# write_timing_model gives each output of a partition one clock-to-output
+# arc, the late one, in every corner's view, so the early derate above
+# leaves hold from the partitions' outputs optimistic. The bank alone at FF
+# reads rsp_data[73] at 283.4 ps early and 295.9 ps late, and its fast view
+# carries 295.9 ps; flat timing then read hold -8.1 ps at FF into
+# u_gather.g_bank[0].u_buffer.g_slot[1].slot_q[73], where the top with the
+# views read +2.9 ps (fifth rebuild, top r5-eco-2). The views' arcs take
+# 0.90 early (0.95 times the 0.958 of that path, rounded down); late stays
+# 1.05. Flat timing has no such cells, and keeps the derates above.
+set partition_cells [get_lib_cells -quiet {*/rc_bank */rc_front}]
+if {[llength $partition_cells]} {
+  set_timing_derate -early -cell_delay 0.90 $partition_cells
+}
+
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
