@@ -18,6 +18,67 @@ proc eco_free_index {inst_prefix net_prefix} {
   return $index
 }
 
+# Give each net that the ECO made a wire load from its pins' span
+# (ECO_NEW_NET_LOADS, 1 unless set to 0)
+# Sign-off's extraction has no wire for a net that the ECO makes, so such a
+# net was timed with no wire at all (EST-0027). On the fifth rebuild's top
+# (variant eco8) repair_design put a BUFx2 wire buffer (wire33573) on the
+# long route of scan_in[170]: routed, it drove 57.7 fF, and sign-off read
+# setup -95.0 ps at u_reg_core.req_open/SI and 0.989 ns of slew at
+# wire29665/A. On the front end's sixth round a clock split's new net gave
+# hold +8.7 ps there and -7.6 ps at sign-off. Each new net now carries the
+# platform's signal wire capacitance (0.173 fF/um, its setRC.tcl) over the
+# half perimeter of its pins, as set_load on the net, which the timer adds
+# where a net has no parasitics; the written constraints keep no net load.
+# (Estimating the nets from the placement and reading the extraction over
+# them stops the first insert_buffer after a replace_cell with EST-0104.)
+proc eco_load_new_nets {} {
+  if {[info exists ::env(ECO_NEW_NET_LOADS)] && !$::env(ECO_NEW_NET_LOADS)} {
+    return
+  }
+  set block [ord::get_db_block]
+  set per_um [expr {[info exists ::env(ECO_WIRE_CAP_PER_UM)] ? $::env(ECO_WIRE_CAP_PER_UM) : 0.173}]
+  set count 0
+  set skipped 0
+  set total 0.0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $::eco_nets_before [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      incr skipped
+      continue
+    }
+    set cap [expr {$span * $per_um}]
+    set_load $cap $sta_net
+    set total [expr {$total + $cap}]
+    incr count
+  }
+  puts [format "ECO: wire loads on %d new nets, %.1f fF in all, %d not found by name" $count $total $skipped]
+}
+
 # Read sign-off's extracted parasitics, one file a corner (SPEF_DIR, the
 # parasitics folder of a sign-off run on the routed database), or else the
 # flow's own extraction for both corners (ECO_SPEF)
@@ -36,21 +97,6 @@ proc eco_read_parasitics {} {
   }
 }
 set_propagated_clock [all_clocks]
-# Estimate every net from the placement first, and read the extraction over
-# it (ECO_ESTIMATE_NEW_NETS, 1 unless set to 0): the nets that the ECO makes
-# or changes are then estimated again from their placement as the repairs
-# go, where otherwise they are timed with no wire at all (EST-0027), while
-# the nets that it leaves keep their extracted wires. On the fifth
-# rebuild's top (variant eco8) repair_design put a BUFx2 wire buffer
-# (wire33573) on the long route of scan_in[170], timed with no wire on its
-# output: routed, it drove 57.7 fF, and sign-off read setup -95.0 ps at
-# u_reg_core.req_open/SI and 0.989 ns of slew at wire29665/A. On the front
-# end's sixth round, a clock split's new net timed with no wire gave hold
-# +8.7 ps there and -7.6 ps at sign-off.
-if {![info exists ::env(ECO_ESTIMATE_NEW_NETS)] || $::env(ECO_ESTIMATE_NEW_NETS)} {
-  estimate_parasitics -placement
-  puts "ECO: nets estimated from the placement, then the extraction read over them"
-}
 eco_read_parasitics
 # Read the level's constraints again with the clock tree built, as sign-off
 # does, so that the port budgets count from the registers' mean arrival on
@@ -75,7 +121,12 @@ eco_read_parasitics
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before"
 
-# Note every cell's master and place, to find the nets that change
+# Note every cell's master and place, to find the nets that change, and
+# every net, to find the new ones
+set ::eco_nets_before [dict create]
+foreach net [$block getNets] {
+  dict set ::eco_nets_before [$net getName] 1
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -249,6 +300,7 @@ set split 0
 set on_block 0
 set off_block 0
 for {set pass 1} {$pass <= 3} {incr pass} {
+  eco_load_new_nets
   set slow [eco_slow_drivers 290.0]
   if {![dict size $slow]} {
     break
@@ -348,7 +400,12 @@ set timing_args [expr {[info exists ::env(ECO_TIMING_ARGS)] ? $::env(ECO_TIMING_
 # took HB1xp67 as a wire buffer on 34 of the bank's nets, and one drove a
 # hold buffer's input at 0.596 ns (the limit is 0.32).
 set_dont_use [get_lib_cells HB*]
+eco_load_new_nets
 repair_design -slew_margin 10 -cap_margin 10
+# Once more with the loads of the wire buffers that it made
+eco_load_new_nets
+repair_design -slew_margin 10 -cap_margin 10
+eco_load_new_nets
 # Repair setup with 10 ps to spare
 # After a repair to 0 on the final report's extraction, sign-off read the
 # front end's worst input path 5 ps worse (-1.3 ps).
@@ -361,8 +418,10 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # Hold repair keeps setup: with -allow_setup_violations and a 10 ps margin
 # it took the front end's req_valid to u_split.req_ready to -111.3 ps at SS,
 # and the bank's scan inputs to -179.7 ps through five delay cells.
+eco_load_new_nets
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin {*}$timing_args
+eco_load_new_nets
 
 # Mend the endpoints that hold repair left, each with one delay cell ahead
 # of its pin where setup has room for it (repair_timing -hold can leave a
@@ -511,10 +570,9 @@ puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps after repair"
 
 # Put each new delay cell next to its loads (ECO_DELAY_AT_LOADS = 1)
-# Hold repair places its delay cells at the driver, and (with
-# ECO_ESTIMATE_NEW_NETS = 0) times their output nets with no wire, since
-# sign-off's extraction has none for a new net (EST-0027), while the
-# driver's own net keeps its extracted wire. The
+# Hold repair places its delay cells at the driver, and times their output
+# nets with no wire, since sign-off's extraction has none for a new net
+# (EST-0027), while the driver's own net keeps its extracted wire. The
 # fifth rebuild's top took an HB4xp67 (hold33597) next to the axi_rid[12]
 # port, 115 um from its load: routed, it drove 11.8 fF in 199.5 ps at SS,
 # and sign-off read setup -100.3 ps on 14 endpoints. Next to its loads the
@@ -599,6 +657,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+eco_load_new_nets
+puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps placed, with the new nets' wire loads"
 
 # A preview of the edits (ECO_PREVIEW = 1): every net's parasitics
 # estimated from the placement, the worst slacks and slews, and no route
