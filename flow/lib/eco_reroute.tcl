@@ -48,6 +48,43 @@ proc eco_violation_count {report} {
   return $count
 }
 
+# Detailed route that survives DRT-1231
+# The router can stop with DRT-1231 (a pin without access point) on a pin
+# next to a changed cell whose own net was not routed again: the top's
+# eco9 stopped so in this stage, at u_gather.u_walk.head[2]/SE. That net's
+# wires are dropped too, and the route runs again, up to three times, as
+# the ECO's own route does (flow/lib/eco.tcl).
+proc eco_detailed_route {report end_iter} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter $end_iter} message]} {
+      return
+    }
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log r]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$attempt == 3 || ![llength $pins]} {
+      error $message
+    }
+    set pin_name [lindex $pins end]
+    set separator [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$separator - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO reroute: cell of $pin_name not found after: $message"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+    puts "ECO reroute: attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
+}
+
 proc eco_reroute {report rounds} {
   set last ""
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -72,7 +109,7 @@ proc eco_reroute {report rounds} {
     }
     global_route -end_incremental
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+    eco_detailed_route $report 30
   }
   set count [eco_violation_count $report]
   puts "ECO reroute: $count violations left"
@@ -99,7 +136,7 @@ proc eco_reroute_all {report} {
   }
   puts "ECO reroute: the wires of all $destroyed routed nets destroyed, the guides kept"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+  eco_detailed_route $report 30
   set count [eco_violation_count $report]
   puts "ECO reroute: $count violations left after routing every net again"
   return $count
