@@ -224,8 +224,34 @@ elvas_rc-eco:
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 
 # The top's ECO puts its new delay cells next to their loads, and splits a
-# long single-load net off the blocks (flow/lib/eco.tcl)
-ELVAS_RC_ECO_ARGS ?= ECO_DELAY_AT_LOADS=1 ECO_SPLIT_OFF_BLOCK=1
+# long single-load net off the blocks, or beside the block that its route
+# goes round (flow/lib/eco.tcl)
+ELVAS_RC_ECO_ARGS ?= ECO_DELAY_AT_LOADS=1 ECO_SPLIT_OFF_BLOCK=1 ECO_SPLIT_AROUND_BLOCK=1
+
+# A second ECO round on the top's ECO variant, on sign-off's extraction of
+# that variant, as for the partitions: skipped when its timing run meets
+# timing (build/elvas_rc/eco-met). The fifth rebuild's top took two rounds
+# (runs/rebuild-5-eco.rst); the first round of its eco9 experiment left
+# setup -58.5 ps, hold -3.7 ps and 69 slew pins at SS.
+.PHONY: elvas_rc-eco-again
+elvas_rc-eco-again:
+	-signoff run signoff/elvas_rc.toml --only timing -D top_variant=eco -j $(TOP_ECO_SIGNOFF_CORES) \
+	  --out build/elvas_rc/signoff-eco-timing > build/elvas_rc/signoff-eco-timing.log 2>&1
+	tail -n 3 build/elvas_rc/signoff-eco-timing.log
+	test -s build/elvas_rc/signoff-eco-timing/parasitics/SS.spef && test -s build/elvas_rc/signoff-eco-timing/parasitics/FF.spef
+	rm -f build/elvas_rc/eco-met
+	if python3 flow/lib/timing_met.py build/elvas_rc/signoff-eco-timing/report.json; then touch build/elvas_rc/eco-met; fi
+	test -e build/elvas_rc/eco-met || $(MAKE) --no-print-directory elvas_rc-eco-round
+
+.PHONY: elvas_rc-eco-round
+elvas_rc-eco-round:
+	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
+	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_1_fill.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
+	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
+	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again run)
+	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
+	  RUN_LOG_NAME_STEM=6_eco_reroute run)
+	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
 
 # A preview of the top's ECO on the routed top and its sign-off timing run
 # (build/elvas_rc/signoff-base-timing): the edits placed and timed on

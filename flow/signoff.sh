@@ -106,6 +106,8 @@ top() {
   note "top: timing ECO on the partitions' ECO views"
   make --no-print-directory elvas_rc-views || return 1
   heavy make --no-print-directory elvas_rc-eco || return 1
+  note "top: second ECO round, unless the first met timing"
+  heavy make --no-print-directory elvas_rc-eco-again || return 1
 }
 
 rm -f build/rc_bank/chain.end build/rc_front/chain.end

@@ -286,6 +286,82 @@ proc eco_off_block_point {x0 y0 x1 y1} {
   }
   return {}
 }
+# Whether either L-shaped path from (XA, YA) to (XB, YB) keeps off every
+# block, sampled every 2 um
+proc eco_leg_clear {xa ya xb yb} {
+  set step [ord::microns_to_dbu 2.0]
+  foreach corner [list [list $xb $ya] [list $xa $yb]] {
+    set clear 1
+    foreach {sx sy ex ey} [list $xa $ya {*}$corner {*}$corner $xb $yb] {
+      set count [expr {max(1, (abs($ex - $sx) + abs($ey - $sy)) / $step)}]
+      for {set i 0} {$i <= $count} {incr i} {
+        if {[eco_on_block [expr {$sx + ($ex - $sx) * $i / $count}] [expr {$sy + ($ey - $sy) * $i / $count}]]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        break
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
+}
+# A point beside a block, off every block with 2 um to spare and inside the
+# core, from which both legs, to (X0, Y0) and to (X1, Y1), keep off every
+# block, with the longer leg as short as can be; an empty list where none
+# serves or the detour is over twice the straight distance
+# The router takes a net whose straight route crosses a partition round
+# it: on the top's eco9, scan_in[170] ran from wire33573 (95.5, 193.9 um),
+# just above u_bank1, to wire29665 (134.9, 75.9 um), just below it, over
+# 57.1 fF where the straight distance gives 27 fF, and sign-off read setup
+# -58.5 ps and 0.909 ns of slew at wire29665/A. No point of either L lay
+# off u_bank1, so no split was made.
+proc eco_around_block_point {x0 y0 x1 y1} {
+  eco_on_block 0 0
+  set outside [ord::microns_to_dbu 3.0]
+  set step [ord::microns_to_dbu 10.0]
+  set margin [ord::microns_to_dbu 2.0]
+  set core [[ord::get_db_block] getCoreArea]
+  set straight [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set candidates {}
+  foreach box $::eco_block_boxes {
+    lassign $box x_min y_min x_max y_max
+    set left [expr {$x_min - $outside}]
+    set right [expr {$x_max + $outside}]
+    set bottom [expr {$y_min - $outside}]
+    set top [expr {$y_max + $outside}]
+    set points {}
+    for {set x $left} {$x <= $right} {incr x $step} {
+      lappend points $x $bottom $x $top
+    }
+    for {set y $bottom} {$y <= $top} {incr y $step} {
+      lappend points $left $y $right $y
+    }
+    foreach {x y} $points {
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]
+          || [eco_on_block $x $y $margin]} {
+        continue
+      }
+      set first [expr {abs($x - $x0) + abs($y - $y0)}]
+      set second [expr {abs($x1 - $x) + abs($y1 - $y)}]
+      if {$first + $second > 2 * $straight} {
+        continue
+      }
+      lappend candidates [list [expr {max($first, $second)}] $x $y]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate longer x y
+    if {[eco_leg_clear $x0 $y0 $x $y] && [eco_leg_clear $x $y $x1 $y1]} {
+      return [list $x $y]
+    }
+  }
+  return {}
+}
 # A driver that is already the largest buffer, or whose own output edge is
 # less than half as slow as the slowest load's (the wire, not the driver,
 # makes the edge), has its farther half of loads split off onto a new
@@ -299,6 +375,7 @@ set upsized 0
 set split 0
 set on_block 0
 set off_block 0
+set around_block 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   eco_load_new_nets
   set slow [eco_slow_drivers 290.0]
@@ -363,6 +440,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       if {[llength $point]} {
         lassign $point at_x at_y
         incr off_block
+      } elseif {[info exists ::env(ECO_SPLIT_AROUND_BLOCK)] && $::env(ECO_SPLIT_AROUND_BLOCK)} {
+        # Else beside the block that the route goes round
+        # (ECO_SPLIT_AROUND_BLOCK = 1)
+        set point [eco_around_block_point $driver_x $driver_y $x $y]
+        if {[llength $point]} {
+          lassign $point at_x at_y
+          incr around_block
+        }
       }
     }
     if {[eco_on_block $at_x $at_y]} {
@@ -378,7 +463,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "ECO: slew pass $pass, [dict size $slow] slow drivers"
 }
 puts "ECO: $upsized signal buffer steps up, $split nets split ($off_block of them off a block, away from\
-  halfway), $on_block splits left for a centre on a block"
+  halfway, $around_block beside a block that the route goes round), $on_block splits left for a centre on a block"
 # Move port registers far from the port registers' mean clock to leaves
 # nearer it
 # (ECO_PORT_CLOCKS = 0 leaves them)
