@@ -206,11 +206,27 @@ set buffer_ladder {
   BUFx6f BUFx8 BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx12f BUFx12f BUFx16f
   BUFx16f BUFx24
 }
+# An input of a hardened block has a limit of its own where
+# ECO_BLOCK_PIN_SLEW is set (ps)
+# A partition's view holds each input's setup and hold as one number, timed
+# with an ideal edge at the pin, so a slow edge there slows the partition's
+# input buffer unseen: on the top's eco9 u_bank3/scan_in[18] took a 196 ps
+# edge, its BUFx2 input buffer then took 150.5 ps and its wire 55.2 ps, and
+# flat timing read setup -88.4 ps at SS into u_wait_queue.entry_error[8]
+# where the top's run with the view read -32.9 ps.
 proc eco_slow_drivers {limit} {
   set drivers {}
+  set block_limit [expr {[info exists ::env(ECO_BLOCK_PIN_SLEW)] ? $::env(ECO_BLOCK_PIN_SLEW) : $limit}]
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < $limit} {
+    if {$slew eq ""} {
+      continue
+    }
+    set pin_limit $limit
+    if {$block_limit < $limit && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set pin_limit $block_limit
+    }
+    if {$slew < $pin_limit} {
       continue
     }
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
