@@ -9,7 +9,8 @@
 #               have routed views (the top's branches balance to the
 #               routed port registers' insertion, which the clock-tree
 #               database overstates by about 40 ps), then its timing ECO
-#               once both partitions' ECO views exist, its sign-off run,
+#               once both partitions' ECO views exist, a second ECO round
+#               unless the first met timing, its sign-off run,
 #               flat timing and the gate-level checks
 #
 # A top placed earlier on the partitions' clock-tree views is placed again:
