@@ -142,25 +142,24 @@ signed off; the top is not, so Elvas-RC as a whole is not.
 
 * Top setup: -100.3 ps at SS on 14 endpoints, all from `axi_rid[12]`: the
   ECO's hold repair put an HB4xp67 next to that input port, 115 um from its
-  load, and timed the new net with no wire (+10.0 ps in its own timing);
-  routed, the cell drives 11.8 fF in 199.5 ps at SS. The register's clock
-  arrives 85 ps before the input budget's reference at SS and 65 ps after
-  it at FF, so hold and setup leave that path little room. The top's ECO
-  now puts each new delay cell next to its loads (0999af6). Run with the
-  new steps on the same databases (variant eco8, `runs/rebuild-6.rst`;
-  timing-only sign-off run, no whole run, 445 routing violations left), the
-  path reads -52.4 ps, but the worst is then -95.0 ps at SS from
-  `scan_in[170]`, where a BUFx2 wire buffer of the ECO's `repair_design`,
-  timed with no wire, drives 57.7 fF. Not fixed.
+  load, and timed the new net with no wire; routed, the cell drives 11.8 fF
+  in 199.5 ps at SS. The ECO now puts each new delay cell next to its
+  loads (0999af6) and gives every net it makes a wire load from its pins'
+  span (5e04133). On the same databases, its first round with both
+  (variant eco9, `runs/top-eco-9.rst`, timing-only sign-off run before
+  its reroute) reads the worst setup at -58.5 ps at SS on 13 endpoints,
+  now from `scan_in[170]`, whose route goes round `u_bank1` (57.1 fF
+  behind a BUFx2 wire buffer) where no split point off the partition lay
+  on either L-shaped route. The ECO now splits such a net beside the
+  partition (06f031d), and `make signoff` runs a second top round
+  (variant eco10, below).
 * Top slew: 102 pins at SS (worst 0.884 ns), mostly single-load nets that
-  cross `u_bank1`, where the ECO could not put a buffer halfway (167 such
-  splits left). It now places it at the point off the partitions nearest
-  halfway along the route's L shape (0999af6); eco8 read 76 pins, worst
-  0.989 ns on the scan input's net above.
+  cross `u_bank1`. eco9 reads 69 pins, worst 0.909 ns on the scan input's
+  net above.
 * Top port skew: 50.5 ps at SS against 50 (6 registers of the fill
-  broadcast); the routed database read 49.2 ps before the ECO, which
-  routed again the clock nets of changed cells' neighbours. Those now keep
-  their wires (e280b0c), and eco8 read 49.3 ps (passes).
+  broadcast). With the neighbours' clock wires kept (e280b0c), eco8 read
+  49.3 ps and eco9 passes too; the pending row stays for the release's
+  database.
 * The drop. Sign-off's solver reads 5.77% (VDD) and 5.90% (VSS) against
   the top's 2.0% share, drawing each partition's current at the middle of
   each M6 supply pin. The project's own check, with that current drawn
@@ -170,13 +169,22 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   typical SRAM power). The pending row's reason therefore starts with
   `tool:`. At STA's default activity, three times the workload's power at
   the top's cells, the same check read 1.90% and 2.46% (FAIL on VSS).
-* Flat timing fails: setup -100.3 ps at SS (the same path), hold -7.1,
-  -4.1 and -8.1 ps at SS, TT and FF (registers of the top that take the
-  banks' response data, which the top's own run reads as met; the cause
-  was not read: the bank's FF and SS timing views come out the same
-  whether written from the flow's extraction or sign-off's), SRAM-pin slack 22.1
-  ps in and 17.1 ps out against 30 (estimates), `u_bank3`'s boundary offset
-  -33.6 ps against 30.
+* Flat timing fails. On the release's databases: setup -100.3 ps at SS
+  (the same path), hold -7.1, -4.1 and -8.1 ps at SS, TT and FF, SRAM-pin
+  slack 22.1 ps in and 17.1 ps out against 30 (estimates), `u_bank3`'s
+  boundary offset -33.6 ps against 30. The hold misses came from the
+  partitions' views: `write_timing_model` writes one clock-to-output arc,
+  the late one, at every corner (`u_bank0/rsp_data[73]` at FF: 283.4 ps
+  early, 295.9 ps late and in the view), so the top read hold from the
+  partitions 11 ps better than flat timing. The top's constraints now give
+  the view cells an early derate of 0.90 (2090afc); on eco9 flat hold
+  reads -0.2 ps at FF and +7.3 ps at SS, and the top's own run -3.7 ps at
+  FF. Flat setup on eco9 reads -88.4 ps at SS into `u_bank3`'s first scan
+  flops: the views time each input with an ideal edge, and the top drove
+  `u_bank3/scan_in[18]` with 196 ps (the top's run with the view read
+  -32.9 ps there). The top's ECO now holds the partitions' input edges
+  under 80 ps (97ef136); that step has not run. The SRAM-pin and offset
+  figures are unchanged on eco9 (22.1, 17.1, -33.9 ps).
 * The bank passes with margins under 1 ps on setup (+0.9 ps) and port
   skew (49.1 ps). Its SRAM clock buffers still hang on distant tree nets
   (`flow/lib/clock_post.tcl`), and its fill gate's branch leads the mean
@@ -192,14 +200,19 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   1 h 35 min under the memory lock (routing violations that its reroutes
   did not clear), and the top's ECO could not have started within the
   session. Since then the rounds stop once a timing run meets timing, the
-  ECO's route stops after 24 passes before its reroute (22f14e7), and the
-  neighbours' clock wires are kept (e280b0c); none of these has run in a
-  `make signoff`. The statement asks for about five hours; the fifth
-  rebuild took about six with one bank round.
-* The bank's ECO rounds hold routing violations after a DRT-1231 restart
-  (2,687 in the sixth rebuild's first round, 6,090 in the fifth's), in its
-  lower 40 um, where most of the round's new and resized cells sit; a
-  later round cleared them in the fifth rebuild. The cause was not found.
+  ECO's route stops after 24 passes before its reroute (22f14e7), the
+  neighbours' clock wires are kept (e280b0c), the reroute stage falls
+  back to routing every net again (26304b0) and the top has a second ECO
+  round (06f031d); none of these has run in a `make signoff`. The
+  statement asks for about five hours; the fifth rebuild took about six
+  with one bank round.
+* The bank's ECO rounds held routing violations after a DRT-1231 restart
+  (2,687 in the sixth rebuild's first round, 6,090 in the fifth's) that
+  reroutes of the named nets did not clear. Every net routed again from
+  its guides cleared the 2,687 in 29 min at 8 threads
+  (`runs/top-eco-9.rst`), and the reroute stage now does that when its
+  rounds stop gaining; the timing of such a database was not read, and
+  why the incremental route holds them is not known.
 * The top's `signoff run --release` was not run: its whole run has open
   items, which the release bars fail.
 * Size: 176,305 placed standard cells with four banks, against the
@@ -230,7 +243,7 @@ Other targets:
 | `make checks` | The gate-level checks: scan shift through every chain, four-state reset check, at-speed BIST on the netlists (`make check-scan-fault`, `check-reset-fault`, `check-bist-fault` show each failing on a planted fault) |
 | `make elvas_rc-flat` | Flat timing of the top with the partitions' netlists and every copy's parasitics, the partitions' port wires stitched into the top's crossing nets (`flow/elvas_rc/stitch_spef.py`), per corner, with the SRAM-pin slack and the boundary clock offsets (`make elvas_rc-flat-fault` and `make elvas_rc-stitch-fault` show it failing) |
 | `make elvas_rc-grid-drop` | The top grid's static drop with each partition's current drawn along its supply pins and the top's cells at sign-off's per-instance power of the workload, standing in for sign-off's drop at the partitions (`make elvas_rc-grid-drop-fault` and `make elvas_rc-grid-drop-power-fault` show it failing) |
-| `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant, skipped where its timing run already meets timing (`make timing-met-fault` shows the test asking for a round on a miss) |
+| `make LEVEL-eco`, `make LEVEL-eco-again`, `make elvas_rc-eco`, `make elvas_rc-eco-again` | Timing ECO on a routed level on sign-off's own extraction of it (repair, incremental routing, final report and GDS of the `eco` variant), and a further round on the `eco` variant, skipped where its timing run already meets timing (`make timing-met-fault` shows the test asking for a round on a miss) |
 | `make elvas_rc-eco-preview` | The top's ECO up to its routing, timed on estimated wires, in a variant of its own |
 | `make LEVEL-eco-vt` | Clock gates of a partition's `eco` variant whose enable misses setup take a faster flavour (same layout, new GDS), judged on a sign-off run's parasitics |
 | `make elvas_rc-eco-reroute` | Routes again, in place and in a session of its own, the nets that the top's ECO left with routing violations (`flow/lib/eco_reroute.tcl`); every ECO rule runs this stage after its ECO |
