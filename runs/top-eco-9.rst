@@ -110,7 +110,42 @@ both legs off every block and the longer leg as short as can be
 Top ECO round 2 (variant eco10)
 -------------------------------
 
-PENDING
+A second round (scripts of 06f031d: splits beside the block that a route
+goes round) on eco9's ECO database before its reroute, with eco9's
+timing-only extraction, 10 threads, 12:31 to 13:31::
+
+  ECO: setup WNS -4.1 ps, hold WNS -3.7 ps before
+  ECO: 24 signal buffer steps up, 49 nets split (2 of them off a block, away from halfway,
+    36 beside a block that the route goes round), 30 splits left for a centre on a block
+  ECO: setup WNS 3.3 ps, hold WNS 2.1 ps placed, with the new nets' wire loads
+  ECO: 61916 cells, 764 nets to route again, 34 clock pins of neighbours left on their wires
+
+Its detailed route stopped on DRT-1231 at the same pin as eco9's reroute
+(``u_gather.u_walk.head[2]/SE``), ran again in the same session, and held
+4,462 violations from about its tenth pass to its 24th, each later pass
+taking no time (40 min 54 s for the route). The reroute stage, in a
+session of its own, took the 1,519 nets of the report and ended with none
+in one round (13:52 to 14:09). In every case seen so far (eco8 445,
+eco9 568, eco10 4,462, the sixth rebuild's bank 2,687) the violations
+that stayed came after a DRT-1231 restart in the same session.
+
+A timing-only sign-off run on the round's database before the reroute
+(``-D top_variant=eco10 -D stage=6_1_fill_eco``, a copy of the ECO's
+output)::
+
+  fail setup/func/SS: -0.075884 ns, axi_rdata[167] to u_fill_bcast.fill_data[167]$_DFF_P_/D; 40 of 28812 endpoints miss, by 0.9891 ns in all
+  hold: +2.6 ps at worst (passes at SS, TT and FF)
+  slew: 44 pins over at SS, worst wire29665/A 0.9085 ns, wire29203/A 0.8231 ns
+  port skew passes (the pending row is then stale)
+
+Hold now passes, but the round's hold repair (51 cells) put delay cells on
+the AXI read-data inputs of the fill broadcast, whose window is narrow:
+``axi_rdata[167]`` runs through an HB4xp67 (103.3 ps) and two BUFx2 ahead
+of a long wire, and misses setup by 75.9 ps. The scan net of eco9
+(``wire33573`` to ``wire29665``) was neither split nor resized in this
+round, though its load still reads 0.909 ns; why the slew pass did not
+take it was not read. A timing-only run of the rerouted database and a
+whole run were not made in this session. SEE_TIMING2
 
 The bank's held violations: every net routed again
 --------------------------------------------------

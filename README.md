@@ -151,11 +151,15 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   now from `scan_in[170]`, whose route goes round `u_bank1` (57.1 fF
   behind a BUFx2 wire buffer) where no split point off the partition lay
   on either L-shaped route. The ECO now splits such a net beside the
-  partition (06f031d), and `make signoff` runs a second top round
-  (variant eco10, below).
+  partition (06f031d), and `make signoff` runs a second top round. That
+  round on eco9 (variant eco10, timing-only run before its reroute) passes
+  hold (+2.6 ps) and port skew, but reads setup -75.9 ps at SS on 40
+  endpoints: its hold cells went onto the fill broadcast's AXI read-data
+  inputs (`axi_rdata[167]`), and the scan net above was not split (cause
+  not read). Not fixed.
 * Top slew: 102 pins at SS (worst 0.884 ns), mostly single-load nets that
-  cross `u_bank1`. eco9 reads 69 pins, worst 0.909 ns on the scan input's
-  net above.
+  cross `u_bank1`. eco9 reads 69 pins and eco10 44, worst 0.909 ns on the
+  scan input's net above.
 * Top port skew: 50.5 ps at SS against 50 (6 registers of the fill
   broadcast). With the neighbours' clock wires kept (e280b0c), eco8 read
   49.3 ps and eco9 passes too; the pending row stays for the release's
