@@ -144,8 +144,19 @@ the AXI read-data inputs of the fill broadcast, whose window is narrow:
 of a long wire, and misses setup by 75.9 ps. The scan net of eco9
 (``wire33573`` to ``wire29665``) was neither split nor resized in this
 round, though its load still reads 0.909 ns; why the slew pass did not
-take it was not read. A timing-only run of the rerouted database and a
-whole run were not made in this session. SEE_TIMING2
+take it was not read.
+
+A timing-only run of the rerouted database (``-D top_variant=eco10 -D
+stage=6_1_fill``, 14:45 to 14:55)::
+
+  fail setup/func/SS: -0.07636 ns, axi_rdata[167] to u_fill_bcast.fill_data[167]$_DFF_P_/D; 41 of 28812 endpoints miss, by 0.9934 ns in all
+  hold: +3.6 ps at worst
+  slew: 41 pins over at SS, worst wire29665/A 0.9088 ns
+  port skew passes (the pending row is then stale)
+
+The reroute moved the figures by under 1 ps. No whole run of eco9 or
+eco10 was made: the release's top (r5-eco-2) stays the top of record, and
+its pending rows stay as they are.
 
 The bank's held violations: every net routed again
 --------------------------------------------------

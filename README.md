@@ -152,13 +152,13 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   behind a BUFx2 wire buffer) where no split point off the partition lay
   on either L-shaped route. The ECO now splits such a net beside the
   partition (06f031d), and `make signoff` runs a second top round. That
-  round on eco9 (variant eco10, timing-only run before its reroute) passes
-  hold (+2.6 ps) and port skew, but reads setup -75.9 ps at SS on 40
+  round on eco9 (variant eco10, rerouted clean, timing-only run) passes
+  hold (+3.6 ps) and port skew, but reads setup -76.4 ps at SS on 41
   endpoints: its hold cells went onto the fill broadcast's AXI read-data
   inputs (`axi_rdata[167]`), and the scan net above was not split (cause
   not read). Not fixed.
 * Top slew: 102 pins at SS (worst 0.884 ns), mostly single-load nets that
-  cross `u_bank1`. eco9 reads 69 pins and eco10 44, worst 0.909 ns on the
+  cross `u_bank1`. eco9 reads 69 pins and eco10 41, worst 0.909 ns on the
   scan input's net above.
 * Top port skew: 50.5 ps at SS against 50 (6 registers of the fill
   broadcast). With the neighbours' clock wires kept (e280b0c), eco8 read
