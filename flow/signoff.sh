@@ -20,6 +20,14 @@
 # Each level writes build/LEVEL/stage.done markers that the top waits for.
 # A stage that fails ends that level's chain; the top stops at the first
 # marker it cannot get, and the script fails at the end.
+#
+# The whole target takes longer than a working session on this machine, and
+# a stop ends every run. Each stage that ends well leaves
+# build/LEVEL/steps/NAME.ok, and make signoff run again on the same build/
+# starts each chain at its first stage without one (a stage stopped half
+# way runs again from its start: every ECO round starts from the database
+# of the round before). A fresh build/ has no markers; remove
+# build/LEVEL/steps to build a level again from its first stage.
 set -u
 cores=${PARTITION_SIGNOFF_CORES:-4}
 top_cores=${TOP_SIGNOFF_CORES:-12}
@@ -38,17 +46,32 @@ note() {
   echo "$(date -u +%Y-%m-%dT%H:%M:%SZ) $*"
 }
 
+# Run one stage of a level unless an earlier run of this script ended it
+# well: step LEVEL NAME command...
+step() {
+  step_level=$1
+  step_name=$2
+  shift 2
+  if [ -e build/$step_level/steps/$step_name.ok ]; then
+    note "$step_level: $step_name ended well in an earlier run, not run again"
+    return 0
+  fi
+  "$@" || return 1
+  mkdir -p build/$step_level/steps
+  note "$step_level: $step_name ended well" > build/$step_level/steps/$step_name.ok
+}
+
 # One partition's chain, with a marker after each stage that the top reads
 partition() {
   level=$1
   note "$level: build to the routed database"
-  make --no-print-directory $level-all || return 1
-  make --no-print-directory $level-views VARIANT=base || return 1
+  step $level all make --no-print-directory $level-all || return 1
+  step $level routed-views make --no-print-directory $level-views VARIANT=base || return 1
   touch build/$level/routed-views.done
   note "$level: timing ECO"
   lock=""
   [ $level = rc_bank ] && lock=heavy
-  $lock make --no-print-directory $level-eco || return 1
+  step $level eco-1 $lock make --no-print-directory $level-eco || return 1
   # Further rounds on sign-off's extraction of the previous round's routes
   rounds=$(eval echo \${ECO_AGAIN_$level:-0})
   round=0
@@ -56,7 +79,7 @@ partition() {
   while [ $round -lt $rounds ]; do
     round=$((round + 1))
     note "$level: ECO round $((round + 1))"
-    $lock make --no-print-directory $level-eco-again || return 1
+    step $level eco-$((round + 1)) $lock make --no-print-directory $level-eco-again || return 1
     if [ -e build/$level/eco-met ]; then
       note "$level: timing met before round $((round + 1)), no further round"
       break
@@ -66,10 +89,8 @@ partition() {
   # timing run of the last round (the bank's fourth round missed only its
   # fill gate's enable, by 1.3 ps, in the fifth rebuild's further stages)
   note "$level: clock-gate flavours"
-  signoff run signoff/$level.toml --only timing -D variant=eco -j $cores --out build/$level/signoff-vt-timing \
-    > build/$level/signoff-vt-timing.log 2>&1
-  make --no-print-directory $level-eco-vt SIGNOFF_OUT_$level=build/$level/signoff-vt-timing || return 1
-  make --no-print-directory $level-views VARIANT=eco || return 1
+  step $level eco-vt vt_step $level || return 1
+  step $level eco-views make --no-print-directory $level-views VARIANT=eco || return 1
   touch build/$level/eco-views.done
   note "$level: sign-off run"
   signoff run signoff/$level.toml -D variant=eco -j $cores --record --out build/$level/signoff-full \
@@ -78,6 +99,14 @@ partition() {
   tail -n 40 build/$level/signoff.log
   touch build/$level/signoff.done
   return $code
+}
+
+# The clock-gate flavour stage of a partition: a timing run of its last
+# round, then the swap
+vt_step() {
+  signoff run signoff/$1.toml --only timing -D variant=eco -j $cores --out build/$1/signoff-vt-timing \
+    > build/$1/signoff-vt-timing.log 2>&1
+  make --no-print-directory $1-eco-vt SIGNOFF_OUT_$1=build/$1/signoff-vt-timing
 }
 
 # Wait for a marker of both partitions, or for a partition's chain to end
@@ -98,17 +127,18 @@ wait_for() {
 top() {
   wait_for routed-views || return 1
   note "top: every stage to the routed database on the partitions' routed views"
-  make --no-print-directory elvas_rc-views || return 1
-  make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-grt || return 1
+  step elvas_rc routed-views make --no-print-directory elvas_rc-views || return 1
+  step elvas_rc grt make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-grt \
+    || return 1
   note "top: detailed route"
-  heavy make --no-print-directory elvas_rc-route || return 1
-  make --no-print-directory elvas_rc-finish BANK_VARIANT=base FRONT_VARIANT=base || return 1
+  step elvas_rc route heavy make --no-print-directory elvas_rc-route || return 1
+  step elvas_rc finish make --no-print-directory elvas_rc-finish BANK_VARIANT=base FRONT_VARIANT=base || return 1
   wait_for eco-views || return 1
   note "top: timing ECO on the partitions' ECO views"
-  make --no-print-directory elvas_rc-views || return 1
-  heavy make --no-print-directory elvas_rc-eco || return 1
+  step elvas_rc eco-views make --no-print-directory elvas_rc-views || return 1
+  step elvas_rc eco-1 heavy make --no-print-directory elvas_rc-eco || return 1
   note "top: second ECO round, unless the first met timing"
-  heavy make --no-print-directory elvas_rc-eco-again || return 1
+  step elvas_rc eco-2 heavy make --no-print-directory elvas_rc-eco-again || return 1
 }
 
 rm -f build/rc_bank/chain.end build/rc_front/chain.end
