@@ -1,6 +1,10 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# A start taken from an earlier round may carry that round's net loads
+# (flow/lib/eco_sdc.tcl)
+source $::env(PROJECT_DIR)/flow/lib/eco_sdc.tcl
+eco_strip_net_loads $::env(RESULTS_DIR)/6_eco_start.sdc
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
 
@@ -885,3 +889,4 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_strip_net_loads $::env(RESULTS_DIR)/6_1_fill.sdc

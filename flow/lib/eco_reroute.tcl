@@ -146,6 +146,8 @@ proc eco_reroute_all {report} {
 # the database written back in its place
 if {[info exists ::env(ECO_REROUTE_STAGE)] && $::env(ECO_REROUTE_STAGE)} {
   source $::env(SCRIPTS_DIR)/load.tcl
+  source $::env(PROJECT_DIR)/flow/lib/eco_sdc.tcl
+  eco_strip_net_loads $::env(RESULTS_DIR)/6_1_fill.sdc
   load_design 6_1_fill.odb 6_1_fill.sdc
   set rounds [expr {[info exists ::env(ECO_REROUTE_ROUNDS)] ? $::env(ECO_REROUTE_ROUNDS) : 2}]
   set left [eco_reroute $::env(REPORTS_DIR)/eco_drc.rpt $rounds]

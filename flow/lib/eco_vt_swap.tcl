@@ -15,6 +15,8 @@
 # value before and the hold margin (ECO_HOLD_MARGIN, 8 ps).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_sdc.tcl
+eco_strip_net_loads $::env(RESULTS_DIR)/6_1_fill.sdc
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_DIR)/SS.spef
