@@ -22,7 +22,20 @@ proc eco_free_index {inst_prefix net_prefix} {
   return $index
 }
 
-# Give each net that the ECO made a wire load from its pins' span
+# A net's pins by name, to tell the nets that the ECO changes
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Give each net that the ECO made, or whose pins it changed, a wire from its
+# pins' span: a pi model at its driver and an Elmore delay to each load
 # (ECO_NEW_NET_LOADS, 1 unless set to 0)
 # Sign-off's extraction has no wire for a net that the ECO makes, so such a
 # net was timed with no wire at all (EST-0027). On the fifth rebuild's top
@@ -30,10 +43,22 @@ proc eco_free_index {inst_prefix net_prefix} {
 # long route of scan_in[170]: routed, it drove 57.7 fF, and sign-off read
 # setup -95.0 ps at u_reg_core.req_open/SI and 0.989 ns of slew at
 # wire29665/A. On the front end's sixth round a clock split's new net gave
-# hold +8.7 ps there and -7.6 ps at sign-off. Each new net now carries the
-# platform's signal wire capacitance (0.173 fF/um, its setRC.tcl) over the
-# half perimeter of its pins, as set_load on the net, which the timer adds
-# where a net has no parasitics; the written constraints keep no net load.
+# hold +8.7 ps there and -7.6 ps at sign-off.
+# A load on the net alone (set_load, up to 91c71d8) gave the driver its
+# capacitance but no resistance, so a long new net's far loads got the
+# driver's own edge; and a net that the ECO split kept its extraction,
+# which charges the driver with the whole old wire and gives the new
+# buffer's input no wire at all. On eco9's database a BUFx12f put halfway
+# on net33572 read 346.9 ps of slew at its input, the driver's, against
+# 909.3 ps at the old load before the split. Such nets now take the
+# platform's signal wire (0.173 fF/um and 0.0323 kohm/um, its setRC.tcl)
+# over the half perimeter of their pins, as the O'Brien-Savarino pi model
+# of a uniform line (C/6, 12R/25, 5C/6) at the driver and, at each load,
+# the Elmore delay of the wire from the driver at its distance with half
+# the wire's and all the pins' capacitance behind it. A model set so
+# replaces the net's extraction in the timer, is kept out of the written
+# constraints, and goes when the driver's net changes again, so each step
+# below sets the models again.
 # (Estimating the nets from the placement and reading the extraction over
 # them stops the first insert_buffer after a replace_cell with EST-0104.)
 proc eco_load_new_nets {} {
@@ -41,46 +66,93 @@ proc eco_load_new_nets {} {
     return
   }
   set block [ord::get_db_block]
-  set per_um [expr {[info exists ::env(ECO_WIRE_CAP_PER_UM)] ? $::env(ECO_WIRE_CAP_PER_UM) : 0.173}]
+  set c_um [expr {[info exists ::env(ECO_WIRE_CAP_PER_UM)] ? $::env(ECO_WIRE_CAP_PER_UM) : 0.173}]
+  set r_um [expr {[info exists ::env(ECO_WIRE_RES_PER_UM)] ? $::env(ECO_WIRE_RES_PER_UM) : 0.0323}]
   set count 0
+  set changed 0
   set skipped 0
   set total 0.0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $::eco_nets_before [$net getName]]} {
+    if {[$net isSpecial]} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend xs $x
-      lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[llength $xs] < 2} {
+    set name [$net getName]
+    set old [dict exists $::eco_nets_before $name]
+    if {$old && [dict get $::eco_nets_before $name] eq [eco_net_pins $net]} {
       continue
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-    set sta_net [get_nets -quiet [$net getName]]
+    set sta_net [get_nets -quiet $name]
     if {$sta_net eq ""} {
       incr skipped
       continue
     }
-    set cap [expr {$span * $per_um}]
-    set_load $cap $sta_net
+    set driver ""
+    set loads {}
+    set pin_cap 0.0
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[$pin is_top_level_port]} {
+        set bterm [$block findBTerm [get_full_name $pin]]
+        if {$bterm eq "NULL"} {
+          continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set input [expr {[get_property $pin direction] eq "output"}]
+      } else {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {!$found} {
+          lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        }
+        set input [expr {[get_property $pin direction] eq "input"}]
+        if {$input} {
+          set lib_pin [$pin liberty_port]
+          if {$lib_pin ne "NULL" && $lib_pin ne ""} {
+            set pin_cap [expr {$pin_cap + [$lib_pin capacitance "NULL" max]}]
+          }
+        }
+      }
+      if {$input} {
+        lappend loads [list $pin $x $y]
+      } elseif {$driver eq ""} {
+        set driver [list $pin $x $y]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      incr skipped
+      continue
+    }
+    lassign $driver driver_pin driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    foreach load $loads {
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+    set cap [expr {max($span * $c_um, 1e-3)}]
+    set res [expr {max($span * $r_um, 1e-4)}]
+    sta::set_pi_model_cmd $driver_pin rise all [sta::capacitance_ui_sta [expr {$cap / 6.0}]] \
+      [sta::resistance_ui_sta [expr {$res * 12.0 / 25.0}]] [sta::capacitance_ui_sta [expr {$cap * 5.0 / 6.0}]]
+    sta::set_pi_model_cmd $driver_pin fall all [sta::capacitance_ui_sta [expr {$cap / 6.0}]] \
+      [sta::resistance_ui_sta [expr {$res * 12.0 / 25.0}]] [sta::capacitance_ui_sta [expr {$cap * 5.0 / 6.0}]]
+    foreach load $loads {
+      lassign $load load_pin x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      set elmore [expr {max($distance * $r_um * ($cap / 2.0 + $pin_cap), 1e-3)}]
+      sta::set_elmore_cmd $driver_pin $load_pin rise all [sta::time_ui_sta $elmore]
+      sta::set_elmore_cmd $driver_pin $load_pin fall all [sta::time_ui_sta $elmore]
+    }
     set total [expr {$total + $cap}]
     incr count
+    if {$old} {
+      incr changed
+    }
   }
-  puts [format "ECO: wire loads on %d new nets, %.1f fF in all, %d not found by name" $count $total $skipped]
+  puts [format "ECO: wires on %d new or changed nets (%d changed), %.1f fF in all, %d not found or without driver or load" \
+    $count $changed $total $skipped]
 }
 
 # Read sign-off's extracted parasitics, one file a corner (SPEF_DIR, the
@@ -126,10 +198,12 @@ puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before"
 
 # Note every cell's master and place, to find the nets that change, and
-# every net, to find the new ones
+# every net with its pins, to find the new and changed ones
 set ::eco_nets_before [dict create]
 foreach net [$block getNets] {
-  dict set ::eco_nets_before [$net getName] 1
+  if {![$net isSpecial]} {
+    dict set ::eco_nets_before [$net getName] [eco_net_pins $net]
+  }
 }
 set before {}
 foreach inst [$block getInsts] {
@@ -765,6 +839,11 @@ foreach inst $locked {
 eco_load_new_nets
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps placed, with the new nets' wire loads"
+# The worst ends left, to read the causes from the log
+report_checks -path_delay max -group_path_count 12 -format end
+report_checks -path_delay min -group_path_count 12 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 # A preview of the edits (ECO_PREVIEW = 1): every net's parasitics
 # estimated from the placement, the worst slacks and slews, and no route
