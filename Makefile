@@ -98,6 +98,11 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 # Timing ECO on the routed database with sign-off's own extraction: a
 # timing-only sign-off run of the routed database gives each corner's
 # parasitics, then the ECO, the final report and the GDS of the ECO variant
+# An ECO that stops runs once more from the same start without the setup
+# repair's buffer removal: on the bank of release 1.0 (bank-r5-eco-4v) a
+# further round stopped with signal 11 in rsz::Resizer::stitchTrees under
+# UnbufferMove, with the scripts of 91c71d8 and of f1e6d59 alike, and ran
+# through with -skip_buffer_removal (runs/rebuild-7.rst).
 ECO_SIGNOFF_CORES ?= 4
 TOP_ECO_SIGNOFF_CORES ?= 8
 define eco_rules
@@ -112,7 +117,10 @@ $(1)-eco:
 	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
-	  RUN_LOG_NAME_STEM=6_eco run)
+	  RUN_LOG_NAME_STEM=6_eco run) || \
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
+	  ECO_TIMING_ARGS=-skip_buffer_removal RUN_LOG_NAME_STEM=6_eco_retry run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
@@ -167,7 +175,10 @@ $(1)-eco-round:
 	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
-	  RUN_LOG_NAME_STEM=6_eco_again run)
+	  RUN_LOG_NAME_STEM=6_eco_again run) || \
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
+	  ECO_TIMING_ARGS=-skip_buffer_removal RUN_LOG_NAME_STEM=6_eco_again_retry run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
@@ -218,7 +229,9 @@ elvas_rc-eco:
 	cp $(ELVAS_RC_RESULTS)/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
 	cp $(ELVAS_RC_RESULTS)/6_final.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
-	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco run)
+	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco run) || \
+	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS='-skip_gate_cloning -skip_buffer_removal' \
+	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-base-timing/parasitics RUN_LOG_NAME_STEM=6_eco_retry run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
@@ -249,7 +262,9 @@ elvas_rc-eco-round:
 	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
 	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_1_fill.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
-	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again run)
+	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again run) || \
+	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS='-skip_gate_cloning -skip_buffer_removal' \
+	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again_retry run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)
