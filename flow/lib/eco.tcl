@@ -292,17 +292,27 @@ set buffer_ladder {
 # edge, its BUFx2 input buffer then took 150.5 ps and its wire 55.2 ps, and
 # flat timing read setup -88.4 ps at SS into u_wait_queue.entry_error[8]
 # where the top's run with the view read -32.9 ps.
+# Only a block input with less than ECO_BLOCK_PIN_SLACK (60 ps) of setup
+# takes that limit: on eco9's database with the second round's model, 1,524
+# of the partitions' inputs took edges over 80 ps and 20 of them had under
+# 60 ps of setup (u_bank3's scan inputs among them), and the limit on all of
+# them stepped up 662 buffers in one round.
 proc eco_slow_drivers {limit} {
   set drivers {}
   set block_limit [expr {[info exists ::env(ECO_BLOCK_PIN_SLEW)] ? $::env(ECO_BLOCK_PIN_SLEW) : $limit}]
+  set block_slack [expr {[info exists ::env(ECO_BLOCK_PIN_SLACK)] ? $::env(ECO_BLOCK_PIN_SLACK) : 60.0}]
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
     set slew [get_property $pin slew_max]
     if {$slew eq ""} {
       continue
     }
     set pin_limit $limit
-    if {$block_limit < $limit && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      set pin_limit $block_limit
+    if {$block_limit < $limit && $slew >= $block_limit
+        && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < $block_slack} {
+        set pin_limit $block_limit
+      }
     }
     if {$slew < $pin_limit} {
       continue
@@ -407,7 +417,12 @@ proc eco_leg_clear {xa ya xb yb} {
 # A point beside a block, off every block with 2 um to spare and inside the
 # core, from which both legs, to (X0, Y0) and to (X1, Y1), keep off every
 # block, with the longer leg as short as can be; an empty list where none
-# serves or the detour is over twice the straight distance
+# serves or the detour is over ECO_AROUND_DETOUR (3) times the straight
+# distance
+# At twice, the nets that cross u_bank1 upright (eco9's second round:
+# eco_split_133483 at (97.7, 75.1) um to wire29289 at (97.7, 194.1) um,
+# 0.812 ns at its load) found no point: the way round u_bank1's right edge
+# is 2.45 times the straight 119 um, and its left edge lies on the core's.
 # The router takes a net whose straight route crosses a partition round
 # it: on the top's eco9, scan_in[170] ran from wire33573 (95.5, 193.9 um),
 # just above u_bank1, to wire29665 (134.9, 75.9 um), just below it, over
@@ -416,6 +431,7 @@ proc eco_leg_clear {xa ya xb yb} {
 # off u_bank1, so no split was made.
 proc eco_around_block_point {x0 y0 x1 y1} {
   eco_on_block 0 0
+  set detour [expr {[info exists ::env(ECO_AROUND_DETOUR)] ? $::env(ECO_AROUND_DETOUR) : 3.0}]
   set outside [ord::microns_to_dbu 3.0]
   set step [ord::microns_to_dbu 10.0]
   set margin [ord::microns_to_dbu 2.0]
@@ -442,7 +458,7 @@ proc eco_around_block_point {x0 y0 x1 y1} {
       }
       set first [expr {abs($x - $x0) + abs($y - $y0)}]
       set second [expr {abs($x1 - $x) + abs($y1 - $y)}]
-      if {$first + $second > 2 * $straight} {
+      if {$first + $second > $detour * $straight} {
         continue
       }
       lappend candidates [list [expr {max($first, $second)}] $x $y]
