@@ -84,3 +84,40 @@ broadcast's AXI inputs: setup at ``u_fill_bcast.fill_data[4]`` (-19.6 ps:
 clock 49.7 ps earlier than the inputs' reference at SS) and hold at
 ``u_fill_bcast.fill_data[208]`` (-13.1 ps). That window is the clock's,
 below.
+
+The same preview with the partitions' 80 ps input edge (97ef136) held only
+where the input has under 60 ps of setup: of 1,524 partition inputs with
+edges over 80 ps on eco9's database, 20 had under 60 ps of setup
+(``u_bank3``'s scan inputs among them, ``u_bank3/scan_in[18]`` at 199 ps and
+-33.3 ps); the blanket limit had stepped up 662 buffers. With the slack
+condition the round read::
+
+  ECO: slew pass 1, 126 slow drivers
+  ECO: 28 signal buffer steps up, 85 nets split (2 of them off a block, away from halfway,
+    44 beside a block that the route goes round), 69 splits left for a centre on a block
+  ECO: setup WNS -19.6 ps, hold WNS -13.1 ps placed, with the new nets' wire loads
+
+with 30 slew pins left on the model, worst ``wire29289/A`` at 0.812 ns:
+nets that cross ``u_bank1`` upright (``eco_split_133483`` at (97.7, 75.1) um
+to ``wire29289`` at (97.7, 194.1) um), whose way round the partition's right
+edge is 2.45 times the straight distance, over the twice that the step
+allowed; the left edge lies on the core's. At three times (a11dbfb) the five
+worst of them get a point at (184.5, 134.5) um beside ``u_bank1``. That
+step was read on the database only, not run through an ECO.
+
+A tool crash in the setup repair
+--------------------------------
+
+A further ECO round, as a preview, on release 1.0's bank (bank-r5-eco-4v,
+its whole run's parasitics, 2 threads) stopped in ``repair_timing -setup``::
+
+  Signal 11 received
+   3# rsz::Resizer::stitchTrees(...)
+   4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+   6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+with the ECO script of 91c71d8 as with that of f1e6d59, so the new wire
+model is not its cause. With ``ECO_TIMING_ARGS=-skip_buffer_removal`` it
+ran through (setup 2.7 to 11.0 ps, hold 8.0 ps on the ECO's own timing).
+Each ECO rule now runs an ECO that stops once more from the same start with
+that flag (eb0bd40).
