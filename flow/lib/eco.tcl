@@ -952,6 +952,7 @@ global_route -end_incremental
 # scratch below.
 set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 24}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+file delete -force $::env(RESULTS_DIR)/eco_route_restarted
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 -droute_end_iter $end_iter} message]} {
     break
@@ -967,6 +968,8 @@ for {set attempt 1} {1} {incr attempt} {
   set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
   set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
   puts "ECO: attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
+  # The reroute stage after this one reads the mark (flow/lib/eco_reroute.tcl)
+  close [open $::env(RESULTS_DIR)/eco_route_restarted w]
   global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

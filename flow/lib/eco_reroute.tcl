@@ -77,6 +77,7 @@ proc eco_detailed_route {report end_iter} {
     }
     set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
     puts "ECO reroute: attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
+    set ::eco_route_restarted 1
     global_route -start_incremental
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -85,11 +86,24 @@ proc eco_detailed_route {report end_iter} {
   }
 }
 
+# A route that stopped on DRT-1231 and ran again has held its violations in
+# every case seen: the sixth rebuild's bank 2,687 and the top's eco8, eco9
+# and eco10 445, 568 and 4,462 in the ECO's session; the seventh rebuild's
+# bank 2,831 in its first round's ECO, and in this stage's first round,
+# which stopped on DRT-1231 again, 17,690 after the restart's first pass.
+# Once a route has run again so, here or in the ECO (its mark
+# eco_route_restarted), no more rounds are run and every net is routed
+# again from its guides.
+set ::eco_route_restarted 0
 proc eco_reroute {report rounds} {
   set last ""
   for {set round 1} {$round <= $rounds} {incr round} {
     set count [eco_violation_count $report]
     if {$count == 0} {
+      break
+    }
+    if {$::eco_route_restarted} {
+      puts "ECO reroute: $count violations after a route that ran again on DRT-1231, no further round"
       break
     }
     # A round that leaves as many violations as the one before is not
@@ -150,6 +164,10 @@ if {[info exists ::env(ECO_REROUTE_STAGE)] && $::env(ECO_REROUTE_STAGE)} {
   eco_strip_net_loads $::env(RESULTS_DIR)/6_1_fill.sdc
   load_design 6_1_fill.odb 6_1_fill.sdc
   set rounds [expr {[info exists ::env(ECO_REROUTE_ROUNDS)] ? $::env(ECO_REROUTE_ROUNDS) : 2}]
+  if {[file exists $::env(RESULTS_DIR)/eco_route_restarted]} {
+    set ::eco_route_restarted 1
+    file delete -force $::env(RESULTS_DIR)/eco_route_restarted
+  }
   set left [eco_reroute $::env(REPORTS_DIR)/eco_drc.rpt $rounds]
   if {$left > 0 && (![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL))} {
     set left [eco_reroute_all $::env(REPORTS_DIR)/eco_drc.rpt]
