@@ -943,8 +943,9 @@ global_route -end_incremental
 
 # Route the changed nets, then fill and connect the supplies
 # The router can stop with DRT-1231 on a pin next to a changed cell whose
-# own net was not touched. That net's wires are dropped too, and the route
-# runs again, up to three times.
+# own net was not touched. With ECO_ROUTE_AGAIN = 1 that net's wires are
+# dropped too, and the route runs again, up to three times; by default the
+# route stops there and the reroute stage routes every net again.
 # The route stops after ECO_DROUTE_END_ITER passes (24): after a restart on
 # DRT-1231 the bank's first round of the sixth rebuild held 2,687
 # violations from its tenth pass to its 64th (31 minutes), and the fifth
@@ -964,11 +965,19 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   set pin_name [lindex $pins end]
+  # Every route that ran again here held its violations (below), so by
+  # default (ECO_ROUTE_AGAIN = 0) the route stops at the first DRT-1231 and
+  # leaves a mark, on which the reroute stage routes every net again from
+  # its guides in a session of its own (flow/lib/eco_reroute.tcl)
+  if {![info exists ::env(ECO_ROUTE_AGAIN)] || !$::env(ECO_ROUTE_AGAIN)} {
+    puts "ECO: the route stopped at $pin_name (DRT-1231); every net is routed again in the reroute stage"
+    close [open $::env(RESULTS_DIR)/eco_route_restarted w]
+    break
+  }
   set separator [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
   set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
   puts "ECO: attempt $attempt stopped at $pin_name, net [$net getName] is routed again"
-  # The reroute stage after this one reads the mark (flow/lib/eco_reroute.tcl)
   close [open $::env(RESULTS_DIR)/eco_route_restarted w]
   global_route -start_incremental
   if {[$net getWire] ne "NULL"} {

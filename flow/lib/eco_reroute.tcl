@@ -165,12 +165,16 @@ if {[info exists ::env(ECO_REROUTE_STAGE)] && $::env(ECO_REROUTE_STAGE)} {
   load_design 6_1_fill.odb 6_1_fill.sdc
   set rounds [expr {[info exists ::env(ECO_REROUTE_ROUNDS)] ? $::env(ECO_REROUTE_ROUNDS) : 2}]
   if {[file exists $::env(RESULTS_DIR)/eco_route_restarted]} {
+    # The ECO's route stopped on DRT-1231, or ran again after it
+    puts "ECO reroute: the ECO's route stopped on DRT-1231"
     set ::eco_route_restarted 1
-    file delete -force $::env(RESULTS_DIR)/eco_route_restarted
-  }
-  set left [eco_reroute $::env(REPORTS_DIR)/eco_drc.rpt $rounds]
-  if {$left > 0 && (![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL))} {
     set left [eco_reroute_all $::env(REPORTS_DIR)/eco_drc.rpt]
+    file delete -force $::env(RESULTS_DIR)/eco_route_restarted
+  } else {
+    set left [eco_reroute $::env(REPORTS_DIR)/eco_drc.rpt $rounds]
+    if {$left > 0 && (![info exists ::env(ECO_REROUTE_ALL)] || $::env(ECO_REROUTE_ALL))} {
+      set left [eco_reroute_all $::env(REPORTS_DIR)/eco_drc.rpt]
+    }
   }
   global_connect
   check_placement
