@@ -121,3 +121,67 @@ model is not its cause. With ``ECO_TIMING_ARGS=-skip_buffer_removal`` it
 ran through (setup 2.7 to 11.0 ps, hold 8.0 ps on the ECO's own timing).
 Each ECO rule now runs an ECO that stops once more from the same start with
 that flag (eb0bd40).
+
+Seventh rebuild: the run so far
+-------------------------------
+
+``make signoff`` was started as one command at 15:22:52 UTC in a fresh
+clone of commit 65b7600 (``make signoff`` resumes at the first stage
+without its mark, ``build/LEVEL/steps/NAME.ok``) with an empty ``build/``
+(a link to an empty folder under ``/var/cache``). Commits were pulled into
+the clone while it ran, each before any stage that reads the files it
+changes had started, except where the table says otherwise:
+
+=========  ========  ==============================================  ==========================================
+Commit     Pulled    Change                                          First stage that read it
+=========  ========  ==============================================  ==========================================
+91c71d8    15:35:21  ECO stages take net loads out of the            The front end's first ECO round (about
+                     constraints they read and write                 16:00)
+eb0bd40    16:08:28  The ECO's wire model for new and changed        The front end's second ECO round
+                     nets (f1e6d59); an ECO that stops runs again    (16:09); the bank's first ECO round
+                     without buffer removal                          (about 16:30)
+a11dbfb    17:18:40  Top ECO: the input edge limit only where        none yet (the top's ECO)
+                     setup is short; ways round a block up to
+                     three times the straight distance
+55ef3dd,   17:52:12, The reroute stage routes every net from its     none yet (the bank's next ECO round)
+53106cf    17:55:49  guides after a route that stopped on
+                     DRT-1231; the ECO's route no longer runs
+                     again in its own session
+=========  ========  ==============================================  ==========================================
+
+Front end: routed views at 15:53 (31 min), then four ECO rounds on
+sign-off's extraction (in each, the ECO read sign-off's figures for the
+round before: setup and hold before its repair, then on its own model)::
+
+  round 1  -22.7 / +5.9 ps before,  +10.1 / +9.0 ps placed
+  round 2   +6.9 / -26.8 ps before, +10.4 / +8.2 ps placed
+  round 3   +5.1 / -18.6 ps before, +10.3 / +8.9 ps placed
+  round 4   +3.3 / -24.8 ps before, +11.1 / +4.4 ps placed
+  timing met before round 5, no further round; no clock gate swapped
+
+Each round's reroute stage ended with no violation. Its whole run
+(``--record``, 4 threads, 17:06 to about 17:40)::
+
+  SIGNOFF PASS rc_front: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+setup +7.5 ps at SS, hold +4.0 ps, port skew 36.3 ps at SS (28.1 at TT,
+33.9 at FF), clock-pin slew 52.9 ps at TT, drop 0.73% (VDD) and 0.74%
+(VSS), cell area 2,464.2 um2, 16,766 placed standard cells, 36.06 mW
+(run front-r7-eco-4). The hold after each round's route reads 18 to 27 ps
+below the ECO's own figure for it; which edits move it was not read.
+
+Bank: routed views at 16:20 (58 min). Its first ECO round (16:20 on)
+read sign-off's setup and hold on the routed database, repaired to setup
+-0.1 ps and hold +4.3 ps on its own model, and its route stopped on
+DRT-1231 at ``u_wait_queue.g_entry[4].data_q[183]/SE`` (both neighbours in
+its row are flops that the round did not touch); run again, it held 2,831
+violations. The reroute stage took the 1,489 nets of the report, stopped
+on DRT-1231 again at ``u_wait_queue.g_entry[9].data_q[132]/SE`` and, run
+again, read 35,358, 17,690 and 17,081 violations after its first three
+passes at about 7 min each. It was stopped at 17:54 (the command's first
+run then ends at the top's wait for the bank's ECO views), and ``make
+signoff`` was started again on the same ``build/`` to follow it, with the
+reroute stage of 55ef3dd and 53106cf.
+
+Top: stages to global route from 16:20 to 16:59 on the partitions' routed
+views; its detailed route waited for the memory lock until 17:54.

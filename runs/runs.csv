@@ -140,3 +140,4 @@ elvas_rc eco9,elvas_rc,6_final (eco round 1 with new-net wire loads and the view
 elvas_rc eco10,elvas_rc,6_1_fill (eco round 2 on eco9 with splits beside a block; timing-only run before its reroute; 4462 routing violations; the reroute stage then ended with none),-75.9,-989.1,2.6,0,4462,,,top-eco-9.rst
 bank-r6-eco-1-rr,rc_bank,6_1_fill (the sixth rebuild's first bank ECO round with every net routed again from its guides; timing not read),,,,0,0,,,top-eco-9.rst
 elvas_rc eco10-rr,elvas_rc,6_1_fill (eco10 after its reroute stage; timing-only run),-76.4,-993.4,3.6,0,0,,,top-eco-9.rst
+front-r7-eco-4,rc_front,6_final (make signoff from a fresh clone; eco round 4; SIGNOFF PASS),7.5,0,4.0,0,0,2464.2,16766,rebuild-7.rst
