@@ -239,8 +239,10 @@ elvas_rc-eco:
 # The top's ECO puts its new delay cells next to their loads, and splits a
 # long single-load net off the blocks, or beside the block that its route
 # goes round, and keeps the edges at the partitions' inputs under 80 ps,
-# since their views time each input with an ideal edge (flow/lib/eco.tcl)
-ELVAS_RC_ECO_ARGS ?= ECO_DELAY_AT_LOADS=1 ECO_SPLIT_OFF_BLOCK=1 ECO_SPLIT_AROUND_BLOCK=1 ECO_BLOCK_PIN_SLEW=80
+# since their views time each input with an ideal edge, and repairs hold with
+# buffers, not delay cells, as the top's own flow does (flow/lib/eco.tcl)
+ELVAS_RC_ECO_ARGS ?= ECO_DELAY_AT_LOADS=1 ECO_SPLIT_OFF_BLOCK=1 ECO_SPLIT_AROUND_BLOCK=1 ECO_BLOCK_PIN_SLEW=80 \
+  ECO_HOLD_DELAY_CELLS=0
 
 # A second ECO round on the top's ECO variant, on sign-off's extraction of
 # that variant, as for the partitions: skipped when its timing run meets

@@ -185,3 +185,22 @@ reroute stage of 55ef3dd and 53106cf.
 
 Top: stages to global route from 16:20 to 16:59 on the partitions' routed
 views; its detailed route waited for the memory lock until 17:54.
+
+Hold repair with buffers at the top
+-----------------------------------
+
+The top's own flow repairs hold without the HB delay cells (its cell list
+bars ``*xp*``), while its ECO freed them. At SS an HB4xp67 on the fill
+broadcast's inputs took 102.1 ps, and at FF about a third of that; a BUFx2
+takes about 28 ps at SS and 12 at FF. The same preview of eco9's second
+round with the ECO's hold repair held to buffers (``ECO_HOLD_DELAY_CELLS =
+0``, now in the top's ECO arguments)::
+
+  [INFO RSZ-0032] Inserted 36 hold buffers.
+  ECO: setup WNS -5.3 ps, hold WNS 8.0 ps after repair
+  ECO: setup WNS -17.8 ps, hold WNS 8.0 ps placed, with the new nets' wire loads
+
+against -19.6 and -13.1 ps with the delay cells. The setup ends left are
+the fill broadcast's AXI inputs (``u_fill_bcast.id[8]`` -17.8 ps) on eco9's
+database, which carries the hold cells of the rounds before; a fresh top
+has none of them. Not run through a route.

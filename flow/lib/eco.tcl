@@ -614,7 +614,16 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # it took the front end's req_valid to u_split.req_ready to -111.3 ps at SS,
 # and the bank's scan inputs to -179.7 ps through five delay cells.
 eco_load_new_nets
-unset_dont_use [get_lib_cells HB*]
+# The delay cells take part unless ECO_HOLD_DELAY_CELLS is 0, as at the
+# top, whose own flow repairs hold with buffers: an HB4xp67 takes about 102 ps
+# at SS for 34 ps at FF, a BUFx2 about 28 for 12, and the fill broadcast's
+# AXI read-data inputs have a narrow window between them (on eco9's second
+# round, as a preview with the wire model: setup -19.6 ps and hold -13.1 ps
+# with the delay cells, -17.8 ps and +8.0 ps with buffers alone)
+set hold_delay_cells [expr {![info exists ::env(ECO_HOLD_DELAY_CELLS)] || $::env(ECO_HOLD_DELAY_CELLS)}]
+if {$hold_delay_cells} {
+  unset_dont_use [get_lib_cells HB*]
+}
 repair_timing -hold -hold_margin $hold_margin {*}$timing_args
 eco_load_new_nets
 
@@ -668,7 +677,7 @@ foreach name $hold_pins {
   }
   incr mended
   set index [eco_free_index eco_hold_ eco_hold_net_]
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+  insert_buffer -buffer_cell [expr {$hold_delay_cells ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}] -load_pins $pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
 }
