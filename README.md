@@ -86,6 +86,32 @@ reads them. It did not finish:
   the bank's four rounds at about an hour each left no time for the top's
   ECO and whole run in the session.
 
+The seventh rebuild (`runs/rebuild-7.rst`) is a `make signoff` from a
+fresh clone at 65b7600, started at 15:22 UTC on 2026-12-23, with the ECO
+fixes below pulled in before the stages that read them. It has not ended:
+
+* `rc_front`: **SIGNOFF PASS rc_front: 27 passed** after four ECO rounds
+  (run front-r7-eco-4: setup +7.5 ps, hold +4.0 ps, port skew 36.3 ps,
+  clock-pin slew 52.9 ps, 2,464.2 um2, 36.06 mW), from the fresh clone.
+* `rc_bank`: its first ECO round's route stopped on DRT-1231 and, run
+  again, held 2,831 violations; its reroute stage stopped on DRT-1231
+  again and was stopped at 17,081 violations. `make signoff` was run again
+  on the same `build/`, which resumes each chain at its first stage without
+  its mark (`build/LEVEL/steps/`), with the reroute stage now routing every
+  net from its guides after any DRT-1231 stop.
+* `elvas_rc`: routed to global route; its detailed route, ECO and whole run
+  follow the bank.
+
+The ECO fixes of this rebuild: each ECO stage takes the ECO's own net loads
+out of the constraints it reads and writes, since a load set on a net
+overrode that net's extraction in every second and later round (the top's
+eco10 read setup -4.1 ps before its repair where sign-off read -58.5 ps on
+the same database); the ECO models each net that it makes or changes as a
+pi model with Elmore delays from its pins' span; the top's ECO repairs hold
+with buffers, holds the partitions' inputs to 80 ps only where their setup
+is short, and splits nets that go round a partition at up to three times
+their straight length.
+
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) goes out from these
 databases, with the top not signed off: its setup, slew, port skew and
 drop miss (below), so Elvas-RC as a whole is not signed off.
