@@ -204,3 +204,40 @@ against -19.6 and -13.1 ps with the delay cells. The setup ends left are
 the fill broadcast's AXI inputs (``u_fill_bcast.id[8]`` -17.8 ps) on eco9's
 database, which carries the hold cells of the rounds before; a fresh top
 has none of them. Not run through a route.
+
+The first run of the command ended at 19:02:20 (3 h 39 min): the top's
+detailed route ran from 17:54 to about 19:00 and ended with no violation
+(27,005 after its first pass, 4,850 after its second), and the top then
+stopped at its wait for the bank's ECO views::
+
+  2026-12-23T19:02:20Z top: rc_bank ended without eco-views
+  make signoff exit 2
+
+The second run (``resume8``: the same ``make signoff`` on the same
+``build/``, commit 3e6c08f) started at 19:02:41. Each stage with its mark
+was passed over::
+
+  2026-12-23T19:02:41Z rc_bank: routed-views ended well in an earlier run, not run again
+  2026-12-23T19:03:11Z elvas_rc: route ended well in an earlier run, not run again
+
+The front end's whole run ran again and gave the same verdict (SIGNOFF PASS
+rc_front: 27 passed). The bank's first round ran again from its routed
+database with the ECO of 3e6c08f and read the same figures before and after
+its repair (setup -54.8 ps, hold -5.7 ps before; -0.1 and +4.3 ps placed);
+its route stopped at the same pin, ``u_wait_queue.g_entry[4].data_q[183]/SE``,
+and was not run again; the reroute stage destroyed the wires of all 26,853
+routed nets and routed from the guides (24,582 violations after the first
+pass, 7,411 after the second).
+
+A timing-only sign-off run of the routed top before its ECO (``--only
+timing -D top_variant=base -j 6``, its own ``--out``, beside the bank's
+reroute) reads:
+
+* setup -44.9 ps at SS on 75 endpoints, ``axi_rdata[26]`` to
+  ``u_fill_bcast.fill_data[26]``: a BUFx2 hold buffer of the top's own flow
+  (``hold31208``) drives 47.6 fF across ``u_front`` (0.391 ns of slew,
+  110 ps of wire), and the register's clock comes 90 ps before the inputs'
+  reference (0.581 against 0.671 ns, derated);
+* hold -16.4 ps at FF on 99 endpoints (the far response stages into the
+  gather's slots), -6.7 ps at TT and -1.2 ps at SS;
+* 420 slew pins at SS, worst 0.576 ns at ``wire29737/A``.
