@@ -241,3 +241,20 @@ reroute) reads:
 * hold -16.4 ps at FF on 99 endpoints (the far response stages into the
   gather's slots), -6.7 ps at TT and -1.2 ps at SS;
 * 420 slew pins at SS, worst 0.576 ns at ``wire29737/A``.
+
+The reroute ended with no violation after 26 min (19:31 to 19:57; 17
+after its eighth pass). The bank's second round began at 19:57 with a
+timing-only sign-off run of the first round's rerouted database::
+
+  fail setup/func/SS: -0.094577 ns (at least 0), u_wait_queue.pair_select[7]$_SDFF_PN0_/QN
+    to u_wait_queue.rsp_data[140]$_DFF_P_/D; 20 of 14537 endpoints miss, by 0.8844 ns in all
+  fail slew/func/SS: 4 pins over; worst clkbuf_sram_1/A 0.3602 ns (at most 0.32)
+  ECO: setup WNS -94.6 ps, hold WNS 4.0 ps before
+
+The round's ECO had read -0.1 ps on that path family on its own model, and
+the routed database before the round -54.8 ps: with every net routed again
+from its guides, the response select lost about 95 ps against the ECO's
+figure. The tool's notes (signoff help closing) saw slack within 7 ps after
+such a reroute on another block; here it was not. Whether further rounds
+converge on it was not seen in this session: the command was still running
+its second bank round when this record was written.

@@ -141,3 +141,5 @@ elvas_rc eco10,elvas_rc,6_1_fill (eco round 2 on eco9 with splits beside a block
 bank-r6-eco-1-rr,rc_bank,6_1_fill (the sixth rebuild's first bank ECO round with every net routed again from its guides; timing not read),,,,0,0,,,top-eco-9.rst
 elvas_rc eco10-rr,elvas_rc,6_1_fill (eco10 after its reroute stage; timing-only run),-76.4,-993.4,3.6,0,0,,,top-eco-9.rst
 front-r7-eco-4,rc_front,6_final (make signoff from a fresh clone; eco round 4; SIGNOFF PASS),7.5,0,4.0,0,0,2464.2,16766,rebuild-7.rst
+bank-r7-eco-1,rc_bank,6_1_fill (make signoff from a fresh clone; eco round 1; route stopped on DRT-1231; every net routed again from its guides; timing-only run),-94.6,-884.4,4.0,0,0,,,rebuild-7.rst
+elvas_rc r7-base,elvas_rc,6_final (make signoff from a fresh clone; routed before its ECO; timing-only run),-44.9,-893.8,-16.4,0,0,,,rebuild-7.rst
