@@ -95,12 +95,20 @@ fixes below pulled in before the stages that read them. It has not ended:
   clock-pin slew 52.9 ps, 2,464.2 um2, 36.06 mW), from the fresh clone.
 * `rc_bank`: its first ECO round's route stopped on DRT-1231 and, run
   again, held 2,831 violations; its reroute stage stopped on DRT-1231
-  again and was stopped at 17,081 violations. `make signoff` was run again
-  on the same `build/`, which resumes each chain at its first stage without
-  its mark (`build/LEVEL/steps/`), with the reroute stage now routing every
-  net from its guides after any DRT-1231 stop.
-* `elvas_rc`: routed to global route; its detailed route, ECO and whole run
-  follow the bank.
+  again and was stopped at 17,081 violations, which ended the command's
+  first run after 3 h 39 min. `make signoff` was run again on the same
+  `build/` at 19:02; it resumes each chain at its first stage without its
+  mark (`build/LEVEL/steps/`). There the round's route stopped at the same
+  pin, and the reroute stage routed every net from its guides with no
+  violation in 26 min, but sign-off then read setup -94.6 ps at SS on the
+  response select (`u_wait_queue.pair_select[7]` to `rsp_data[140]`),
+  where the round's own timing read -0.1 ps (run bank-r7-eco-1). The
+  second round was running when these figures were written.
+* `elvas_rc`: routed with no violation (17:54 to 19:00). Before its ECO,
+  sign-off's timing reads setup -44.9 ps at SS on 75 endpoints (the fill
+  broadcast's AXI read data), hold -16.4 ps at FF, 420 slew pins (run
+  elvas_rc r7-base). Its ECO rounds and whole run follow the bank's ECO
+  views.
 
 The ECO fixes of this rebuild: each ECO stage takes the ECO's own net loads
 out of the constraints it reads and writes, since a load set on a net
@@ -183,6 +191,14 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   endpoints: its hold cells went onto the fill broadcast's AXI read-data
   inputs (`axi_rdata[167]`), and the scan net above was not split (cause
   not read). Not fixed.
+* The top's ECO rounds after the first were blind to the first round's
+  nets until 91c71d8 (net loads in the written constraints overrode their
+  extraction), and split nets kept a stale extraction until f1e6d59; both
+  are fixed, and the top's ECO with them has run only as a preview (no
+  route): on eco9's database its second round reads setup -17.8 ps and
+  hold +8.0 ps on its own model, the misses on the fill broadcast's AXI
+  inputs, whose clock comes before the inputs' reference at SS and after
+  it at FF (`runs/rebuild-7.rst`).
 * Top slew: 102 pins at SS (worst 0.884 ns), mostly single-load nets that
   cross `u_bank1`. eco9 reads 69 pins and eco10 41, worst 0.909 ns on the
   scan input's net above.
