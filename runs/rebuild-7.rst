@@ -258,3 +258,12 @@ figure. The tool's notes (signoff help closing) saw slack within 7 ps after
 such a reroute on another block; here it was not. Whether further rounds
 converge on it was not seen in this session: the command was still running
 its second bank round when this record was written.
+
+The second round repaired to setup +2.8 ps and hold +4.0 ps on its own
+model (20:2x), and its route stopped on DRT-1231 again, this time at
+``u_wait_queue.g_entry[9].data_q[132]/SE``, the pin at which the first
+run's reroute stage had stopped; its reroute stage then routed every net
+from its guides again. Every bank ECO route of this rebuild has stopped on
+DRT-1231 at a scan-enable pin of ``u_wait_queue``'s entry flops, whose two
+neighbours in the row were flops that the round did not touch; the cause
+was not found.
