@@ -267,3 +267,15 @@ from its guides again. Every bank ECO route of this rebuild has stopped on
 DRT-1231 at a scan-enable pin of ``u_wait_queue``'s entry flops, whose two
 neighbours in the row were flops that the round did not touch; the cause
 was not found.
+
+Its reroute ended with no violation at 20:48, and the third round's
+timing-only sign-off run of that database reads setup and hold met (the
+ECO then read setup +0.8 ps and hold +1.8 ps before its repair), with::
+
+  fail slew/func/SS: 4 pins over; worst clkbuf_sram_1/A 0.3679 ns (at most 0.32), hold8646/A 0.3557 ns
+  fail port_skew/func/SS/clk: 0.050425 ns (at most 0.05), fifo_tail[1]$_SDFFE_PN0P_/CLK at 0.3489,
+    mean 0.3994; 7 of 1106 port registers over
+
+so the second full reroute left setup where the round's model put it. The
+third round was running at 21:07, when this session's work was written up;
+the command goes on until the session stops, and is resumed in the next.

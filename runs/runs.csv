@@ -143,3 +143,4 @@ elvas_rc eco10-rr,elvas_rc,6_1_fill (eco10 after its reroute stage; timing-only 
 front-r7-eco-4,rc_front,6_final (make signoff from a fresh clone; eco round 4; SIGNOFF PASS),7.5,0,4.0,0,0,2464.2,16766,rebuild-7.rst
 bank-r7-eco-1,rc_bank,6_1_fill (make signoff from a fresh clone; eco round 1; route stopped on DRT-1231; every net routed again from its guides; timing-only run),-94.6,-884.4,4.0,0,0,,,rebuild-7.rst
 elvas_rc r7-base,elvas_rc,6_final (make signoff from a fresh clone; routed before its ECO; timing-only run),-44.9,-893.8,-16.4,0,0,,,rebuild-7.rst
+bank-r7-eco-2,rc_bank,6_1_fill (make signoff from a fresh clone; eco round 2; every net routed again from its guides; timing run of round 3),0.8,,1.8,0,0,,,rebuild-7.rst

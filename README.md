@@ -103,7 +103,10 @@ fixes below pulled in before the stages that read them. It has not ended:
   violation in 26 min, but sign-off then read setup -94.6 ps at SS on the
   response select (`u_wait_queue.pair_select[7]` to `rsp_data[140]`),
   where the round's own timing read -0.1 ps (run bank-r7-eco-1). The
-  second round was running when these figures were written.
+  second round repaired it, routed every net again the same way, and
+  sign-off's timing of its database reads setup and hold met, 4 slew pins
+  (worst `clkbuf_sram_1/A` 0.368 ns) and port skew 50.4 ps against 50; the
+  third round was running when these figures were written (21:07).
 * `elvas_rc`: routed with no violation (17:54 to 19:00). Before its ECO,
   sign-off's timing reads setup -44.9 ps at SS on 75 endpoints (the fill
   broadcast's AXI read data), hold -16.4 ps at FF, 420 slew pins (run
