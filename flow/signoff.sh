@@ -8,7 +8,8 @@
 #   top         every stage to the routed database once both partitions
 #               have routed views (the top's branches balance to the
 #               routed port registers' insertion, which the clock-tree
-#               database overstates by about 40 ps), then its timing ECO
+#               database overstates by about 40 ps), its detailed route
+#               once the partitions' ECO rounds have ended, then its timing ECO
 #               once both partitions' ECO views exist, a second ECO round
 #               unless the first met timing, its sign-off run,
 #               flat timing and the gate-level checks
@@ -85,6 +86,7 @@ partition() {
       break
     fi
   done
+  touch build/$level/rounds.done
   # Clock gates whose enable misses setup take a faster flavour, judged on a
   # timing run of the last round (the bank's fourth round missed only its
   # fill gate's enable, by 1.3 ps, in the fifth rebuild's further stages)
@@ -130,6 +132,13 @@ top() {
   step elvas_rc routed-views make --no-print-directory elvas_rc-views || return 1
   step elvas_rc grt make --no-print-directory elvas_rc-synth elvas_rc-floorplan elvas_rc-place elvas_rc-cts elvas_rc-grt \
     || return 1
+  # The top's detailed route takes the memory lock only once the
+  # partitions' ECO rounds have ended: the bank's chain is the longest, and
+  # a route of the top between two of its rounds (66 min in the seventh
+  # rebuild) delays its ECO views, and so the top's own ECO, by as much,
+  # where after the rounds it runs beside the bank's clock-gate, views and
+  # sign-off stages
+  wait_for rounds || return 1
   note "top: detailed route"
   step elvas_rc route heavy make --no-print-directory elvas_rc-route || return 1
   step elvas_rc finish make --no-print-directory elvas_rc-finish BANK_VARIANT=base FRONT_VARIANT=base || return 1
