@@ -104,6 +104,11 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 # UnbufferMove, with the scripts of 91c71d8 and of f1e6d59 alike, and ran
 # through with -skip_buffer_removal (runs/rebuild-7.rst).
 ECO_SIGNOFF_CORES ?= 4
+# The bank's ECO splits a net off a block where the split point would lie on
+# an SRAM (ECO_SPLIT_OFF_BLOCK, as at the top): its SRAM clock buffer
+# clkbuf_sram_1 hangs 169 um from its driver up a channel between two data
+# SRAMs, 0.3635 ns at its input at SS against 0.32 (runs/rebuild-8.rst)
+ECO_ARGS_rc_bank ?= ECO_SPLIT_OFF_BLOCK=1
 TOP_ECO_SIGNOFF_CORES ?= 8
 define eco_rules
 .PHONY: $(1)-eco
@@ -117,10 +122,10 @@ $(1)-eco:
 	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
-	  RUN_LOG_NAME_STEM=6_eco run) || \
+	  $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco run) || \
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
-	  ECO_TIMING_ARGS=-skip_buffer_removal RUN_LOG_NAME_STEM=6_eco_retry run)
+	  ECO_TIMING_ARGS=-skip_buffer_removal $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco_retry run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
@@ -175,10 +180,10 @@ $(1)-eco-round:
 	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
-	  RUN_LOG_NAME_STEM=6_eco_again run) || \
+	  $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco_again run) || \
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
-	  ECO_TIMING_ARGS=-skip_buffer_removal RUN_LOG_NAME_STEM=6_eco_again_retry run)
+	  ECO_TIMING_ARGS=-skip_buffer_removal $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco_again_retry run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)

@@ -538,6 +538,28 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set at_x [expr {$sum_x / [llength $far]}]
       set at_y [expr {$sum_y / [llength $far]}]
     }
+    # A net whose farthest load lies more than twice as far from its driver
+    # as any other, and whose far half's centre lies on a block, has that
+    # load alone split off at the point off the blocks nearest halfway along
+    # the route's likely L shape (ECO_SPLIT_OFF_BLOCK = 1): on the bank's
+    # routed database of the eighth rebuild, clknet_1_1__leaf_clk drove four
+    # leaf buffers within 45 um of its driver and, 169 um away up the
+    # channel between u_data2 and u_data3, clkbuf_sram_1, whose input
+    # sign-off read at 0.3635 ns at SS (limit 0.32); the centre of the far
+    # half lay on u_data6, so the split was left in every round
+    if {[eco_on_block $at_x $at_y] && [llength $loads] >= 2 && [info exists ::env(ECO_SPLIT_OFF_BLOCK)]
+        && $::env(ECO_SPLIT_OFF_BLOCK)} {
+      set last [lindex $loads end]
+      if {[lindex $last 0] > 2 * [lindex $loads end-1 0]} {
+        lassign $last distance x y
+        set point [eco_off_block_point $driver_x $driver_y $x $y]
+        if {[llength $point]} {
+          lassign $point at_x at_y
+          set far [list $last]
+          incr off_block
+        }
+      }
+    }
     # A single load whose halfway point lies on a block takes the buffer at
     # the point off the blocks nearest to halfway along the route's likely
     # L shape (ECO_SPLIT_OFF_BLOCK = 1): the fifth rebuild's top left 167
