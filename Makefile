@@ -109,6 +109,14 @@ ECO_SIGNOFF_CORES ?= 4
 # clkbuf_sram_1 hangs 169 um from its driver up a channel between two data
 # SRAMs, 0.3635 ns at its input at SS against 0.32 (runs/rebuild-8.rst)
 ECO_ARGS_rc_bank ?= ECO_SPLIT_OFF_BLOCK=1
+# The bank's ECO rounds run on 12 threads: the top's detailed route waits
+# for them, and the front end's rounds end within the bank's first, so they
+# have the machine mostly to themselves. The first round's reroute of the
+# eighth rebuild took 59 min on 8 threads beside the top's global route and
+# the front end's sign-off run, where the same route took 26 min in the
+# seventh rebuild with the machine to itself (runs/rebuild-8.rst).
+ECO_NUM_CORES_rc_bank ?= 12
+ECO_NUM_CORES_rc_front ?= $(NUM_CORES_rc_front)
 TOP_ECO_SIGNOFF_CORES ?= 8
 define eco_rules
 .PHONY: $(1)-eco
@@ -120,13 +128,13 @@ $(1)-eco:
 	test -s build/$(1)/signoff-base-timing/parasitics/SS.spef && test -s build/$(1)/signoff-base-timing/parasitics/FF.spef
 	cp $(call results,$(1))/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
 	cp $(call results,$(1))/6_final.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	$$(call orfs,$(1),NUM_CORES=$(ECO_NUM_CORES_$(1)) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
 	  $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco run) || \
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	$$(call orfs,$(1),NUM_CORES=$(ECO_NUM_CORES_$(1)) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-base-timing/parasitics \
 	  ECO_TIMING_ARGS=-skip_buffer_removal $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco_retry run)
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
+	$$(call orfs,$(1),NUM_CORES=$(ECO_NUM_CORES_$(1)) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef
@@ -141,7 +149,7 @@ define eco_vt_rules
 .PHONY: $(1)-eco-vt
 $(1)-eco-vt:
 	test -s $(SIGNOFF_OUT_$(1))/parasitics/SS.spef && test -s $(SIGNOFF_OUT_$(1))/parasitics/FF.spef
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt_swap.tcl \
+	$$(call orfs,$(1),NUM_CORES=$(ECO_NUM_CORES_$(1)) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt_swap.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT_$(1))/parasitics RUN_LOG_NAME_STEM=6_eco_vt run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef
@@ -178,13 +186,13 @@ $(1)-eco-again:
 $(1)-eco-round:
 	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.odb build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.odb
 	cp build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc build/$(1)/results/asap7/$(1)/$(ECO_VARIANT)/6_eco_start.sdc
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	$$(call orfs,$(1),NUM_CORES=$(ECO_NUM_CORES_$(1)) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
 	  $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco_again run) || \
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	$$(call orfs,$(1),NUM_CORES=$(ECO_NUM_CORES_$(1)) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' SPEF_DIR=$(CURDIR)/build/$(1)/signoff-eco-timing/parasitics \
 	  ECO_TIMING_ARGS=-skip_buffer_removal $(ECO_ARGS_$(1)) RUN_LOG_NAME_STEM=6_eco_again_retry run)
-	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
+	$$(call orfs,$(1),NUM_CORES=$(ECO_NUM_CORES_$(1)) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  DONT_USE_CELLS='$(PARTITION_DONT_USE)' RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$$(call orfs,$(1),FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS='$(PARTITION_DONT_USE)' do-6_report do-gds)
 endef
