@@ -1,0 +1,143 @@
+Eighth rebuild: make signoff from a fresh clone on a new machine
+================================================================
+
+The machine of the seventh rebuild was replaced between sessions, and its
+``build/`` folder with it, so the seventh rebuild's run could not be
+resumed. ``make signoff`` was started as one command at 21:41:48 UTC on
+2026-12-23 in a fresh clone of commit d947a24 with an empty ``build/`` (a
+link to an empty folder under ``/var/cache``). Commits were pulled into the
+clone while it ran, each before any stage that reads the files it changes:
+
+=========  ========  ==============================================  ==========================================
+Commit     Pulled    Change                                          First stage that read it
+=========  ========  ==============================================  ==========================================
+c7ebbee,   23:40:34  The top's detailed route waits for the          c7ebbee: none (the running command had
+e15909a              partitions' ECO rounds (flow/signoff.sh); the   read flow/signoff.sh at its start; the
+                     bank's ECO splits a far load off a block        wait was done by hand, below); e15909a:
+                     (clkbuf_sram_1)                                 the bank's second ECO round (00:0x)
+=========  ========  ==============================================  ==========================================
+
+The stages up to the routed databases repeat the seventh rebuild's: the
+same commit's flow for them, the same thread counts, and the same figures
+where both were read (the bank's first ECO round read setup -54.8 ps and
+hold -5.0 ps on sign-off's timing of the routed bank, and repaired to setup
+-0.1 ps and hold +4.3 ps on its own model, as in the seventh).
+
+Front end
+---------
+
+Routed views at 22:20 (38 min). Three ECO rounds on sign-off's extraction;
+the timing run before a fourth met timing, so no fourth round ran (the
+seventh rebuild, whose first rounds ran with older ECO scripts, ran four).
+Its whole run (``--record``, 4 threads, 23:17 to about 23:58)::
+
+  SIGNOFF PASS rc_front: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+setup +1.7 ps at SS (``u_dispatch.lk_left[1][1]`` to ``u_mtag0.u_ram/addr_in[0]``),
+hold +0.09 ps at FF (``u_meta.s1_fresh`` to ``u_meta.s2_valid/SI``) and
++12.7 ps at TT, port skew 35.8 ps at SS (26.1 at TT, 27.6 at FF),
+clock-pin slew 52.9 ps at TT, no slew pin over, drop 0.73% (VDD) and 0.74%
+(VSS), cell area 2,461.7 um2, 13,413 cells by the size check (buffers and
+ties aside), 36.02 mW (run front-r8-eco-3). The setup and hold margins are
+under 2 ps.
+
+Bank: the first round and DRT-1231
+----------------------------------
+
+Routed views at 22:48 (67 min). The first ECO round's route stopped at the
+same pin as in the seventh rebuild::
+
+  [ERROR DRT-1231] Pin u_wait_queue.g_entry\[4\].data_q\[183\]$_DFF_P_/SE does not have access point
+
+The router's pin access had found an access point for every pin
+(``#stdCellPinNoAp = 0``); the stop came at 40% of its first pass, after
+track assignment of every net (the route is a pass over the whole block
+with the unchanged nets' wires in place, not a route of the 1,150 changed
+nets alone). A probe read the ECO's written database: the cell, its master,
+place and orientation, every one of its nets (its scan enable ``net6554``
+keeps its wires and its 37 pins) and its row neighbours within 3 um are as
+on the routed database before the round. The route was then run again in
+a session of its own on a copy of that database (4 threads, fillers left in
+place, nothing else done): it stopped on the same pin after 807 s. So
+neither the ECO's own session nor the missing fillers makes the stop; with
+every wire destroyed (the reroute stage) the same placement routes clean.
+What in the kept wires takes the access point away was not found.
+
+After the stop, the reroute stage destroyed the wires of all 26,853 routed
+nets and routed from the guides: 24,582 violations after its first pass,
+7,411 after its second (the seventh rebuild's figures), none after its
+ninth, in 59 min 28 s (23:05 to 00:05). The same route took 26 min in the
+seventh rebuild; here it ran on its 8 threads beside the top's global
+route (10 threads), the front end's sign-off run and the route probe above
+(4 threads each), on 15 cores. The bank's ECO stages now take 12 threads
+(ad13cc5), since the top's detailed route waits for the partitions' rounds
+and the front end's rounds end inside the bank's first.
+
+The top's detailed route and the memory lock
+--------------------------------------------
+
+The top reached its detailed route at 23:39, while the bank's first round
+held the memory lock. A top route taken between two bank rounds runs 66
+min, by which it delays the bank's next round, its ECO views, and so the
+top's own ECO; taken after the bank's rounds, it runs beside the bank's
+clock-gate, views and sign-off stages. ``flow/signoff.sh`` now has the
+top's route wait for the partitions' rounds (c7ebbee). The running command
+had read the script of d947a24 at its start, so the top's wait for the
+lock (the ``flock`` process of its route stage) was stopped by hand with
+SIGSTOP at 23:39:07 and is continued once the bank's rounds have ended,
+which is what the new script does by itself. No stage's inputs changed.
+
+Bank: the SRAM clock buffer's input slew
+----------------------------------------
+
+Every timing run of the bank since the second rebuild has read the slew at
+``clkbuf_sram_1/A`` over its limit (0.3635 ns at SS on the routed
+database, 0.3602 ns after the first round). The routed database shows
+why::
+
+  clkbuf_sram_1 at (58.482, 113.130) um, input net clknet_1_1__leaf_clk
+    driver clkbuf_1_1__f_clk at (139.590, 24.840) um
+    loads  clkbuf_leaf_4..7_clk at (166.8-168.4, 35.9-41.0) um, and clkbuf_sram_1
+
+``flow/lib/clock_post.tcl`` hangs the buffer of ``u_data2`` and
+``u_data3``'s clock pins on the tree net whose arrival suits the SRAMs
+best, and this one's driver lies 169 um away, round the bottom of the data
+SRAMs and up the 5.4 um channel between ``u_data2`` and ``u_data3``. The
+ECO's slew pass picks the driver (its own edge is under half the load's),
+and splits the far half of its loads at their centre; with four loads by
+the driver and one far away, that centre (131.5, 64.8) um lay on
+``u_data6``, and the split was left in every round ("6 splits left for a
+centre on a block" in the first round's log). A net whose farthest load
+lies more than twice as far as any other now has that load alone split off
+at the point off the blocks nearest halfway along the route's L shape
+(e15909a, ``ECO_SPLIT_OFF_BLOCK``, which the bank's ECO now sets as the
+top's does): for this net (58.518, 26.822) um, at the channel's foot, 83 um
+from the driver and 86 um from the buffer. The second round's log::
+
+  ECO: 4 signal buffer steps up, 1 nets split (1 of them off a block, away from halfway,
+    0 beside a block that the route goes round), 0 splits left for a centre on a block
+
+The other three slew pins of the first round's timing run are flops and
+hold cells driven over long wires (``hold8646/A`` 0.3539 ns,
+``hold9911/A`` and ``u_wait_queue.beat_data[193]/QN`` 0.3343 ns), whose
+drivers are not buffers; ``repair_design`` took 7 slew violations in the
+second round (8 buffers).
+
+Bank: port skew
+---------------
+
+The seventh rebuild's second round left port skew at 50.4 ps at SS
+(``fifo_tail[1]`` at 348.9 ps against the mean 399.4 ps, 7 of 1,106 port
+registers over 50). A probe of a clock buffer for early port registers
+(the useful-skew step with port registers added, run to that step on the
+first round's database and sign-off's extraction of it) counted 1,084 port
+registers once the scan pins were left out of the fanout (with them, the
+registers that the scan enable and chains reach were counted as well, and
+the probe gave 14 clock buffers to wait-queue entry registers that the
+ECO's timer put 50 to 69 ps before the mean), and found none more than
+46 ps before the mean: the
+ECO's timer read ``fifo_tail[1]``'s clock at 375.0 ps (late arrival at SS)
+against a mean of 398.5 ps, where sign-off reads 348.9 against 399.4. The
+ECO does not read a port register's arrival as sign-off does, so no step
+was added; the port-clock step stays off for the bank
+(``flow/rc_bank/config.mk``).
