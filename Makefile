@@ -107,8 +107,12 @@ ECO_SIGNOFF_CORES ?= 4
 # The bank's ECO splits a net off a block where the split point would lie on
 # an SRAM (ECO_SPLIT_OFF_BLOCK, as at the top): its SRAM clock buffer
 # clkbuf_sram_1 hangs 169 um from its driver up a channel between two data
-# SRAMs, 0.3635 ns at its input at SS against 0.32 (runs/rebuild-8.rst)
-ECO_ARGS_rc_bank ?= ECO_SPLIT_OFF_BLOCK=1
+# SRAMs, 0.3635 ns at its input at SS against 0.32 (runs/rebuild-8.rst).
+# It splits nets whose drivers are not buffers as well
+# (ECO_SPLIT_ANY_DRIVER): after its second round of the eighth rebuild the
+# last slew miss was hold8646/A at 0.3342 ns, a hold cell that the flop
+# u_wait_queue.beat_data[193] drives round u_data6, 42 um away.
+ECO_ARGS_rc_bank ?= ECO_SPLIT_OFF_BLOCK=1 ECO_SPLIT_ANY_DRIVER=1
 # The bank's ECO rounds run on 12 threads: the top's detailed route waits
 # for them, and the front end's rounds end within the bank's first, so they
 # have the machine mostly to themselves. The first round's reroute of the

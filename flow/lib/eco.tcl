@@ -322,7 +322,9 @@ proc eco_slow_drivers {limit} {
       continue
     }
     set cell [get_cells -of_objects $driver]
-    if {![string match BUF* [get_property $cell ref_name]]} {
+    if {![string match BUF* [get_property $cell ref_name]] && !([info exists ::env(ECO_SPLIT_ANY_DRIVER)]
+        && $::env(ECO_SPLIT_ANY_DRIVER) && [llength [get_pins -of_objects $cell -filter "direction == output"]] == 1
+        && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock])} {
       continue
     }
     set name [get_full_name $cell]
@@ -495,14 +497,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {name load_slew} $slow {
     set cell [get_cells $name]
     set ref [get_property $cell ref_name]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $ref -> size vt] || ![dict exists $buffer_ladder $size]
-        && $size ne "BUFx24"} {
+    # A driver that is not a buffer (ECO_SPLIT_ANY_DRIVER = 1, the bank's)
+    # is split, never sized: after the bank's second round of the eighth
+    # rebuild, the flop u_wait_queue.beat_data[193] drove a hold cell beside
+    # it and hold8646, 42 um away round u_data6, at 0.3342 ns at SS (limit
+    # 0.32); split at the channel's foot (135.6, 27.1) um, the ECO read
+    # 13.9 ps at hold8646/A
+    set other_driver [expr {![string match BUF* $ref]}]
+    if {!$other_driver && (![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $ref -> size vt]
+        || ![dict exists $buffer_ladder $size] && $size ne "BUFx24")} {
       continue
     }
     set out [get_pins -of_objects $cell -filter "direction == output"]
     set out_slew [get_property $out slew_max]
     set wire_bound [expr {$out_slew ne "" && $out_slew < 0.5 * $load_slew}]
-    if {$size ne "BUFx24" && !$wire_bound} {
+    if {!$other_driver && $size ne "BUFx24" && !$wire_bound} {
       set next [dict get $buffer_ladder $size]
       replace_cell $cell [lindex [get_lib_cells */${next}_ASAP7_75t_$vt] 0]
       incr upsized
@@ -526,17 +535,24 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set at_y [expr {($y + $driver_y) / 2}]
     } else {
       set far [lrange $loads [expr {[llength $loads] / 2}] end]
-      if {[llength $far] < 2} {
+      if {[llength $far] < 2 && $other_driver} {
+        # Two or three loads: the farthest alone takes a buffer halfway
+        lassign [lindex $loads end] distance x y
+        set far [list [lindex $loads end]]
+        set at_x [expr {($x + $driver_x) / 2}]
+        set at_y [expr {($y + $driver_y) / 2}]
+      } elseif {[llength $far] < 2} {
         continue
+      } else {
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+          incr sum_x [lindex $load 1]
+          incr sum_y [lindex $load 2]
+        }
+        set at_x [expr {$sum_x / [llength $far]}]
+        set at_y [expr {$sum_y / [llength $far]}]
       }
-      set sum_x 0
-      set sum_y 0
-      foreach load $far {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      set at_x [expr {$sum_x / [llength $far]}]
-      set at_y [expr {$sum_y / [llength $far]}]
     }
     # A net whose farthest load lies more than twice as far from its driver
     # as any other, and whose far half's centre lies on a block, has that
