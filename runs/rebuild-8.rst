@@ -14,7 +14,11 @@ Commit     Pulled    Change                                          First stage
 c7ebbee,   23:40:34  The top's detailed route waits for the          c7ebbee: none (the running command had
 e15909a              partitions' ECO rounds (flow/signoff.sh); the   read flow/signoff.sh at its start; the
                      bank's ECO splits a far load off a block        wait was done by hand, below); e15909a:
-                     (clkbuf_sram_1)                                 the bank's second ECO round (00:0x)
+                     (clkbuf_sram_1)                                 the bank's second ECO round (00:07)
+ad13cc5    00:08:35  The bank's ECO stages on 12 threads             The bank's second round's ECO (after its
+                                                                     timing run, which had started at 00:07)
+097b2f7    01:12:28  The bank's ECO splits nets whose drivers are    The bank's fourth round (01:17)
+                     not buffers (hold8646)
 =========  ========  ==============================================  ==========================================
 
 The stages up to the routed databases repeat the seventh rebuild's: the
@@ -141,3 +145,41 @@ against a mean of 398.5 ps, where sign-off reads 348.9 against 399.4. The
 ECO does not read a port register's arrival as sign-off does, so no step
 was added; the port-clock step stays off for the bank
 (``flow/rc_bank/config.mk``).
+
+Bank: rounds 2 to 4
+-------------------
+
+Each round starts with a timing-only sign-off run of the round before
+(``signoff run --only timing``, 4 threads); the ECO reads that run's
+extraction. With the commits above pulled in before the second round::
+
+  round 2 (00:07)  sign-off before: setup -94.6 ps (u_wait_queue.pair_select[7] to rsp_data[140],
+                   20 endpoints), hold +4.2 ps, 4 slew pins (clkbuf_sram_1/A 0.3602 ns)
+                   ECO placed: setup +2.8 ps, hold +4.0 ps; clkbuf_sram_1's net split at the
+                   channel's foot; 610 nets to route; the route stopped on DRT-1231 at
+                   u_wait_queue.g_entry[9].data_q[132]/SE (as in the seventh rebuild), and the
+                   reroute stage routed every net from its guides with no violation (00:54)
+  round 3 (00:54)  sign-off before: setup -10.1 ps (u_tag3.u_ram/rd_out[10] to fr_credits[1],
+                   5 endpoints), hold +2.0 ps, clocks pass (port skew within 50 ps),
+                   1 slew pin (hold8646/A 0.3342 ns)
+                   ECO placed: setup +0.5 ps, hold +3.8 ps; 232 nets routed in the ECO's own
+                   route with no violation and no DRT-1231 (01:17)
+  round 4 (01:17)  sign-off before: setup +2.5 ps, hold +4.2 ps, slack and clocks pass,
+                   1 slew pin (hold8646/A 0.3338 ns)
+                   ECO (with 097b2f7, below): hold8646's net split; 6 nets routed, no violation (01:39)
+
+The second round's reroute took about 25 min on 12 threads (from the
+route's stop at about 00:26; 7.5 and 5.8 min for its second and third
+passes). The third and fourth rounds are the first
+bank rounds of any rebuild whose own route ended without DRT-1231.
+
+The last slew miss, ``hold8646/A``, is a hold cell that the flop
+``u_wait_queue.beat_data[193]`` at (121.4, 26.3) um drives 42 um away, at
+(135.6, 53.9) um, round the foot of ``u_data6``; a hold cell beside the
+flop shares the net. The ECO's slew pass took only buffers as drivers. With
+``ECO_SPLIT_ANY_DRIVER`` (097b2f7, the bank's ECO only) a driver that is
+not a buffer has its farthest load split off (halfway, or off the blocks
+as above). Run to the end of its slew pass on the third round's database
+and extraction (a probe, 2 threads), the ECO put the buffer at
+(135.579, 27.104) um and read 13.9 ps at ``hold8646/A``; the fourth round
+did the same.
