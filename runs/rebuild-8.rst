@@ -183,3 +183,21 @@ as above). Run to the end of its slew pass on the third round's database
 and extraction (a probe, 2 threads), the ECO put the buffer at
 (135.579, 27.104) um and read 13.9 ps at ``hold8646/A``; the fourth round
 did the same.
+
+The clock-gate flavour stage's timing run of the fourth round read slack,
+clocks and electrical met (setup +2.5 ps, hold +4.2 ps); the stage tried
+the fill gate's LVT and SLVT flavours (setup -1.7 and -8.7 ps on its own
+timing) and swapped none. The bank's whole run (``--record``, 4 threads,
+01:52 to about 02:20)::
+
+  SIGNOFF PASS rc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+setup +2.5 ps at SS (``fill_valid`` to ``u_fill_gate.u_icg/ENA``), hold
++4.2 ps at FF and +12.2 ps at TT (``fill_data[28]`` to ``fill_data_q[28]``),
+port skew 49.0 ps at SS (``fifo_tail[1]`` at 350.4 ps against the mean
+399.4 ps; 38.4 ps at TT, 34.4 ps at FF), clock-pin slew 51.8 ps at TT, no
+slew pin over (worst 0.2864 ns at SS), drop 0.72% (VDD) and 0.73% (VSS),
+cell area 4,702.8 um2, 19,615 cells by the size check (buffers and ties
+aside), 92.95 mW (run bank-r8-eco-4). The setup margin is 2.5 ps and the
+port skew's 1.0 ps. The bank's chain took 4 h 38 min (21:41:48 to about
+02:20), the front end's 2 h 16 min.

@@ -26,18 +26,18 @@ rc_bank,bench_hit_sectors_per_kcycle,1995
 rc_bank,bench_hit_stream_end_ns,13609
 rc_bank,bench_hit_stream_start_ns,4549
 rc_bank,bench_miss_sectors_per_kcycle,384
-rc_bank,cell_area_um2,4711.18
+rc_bank,cell_area_um2,4702.84
 rc_bank,core_area_um2,20063.5
 rc_bank,die_area_um2,20696.3
 rc_bank,excepted_endpoints,0
 rc_bank,exceptions,8
-rc_bank,hold_slack_ns,0.008027
+rc_bank,hold_slack_ns,0.004201
 rc_bank,period_ns,1
-rc_bank,power_mw,92.944
-rc_bank,setup_slack_ns,0.000945
+rc_bank,power_mw,92.9486
+rc_bank,setup_slack_ns,0.002461
 rc_bank,synth_cells,21497
 rc_bank,timed_endpoints,45395
-rc_bank,wire_length_um,429110
+rc_bank,wire_length_um,429189
 rc_front,bench_bist_cycles,2587
 rc_front,bench_cycles,13847
 rc_front,bench_hit_latency_cycles,11
@@ -45,15 +45,15 @@ rc_front,bench_hit_sectors_per_kcycle,1995
 rc_front,bench_hit_stream_end_ns,13609
 rc_front,bench_hit_stream_start_ns,4549
 rc_front,bench_miss_sectors_per_kcycle,384
-rc_front,cell_area_um2,2465.35
+rc_front,cell_area_um2,2461.72
 rc_front,core_area_um2,8071.49
 rc_front,die_area_um2,8464.56
 rc_front,excepted_endpoints,0
 rc_front,exceptions,8
-rc_front,hold_slack_ns,0.003756
+rc_front,hold_slack_ns,9e-05
 rc_front,period_ns,1
-rc_front,power_mw,36.0751
-rc_front,setup_slack_ns,0.006993
+rc_front,power_mw,36.0232
+rc_front,setup_slack_ns,0.001689
 rc_front,synth_cells,14627
 rc_front,timed_endpoints,21234
-rc_front,wire_length_um,147660
+rc_front,wire_length_um,147718
