@@ -86,42 +86,36 @@ reads them. It did not finish:
   the bank's four rounds at about an hour each left no time for the top's
   ECO and whole run in the session.
 
-The seventh rebuild (`runs/rebuild-7.rst`) is a `make signoff` from a
-fresh clone at 65b7600, started at 15:22 UTC on 2026-12-23, with the ECO
-fixes below pulled in before the stages that read them. It has not ended:
+The seventh rebuild (`runs/rebuild-7.rst`, from 65b7600) gave SIGNOFF
+PASS for the front end (run front-r7-eco-4) and was lost with its machine
+before the bank's third ECO round ended; it found that the ECO's own net
+loads, written into the constraints, overrode the extraction in every
+later round (fixed in 91c71d8), and gave the ECO a pi-model wire for the
+nets it makes (f1e6d59).
 
-* `rc_front`: **SIGNOFF PASS rc_front: 27 passed** after four ECO rounds
-  (run front-r7-eco-4: setup +7.5 ps, hold +4.0 ps, port skew 36.3 ps,
-  clock-pin slew 52.9 ps, 2,464.2 um2, 36.06 mW), from the fresh clone.
-* `rc_bank`: its first ECO round's route stopped on DRT-1231 and, run
-  again, held 2,831 violations; its reroute stage stopped on DRT-1231
-  again and was stopped at 17,081 violations, which ended the command's
-  first run after 3 h 39 min. `make signoff` was run again on the same
-  `build/` at 19:02; it resumes each chain at its first stage without its
-  mark (`build/LEVEL/steps/`). There the round's route stopped at the same
-  pin, and the reroute stage routed every net from its guides with no
-  violation in 26 min, but sign-off then read setup -94.6 ps at SS on the
-  response select (`u_wait_queue.pair_select[7]` to `rsp_data[140]`),
-  where the round's own timing read -0.1 ps (run bank-r7-eco-1). The
-  second round repaired it, routed every net again the same way, and
-  sign-off's timing of its database reads setup and hold met, 4 slew pins
-  (worst `clkbuf_sram_1/A` 0.368 ns) and port skew 50.4 ps against 50; the
-  third round was running when these figures were written (21:07).
-* `elvas_rc`: routed with no violation (17:54 to 19:00). Before its ECO,
-  sign-off's timing reads setup -44.9 ps at SS on 75 endpoints (the fill
-  broadcast's AXI read data), hold -16.4 ps at FF, 420 slew pins (run
-  elvas_rc r7-base). Its ECO rounds and whole run follow the bank's ECO
-  views.
+The eighth rebuild (`runs/rebuild-8.rst`) is a `make signoff` from a
+fresh clone of d947a24 on a new machine with an empty `build/`, started at
+21:41:48 UTC on 2026-12-23, with c7ebbee, e15909a, ad13cc5 and 097b2f7
+pulled in before the stages that read them (the record lists when). At the
+time of writing (commit of this README):
 
-The ECO fixes of this rebuild: each ECO stage takes the ECO's own net loads
-out of the constraints it reads and writes, since a load set on a net
-overrode that net's extraction in every second and later round (the top's
-eco10 read setup -4.1 ps before its repair where sign-off read -58.5 ps on
-the same database); the ECO models each net that it makes or changes as a
-pi model with Elmore delays from its pins' span; the top's ECO repairs hold
-with buffers, holds the partitions' inputs to 80 ps only where their setup
-is short, and splits nets that go round a partition at up to three times
-their straight length.
+* `rc_front`: **SIGNOFF PASS rc_front: 27 passed** after three ECO rounds
+  (run front-r8-eco-3): setup +1.7 ps, hold +0.09 ps at FF, port skew
+  35.8 ps, clock-pin slew 52.9 ps, drop 0.73% / 0.74%, 2,461.7 um2,
+  36.02 mW. The setup and hold margins are under 2 ps.
+* `rc_bank`: **SIGNOFF PASS rc_bank: 27 passed** after four ECO rounds
+  (run bank-r8-eco-4): setup +2.5 ps, hold +4.2 ps at FF, port skew
+  49.0 ps (limit 50), clock-pin slew 51.8 ps, no slew pin over, drop
+  0.72% / 0.73%, 4,702.8 um2, 92.95 mW. Two ECO changes made it: a far
+  load split off at the point off the SRAMs nearest halfway
+  (`clkbuf_sram_1`, 169 um up an SRAM channel from its driver, over its
+  slew limit in every run since the second rebuild) and a split for
+  drivers that are not buffers (`hold8646`, driven by a flop 42 um away).
+  The first two rounds' routes stopped on DRT-1231 and routed every net
+  again; the third and fourth routed incrementally, clean.
+* `elvas_rc`: detailed route from 01:39 (it waits for the partitions'
+  ECO rounds); its ECO rounds, whole run, flat timing and gate-level
+  checks follow. The top's figures of record stay release 1.0's.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) goes out from these
 databases, with the top not signed off: its setup, slew, port skew and
@@ -146,12 +140,12 @@ typical view.
 | BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | front end +7.0 ps; bank +0.9 ps; top -100.3 ps (14 endpoints, `axi_rid[12]` through an ECO hold cell on a long wire) | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
-| Hold, signed off | not negative at SS, TT, FF | front end +3.8 ps; bank +8.0 ps; top +2.7 ps at FF (+12.3 at TT, +15.9 at SS) | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Setup at SS, signed off | not negative | front end +7.0 ps; bank +0.9 ps; top -100.3 ps (14 endpoints, `axi_rid[12]` through an ECO hold cell on a long wire); eighth rebuild: front end +1.7 ps, bank +2.5 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
+| Hold, signed off | not negative at SS, TT, FF | front end +3.8 ps; bank +8.0 ps; top +2.7 ps at FF (+12.3 at TT, +15.9 at SS); eighth rebuild: front end +0.09 ps, bank +4.2 ps at FF | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
 | Functional paths through SRAM pins | at least 30 ps | flat at SS: +22.1 ps into `u_front/u_mtag0` address, +17.1 ps out of `u_bank0/u_tag3` read data (estimates) | `make elvas_rc-flat` on elvas_rc r5-eco-2, bank-r5-eco-4v, front-r5-eco-5 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
 | Clock pin slew at TT | at most 60 ps | front end and bank pass (bank 51.2 ps); top 48.0 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
-| Port skew | at most 50 ps | front end passes; bank 49.1 ps; top 50.5 ps at SS (6 of 940 port registers), 42.4 at TT, 37.8 at FF | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Port skew | at most 50 ps | front end passes; bank 49.1 ps; top 50.5 ps at SS (6 of 940 port registers), 42.4 at TT, 37.8 at FF; eighth rebuild: front end 35.8 ps, bank 49.0 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
 | Boundary clock offset at SS, flat | within 30 ps | banks -20.5 to -33.6 ps (`u_bank3` over), front end +10.7 ps; flat hold -7.1, -4.1 and -8.1 ps at SS, TT and FF; flat setup -100.3 ps at SS | `make elvas_rc-flat` on elvas_rc r5-eco-2, bank-r5-eco-4v, front-r5-eco-5 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 208 to 239, front end 243 to 256, top 2 to 275 | `make check-scan-map`, `doc/scan_map.csv` (fifth rebuild) |
@@ -234,34 +228,35 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   -32.9 ps there). The top's ECO now holds the partitions' input edges
   under 80 ps (97ef136); that step has not run. The SRAM-pin and offset
   figures are unchanged on eco9 (22.1, 17.1, -33.9 ps).
-* The bank passes with margins under 1 ps on setup (+0.9 ps) and port
-  skew (49.1 ps). Its SRAM clock buffers still hang on distant tree nets
-  (`flow/lib/clock_post.tcl`), and its fill gate's branch leads the mean
-  at SS and trails it at FF; both were worked round by ECO (delay cells
-  trimmed, the fill gate's LVT flavour), not fixed in the tree.
+* The bank passes with small margins: +0.9 ps of setup and 49.1 ps of
+  port skew in release 1.0, +2.5 ps and 49.0 ps in the eighth rebuild
+  (bank-r8-eco-4); the front end's eighth-rebuild run has +1.7 ps of setup
+  and +0.09 ps of hold. The bank's SRAM clock buffers still hang on
+  distant tree nets (`flow/lib/clock_post.tcl`): the ECO now splits the
+  long one (e15909a), but the tree is not fixed. The ECO does not read a
+  port register's clock arrival as sign-off does (`fifo_tail[1]` at
+  375.0 ps in the ECO's timer, 348.9 ps in sign-off's port-skew check), so
+  port skew is not repaired by ECO.
 * A locked limit misstates the requirement: the top's `die_area_um2` goal
   is 255,413 um2, while the outline frozen at RTL freeze is 664.308 x
   384.48 um, 255,413.14 um2, so the frozen outline fails it by 0.14 um2.
   It is a row of `signoff/pending`; the outline is not changed.
-* `make signoff` has not completed from a clean checkout. The sixth
-  rebuild's (5669244, `runs/rebuild-6.rst`) was stopped after 3 h 53 min:
-  its front end failed on clock-pin slew, its bank's first ECO round took
-  1 h 35 min under the memory lock (routing violations that its reroutes
-  did not clear), and the top's ECO could not have started within the
-  session. Since then the rounds stop once a timing run meets timing, the
-  ECO's route stops after 24 passes before its reroute (22f14e7), the
-  neighbours' clock wires are kept (e280b0c), the reroute stage falls
-  back to routing every net again (26304b0) and the top has a second ECO
-  round (06f031d); none of these has run in a `make signoff`. The
-  statement asks for about five hours; the fifth rebuild took about six
-  with one bank round.
-* The bank's ECO rounds held routing violations after a DRT-1231 restart
-  (2,687 in the sixth rebuild's first round, 6,090 in the fifth's) that
-  reroutes of the named nets did not clear. Every net routed again from
-  its guides cleared the 2,687 in 29 min at 8 threads
-  (`runs/top-eco-9.rst`), and the reroute stage now does that when its
-  rounds stop gaining; the timing of such a database was not read, and
-  why the incremental route holds them is not known.
+* `make signoff` has not completed from a clean checkout. In the eighth
+  rebuild (`runs/rebuild-8.rst`) both partitions reached SIGNOFF PASS from
+  a fresh clone (front end in 2 h 16 min, bank in 4 h 38 min, with
+  commits pulled in on the way), and the top's ECO rounds, whole run and
+  flat timing were still to come when the session's work was written up.
+  The statement asks for about five hours; the bank's chain alone is
+  4 h 38 min, of which its four ECO rounds take 2 h 51 min.
+* DRT-1231. The bank's first two ECO routes stopped on it, at the scan
+  enable pin of an unchanged wait-queue flop, in every rebuild. Run again
+  on a copy of the ECO's database in a session of its own, with the
+  fillers in place, the route stopped at the same pin (807 s), so neither
+  the ECO's session nor the missing fillers makes it; with every wire
+  destroyed the same placement routes clean, and the reroute stage does
+  that. Such a reroute moved the first round's worst setup from the ECO's
+  -0.1 ps to -94.6 ps at sign-off, which the second round repaired. The
+  cause in the kept wires was not found.
 * The top's `signoff run --release` was not run: its whole run has open
   items, which the release bars fail.
 * Size: 176,305 placed standard cells with four banks, against the
