@@ -118,8 +118,9 @@ time of writing (commit of this README):
   checks follow. The top's figures of record stay release 1.0's.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) went out from the fifth
-rebuild's databases (first list above), with the top not signed off: its setup, slew, port skew and
-drop miss (below), so Elvas-RC as a whole is not signed off.
+rebuild's databases (first list above), with the top not signed off: its
+setup, slew, port skew and drop miss (below), so Elvas-RC as a whole is not
+signed off.
 
 The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
 sign-off line as its reason: the bank's head select comes from a register
