@@ -201,3 +201,9 @@ cell area 4,702.8 um2, 19,615 cells by the size check (buffers and ties
 aside), 92.95 mW (run bank-r8-eco-4). The setup margin is 2.5 ps and the
 port skew's 1.0 ps. The bank's chain took 4 h 38 min (21:41:48 to about
 02:20), the front end's 2 h 16 min.
+
+The bank's signed-off database is drawn in ``doc/images/rc_bank_routed.png``
+(``flow/lib/image.tcl`` on the ECO variant's ``6_final.odb``): the eight
+data SRAMs in pairs along the top with the channels between them, the four
+tag SRAMs at the upper right, and the standard cells in the strip below and
+the column at the right.

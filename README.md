@@ -22,7 +22,9 @@ the upper row with their interface edges on the bus spine, `u_bank1`
 mirrored in the lower-left quarter, the hub at the inner corner and the
 notch at the lower right. The picture shows the top's own cells; the
 partitions are drawn as their outlines. The partitions' own placements are
-in `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`.
+in `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`;
+the bank signed off in the eighth rebuild is in
+`doc/images/rc_bank_routed.png`.
 
 ## Status
 
