@@ -207,3 +207,12 @@ The bank's signed-off database is drawn in ``doc/images/rc_bank_routed.png``
 data SRAMs in pairs along the top with the channels between them, the four
 tag SRAMs at the upper right, and the standard cells in the strip below and
 the column at the right.
+
+Top: detailed route
+-------------------
+
+The top's detailed route, continued at 01:39:20 once the bank's rounds had
+ended, ran 53 min 28 s (8.8 cores on average, 34.6 GB at its peak) and
+ended with no violation, beside the bank's clock-gate, views and sign-off
+stages; its final report and GDS followed by 02:43, when the top's chain
+went on to its ECO on the partitions' ECO views.
