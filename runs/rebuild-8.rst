@@ -216,3 +216,21 @@ ended, ran 53 min 28 s (8.8 cores on average, 34.6 GB at its peak) and
 ended with no violation, beside the bank's clock-gate, views and sign-off
 stages; its final report and GDS followed by 02:43, when the top's chain
 went on to its ECO on the partitions' ECO views.
+
+The first step of the top's ECO stage is a timing-only sign-off run of the
+routed top on the partitions' ECO views (``--only timing -D
+top_variant=base``, 8 threads, about 03:00)::
+
+  fail setup/func/SS: -0.044916 ns, axi_rdata[26] to u_fill_bcast.fill_data[26]$_DFF_P_/D;
+    73 of 28812 endpoints miss, by 0.8776 ns in all
+  fail hold/func/FF: -0.016413 ns, g_link[2].g_far.u_rsp_stage.out_data[14]$_DFF_P_/QN to
+    u_gather.g_bank[2].u_buffer.g_slot[2].slot_q[14]$_DFF_P_/D; 83 of 28739 endpoints miss
+  fail slew/func/SS: 420 pins over; worst wire29737/A 0.5755 ns
+  fail pending/port_skew/*/SS/clk: nothing fails under the pending row elvas_rc:clocks:port_skew/*/SS/clk
+
+the seventh rebuild's figures on the partitions' routed views (setup
+-44.9 ps, hold -16.4 ps, 420 slew pins), with hold at TT -6.6 ps (14
+endpoints, ``u_bank3/fr_set[0]`` into a far stage) and the top's port skew
+within its limit before the ECO, so that the pending row for it no longer
+matches (run elvas_rc r8-base). The top's ECO (35 GB at its peak in
+earlier rebuilds) began after it.
