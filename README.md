@@ -115,9 +115,14 @@ time of writing (commit of this README):
   drivers that are not buffers (`hold8646`, driven by a flop 42 um away).
   The first two rounds' routes stopped on DRT-1231 and routed every net
   again; the third and fourth routed incrementally, clean.
-* `elvas_rc`: detailed route from 01:39 (it waits for the partitions'
-  ECO rounds); its ECO rounds, whole run, flat timing and gate-level
-  checks follow. The top's figures of record stay release 1.0's.
+* `elvas_rc`: routed with no violation (01:39 to 02:33; its route waits
+  for the partitions' ECO rounds). On the partitions' ECO views, before
+  its ECO, sign-off's timing reads setup -44.9 ps at SS on 73 endpoints
+  (the fill broadcast's AXI read data), hold -16.4 ps at FF (83
+  endpoints, far response stages into the gather's slots), 420 slew pins
+  (worst 0.576 ns), and port skew within 50 ps (run elvas_rc r8-base).
+  Its ECO began at about 03:00; its whole run, flat timing and gate-level
+  checks follow it. The top's figures of record stay release 1.0's.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) went out from the fifth
 rebuild's databases (first list above), with the top not signed off: its
