@@ -234,3 +234,29 @@ endpoints, ``u_bank3/fr_set[0]`` into a far stage) and the top's port skew
 within its limit before the ECO, so that the pending row for it no longer
 matches (run elvas_rc r8-base). The top's ECO (35 GB at its peak in
 earlier rebuilds) began after it.
+
+Top: first ECO round, as placed
+-------------------------------
+
+The top's first ECO round (the ECO of 097b2f7 with the top's own
+arguments: hold repair with buffers only, splits off and round the
+partitions, the partitions' inputs held to 80 ps where setup is short) read
+sign-off's figures before its repair and then, on its own model::
+
+  ECO: setup WNS -45.8 ps, hold WNS -16.4 ps before
+  ECO: 197 signal buffer steps up, 146 nets split (33 of them off a block, away from halfway,
+    31 beside a block that the route goes round), 0 splits left for a centre on a block
+  repair_timing -setup:  -33.1 ps to -0.9 ps (u_gather.u_skid_gate.u_icg/ENA), 134 cells resized
+  [INFO RSZ-0046] Found 313 endpoints with hold violations.   (worst -22.7 ps, u_fill_bcast.fill_data[150])
+  [INFO RSZ-0032] Inserted 510 hold buffers.
+  ECO: setup WNS -79.4 ps, hold WNS 8.0 ps placed, with the new nets' wire loads
+    worst: u_fill_bcast.fill_valid[1]/D, required 1521.4 ps, arrival 1600.8 ps
+
+The hold repair on the fill broadcast's AXI inputs took the setup that the
+setup repair had won: the inputs' window between hold at FF and setup at SS
+is narrower than the spread of any buffer's delay between the corners, as
+the seventh rebuild's preview found on an earlier database (-17.8 ps there,
+with the hold buffers of the rounds before). That is the plan's class 1
+(the fill broadcast's registers and their clock in the strip above
+``u_front``), a floorplan and clock matter that no ECO round closes. Its
+route and second round follow in the command.
