@@ -121,8 +121,13 @@ time of writing (commit of this README):
   (the fill broadcast's AXI read data), hold -16.4 ps at FF (83
   endpoints, far response stages into the gather's slots), 420 slew pins
   (worst 0.576 ns), and port skew within 50 ps (run elvas_rc r8-base).
-  Its ECO began at about 03:00; its whole run, flat timing and gate-level
-  checks follow it. The top's figures of record stay release 1.0's.
+  Its first ECO round, as placed on its own model, reads hold +8.0 ps and
+  setup -79.4 ps (`u_fill_bcast.fill_valid[1]`): the 510 hold buffers on
+  the fill broadcast's AXI inputs took the setup that its setup repair had
+  won, the class that the plan's fill broadcast placement and clock must
+  close, not an ECO. Its route, second round, whole run, flat timing and
+  gate-level checks follow in the command. The top's figures of record
+  stay release 1.0's.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) went out from the fifth
 rebuild's databases (first list above), with the top not signed off: its
