@@ -260,3 +260,7 @@ with the hold buffers of the rounds before). That is the plan's class 1
 (the fill broadcast's registers and their clock in the strip above
 ``u_front``), a floorplan and clock matter that no ECO round closes. Its
 route and second round follow in the command.
+
+The top's ECO route stopped on DRT-1231 at ``u_gather.u_walk.head[2]/SE``,
+the pin at which the reroute stage of the fifth rebuild's eco9 had stopped,
+and its reroute stage routed every net from its guides (from about 03:25).
