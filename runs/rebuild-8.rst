@@ -262,5 +262,6 @@ with the hold buffers of the rounds before). That is the plan's class 1
 route and second round follow in the command.
 
 The top's ECO route stopped on DRT-1231 at ``u_gather.u_walk.head[2]/SE``,
-the pin at which the reroute stage of the fifth rebuild's eco9 had stopped,
+the pin at which the reroute stage of the top's eco9 had stopped
+(``runs/top-eco-9.rst``),
 and its reroute stage routed every net from its guides (from about 03:25).
