@@ -265,3 +265,20 @@ The top's ECO route stopped on DRT-1231 at ``u_gather.u_walk.head[2]/SE``,
 the pin at which the reroute stage of the top's eco9 had stopped
 (``runs/top-eco-9.rst``),
 and its reroute stage routed every net from its guides (from about 03:25).
+The reroute ended with no violation (3,811 after its third pass), the
+round's report and GDS by 04:12, and the second round's timing-only
+sign-off run of that database reads::
+
+  fail setup/func/SS: -0.13499 ns, axi_rid[12] to u_fill_bcast.fill_valid[1]$_SDFF_PN0_/D;
+    32 of 28812 endpoints miss, by 1.127 ns in all
+  fail hold/func/FF: -0.005146 ns, u_bank0/rsp_data[366] to
+    u_gather.g_bank[0].u_buffer.g_slot[1].slot_q[366]$_DFF_P_/D; 2 of 28739 endpoints miss
+  fail slew/func/SS: 60 pins over; worst eco_split_133948/A 0.8662 ns, wire29621/A 0.8215 ns
+  fail pending/port_skew/*/SS/clk: nothing fails under the pending row
+
+(run elvas_rc r8-eco-1): the first round took the slew pins from 420 to
+60 and hold from -16.4 to -5.1 ps, and setup from -44.9 to -135.0 ps on
+the fill broadcast's AXI inputs, 55.6 ps below its own placed figure after
+every net was routed again. The second round was running when this was
+written, about an hour before the session's end; its route and the top's
+whole run cannot end within it.

@@ -150,3 +150,4 @@ bank-r8-eco-2,rc_bank,6_1_fill (make signoff from a fresh clone on a new machine
 bank-r8-eco-3,rc_bank,6_1_fill (make signoff from a fresh clone on a new machine; eco round 3; 232 nets routed in the ECO's own route; timing run of round 4),2.5,0,4.2,0,0,,,rebuild-8.rst
 bank-r8-eco-4,rc_bank,6_final (make signoff from a fresh clone on a new machine; eco round 4; no clock gate swapped; SIGNOFF PASS),2.5,0,4.2,0,0,4702.8,,rebuild-8.rst
 elvas_rc r8-base,elvas_rc,6_final (make signoff from a fresh clone on a new machine; routed before its ECO; partitions' ECO views; timing-only run),-44.9,-877.6,-16.4,0,0,,,rebuild-8.rst
+elvas_rc r8-eco-1,elvas_rc,6_1_fill (make signoff from a fresh clone on a new machine; eco round 1; route stopped on DRT-1231; every net routed again from its guides; timing run of round 2),-135.0,-1127.0,-5.1,0,0,,,rebuild-8.rst

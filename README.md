@@ -125,9 +125,12 @@ time of writing (commit of this README):
   setup -79.4 ps (`u_fill_bcast.fill_valid[1]`): the 510 hold buffers on
   the fill broadcast's AXI inputs took the setup that its setup repair had
   won, the class that the plan's fill broadcast placement and clock must
-  close, not an ECO. Its route, second round, whole run, flat timing and
-  gate-level checks follow in the command. The top's figures of record
-  stay release 1.0's.
+  close, not an ECO. Routed (every net again, after DRT-1231), sign-off's
+  timing reads setup -135.0 ps at SS on 32 endpoints (`axi_rid[12]` to
+  `u_fill_bcast.fill_valid[1]`), hold -5.1 ps at FF, 60 slew pins (worst
+  0.866 ns) and port skew within 50 ps (run elvas_rc r8-eco-1). Its second
+  round, whole run, flat timing and gate-level checks did not end within
+  the session. The top's figures of record stay release 1.0's.
 
 Release 1.0 (`VERSION`, `doc/release_notes.rst`) went out from the fifth
 rebuild's databases (first list above), with the top not signed off: its
