@@ -84,4 +84,4 @@ max = 20000
 # Outline at RTL freeze: the L's bounding box
 [[goal]]
 figure = "die_area_um2"
-max = 255413
+max = 255413.14

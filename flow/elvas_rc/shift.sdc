@@ -52,7 +52,7 @@ set budget 2000
 # Core ports
 # Chains 125 and 126 shift on reg_clk, so their scan ports are budgeted
 # against reg_clk with the register port.
-set register_chains {scan_in[125] scan_in[126] scan_out[125] scan_out[126]}
+set ::register_chains {scan_in[125] scan_in[126] scan_out[125] scan_out[126]}
 proc core_ports {direction patterns} {
   lmap port [get_ports -filter "direction == $direction" $patterns] {
     if {[get_full_name $port] in $::register_chains} {
