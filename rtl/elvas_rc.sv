@@ -522,13 +522,17 @@ module elvas_rc
       );
 
       rc_top_reg #(
-        .WIDTH(3)
+        .WIDTH(2)
       ) u_credit_stage (
         .clk(clk),
         .rst_n(top_rst_n),
-        .d({bank_lk_credit[b], gather_rsp_credit[b], front_fr_credit[b]}),
-        .q({front_lk_credit[b], bank_rsp_credit[b], bank_fr_credit[b]})
+        .d({bank_lk_credit[b], front_fr_credit[b]}),
+        .q({front_lk_credit[b], bank_fr_credit[b]})
       );
+
+      // The response credit goes straight back, registered at the gather
+      // and in the bank, so that five credits cover the far banks' loop.
+      assign bank_rsp_credit[b] = gather_rsp_credit[b];
     end
   end
 

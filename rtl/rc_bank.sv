@@ -243,6 +243,15 @@ module rc_bank
     end
   end
 
+  // check the collar select's two-cycle path
+  // The BIST mode SDC gives the select two cycles to the SRAM pins, which is
+  // safe only while no source enables an SRAM in the cycle after the select
+  // changes. A change made by reset is left out, because the walk after a
+  // reset writes every tag word again.
+  assert property (@(posedge clk) !$past(reset) && $changed(bist_mode_q)
+                   |-> !bist_ce_q && !(|tag_ce) && !(|data_ce))
+    else $error("SRAM enabled in the cycle after the collar select changed");
+
   always_ff @(posedge clk) begin
     bist_we_q <= bist_we;
     bist_addr_q <= bist_addr;

@@ -135,6 +135,8 @@ module rc_bank_fill_table
   assign free_row = lowest_free;
 
   // match the beat with its row
+  // A beat for a sector that has already arrived matches no row and is
+  // dropped, so a stale answer from before a reset cannot overwrite the line.
   assign beat_bit = SECTORS'(1) << beat_sector;
 
   always_comb begin
@@ -146,7 +148,7 @@ module rc_bank_fill_table
     complete_way = '0;
     for (int i = 0; i < ROWS; i++) begin
       beat_hit[i] = beat_valid & busy[i] & (row_set[i] == beat_set) & (row_way[i] == beat_way)
-                    & ({1'b0, beat_sector} < row_count[i]);
+                    & ({1'b0, beat_sector} < row_count[i]) & ~row_arrived[i][beat_sector];
       beat_row = beat_row | ({ROW_BITS{beat_hit[i]}} & ROW_BITS'(i));
       beat_count = beat_count | ({3{beat_hit[i]}} & row_count[i]);
       beat_tag = beat_tag | ({TAG_BITS{beat_hit[i]}} & row_tag[i]);

@@ -295,7 +295,9 @@ module rc_bank_wait_queue
 
   // choose the beat, straight from the line read when the head is being read
   assign bypass = head_reading;
-  assign send_first = (credits != '0) & (head_ready | head_reading);
+  // A credit that arrives this cycle can be spent at once, which keeps the
+  // credit loop to four cycles for bank 0 and five for the others.
+  assign send_first = ((credits != '0) | credit_in) & (head_ready | head_reading);
   assign send_second = send_first & (bypass ? next_reading : next_ready);
   assign pop_count = {1'b0, send_first} + {1'b0, send_second};
 

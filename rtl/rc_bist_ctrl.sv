@@ -36,6 +36,7 @@ module rc_bist_ctrl
 
   typedef enum logic [1:0] {
     IDLE,
+    SELECT,
     MARCH,
     TAIL
   } state_t;
@@ -70,12 +71,15 @@ module rc_bist_ctrl
       case (state)
         IDLE: begin
           if (start) begin
-            state <= MARCH;
+            state <= SELECT;
           end
           element <= '0;
           step <= '0;
           second <= 1'b0;
           tail <= '0;
+        end
+        SELECT: begin
+          state <= MARCH;
         end
         MARCH: begin
           if (paired) begin
@@ -102,6 +106,9 @@ module rc_bist_ctrl
   end
 
   // register the broadcast
+  // The collar select is set a cycle before the first operation and cleared
+  // a cycle after the last, so that no SRAM samples an enable in the cycle
+  // after the select changes and the select has two cycles to reach the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_mode <= 1'b0;
@@ -112,7 +119,7 @@ module rc_bist_ctrl
       bist_expect <= 1'b0;
       bist_clear <= 1'b1;
     end else begin
-      bist_mode <= state == MARCH;
+      bist_mode <= (state == SELECT) | (state == MARCH) | ((state == TAIL) & (tail == '0));
       bist_ce <= state == MARCH;
       bist_we <= (element == 3'd0) | (paired & second);
       bist_addr <= descending ? ~step : step;

@@ -177,6 +177,15 @@ module rc_front
     end
   end
 
+  // check the collar select's two-cycle path
+  // The BIST mode SDC gives the select two cycles to the SRAM pins, which is
+  // safe only while no source enables an SRAM in the cycle after the select
+  // changes. A change made by reset is left out, because the walk after a
+  // reset writes every tag word again.
+  assert property (@(posedge clk) !$past(reset) && $changed(bist_mode_q)
+                   |-> !bist_ce_q && !(|tag_ce) && !(|data_ce))
+    else $error("SRAM enabled in the cycle after the collar select changed");
+
   // The collars' fail bits have no reset of their own, so a partition reset clears them.
   always_ff @(posedge clk) begin
     bist_clear_q <= bist_clear | reset;

@@ -27,14 +27,14 @@ package rc_pkg;
 
   // credits held by each sender at reset
   localparam int LK_CREDITS = 4;
-  localparam int RSP_CREDITS = 4;
+  localparam int RSP_CREDITS = 5;
   localparam int FR_CREDITS = 4;
   localparam int GRP_CREDITS = 8;
 
   // scan chains per level
   localparam int BANK_SCAN_CHAINS = 28;
   localparam int FRONT_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 52;
+  localparam int TOP_SCAN_CHAINS = 57;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + FRONT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // BIST instance numbering

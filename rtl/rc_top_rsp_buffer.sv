@@ -66,7 +66,7 @@ module rc_top_rsp_buffer
     end else begin
       pair <= pair_next;
       if (rsp_valid[0]) begin
-        write_slot <= write_slot + 1'b1;
+        write_slot <= (write_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
       end
     end
   end

@@ -14,14 +14,6 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# BIST select
-# Each partition registers its bist_mode pin and switches its collars on
-# that register. A march keeps it set from start to end, so the top holds
-# the nets that feed those pins at 1, by their drivers.
-set bist_pins [get_pins */bist_mode]
-set bist_select [get_pins -of_objects [get_nets -of_objects $bist_pins] -filter "direction == output"]
-set_case_analysis 1 $bist_select
-
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -325,6 +325,36 @@ foreach instance $partitions {
 }
 progress "boundary clocks compared"
 
+# Check the collar selects' two-cycle paths
+# In a BIST run each partition's select register changes a cycle before the
+# first operation and a cycle after the last, with every SRAM enable low in
+# the cycle after it changes, so the BIST constraints give it two cycles to
+# the SRAM pins. Free it here and time it so, across the boundary wiring.
+set select_registers {}
+foreach instance $partitions {
+  set registers [get_cells $instance/bist_mode_q*]
+  unset_case_analysis [get_pins -of_objects $registers -filter "direction == output"]
+  lappend select_registers {*}$registers
+}
+set_multicycle_path -setup 2 -from $select_registers -to $sram_inputs
+# Keep the hold check at the launch edge
+set_multicycle_path -hold 1 -from $select_registers -to $sram_inputs
+foreach {label delay} {setup max hold min} {
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -from $select_registers -to $sram_inputs -group_path_count 1
+  set text [sta::redirect_string_end]
+  puts $text
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+    fail "no timed $label path from the collar selects to the SRAM pins"
+    continue
+  }
+  puts [format "Flat timing: collar select %s slack %.1f ps (two-cycle path)" $label $slack]
+  if {$slack < 0} {
+    fail "collar select $label slack [format %.1f $slack] ps"
+  }
+}
+progress "collar selects checked"
+
 if {$failures} {
   puts "FLAT TIMING FAIL at $corner: $failures failures"
   exit 1

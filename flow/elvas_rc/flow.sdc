@@ -10,10 +10,8 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis $bist_select
 
-# Leave the selects' own paths untimed
-# Sign-off holds scan_en and test_mode constant in every mode, and the
-# BIST select in both modes at 1 GHz, so their fanout trees are never timed at
-# that period. They are free here only for the paths they switch on, such as
-# the shift path into every SI pin.
+# Leave the test controls' own paths untimed
+# Sign-off holds scan_en and test_mode constant in every mode, so their
+# fanout trees are never timed at 1 GHz. They are free here only for the
+# paths they switch on, such as the shift path into every SI pin.
 set_false_path -from [get_ports {scan_en test_mode}]
-set_false_path -through $bist_select

@@ -69,7 +69,7 @@ define elvas_rc_view_rule
 	  yosys -q -p "read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
 	    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 	    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib; \
-	    read_slang $(ELVAS_RC_RTL) --top $(1); \
+	    read_slang $(ELVAS_RC_RTL) --top $(1) --ignore-assertions; \
 	    hierarchy -top $(1); blackbox $(1); delete =A:blackbox =$(1) %d; \
 	    write_verilog -blackboxes -noattr $(ELVAS_RC_VIEWS)/$(1)_ports.v" && \
 	  PARTITION=$(1) PARTITION_DIE="$(call elvas_rc_partition_die,$(1))" PORT_NETLIST=$(ELVAS_RC_VIEWS)/$(1)_ports.v \

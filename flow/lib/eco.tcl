@@ -179,19 +179,6 @@ eco_read_parasitics
 # these parasitics, then the parasitics again after the SDC's loads
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
-# Time hold from the BIST collar select (ECO_HOLD_COLLAR_SELECT)
-# The flow's constraints leave every path through the collar select untimed,
-# since sign-off holds it constant in func and bist. The shift mode leaves
-# it free: after its second round in the third rebuild the bank read hold
-# -4.8 ps at FF from bist_mode_q into u_tag3's SRAM address, which this
-# repair did not see. Setup through the select stays untimed at the
-# functional period.
-if {[info exists ::env(ECO_HOLD_COLLAR_SELECT)] && $::env(ECO_HOLD_COLLAR_SELECT)
-    && [info exists collar_select]} {
-  unset_path_exceptions -through $collar_select
-  set_false_path -setup -through $collar_select
-  puts "ECO: hold timed through [llength $collar_select] collar select pins"
-}
 set_propagated_clock [all_clocks]
 eco_read_parasitics
 puts "ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\

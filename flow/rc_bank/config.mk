@@ -44,10 +44,6 @@ export ECO_PORT_CLOCKS = 0
 # from -6.7 to +5.4 ps in the ECO's own timing.
 export ECO_USEFUL_SKEW = 1
 
-# The ECO repairs hold from the BIST collar select as well (flow/lib/eco.tcl):
-# the shift mode times those paths, which the flow's constraints leave out.
-export ECO_HOLD_COLLAR_SELECT = 1
-
 # An SRAM input below the ECO's SRAM hold margin takes a delay cell where
 # its setup slack is at least 65 ps, not 100 as at registers: the 30 ps that
 # the plan asks of the paths through SRAM pins at SS plus one HB1xp67 (25 to

@@ -10,11 +10,16 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Collar select
-# The collars switch on the register that captures bist_mode. BIST runs with
-# the register set for the whole march, so it is held so here and the
-# functional paths into the SRAM pins drop out. Its output pin is QN, so 0 is on.
-set collar_select [get_pins -of_objects [get_cells {bist_mode_q*}] -filter "direction == output"]
-set_case_analysis 0 $collar_select
+# The collars switch on the register that captures bist_mode. The controller
+# sets it a cycle before the march's first operation and clears it a cycle
+# after the last, and no SRAM enable is high in the cycle after it changes
+# (an assertion beside the register checks this in every RTL run), so the
+# path through the selects to the SRAM pins has two cycles.
+set collar_register [get_cells {bist_mode_q*}]
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
+set_multicycle_path -setup 2 -from $collar_register -to $sram_pins
+# Keep the hold check at the launch edge of the two-cycle path
+set_multicycle_path -hold 1 -from $collar_register -to $sram_pins
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -10,10 +10,17 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis $collar_select
 
-# Leave the selects' own paths untimed
-# Sign-off holds scan_en and test_mode constant in every mode, and the
-# collar select in both modes at 1 GHz, so their fanout trees are never timed at
-# that period. They are free here only for the paths they switch on, such as
-# the shift path into every SI pin.
+# Leave the test controls' own paths untimed
+# Sign-off holds scan_en and test_mode constant in every mode, so their
+# fanout trees are never timed at 1 GHz. They are free here only for the
+# paths they switch on, such as the shift path into every SI pin.
 set_false_path -from [get_ports {scan_en test_mode}]
-set_false_path -through $collar_select
+
+# Give the collar select two cycles to the SRAM pins, as the BIST mode does
+# The controller keeps every SRAM enable low in the cycle after the select
+# changes, which an assertion beside the register checks in every RTL run.
+set collar_register [get_cells {bist_mode_q*}]
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
+set_multicycle_path -setup 2 -from $collar_register -to $sram_pins
+# Keep the hold check at the launch edge of the two-cycle path
+set_multicycle_path -hold 1 -from $collar_register -to $sram_pins
