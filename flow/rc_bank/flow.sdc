@@ -19,8 +19,10 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # Give the collar select two cycles to the SRAM pins, as the BIST mode does
 # The controller keeps every SRAM enable low in the cycle after the select
 # changes, which an assertion beside the register checks in every RTL run.
-set collar_register [get_cells {bist_mode_q*}]
+# The path is named by the register's output net, which the scan swap after
+# the floorplan keeps, where the register itself is made anew.
+set collar_net [get_nets -of_objects $collar_select]
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
-set_multicycle_path -setup 2 -from $collar_register -to $sram_pins
+set_multicycle_path -setup 2 -through $collar_net -to $sram_pins
 # Keep the hold check at the launch edge of the two-cycle path
-set_multicycle_path -hold 1 -from $collar_register -to $sram_pins
+set_multicycle_path -hold 1 -through $collar_net -to $sram_pins
