@@ -816,6 +816,72 @@ module elvas_rc_tb;
     end
   endtask
 
+  // one stream of 300 hits on the window of four-sector blocks at (x0, y0), sent back to back
+  task automatic hit_stream(string name, int slot, int x0, int y0, int kind, inout string misses);
+    longint reads_before;
+    longint cycles;
+    real share;
+    wait_drain($sformatf("before stream %s", name));
+    wait_cycles(20);
+    reads_before = u_model.reads;
+    u_model.measure_reset();
+    u_model.measure_on = 1'b1;
+
+    // queue the requests: one bank, random banks, or 3x3 footprints at odd x and y
+    for (int i = 0; i < 300; i++) begin
+      case (kind)
+        0, 1, 2, 3: send(slot, x0 + 2 * rand_range(0, 7) + kind % 2, y0 + 2 * rand_range(0, 7) + kind / 2, 1, 1);
+        4: send(slot, x0 + rand_range(0, 15), y0 + rand_range(0, 15), 1, 1);
+        default: send(slot, x0 + 1 + 2 * rand_range(0, 6), y0 + 1 + 2 * rand_range(0, 6), 3, 3);
+      endcase
+    end
+    while (u_driver.waiting() > 0) begin
+      @(posedge clk);
+    end
+    u_model.measure_on = 1'b0;
+    wait_drain($sformatf("stream %s", name));
+
+    // every block must have hit, or the share means nothing
+    if (u_model.reads != reads_before) begin
+      fail($sformatf("stream %s made %0d AXI reads, so its window was not cached", name, u_model.reads - reads_before));
+    end
+    if (u_model.measured_first < 0) begin
+      fail($sformatf("stream %s returned no sector", name));
+    end
+
+    // share of the cycles from the first to the last beat that carried two sectors
+    cycles = u_model.measured_last - u_model.measured_first + 1;
+    share = 100.0 * real'(u_model.measured_pairs) / real'(cycles);
+    $display("progress: stream %s %0d sectors in %0d cycles, %.1f%% two-lane", name, u_model.measured_sectors, cycles,
+             share);
+    if (u_model.measured_pairs * 100 < 99 * cycles) begin
+      misses = $sformatf("%s %s (%.1f%%)", misses, name, share);
+    end
+  endtask
+
+  // sustained hits on four-sector blocks from each bank alone, from random banks and in 3x3 footprints
+  task automatic test_hit_streams();
+    string names [6] = '{"bank0", "bank1", "bank2", "bank3", "random_banks", "odd_3x3"};
+    string misses;
+    int unsigned weights [5];
+
+    // give every block of the window's slot metadata code 4, then cache the window
+    weights = code_weight;
+    code_weight = '{0, 0, 0, 1, 0};
+    $display("progress: warming a 16x16 block window of four-sector blocks");
+    warm(4, 1280, 768, 16);
+    wait_drain("warm-up of four-sector blocks");
+
+    misses = "";
+    foreach (names[k]) begin
+      hit_stream(names[k], 4, 1280, 768, k, misses);
+    end
+    code_weight = weights;
+    if (misses != "") begin
+      fail($sformatf("streams with two sectors in fewer than 99%% of their cycles:%s", misses));
+    end
+  endtask
+
   // one sector of a missing line arrives, then a second lookup joins the fill (design review R1)
   task automatic scenario_early_sector(input int slot, input int y, ref int column, input int code, input int first,
                                        input bit error, input int parity = -1);
@@ -1503,6 +1569,8 @@ module elvas_rc_tb;
     logic [31:0] data;
     bit written;
     logic [12:0] stale_id;
+    longint voided;
+    bit presented;
     int x;
     program_frames();
     u_axi.latency_min = 40;
@@ -1560,9 +1628,12 @@ module elvas_rc_tb;
       end
     join_any
     wait (!rst_n);
-    if (u_driver.waiting() == 0) begin
-      send(1, 40, 0, 5, 1);
-    end
+    presented = req_valid;
+    voided = u_driver.voided;
+    $display("progress: rst_n fell with %0d requests queued, %s presented", u_driver.waiting(), presented ? "one" : "none");
+
+    // queue a request while rst_n is low, to be presented once it is released
+    send(1, 40, 0, 5, 1);
     u_axi.inject_stale(stale_id);
     u_check.stale_allowed++;
     for (int i = 0; i < 40; i++) begin
@@ -1577,8 +1648,11 @@ module elvas_rc_tb;
     u_axi.arready_percent = 100;
     wait_init("core reset");
 
-    // the held request, the pending access and the cleared registers
-    wait_drain("request held through the reset");
+    // the withdrawn request, the queued one, the pending access and the cleared registers
+    if (presented && u_driver.voided == voided) begin
+      fail("the request presented when rst_n fell was not withdrawn");
+    end
+    wait_drain("request queued during the reset");
     while (u_reg.busy) begin
       @(posedge clk);
     end
@@ -1613,6 +1687,108 @@ module elvas_rc_tb;
     // the cache works again
     program_frames();
     warm(2, 96, 96, 16);
+    scenario_late_beat();
+  endtask
+
+  // a frame for a slot in which block (x, y) has the wanted metadata code
+  function automatic frame_t frame_with_code(int slot, int x, int y, int code);
+    frame_t frame;
+    for (int i = 0; i < 1000; i++) begin
+      frame = pick_frame(slot);
+      if (meta_code(meta_address(frame, 13'(x), 13'(y)), meta_entry(13'(x), 13'(y))) == 4'(code)) begin
+        return frame;
+      end
+    end
+    fail($sformatf("no frame of slot %0d gives block (x %0d y %0d) code %0d", slot, x, y, code));
+    return frame;
+  endfunction
+
+  // release one held data read and wait until its beat has been taken
+  task automatic answer_read(logic [39:0] address, string what);
+    u_axi.release_read(1'b0, address);
+    for (int i = 0; u_axi.is_pending(1'b0, address) || !u_axi.quiet(); i++) begin
+      @(posedge clk);
+      if (i > 2000) begin
+        fail($sformatf("%s: the read of 0x%010h was not answered", what, address));
+      end
+    end
+  endtask
+
+  // A read made before rst_n is answered after it, with the ID of a read made since, between
+  // that read's own beat and the other beats of its line. The design must drop it.
+  task automatic scenario_late_beat();
+    int x;
+    int y;
+    int hold;
+    int order [3] = '{3, 2, 0};
+    frame_t old_frame;
+    frame_t new_frame;
+    logic [39:0] address [4];
+    logic [12:0] id [4];
+    logic [12:0] old_id;
+    logic [255:0] late_data;
+    logic [255:0] good_data;
+    x = 7334;
+    y = 8008;
+    wait_drain("before the late beat");
+    command(CTRL_INVAL_ALL, "INVAL_ALL before the late beat");
+
+    // hold the four data reads of a block
+    $display("progress: late R beat after rst_n (x %0d y %0d slot 0)", x, y);
+    old_frame = frame_with_code(0, x, y, 4);
+    write_frame(0, old_frame);
+    u_axi.hold = 1'b1;
+    send(0, x, y, 1, 1);
+    open_block(0, x, y, "reads held through rst_n");
+    old_id = u_axi.pending_id(1'b0, u_model.sector_address(0, 13'(x), 13'(y), 1));
+    late_data = sector_data(u_model.sector_address(0, 13'(x), 13'(y), 1));
+
+    // reset the core with the reads outstanding
+    hold = rand_range(4, 20);
+    $display("progress: rst_n low for %0d cycles with %0d data reads outstanding", hold, u_axi.held_data_reads());
+    core_reset(hold);
+    wait_init("core reset with reads outstanding");
+
+    // program slot 0 again, with other data at the block, and miss on it
+    new_frame = frame_with_code(0, x, y, 4);
+    while (new_frame.data_base == old_frame.data_base) begin
+      new_frame = frame_with_code(0, x, y, 4);
+    end
+    write_frame(0, new_frame);
+    send(0, x, y, 1, 1);
+    open_block(0, x, y, "reads after rst_n");
+    for (int s = 0; s < 4; s++) begin
+      address[s] = u_model.sector_address(0, 13'(x), 13'(y), s);
+      id[s] = u_axi.pending_id(1'b0, address[s]);
+    end
+    $display("progress: data reads with IDs 0x%03h to 0x%03h, sector 1 had ID 0x%03h before the reset", id[0], id[3],
+             old_id);
+
+    // answer sector 1, then send the late beat with its ID, then the other sectors
+    answer_read(address[1], "sector 1");
+    u_check.stale_allowed++;
+    u_axi.inject_beat(id[1], late_data, 2'b01);
+    for (int i = 0; !u_axi.quiet(); i++) begin
+      @(posedge clk);
+      if (i > 2000) begin
+        fail("the late R beat was not taken");
+      end
+    end
+    foreach (order[k]) begin
+      answer_read(address[order[k]], $sformatf("sector %0d", order[k]));
+    end
+    u_axi.hold = 1'b0;
+    wait_drain("fill with a late beat");
+    expect_reads(0, x, y, 4, "fill with a late beat");
+
+    // hits on the line carry the sector of the first beat
+    good_data = sector_data(address[1]);
+    $display("progress: hits after the late beat, whose sector 1 must be %h, not %h", good_data[63:0], late_data[63:0]);
+    for (int k = 0; k < 3; k++) begin
+      send(0, x, y, 1, 1);
+      wait_drain("hit after a late beat");
+    end
+    expect_reads(0, x, y, 4, "hits after a late beat");
   endtask
 
   // reg_rst_n alone in three phases of a register access, with traffic running
@@ -1924,7 +2100,10 @@ module elvas_rc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_hit_streams();
+      end
       "miss": test_miss();
       "meta": test_meta();
       "backpressure": test_backpressure();

@@ -39,8 +39,15 @@ module rc_axi_slave
   int unsigned data_error_permille = 0;
   int unsigned meta_error_permille = 0;
 
+  // a beat sent ahead of the answers, with no read behind it
+  typedef struct {
+    logic [12:0]  id;
+    logic [255:0] data;
+    logic [1:0]   resp;
+  } beat_t;
+
   read_t       pending [$];
-  logic [12:0] stale [$];
+  beat_t       extra [$];
   bit          forced [logic [40:0]];
   bit          delivered [logic [40:0]];
   longint      cycle = 0;
@@ -86,10 +93,12 @@ module rc_axi_slave
   always @(negedge clk) begin
     arready = ($urandom_range(99) < arready_percent);
     if (rst_n && !presenting) begin
-      if (stale.size() > 0) begin
-        rid = stale.pop_front();
-        rdata = sector_data(40'(rid) << 5) ^ ERROR_FLIP;
-        rresp = 2'b00;
+      if (extra.size() > 0) begin
+        automatic beat_t beat;
+        beat = extra.pop_front();
+        rid = beat.id;
+        rdata = beat.data;
+        rresp = beat.resp;
         present();
       end else if ($urandom_range(99) >= gap_percent) begin
         automatic int eligible [$];
@@ -188,7 +197,30 @@ module rc_axi_slave
   endfunction
 
   function automatic void inject_stale(logic [12:0] id);
-    stale.push_back(id);
+    inject_beat(id, sector_data(40'(id) << 5) ^ ERROR_FLIP, 2'b00);
+  endfunction
+
+  function automatic void inject_beat(logic [12:0] id, logic [255:0] data, logic [1:0] resp);
+    beat_t beat;
+    beat.id = id;
+    beat.data = data;
+    beat.resp = resp;
+    extra.push_back(beat);
+  endfunction
+
+  // ID of the pending read of an address, or all ones when there is none
+  function automatic logic [12:0] pending_id(bit meta, logic [39:0] address);
+    for (int i = 0; i < pending.size(); i++) begin
+      if (pending[i].id[12] == meta && pending[i].address == address) begin
+        return pending[i].id;
+      end
+    end
+    return '1;
+  endfunction
+
+  // no beat on the bus and none queued
+  function automatic bit quiet();
+    return !presenting && extra.size() == 0;
   endfunction
 
 endmodule

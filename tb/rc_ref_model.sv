@@ -96,6 +96,7 @@ module rc_ref_model
   longint      error_blocks = 0;
   longint      error_sectors = 0;
   longint      measured_sectors = 0;
+  longint      measured_pairs = 0;
   longint      measured_first = -1;
   longint      measured_last = -1;
   real         measured_first_ns = 0.0;
@@ -416,6 +417,9 @@ module rc_ref_model
   function automatic void take_output();
     beats_done++;
     last_beat_cycle = cycle;
+    if (out_lane[1] && blocks.size() > 0 && blocks[0].measured) begin
+      measured_pairs++;
+    end
     check_lane(0);
     if (out_lane[1]) begin
       check_lane(1);
@@ -527,6 +531,7 @@ module rc_ref_model
 
   function automatic void measure_reset();
     measured_sectors = 0;
+    measured_pairs = 0;
     measured_first = -1;
     measured_last = -1;
   endfunction

@@ -11,6 +11,7 @@ module rc_tb_req_driver (
   logic [63:0] queue [$];
   int unsigned gap_percent = 0;
   longint      accepted = 0;
+  longint      voided = 0;
   bit          taken = 1'b0;
 
   initial begin
@@ -27,6 +28,8 @@ module rc_tb_req_driver (
   end
 
   // present the next request, held until it is taken
+  // A request not transferred when rst_n falls is void, so it is dropped and
+  // nothing is presented while rst_n is low.
   always @(negedge clk) begin
     if (taken) begin
       void'(queue.pop_front());
@@ -34,7 +37,14 @@ module rc_tb_req_driver (
       req_data = '0;
       taken = 1'b0;
     end
-    if (!req_valid && queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+    if (!rst_n) begin
+      if (req_valid) begin
+        void'(queue.pop_front());
+        voided++;
+      end
+      req_valid = 1'b0;
+      req_data = '0;
+    end else if (!req_valid && queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
       req_valid = 1'b1;
       req_data = queue[0];
     end
