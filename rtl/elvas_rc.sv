@@ -531,7 +531,7 @@ module elvas_rc
       );
 
       // The response credit goes straight back, registered at the gather
-      // and in the bank, so that five credits cover the far banks' loop.
+      // and in the bank, to keep the far banks' credit loop short.
       assign bank_rsp_credit[b] = gather_rsp_credit[b];
     end
   end

@@ -27,14 +27,16 @@ package rc_pkg;
 
   // credits held by each sender at reset
   localparam int LK_CREDITS = 4;
-  localparam int RSP_CREDITS = 5;
+  // A far bank's response credit loop is five cycles, six when its beats
+  // straddle the output's beats, so six credits keep a beat every cycle.
+  localparam int RSP_CREDITS = 6;
   localparam int FR_CREDITS = 4;
   localparam int GRP_CREDITS = 8;
 
   // scan chains per level
   localparam int BANK_SCAN_CHAINS = 28;
   localparam int FRONT_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 57;
+  localparam int TOP_SCAN_CHAINS = 63;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + FRONT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // BIST instance numbering

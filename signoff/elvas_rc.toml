@@ -95,7 +95,7 @@ reason = "register port reset, asserted asynchronously and released through u_re
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chains (126 to 180) are stitched after global placement, and the flops are swapped to scan flops after the floorplan"
+reason = "the top's own chains (126 to 186) are stitched after global placement, and the flops are swapped to scan flops after the floorplan"
 
 [files]
 synth = "build/elvas_rc/results/asap7/elvas_rc/base/1_2_yosys.v"

@@ -80,9 +80,9 @@ export SKIP_GATE_CLONING = 1
 # Scan
 # The top's own chains follow the partitions' and the two reset
 # synchronizers' chains, from scan_in[126]: one on reg_clk, the rest on clk.
-export SCAN_CHAINS = 55
+export SCAN_CHAINS = 61
 export SCAN_FIRST_CHAIN = 126
-export SCAN_DOMAINS = reg_clk 1 clk 54
+export SCAN_DOMAINS = reg_clk 1 clk 60
 export SCAN_COLUMN_UM = 12
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
 

@@ -33,10 +33,10 @@ set pin_sides {
   {bist_* left}
 }
 
-# Scan: the top's own chains 126 to 180; 124 and 125 are the reset
+# Scan: the top's own chains 126 to 186; 124 and 125 are the reset
 # synchronizers' chains in the RTL, and 0 to 123 run inside the partitions
 set first_chain 126
-set chain_total 181
+set chain_total 187
 set unstitched_chains {}
 set max_chain 300
 set scan_flop_master SDFH*
