@@ -816,16 +816,19 @@ module elvas_rc_tb;
     end
   endtask
 
-  // one stream of 300 hits on the window of four-sector blocks at (x0, y0), sent back to back
-  task automatic hit_stream(string name, int slot, int x0, int y0, int kind, inout string misses);
-    longint reads_before;
-    longint cycles;
-    real share;
+  // start measuring a stream with nothing in flight
+  task automatic stream_begin(string name, output longint reads_before);
     wait_drain($sformatf("before stream %s", name));
     wait_cycles(20);
     reads_before = u_model.reads;
     u_model.measure_reset();
     u_model.measure_on = 1'b1;
+  endtask
+
+  // one stream of 300 hits on the window of four-sector blocks at (x0, y0), sent back to back
+  task automatic hit_stream(string name, int slot, int x0, int y0, int kind, inout string misses);
+    longint reads_before;
+    stream_begin(name, reads_before);
 
     // queue the requests: one bank, random banks, or 3x3 footprints at odd x and y
     for (int i = 0; i < 300; i++) begin
@@ -835,6 +838,13 @@ module elvas_rc_tb;
         default: send(slot, x0 + 1 + 2 * rand_range(0, 6), y0 + 1 + 2 * rand_range(0, 6), 3, 3);
       endcase
     end
+    stream_end(name, reads_before, misses);
+  endtask
+
+  // wait out the queued stream, then check that it hit and carried two sectors in 99% of its cycles
+  task automatic stream_end(string name, longint reads_before, inout string misses);
+    longint cycles;
+    real share;
     while (u_driver.waiting() > 0) begin
       @(posedge clk);
     end
@@ -859,7 +869,93 @@ module elvas_rc_tb;
     end
   endtask
 
-  // sustained hits on four-sector blocks from each bank alone, from random banks and in 3x3 footprints
+  // A one-sector bank-2 block ahead of a three-sector bank-3 block shifts bank 3 by one lane, so
+  // every output beat takes the second sector of one bank-3 response beat and the first of the
+  // next, and each response beat leaves over two cycles.
+  task automatic straddle_stream(string name, int slot, inout string misses);
+    int unsigned weights [5];
+    int x0;
+    int y0;
+    int pair_x [$];
+    int pair_y [$];
+    int far_x [$];
+    int far_y [$];
+    string pairs;
+    string blocks;
+    longint reads_before;
+    int k;
+    int first;
+    int second;
+
+    // give the slot's blocks codes 1, 3 and 4 only
+    weights = code_weight;
+    code_weight = '{1, 0, 1, 1, 0};
+
+    // find a window with 2x1 pairs of codes 1 and 3 and with bank-3 blocks of code 4
+    // The search steps by eight tiles from tile (164, 100), so the window's metadata lines take
+    // sets that the two windows cached before leave free.
+    y0 = 800;
+    for (x0 = 1312; x0 < 1312 + 64 * 32; x0 += 64) begin
+      pair_x.delete();
+      pair_y.delete();
+      far_x.delete();
+      far_y.delete();
+      for (int y = y0 + 1; y < y0 + 16; y += 2) begin
+        for (int x = x0; x < x0 + 16; x += 2) begin
+          if (u_model.code_of(slot, 13'(x), 13'(y)) == 4'd1 && u_model.code_of(slot, 13'(x + 1), 13'(y)) == 4'd3) begin
+            pair_x.push_back(x);
+            pair_y.push_back(y);
+          end
+          if (u_model.code_of(slot, 13'(x + 1), 13'(y)) == 4'd4) begin
+            far_x.push_back(x + 1);
+            far_y.push_back(y);
+          end
+        end
+      end
+      if (pair_x.size() >= 2 && far_x.size() >= 4) begin
+        break;
+      end
+    end
+    if (pair_x.size() < 2 || far_x.size() < 4) begin
+      fail($sformatf("stream %s: no window of slot %0d holds two pairs of codes 1 and 3 and four bank-3 blocks of code 4",
+                     name, slot));
+    end
+
+    // report the blocks found
+    pairs = "";
+    foreach (pair_x[i]) begin
+      pairs = $sformatf("%s (%0d %0d)", pairs, pair_x[i], pair_y[i]);
+    end
+    blocks = "";
+    foreach (far_x[i]) begin
+      blocks = $sformatf("%s (%0d %0d)", blocks, far_x[i], far_y[i]);
+    end
+    $display("progress: 2x1 pairs of codes 1 and 3 at%s", pairs);
+    $display("progress: bank-3 blocks of code 4 at%s", blocks);
+
+    // cache the window
+    $display("progress: warming a 16x16 block window at x %0d y %0d slot %0d of one-, three- and four-sector blocks",
+             x0, y0, slot);
+    warm(slot, x0, y0, 16);
+    wait_drain("warm-up of the straddle window");
+
+    stream_begin(name, reads_before);
+
+    // queue 100 rounds of a pair and two different four-sector bank-3 blocks
+    for (int i = 0; i < 100; i++) begin
+      k = rand_range(0, pair_x.size() - 1);
+      first = rand_range(0, far_x.size() - 1);
+      second = (first + rand_range(1, far_x.size() - 1)) % far_x.size();
+      send(slot, pair_x[k], pair_y[k], 2, 1);
+      send(slot, far_x[first], far_y[first], 1, 1);
+      send(slot, far_x[second], far_y[second], 1, 1);
+    end
+    stream_end(name, reads_before, misses);
+    code_weight = weights;
+  endtask
+
+  // sustained hits on four-sector blocks from each bank alone, from random banks and in 3x3
+  // footprints, then pairs of one- and three-sector blocks that straddle bank 3's beats
   task automatic test_hit_streams();
     string names [6] = '{"bank0", "bank1", "bank2", "bank3", "random_banks", "odd_3x3"};
     string misses;
@@ -877,6 +973,7 @@ module elvas_rc_tb;
       hit_stream(names[k], 4, 1280, 768, k, misses);
     end
     code_weight = weights;
+    straddle_stream("straddled_far_bank", 6, misses);
     if (misses != "") begin
       fail($sformatf("streams with two sectors in fewer than 99%% of their cycles:%s", misses));
     end
