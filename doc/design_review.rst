@@ -5,9 +5,11 @@ The plan was reviewed against the statement of work before design work
 began, by working concrete cases through it. A second review later added
 R7 to R9, and R10 to R12 come from the sign-off and flat timing runs of
 the routed top (route-2), and R13 from the bank's sign-off runs after the
-fifth rebuild (runs record Fifth rebuild, continued). Each row gives the failing case, its severity, the change made to
-the plan, and the test or run that covers it. Bench runs are named by their
-plusargs in ``design.json``.
+fifth rebuild (runs record Fifth rebuild, continued). F1 to F4 come from
+a review of the plan's response credits, collar select timing and fill
+beat matching. Each row gives the failing case, its severity, the change
+made to the plan, and the test or run that covers it. Bench runs are named
+by their plusargs in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +60,8 @@ plusargs in ``design.json``.
        with their register stages.
      - Top-level global route with no overflow in the spine and flat
        timing on the far bank's buses. Not yet run. The count of the
-       widest cut gave 1,806 nets and a 71 um spine (Elvas-RC design
-       plan, section Top floorplan).
+       widest cut gives 1,828 nets and a 71 um spine (Elvas-RC design
+       plan, section Spine of the top floorplan).
    * - R5
      - high
      - With mirroring only, one bank design cannot meet the corner region
@@ -156,3 +158,55 @@ plusargs in ``design.json``.
        after the bank's ECO rounds. The branch itself is unchanged.
      - ``signoff`` slack at the bank (bank-r5-eco-4v: setup +0.9 ps, hold
        +8.0 ps).
+   * - F1
+     - medium
+     - The gather packs sectors in footprint order, so sectors from another
+       bank can put a bank's two-sector beat across two output beats (its
+       first sector in lane 1 of one, its second in lane 0 of the next).
+       The slot is then held a cycle longer and its credit returns a cycle
+       later, so the far banks' response credit loop is six cycles.
+       Repeated 2x1 footprints at even x and odd y whose bank-2 block has
+       one sector and bank-3 block three, each followed by two single
+       bank-3 blocks of four sectors, then carry two sectors in 84.5% of
+       the cycles with five credits (bench, commit f5c9f30), against 99%.
+     - Six response credits for every bank, and six beats in each response
+       buffer (Elvas-RC design plan, section Spine stages of the top
+       level).
+     - The ``latency`` run's straddled far-bank stream.
+   * - F2
+     - medium
+     - The statement of work gives the top about 12,000 cells of its own.
+       The plan's counts put it far above that, mostly in the response
+       buffers and the spine stages, and the plan did not say so.
+     - The plan states the top's size against the statement of work and
+       its cause, the per-bank response buffers that the credit loop needs
+       and the spine stages (Elvas-RC design plan, section Sizes). At six
+       credits the top misses sign-off's size bar (1.5 times the locked
+       30,000 cells), which is listed as open.
+     - Sign-off's size check (listed open).
+   * - F3
+     - low
+     - A read issued before ``rst_n`` is answered late, and its ARID has
+       been taken again by a read made after the reset. When the late
+       beat arrives after the new miss has committed but before the new
+       read's address handshake, the bank takes it as the new read's
+       answer, since ARID has no spare bit to tell the two apart. The
+       interface promised that such a beat is dropped.
+     - Documents only. The interface (section Resets and initialization)
+       and the cache bank (section Fill beats) state that a beat whose
+       ARID names a sector that the design is waiting for is taken as that
+       sector's answer, and that a beat whose ARID names no awaited sector
+       is dropped. The fabric must still drop its outstanding reads with
+       ``rst_n``.
+     - The ``reset_core`` run's late-beat case (a beat for a sector that
+       has arrived is dropped). The reused-ID window is not tested.
+   * - F4
+     - low
+     - The front end's plan lets the walk's writes follow a ``cfg_inval``
+       pulse when ``bist_mode`` is low at the port only in the cycle of the
+       pulse. With the collar select timed over two cycles, the walk's
+       first write can then fall in the cycle after the select changes.
+     - ``bist_mode`` must be low at a partition's port at least two cycles
+       before a ``cfg_inval`` pulse, and the top keeps the 12-cycle BIST
+       tail between them (Elvas-RC design plan, section BIST broadcast).
+     - The partitions' assertion in every RTL run.

@@ -107,7 +107,7 @@ x = 332.154                                          ``out_lane``, ``out_last``,
                                                      ``out_tag``, ``out_block``, ``out_sector``,
                                                      ``out_length``, ``out_data``
 Notch, vertical edge     M4     y 188.2 to 190.7     ``rst_n``, ``clk``, next to the inner corner
-Left edge, x = 0         M4     y 192.7 to 261.7     Scan (354): ``scan_en``, ``test_mode``, then
+Left edge, x = 0         M4     y 192.7 to 261.7     Scan (376): ``scan_en``, ``test_mode``, then
                                                      ``scan_in[i]`` and ``scan_out[i]`` side by side
 Left edge                M4     y 2.1 to 76.0        Register port and BIST status (87):
                                                      ``reg_clk``, ``reg_rst_n``, ``reg_req``,
@@ -167,7 +167,9 @@ resets have no required order, and each may be asserted alone at any time
 (Elvas-RC interface, section Resets and initialization). While ``rst_n`` is
 low, ``req_ready``, ``out_valid``, ``axi_arvalid`` and ``axi_rready`` are
 low, and while ``reg_rst_n`` is low, ``reg_ack`` is low. Your AXI fabric
-must drop its outstanding reads with ``rst_n``.
+must drop its outstanding reads with ``rst_n``, because the macro takes a
+late beat whose ARID names a sector that it is waiting for as that
+sector's answer.
 
 At power-up, assert both resets, start both clocks and release the resets
 in either order. After ``rst_n`` is released the macro clears its tag
@@ -203,9 +205,10 @@ Ports                                              Clock         func, bist (ps)
 
 ``rst_n`` and ``reg_rst_n`` reach their synchronizers within 1000 ps, with
 no hold or removal check, since their assertion has no clock. The
-functional and BIST modes differ only in the collar select, which the BIST
-mode holds in the BIST state. ``axi_arlen``, ``axi_arsize`` and
-``axi_arburst`` are constants driven by tie cells (0, 3'b101 and 2'b01).
+functional and BIST modes differ only in the collar select, which the
+functional mode holds clear and the BIST mode leaves free. ``axi_arlen``,
+``axi_arsize`` and ``axi_arburst`` are constants driven by tie cells (0,
+3'b101 and 2'b01).
 
 The SDCs source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``,
 which gives each port delay ``-clock`` and ``-reference_pin`` at the
@@ -283,11 +286,11 @@ Step  Access                                        Result
       (0x0014)                                      51 (bits 19:0)
 ====  ============================================  =============================================
 
-A run takes 2,587 ``clk`` cycles from ``req_ready`` falling to
-``bist_done`` on an idle cache (bench ``+test=bist``, recorded in the
-r5-eco-2 sign-off run), against the limit of 20,000. Traffic in flight adds
-its drain time. A register access takes about 5 ``reg_clk`` cycles. A
-BIST_START written while BUSY is set is ignored. The results and
+A run takes 2,588 ``clk`` cycles from ``req_ready`` falling to
+``bist_done`` on an idle cache (bench ``+test=bist`` on the RTL of commit
+7fb7863), against the limit of 20,000. Traffic in flight adds its drain
+time. A register access takes about 5 ``reg_clk`` cycles. A BIST_START
+written while BUSY is set is ignored. The results and
 ``bist_done`` hold until the next BIST_START or ``rst_n``.
 
 ``doc/bist_map.csv`` maps each fail bit to its SRAM instance, SRAM type,
@@ -304,8 +307,8 @@ Port           Direction  Use
 =============  =========  ===================================================
 ``scan_en``    in         Shift enable, high while shifting
 ``test_mode``  in         High in every test mode. Holds both resets off
-``scan_in``    in         176 chain inputs, ``scan_in[175:0]``
-``scan_out``   out        176 chain outputs, ``scan_out[175:0]``
+``scan_in``    in         187 chain inputs, ``scan_in[186:0]``
+``scan_out``   out        187 chain outputs, ``scan_out[186:0]``
 =============  =========  ===================================================
 
 Shift at 100 MHz (10 ns) on both clocks, with ``scan_en`` and

@@ -25,6 +25,7 @@ Port           Direction  Description
 ``rst_n``      in         Core reset, active low, asynchronous assertion. Also the
                           reset of the AXI interface.
 ``reg_clk``    in         Register port clock, 200 MHz, asynchronous to ``clk``.
+                          It may stop while no access is pending.
 ``reg_rst_n``  in         Register port reset, active low, asynchronous assertion.
 =============  =========  ==========================================================
 
@@ -35,17 +36,19 @@ least four cycles of its own clock.
 Request input
 -------------
 
-=================  =========  ====================================
-Port               Direction  Description
-=================  =========  ====================================
-``req_valid``      in         Request valid
-``req_ready``      out        Request accepted when both are high
-``req_data[63:0]`` in         Footprint request, fields below
-=================  =========  ====================================
+==================  =========  ====================================
+Port                Direction  Description
+==================  =========  ====================================
+``req_valid``       in         Request valid
+``req_ready``       out        Request accepted when both are high
+``req_data[63:0]``  in         Footprint request, fields below
+==================  =========  ====================================
 
 A request is transferred on a rising edge of ``clk`` where ``req_valid`` and
 ``req_ready`` are both high. ``req_data`` and ``req_valid`` must stay
-unchanged from the cycle ``req_valid`` rises until the transfer.
+unchanged from the cycle ``req_valid`` rises until the transfer. A request
+that has not been transferred when ``rst_n`` falls is void: lower
+``req_valid`` while ``rst_n`` is low.
 
 ============  =========  ==============================================================
 Bits          Field      Meaning
@@ -123,8 +126,12 @@ Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
 
 With every block and its metadata cached and ``out_ready`` high, the output
-carries two sectors in at least 99% of the cycles between the first and
-last beat of a long stream of requests (1,980 sectors per 1,000 cycles).
+carries two sectors in at least 99% of the cycles (1,980 sectors per 1,000
+cycles) between the first and last beat of a long stream of requests in
+which every 2x2 group holds at least four sectors, as every whole group
+does. The request port takes one footprint per cycle and the design makes
+one group per cycle, so a stream of single one-sector blocks carries at
+most one sector per cycle.
 
 AXI4 read master
 ----------------
@@ -256,7 +263,9 @@ BIST_RUN      The march test is running
 BIST_DONE     The last BIST run has ended. Cleared by the write of the next BIST_START and by reset
 BIST_FAIL     Some instance failed in the last BIST run
 AXI_ERR       Sticky: some R beat had an error response. Cleared by CLEAR_ERR
-META_ERR      Sticky: some error block was returned. Cleared by CLEAR_ERR
+META_ERR      Sticky: set when an accepted footprint's error block is on its way to the output,
+              at the latest when it is returned. Cleared by CLEAR_ERR. A CLEAR_ERR while such
+              a footprint is in flight may leave it set or clear
 ============  ================================================================================
 
 Commands
@@ -265,7 +274,7 @@ Commands
 A write to CONTROL with one of its command bits set starts that command.
 If several are set, BIST_START wins over INVAL_ALL, and INVAL_ALL over
 INVAL_REF. A command written while BUSY is set is ignored. CLEAR_ERR acts
-at once and can be combined with any command.
+at once, also while BUSY is set, and can be combined with any command.
 
 A command first stops accepting requests (``req_ready`` falls), then waits
 until every request already accepted has been returned on the output and
@@ -303,14 +312,14 @@ core (``req_ready`` falls) to ``bist_done``, within the limit of 20,000.
 
 Instance numbers:
 
-============  ====================================================
-Instances     SRAMs
-============  ====================================================
-12b to 12b+3  Bank b (0 to 3): tag arrays ``u_tag0`` to ``u_tag3``
+===============  ====================================================
+Instances        SRAMs
+===============  ====================================================
+12b to 12b+3     Bank b (0 to 3): tag arrays ``u_tag0`` to ``u_tag3``
 12b+4 to 12b+11  Bank b: data arrays ``u_data0`` to ``u_data7``
-48, 49        Front end: metadata tag arrays ``u_mtag0``, ``u_mtag1``
-50, 51        Front end: metadata data arrays ``u_mdata0``, ``u_mdata1``
-============  ====================================================
+48, 49           Front end: metadata tag arrays ``u_mtag0``, ``u_mtag1``
+50, 51           Front end: metadata data arrays ``u_mdata0``, ``u_mdata1``
+===============  ====================================================
 
 Test ports
 ----------
@@ -320,8 +329,8 @@ Port                         Direction  Description
 ===========================  =========  ======================================
 ``scan_en``                  in         Scan shift enable
 ``test_mode``                in         Holds both resets off and selects test
-``scan_in[175:0]``           in         Scan chain inputs
-``scan_out[175:0]``          out        Scan chain outputs
+``scan_in[186:0]``           in         Scan chain inputs
+``scan_out[186:0]``          out        Scan chain outputs
 ===========================  =========  ======================================
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation.
@@ -341,10 +350,16 @@ A reset of one domain alone behaves as follows.
 ``rst_n`` alone
   Every request, sector and read in flight is dropped, and the frame table,
   STATUS and the BIST results are cleared. The fabric must drop its
-  outstanding reads with ``rst_n``. An R beat that arrives after the reset
-  for a read the design does not have outstanding is dropped. A register
-  access that is pending on the register port waits, with ``reg_ack`` low,
-  until the core is out of reset, and is then done in full.
+  outstanding reads with ``rst_n``. After the reset, an R beat whose ARID
+  names a sector or metadata line that the design is waiting for is taken
+  as its answer, and a beat whose ARID names nothing that the design waits
+  for is dropped. The design can wait for a sector or line before the read
+  with its ARID has been sent, and it cannot tell a late beat of a read
+  issued before the reset from the answer of a read made since with the
+  same ARID. A register access that is pending on the register port
+  waits, with ``reg_ack`` low, until the core is out of reset, and is then
+  done in full. It is done during initialization, so a command in a
+  CONTROL write is ignored, while CLEAR_ERR acts.
 
 ``reg_rst_n`` alone
   The core keeps running, and requests and the output are unaffected. A

@@ -30,15 +30,37 @@ that rests on SRAM timing or power is an estimate. Each SRAM sits behind a
 wrapper (``rc_sram_64x28``, ``rc_sram_256x128``, ``rc_sram_64x256``) that
 holds its BIST collar (``rc_bist_collar``).
 
+Sizes
+-----
+
+===============  ====================  ==================================================
+Level            Statement of work     This plan
+===============  ====================  ==================================================
+Bank partition   About 20,000 cells    Within it when mapped (section Size and timing
+                                       of the cache bank)
+Front end        About 20,000 cells    Within it when mapped (section Size and timing
+                                       of the front end)
+Top, own logic   About 12,000 cells    48,970 synthesized cells, 45,208 besides buffers
+                                       and ties (commit 7fb7863)
+===============  ====================  ==================================================
+
+The top is far larger than the statement of work's figure. Most of the
+difference lies in the gather's response buffers, which hold six beats of
+514 bits for each bank (12,336 flip-flops) because the response credit
+loop needs them (section Spine stages of the top level), and in the
+register stages of the bus spine. At six response credits the top misses
+the size bar of sign-off, 1.5 times its locked 30,000 cells (45,000), and
+the miss is listed as open.
+
 Clocks, resets and modes
 ------------------------
 
-==============  ==========  ==============  =========================================
-Clock           Port        Period          Domain
-==============  ==========  ==============  =========================================
-``clk``         ``clk``     1.0 ns          Every partition and most of the top
-``reg_clk``     ``reg_clk`` 5.0 ns          Register port, asynchronous to ``clk``
-==============  ==========  ==============  =========================================
+==============  ===========  ==============  =========================================
+Clock           Port         Period          Domain
+==============  ===========  ==============  =========================================
+``clk``         ``clk``      1.0 ns          Every partition and most of the top
+``reg_clk``     ``reg_clk``  5.0 ns          Register port, asynchronous to ``clk``
+==============  ===========  ==============  =========================================
 
 In the shift mode both clocks run at 10 ns. ``rst_n`` and ``reg_rst_n``
 are each synchronized at the top by ``rc_reset_sync`` (asynchronous
@@ -48,9 +70,11 @@ or none, because the kit's scan flop has no reset pin. The two reset
 synchronizers take scan through a multiplexer ahead of D, and
 ``test_mode`` holds their reset off.
 
-The sign-off modes are ``func`` (``scan_en`` and ``test_mode`` low, collars
-functional), ``bist`` (the same clocks, collars held to BIST) and
+The sign-off modes are ``func`` (``scan_en`` and ``test_mode`` low, collar
+select held functional), ``bist`` (the same clocks and controls, with the
+path from the collar select to the SRAM pins timed over two cycles) and
 ``shift`` (``scan_en`` and ``test_mode`` high, both clocks at 10 ns).
+Section Constraints of the partition floorplans gives each mode's SDC.
 Clock gates (``rc_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) sit on every wide register with an enable.
 
@@ -143,8 +167,9 @@ Signal           Width        Meaning
 ``fill_data``    256          RDATA
 ===============  ===========  ======================================================
 
-Fill beats have no flow control: a bank takes one in any cycle. A beat
-that matches no fill table row is dropped.
+Fill beats have no flow control: a bank takes one in any cycle. A beat is
+dropped unless a busy fill table row holds its set and way and still waits
+for its sector (section Fill beats of the cache bank).
 
 Metadata fill beats (``mfill_``, top to front end)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,6 +259,26 @@ the controller issued it. ``bist_fail`` bit order is the partition's
 instance order (bank: ``u_tag0`` to ``u_tag3``, then ``u_data0`` to
 ``u_data7``; front end: ``u_mtag0``, ``u_mtag1``, ``u_mdata0``,
 ``u_mdata1``).
+
+``bist_mode`` rises one cycle before the march's first operation and falls
+one cycle after its last, and ``bist_ce`` is low in both of those cycles.
+The functional side is idle around a run, because the sequencer drains
+every partition before it and no partition is given work until the
+12-cycle tail after the last operation has ended. The drain and the tail
+keep the functional enables low in the cycle after the select rises and in
+the cycle after it falls. No SRAM therefore samples an enable in the cycle
+after a collar select changes, and the path from a partition's
+``bist_mode_q`` register through its collars' selects to the SRAM pins is
+a two-cycle path. A partition's walk also enables its tag SRAMs from the
+cycle after a ``cfg_inval`` pulse. To keep those writes out of the cycle
+after the select falls, ``bist_mode`` must be low at the partition's port
+at least two cycles before the pulse. The top keeps the tail between the
+two.
+
+An assertion in each partition checks in every RTL simulation that no SRAM
+enable, functional or BIST, is high in the cycle after ``bist_mode_q``
+changes. A change made by reset is exempt, because the walk after a reset
+writes every tag word again.
 
 Included sections
 -----------------

@@ -153,7 +153,13 @@ Runs
        footprints, then 17 lone one-sector blocks in each bank, so that the
        head of every wait queue passes each of its entries. Each hit is held
        to the latency budget of its first block's bank, and the run fails
-       above 12 cycles
+       above 12 cycles. Then six streams of 300 hits on four-sector blocks,
+       sent back to back: each bank alone, random banks, and 3x3 footprints
+       at odd x and y. Last, the straddled far-bank stream: 100 rounds of a
+       2x1 footprint at even x and odd y whose bank-2 block has one sector
+       and bank-3 block three, followed by two single bank-3 blocks of four
+       sectors. Every stream must make no AXI read and carry two sectors in
+       at least 99% of the cycles from its first to its last beat
      - ``hit_latency_cycles``
    * - ``miss``
      - Orderings that the bank models and the design review's R1 guard
@@ -208,10 +214,16 @@ Runs
      -
    * - ``reset_core``
      - ``rst_n`` alone with reads outstanding and beats waiting, 0.6 ns after
-       a register write starts: the write waits with ``reg_ack`` low and is
-       done after the reset, a request held valid through the reset is
-       served, a stale R beat is dropped, the frame table and STATUS read as
-       cleared. Then ``rst_n`` in the middle of a BIST run
+       a register write starts. The write waits with ``reg_ack`` low and is
+       done after the reset. The request presented when ``rst_n`` falls is
+       withdrawn by the bench, and one queued during the reset is served. A
+       stale R beat is dropped, and the frame table and STATUS read as
+       cleared. Then ``rst_n`` in the middle of a BIST run. Last, the
+       late-beat case: the four data reads of a block are held through
+       ``rst_n``, slot 0 is programmed again with other data, the same block
+       misses again, and a second beat with sector 1's ARID (the old read's
+       data) follows that sector's own beat. Three hits on the block must
+       return the new data
      -
    * - ``reset_reg``
      - ``reg_rst_n`` alone, nine times, before the acknowledge, with it high
@@ -325,7 +337,7 @@ Run                 Result    Cycles   Figures
 ``miss``            pass      207,994
 ``meta``            pass      88,380
 ``backpressure``    pass      135,060
-``bist``            pass      27,033   2,587 cycles
+``bist``            pass      27,033   2,588 cycles
 ``bist_fault``      pass      6,270
 ``reset_core``      pass      18,996
 ``reset_reg``       pass      54,184
@@ -469,6 +481,12 @@ or 11 cycles), which is tighter than the specification's 12. A change to
 the plan's latency budget must therefore change the testbench too.
 
 After ``rst_n`` the frame table reads zero, and a row shift below 5 gives
-data addresses that are not 32-byte aligned. The request held through the
-reset in ``reset_core`` is therefore one row at ``y = 0``, whose addresses
-stay aligned under the cleared table.
+data addresses that are not 32-byte aligned. The request queued during
+the reset in ``reset_core`` is therefore one row at ``y = 0``, whose
+addresses stay aligned under the cleared table.
+
+The late-beat case of ``reset_core`` sends its second beat after the
+sector's own beat, when the bank drops it. A late beat that arrives after
+a new miss on its sector has committed and before that sector's own beat
+is taken as the sector's answer (Elvas-RC interface, section Resets and
+initialization), and this window is not tested.

@@ -136,7 +136,7 @@ module rc_bank_fill_table
 
   // match the beat with its row
   // A beat for a sector that has already arrived matches no row and is
-  // dropped, so a stale answer from before a reset cannot overwrite the line.
+  // dropped, so a second answer for that sector cannot overwrite the line.
   assign beat_bit = SECTORS'(1) << beat_sector;
 
   always_comb begin

@@ -870,8 +870,8 @@ module elvas_rc_tb;
   endtask
 
   // A one-sector bank-2 block ahead of a three-sector bank-3 block shifts bank 3 by one lane, so
-  // every output beat takes the second sector of one bank-3 response beat and the first of the
-  // next, and each response beat leaves over two cycles.
+  // in alternate rounds the output beats take the second sector of one bank-3 response beat and
+  // the first of the next, and those response beats leave over two cycles.
   task automatic straddle_stream(string name, int slot, inout string misses);
     int unsigned weights [5];
     int x0;

@@ -190,9 +190,23 @@ Fill beats
 ~~~~~~~~~~
 
 A beat goes through three registers. The fill register captures the port
-at edge ``f``. In the match stage the beat is compared with every row: it
-matches the busy row with its set and way when its sector is below the
-row's count. A beat that matches no row is dropped.
+at edge ``f``. In the match stage the beat is compared with every row. It
+matches a busy row when its set and way are the row's, its sector is below
+the row's count and that sector's arrival bit is clear. A beat whose ARID
+names a sector that the bank is waiting for is therefore taken as that
+sector's answer. A beat that matches no row is dropped, and is written
+neither to the data SRAMs nor to the wait queue. This includes a second
+beat for a sector that has already arrived, such as the late answer of a
+read issued before a reset.
+
+A row waits for its sectors from the edge its miss commits, which is
+before the front end sends the reads. A late answer of a read issued
+before a reset, whose ARID a read made since has taken again, is therefore
+taken as the new read's answer when it arrives after the new miss has
+committed and before that sector's own beat. The bank cannot tell the two
+beats apart, since ARID has no spare bit, so the fabric must drop its
+outstanding reads with ``rst_n`` (Elvas-RC interface, section Resets and
+initialization).
 
 =======  =============================================================================
 Edge     Action
@@ -305,13 +319,17 @@ rotated by the tail position of the lookup before it is written, so sector
 ``s`` of a lookup whose first entry is ``e`` lands in entry ``e + s``.
 
 Each cycle the bank loads the response register when it holds a response
-credit (``RSP_CREDITS`` at reset, one per beat, one back for every
-``rsp_credit`` pulse). Lane 0 takes the queue head when it is ready, and
-lane 1 takes the entry after it when that one is ready too. When the head
-is instead reading, the head is sector 0 of the lookup that committed at
-the previous edge, and the register takes sector 0 of the data SRAM read,
-with sector 1 in lane 1 when that entry is reading as well. Otherwise no
-beat is sent. Sent entries are freed at the edge the register is loaded.
+credit or one arrives in that cycle. It starts with ``RSP_CREDITS``
+credits, spends one per beat and regains one for every ``rsp_credit``
+pulse, which it registers at its port. ``RSP_CREDITS`` follows from the
+response credit loop (section Spine stages of the top level).
+
+Lane 0 takes the queue head when it is ready, and lane 1 takes the entry
+after it when that one is ready too. When the head is instead reading, the
+head is sector 0 of the lookup that committed at the previous edge, and
+the register takes sector 0 of the data SRAM read, with sector 1 in lane 1
+when that entry is reading as well. Otherwise no beat is sent. Sent
+entries are freed at the edge the register is loaded.
 
 ===============  ==========================================================
 Port             Meaning
@@ -346,11 +364,11 @@ zero, so it takes two edges per set.
 
 ``cfg_busy`` is high from the cycle after ``rst_n`` is released, or the
 cycle after ``cfg_inval``, and falls in the cycle after the edge that
-writes set 63. It is also high while ``rst_n`` is low. ``cfg_idle`` is high
-when, at the previous edge, the lookup FIFO was empty (so no lookup was
-held or in the tag stage), the wait queue was empty and no fill table row
-was busy. The top pulses ``cfg_inval`` only while the bank is idle and not
-busy, so a walk never meets a lookup or a fill.
+writes set 63. It is also high from the second edge that samples ``rst_n``
+low. ``cfg_idle`` is high when, at the previous edge, the lookup FIFO was
+empty (so no lookup was held or in the tag stage), the wait queue was empty
+and no fill table row was busy. The top pulses ``cfg_inval`` only while the
+bank is idle and not busy, so a walk never meets a lookup or a fill.
 
 BIST and scan
 -------------

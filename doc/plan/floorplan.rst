@@ -95,7 +95,7 @@ The spine spans the full width between the upper row and the lower quarter,
 from y = 192.24 um to 263.25 um. It holds the register stages of the far
 banks' lookup, fill request and response buses, and the fill broadcast with
 its two stages. Its height is set by the number of nets that cross its
-widest vertical cut, at 70% of the M4 and M6 tracks.
+widest vertical cut, at about 70% of the M4 and M6 tracks.
 M4 has a pitch of 0.048 um and M6 of 0.064 um, so one micron of spine height
 carries ``0.7 x (1/0.048 + 1/0.064) = 25.5`` nets. The rest of the tracks is
 left to the top's own M6 straps, to detours and to the cells' pin access.
@@ -115,9 +115,9 @@ Fill beats (267 shared, one valid a bank)         269    270    270    268
 BIST broadcast and fail bits                      42     30     30     26
 Register bus, invalidation and status             84     82     82     8
 Scan chains of the partitions and scan controls   138    82     82     58
-Top's own scan chains                             100
+Top's own scan chains                             122
 Partition resets and clock                        3      3      3      2
-**Total**                                         1806   1249   1251   947
+**Total**                                         1828   1249   1251   947
 ================================================  =====  =====  =====  =====
 
 Cut A lies in the channel left of ``u_bank0`` and of the hub, cut B at the
@@ -128,12 +128,12 @@ registers right of the corner add a handful of nets to cuts B to D.
 
 Cut A is the widest. Both ``u_bank2``'s and ``u_bank1``'s response buses
 must pass it to reach the hub, and they alone are 1,034 nets. The ends of
-the top's own 50 stitched chains, most of whose registers sit in the hub,
+the top's own 61 stitched chains, most of whose registers sit in the hub,
 also pass it to reach the left edge. The spine needs
-``1806 / 25.5 = 70.8 um``, rounded up to 263 rows (71.01 um). This is
-more than the first estimate of about 1,000 nets and 40 um. A spine of
-40 um carries about 1,020 nets, fewer than the two response buses at cut A
-alone.
+``1828 / 25.5 = 71.7 um``. It is 263 rows (71.01 um), where the widest cut
+takes 70.7% of the tracks. This is more than the first estimate of about
+1,000 nets and 40 um. A spine of 40 um carries about 1,020 nets, fewer
+than the two response buses at cut A alone.
 
 Lower quarter
 -------------
@@ -176,7 +176,7 @@ Ports                                            Edge                         La
 ``clk``, ``rst_n``                               notch, vertical edge,        M4     y 188.2 to 190.7
                                                  at the inner corner
 ``scan_en``, ``test_mode``, ``scan_in``,         left, beside the spine       M4     y 192.7 to 261.7
-``scan_out`` (354)
+``scan_out`` (376)
 ``reg_*``, ``reg_clk``, ``reg_rst_n``,           left, beside the test        M4     y 2.1 to 76.0
 ``bist_done``, ``bist_fail`` (87)                region
 ===============================================  ===========================  =====  ======================

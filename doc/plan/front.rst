@@ -245,9 +245,9 @@ bits on ``bist_fail`` are, from bit 0, ``u_mtag0``, ``u_mtag1``,
 ``u_mdata0`` and ``u_mdata1``. The registered ``bist_clear`` is also held
 high while the partition is in reset, so a partition reset clears the
 collars' fail bits, which have no reset of their own. After a BIST run the
-top starts the walk with ``cfg_inval`` and ``cfg_inval_all``. The walk's
-writes reach the SRAMs only if ``bist_mode`` was already low at the port
-in the cycle of the ``cfg_inval`` pulse.
+top starts the walk with ``cfg_inval`` and ``cfg_inval_all``. The pulse
+must come at least two cycles after ``bist_mode`` is low at the port, as
+section BIST broadcast of the design plan requires of every partition.
 
 Clock gating and scan
 ---------------------

@@ -244,7 +244,7 @@ What the models leave out
   slot, which the model has.
 * The queue's ring, lanes and rotation, the two-sector response width
   beyond order, and the credit counts of the real design (4 lookups, 4
-  fill requests, 4 response beats). The model uses 2, 2 or 1, and 1, with
+  fill requests, 6 response beats). The model uses 2, 2 or 1, and 1, with
   any credit delay.
 * Walks, BIST, resets, and invalidation.
 * In the cycle model, error responses on sector 1, and errors with other

@@ -195,16 +195,19 @@ Derivation from the top
 
 The far side of every partition port is one of two things at the top:
 
-* A register of the top: a spine stage, a gather response buffer, the fill
-  broadcast register, a BIST broadcast copy, the register block or the
-  partition's reset register. The top then owns the whole outside time,
-  which must hold the register's clock-to-output or setup, the wire
-  between the register and the pin, and the clock offset between the two
-  levels (at most 30 ps at SS, section Clock tree of the top floorplan). A
-  bus longer than a bank's width gets a spine stage (section Spine stages
-  of the top level), so no such wire spans more than a bank and a channel,
-  and 650 ps covers it with one flip-flop and its pin wire left inside the
-  partition (320 ps).
+* A register of the top: a spine stage, a gather response buffer, the
+  gather's credit register, the fill broadcast register, a BIST broadcast
+  copy, the register block or the partition's reset register. The top then
+  owns the whole outside time, which must hold the register's
+  clock-to-output or setup, the wire between the register and the pin, and
+  the clock offset between the two levels (at most 30 ps at SS, section
+  Clock tree of the top floorplan). A bus longer than a bank's width gets a
+  spine stage (section Spine stages of the top level), so no such wire
+  spans more than a bank and a channel, and 650 ps covers it with one
+  flip-flop and its pin wire left inside the partition (320 ps). The
+  exception is ``rsp_credit``, one wire per bank, which reaches banks 1 to 3
+  from the gather without a stage and has the same 650 ps for the longer
+  wire.
 * A port register of another partition, where no spine stage lies between
   them. These are the buses between ``u_front`` and ``u_bank0``: lookups,
   fill requests and both credits. The sender keeps ``970 - B_out`` inside
@@ -242,8 +245,8 @@ Budgets by interface
 ~~~~~~~~~~~~~~~~~~~~
 
 The functional and BIST modes have the same budgets, since they differ only
-in the case analysis on the collar select. All figures are the maximum
-delay outside the partition, in ps.
+in how they treat the collar select. All figures are the maximum delay
+outside the partition, in ps.
 
 .. list-table:: Bank (``u_bank0`` to ``u_bank3``)
    :header-rows: 1
@@ -278,7 +281,7 @@ delay outside the partition, in ps.
      - 650
      - 650
      - 2000
-     - Gather, credit stage
+     - Gather's credit register, with no stage
    * - Fill requests out
      - ``fr_valid``, ``fr_set``, ``fr_way``, ``fr_tag``, ``fr_count``
      - 650
@@ -470,8 +473,9 @@ and FF, so a path that crosses a boundary is timed whole and against one
 clock tree. It also reports the clock offset of each partition's port
 registers against the top's registers that face them (at most 30 ps at SS)
 and the slack on the paths through SRAM pins. It times the functional
-mode only. The BIST budgets are the functional ones, and the shift
-budgets rest on the slack inside the partitions given above.
+mode, and then each partition's collar select to its SRAM pins as the
+two-cycle path of the BIST mode. The BIST budgets are the functional ones,
+and the shift budgets rest on the slack inside the partitions given above.
 
 On route-2 it failed at every corner: setup -158.5 ps at SS, hold -122.6,
 -82.1 and -69.6 ps at SS, TT and FF, and port registers 40.0 to 84.1 ps
@@ -487,15 +491,24 @@ Constraints
 
 Each level has one SDC per sign-off mode in ``flow/LEVEL``: ``func.sdc``,
 ``bist.sdc`` and ``shift.sdc``. The functional and BIST modes differ only
-in the case analysis on the collar select. In a partition this is the
-output of the register that captures ``bist_mode`` (``bist_mode_q``). At
-the top it is the driver of every partition's ``bist_mode`` pin, found by
-connectivity, since synthesis merges the BIST controller's equal mode and
-enable registers. The flow itself reads
-``flow.sdc``, which is the functional mode with the test controls and the
-collar select left free, so that placement and repair also see the shift
-and BIST paths at 1 GHz. The paths of those selects themselves are false
-there, because sign-off holds them constant in every mode at 1 GHz.
+in the collar select. In a partition the select is the output of the
+register that captures ``bist_mode`` (``bist_mode_q``). The functional mode
+holds it functional by case analysis, since functional operation runs with
+it clear. At the top that case is set on the driver of every partition's
+``bist_mode`` pin, found by connectivity. The BIST mode of each partition
+times the path from ``bist_mode_q`` through the collars to the SRAM pins as
+a multicycle path of two cycles (setup 2, hold 1). This is safe because no
+SRAM samples an enable in the cycle after the select changes (section BIST
+broadcast of the design plan). The top's BIST mode sets no case on the
+select and times the broadcast into the ``bist_mode`` pins as any other
+path.
+
+The flow itself reads ``flow.sdc``, which is the functional mode with the
+test controls and the collar select left free, so that placement and
+repair also see the shift and BIST paths at 1 GHz. The paths of
+``scan_en`` and ``test_mode`` themselves are false there, because sign-off
+holds them constant in every mode. The collar select keeps the same
+two-cycle path as in the BIST mode.
 
 Running the flow
 ----------------

@@ -105,7 +105,7 @@ Walk
 Queue and decisions
   Four sectors in order. Registers next to the queue hold, for the next
   cycle, whether its oldest and second oldest sector can be sent and a
-  one-hot select over each bank's eight buffer entries for each lane. They
+  one-hot select over each bank's 12 buffer entries for each lane. They
   are worked out for each of the three outcomes of the current cycle (no
   sector sent, one, two) and the outcome picks one. The oldest sector can
   be sent when it is an error block or its bank holds a sector. The second
@@ -113,16 +113,16 @@ Queue and decisions
   (chained) or one (not chained).
 
 Response buffers
-  One per bank, ``RSP_CREDITS`` slots of one beat each, so a beat is stored
-  as it arrives. The gather tracks each bank's oldest sector as a one-hot
-  position over the eight entries and ``rsp_credit`` pulses once per beat
-  whose last sector has left, with an owed count for two beats ending in
-  one cycle.
+  One per bank, with ``RSP_CREDITS`` (6) slots of one beat (514 bits) each,
+  so a beat is stored as it arrives. A buffer holds 12 sector entries. The
+  gather tracks each bank's oldest sector as a one-hot position over its 12
+  entries, and ``rsp_credit`` pulses once per beat whose last sector has
+  left, with an owed count for two beats ending in one cycle.
 
 Lane packing
   Lane 0 takes the oldest sector when it can be sent, and lane 1 the second
   when both can. Otherwise lane 0 goes alone. Each lane is a one-hot AND-OR
-  over the 32 buffer entries, so two sectors from two banks leave in one
+  over the 48 buffer entries, so two sectors from two banks leave in one
   cycle.
 
 Output and skid registers
@@ -207,15 +207,49 @@ Bus                Direction       Stage
 ``fill_``          top to bank     One shared by banks 1 and 2, one
                                    for bank 3
 Credits            both            One per bank (``lk_credit``,
-                                   ``fr_credit``, ``rsp_credit``)
+                                   ``fr_credit``)
 =================  ==============  ==================================
+
+``rsp_credit`` has no stage. It is one wire per bank, registered at the
+gather and in the bank, and the bank's input budget of 650 ps covers the
+top's wiring (section Port budgets of the partition floorplans). A stage
+on it would add a cycle to the response credit loop below.
 
 Every stream across a stage uses credits, so the stages change timing and
 never correctness. The valid bits reset, and the payload registers load
-only with a transfer. A stage adds two cycles to each credit loop of its
-bank. When a footprint spreads over all four banks, a stream of two
-sectors per cycle asks each bank for half a sector per cycle, well inside
-what four credits carry over these loops.
+only with a transfer. The stages on a bus and on its credit add two cycles
+to the lookup or fill request credit loop of their bank.
+
+A bank's response credit loop is the number of cycles from a beat leaving
+the bank's response register to the bank sending its next beat on the
+credit that this beat returns. For bank 0 it is four cycles:
+
+#. at edge 1 the beat is written into its slot of the response buffer,
+#. at edge 2 the gather sends the beat's sectors and registers
+   ``rsp_credit``,
+#. at edge 3 the bank registers the credit,
+#. at edge 4 the bank sends a beat on it, since a credit can be spent in
+   the cycle it arrives.
+
+Banks 1 to 3 take five cycles, one more for the spine stage on the
+response bus.
+
+The gather packs sectors in footprint order, so sectors from another bank
+can put a bank's two-sector beat across two output beats. The beat's first
+sector then leaves as lane 1 of one output beat and its second as lane 0
+of the next, its slot is held a cycle longer and its credit returns a
+cycle later. The loop is then five cycles for bank 0 and six for banks 1
+to 3. A bank that sends one beat per cycle needs as many credits as its
+longest loop has cycles, so ``RSP_CREDITS`` is 6 for every bank (the four
+copies are one design).
+
+Repeated 2x1 footprints at even x and odd y whose bank-2 block has one
+sector and whose bank-3 block has three, each followed by two single bank-3
+blocks of four sectors, make such a stream. In the bench's ``latency``
+run it carries two sectors in 84.5% of its cycles with five credits and in
+100% with six. A stream that
+takes all its sectors from one bank (single blocks of four sectors, for
+example) also gets two sectors per cycle.
 
 Register port
 -------------
@@ -309,6 +343,14 @@ cycle, and registers each operation onto the broadcast. A copy of the
 broadcast register next to each partition drives its ``bist_`` inputs, so
 all 52 arrays see an operation three edges after the sequencer issues it.
 
+The controller moves from IDLE through a one-cycle SELECT state to MARCH,
+and after the last operation to a 12-cycle TAIL. It raises ``bist_mode`` in
+SELECT, one cycle before the first operation, and lowers it after the
+first cycle of the tail, one cycle after the last operation. ``bist_ce`` is
+high only in MARCH, so it is low in both of those cycles, as the
+partitions' two-cycle select path requires (section BIST broadcast of the
+design plan).
+
 =======  ==========  ===================  ==========
 Element  Order       Operations           Cycles
 =======  ==========  ===================  ==========
@@ -329,9 +371,12 @@ cycles after its last operation the top registers the partitions'
 BIST_START or reset, and the sequencer clears every line. BIST_FAIL and
 ``bist_fail`` are set when any result bit is set.
 
-With nothing in flight, ``bist_done`` is seen high 2,588 cycles after the
-edge that applies the CONTROL write: 13 cycles of drain, 2,560 operations,
-the 12-cycle tail and three register stages. Traffic in flight adds its
+With nothing in flight, ``bist_done`` rises at the 2,588th edge after the
+edge that applies the CONTROL write: 13 cycles of drain, one for the start
+to reach the controller, the select cycle, 2,560 operations, the 12-cycle
+tail and one to set ``bist_done``. The testbench, which counts from the
+first edge that samples ``req_ready`` low to the first that samples
+``bist_done`` high, reads the same 2,588 cycles. Traffic in flight adds its
 drain time.
 
 Scan
@@ -345,16 +390,19 @@ Chains          Contents
 124             Core reset synchronizer (two flip-flops)
 125             Register port reset synchronizer (two flip-flops)
 126             The register port's flip-flops (``reg_clk``), stitched by the flow
-127 to 175      The top's other flip-flops (``clk``), stitched by the flow
+127 to 186      The top's other flip-flops (``clk``), stitched by the flow
 ==============  ========================================================
 
-``scan_out[175:126]`` is driven low in the RTL. The top has about 13,400
+``scan_out[186:126]`` is driven low in the RTL. The top has about 17,560
 flip-flops of its own, most of them in the response buffers (four banks of
-``RSP_CREDITS`` beats of 514 bits), the spine stages and the output and
-skid registers. At 300 flip-flops per chain they need at least 45 chains,
-so ``TOP_SCAN_CHAINS`` is 52: the two reset synchronizers, one chain for
-the register port and 49 for the rest, about 275 flip-flops each. Every
-chain stays in one clock domain.
+six beats of 514 bits, 12,336 flip-flops), the spine stages and the output
+and skid registers. At 300 flip-flops per chain they need at least 59
+chains, so ``TOP_SCAN_CHAINS`` is 63: the two reset synchronizers' chains
+(124 and 125), one chain for the register port (126) and 60 on ``clk``
+(127 to 186), about 290 flip-flops each. The flow stitches the 61 chains
+from 126 on. Every chain stays in one clock domain. With the partitions'
+chains the design has ``SCAN_CHAINS = 4 x 28 + 12 + 63 = 187``, the width
+of ``scan_in`` and ``scan_out``.
 
 Clock gating
 ------------
@@ -379,5 +427,5 @@ with four-sector, one-sector and mixed blocks), the register map, both
 invalidations during traffic, BIST with and without faults, and each reset
 alone in mid-traffic. With the partitions' RTL in place, the project's
 testbench passed all its runs (hit latency 11 cycles, 1,995 sectors per
-1,000 cycles, BIST done after 2,587 cycles). Timing, the netlist and the
-scan chains have not been run at this level yet.
+1,000 cycles). Timing, the netlist and the scan chains have not been run
+at this level yet.
