@@ -28,119 +28,62 @@ the bank signed off in the eighth rebuild is in
 
 ## Status
 
-Release 1.0 and the figures below come from the fifth rebuild's databases
-with further ECO stages run again on them by hand (`runs/rebuild-5-eco.rst`;
-scripts of commit 5bcfc04). The fifth rebuild itself was one `make
-signoff` from a fresh clone with an empty `build/` at commit 8926e91
-(`runs/rebuild-5.rst`); the stages after it were not a `make signoff`
-from a clean checkout.
+The RTL of this commit differs from release 1.0's in three repairs, each
+with a bench case that failed before it:
 
-* `rc_front`: **SIGNOFF PASS**, and PASS under the release bars (`signoff
-  run --release`, 28 passed): setup +7.0 ps, hold +3.8 ps, 2,465.3 um2,
-  36.08 mW (run front-r5-eco-5). `make handoff-rc_front` wrote its 13
-  views.
-* `rc_bank`: **SIGNOFF PASS** (27 passed), and PASS under the release bars
-  (28 passed), after two more ECO rounds and one clock gate swapped to its
-  LVT flavour (run bank-r5-eco-4v): setup +0.9 ps at SS, hold +8.0 ps at
-  FF, port skew 49.1 ps (limit 50), clock-pin slew 51.2 ps, no slew miss,
-  drop 0.72% / 0.73%, 4,711.2 um2, 92.94 mW. The setup and port-skew
-  margins are under 1 ps. `make handoff-rc_bank` wrote its 13 views.
-* `elvas_rc` (the top): **not signed off**. Its whole run (run elvas_rc
-  r5-eco-2), run again with the pending rows of commit 5669244, ends
-  `SIGNOFF OPEN elvas_rc: 24 passed; open: ir, slack, clocks, electrical,
-  goals`. Hold, `levels`, DRC, LVS and routing pass. Open: setup -100.3 ps
-  at SS on 14 endpoints, all from `axi_rid[12]` through one ECO hold cell
-  (HB4xp67) that drives 11.8 fF over a long wire (199.5 ps); 102 slew pins
-  at SS (worst 0.884 ns, single-load nets across `u_bank1` whose split
-  point lies on the partition); port skew 50.5 ps at SS against 50 (6 of
-  940 port registers; TT and FF pass); the drop 5.77% (VDD) and 5.90%
-  (VSS) by sign-off's solver against the top's 2.0% share, now a `tool:`
-  row: the project's own check, with each partition's current drawn along
-  its pins and sign-off's per-instance power from the workload, reads
-  1.22% (VDD) and 1.27% (VSS) at the top's cells and 0.41 to 0.60% at the
-  partitions, `GRID DROP PASS` (`runs/grid_drop.rst`). Flat timing fails:
-  setup -100.3 ps at SS, hold -7.1, -4.1 and -8.1 ps at SS, TT and FF
-  (registers of the top that take the banks' response data, which the
-  top's own run reads as met), SRAM-pin slack 22.1 ps in and 17.1 ps out
-  against 30, and `u_bank3`'s boundary offset -33.6 ps against 30.
-* Gate-level checks on the final netlists pass: scan map, scan shift on
-  every chain, reset checks on the RTL and the netlists, BIST with and
-  without injected faults. `make handoff` wrote the 13 views of every
-  level.
+* A fill beat for a sector that has already arrived is dropped, so a late
+  answer cannot overwrite a line (`reset_core` run, late-beat case).
+* Each bank holds six response credits, spends a credit in the cycle it
+  arrives, and takes `rsp_credit` without a spine stage, so a bank sends a
+  beat every cycle on streams that take every sector from it (`latency`
+  run: six streams and a straddled far-bank stream, each 100% two-sector
+  cycles; 57.3% to 94.8% before).
+* The BIST controller sets `bist_mode` a cycle before the march's first
+  operation and clears it a cycle after the last. The path from each
+  partition's collar select to its SRAM pins is timed as a two-cycle path
+  in the BIST mode and the flow, where it was held by case analysis, and an
+  assertion in each partition checks the premise in every RTL run (it
+  stops the `bist`, `bist_fault` and `reset_core` runs with the old
+  controller).
 
-The sixth rebuild (`runs/rebuild-6.rst`) was a `make signoff` from a fresh
-clone at 5669244, with 0999af6 and da6eed2 pulled in before any stage that
-reads them. It did not finish:
+The bench, coverage and mutants pass on it (see the table below). The
+top's synthesized size misses the size bar (45,208 cells against 45,000),
+which six credits cost; it is a row of `signoff/pending`.
 
-* `rc_front` ended `SIGNOFF FAIL` (26 passed; failed: clocks): clock-pin
-  slew 65.9 ps at TT on eight pins of one BUFx24 leaf, after its fifth
-  ECO round had routed that leaf again as a neighbour of changed cells
-  (run front-r6-eco-5). Two more rounds by hand with the ECO of e280b0c,
-  which keeps the neighbours' clock wires, gave **SIGNOFF PASS rc_front:
-  28 passed** (run front-r6-eco-7: setup +12.5 ps, hold +8.1 ps, port
-  skew 35.5 ps, clock-pin slew 52.9 ps); those two rounds are not a `make
-  signoff`.
-* `rc_bank` read the fifth rebuild's routed timing to the tenth of a
-  picosecond, then spent 1 h 35 min in its first ECO round, whose router
-  held 2,687 violations that two reroutes did not clear; the command was
-  stopped in the second round, at 293 violations, at 07:04 UTC.
-* `elvas_rc` was stopped before its detailed route: under the memory lock,
-  the bank's four rounds at about an hour each left no time for the top's
-  ECO and whole run in the session.
+Every level is laid out again with these changes in the ninth rebuild
+(`runs/rebuild-9.rst`): `make signoff` in a fresh clone of 7fb7863 with an
+empty `build/`, started at 16:35 UTC on 2026-12-24. When this README was written, the
+front end had routed (30 min), the bank was in its detailed route and the
+top was waiting for their routed views; no level of it has been signed off
+yet.
 
-The seventh rebuild (`runs/rebuild-7.rst`, from 65b7600) gave SIGNOFF
-PASS for the front end (run front-r7-eco-4) and was lost with its machine
-before the bank's third ECO round ended; it found that the ECO's own net
-loads, written into the constraints, overrode the extraction in every
-later round (fixed in 91c71d8), and gave the ECO a pi-model wire for the
-nets it makes (f1e6d59).
+Until that run ends, the layout figures of record come from the RTL before
+the repairs. Release 1.0 (`VERSION`, `doc/release_notes.rst`, commit
+11fdc44) came from the fifth rebuild's databases with further ECO stages
+run on them (`runs/rebuild-5-eco.rst`):
 
-The eighth rebuild (`runs/rebuild-8.rst`) is a `make signoff` from a
-fresh clone of d947a24 on a new machine with an empty `build/`, started at
-21:41:48 UTC on 2026-12-23, with c7ebbee, e15909a, ad13cc5 and 097b2f7
-pulled in before the stages that read them (the record lists when). At the
-time of writing (commit of this README):
+* `rc_front`: **SIGNOFF PASS**, and PASS under the release bars (28
+  passed): setup +7.0 ps, hold +3.8 ps (run front-r5-eco-5).
+* `rc_bank`: **SIGNOFF PASS** (27 passed), and PASS under the release bars:
+  setup +0.9 ps, hold +8.0 ps, port skew 49.1 ps (run bank-r5-eco-4v).
+* `elvas_rc` (the top): **not signed off**. `SIGNOFF OPEN elvas_rc: 24
+  passed; open: ir, slack, clocks, electrical, goals` (run elvas_rc
+  r5-eco-2): setup -100.3 ps at SS on 14 endpoints, 102 slew pins, port
+  skew 50.5 ps against 50, the drop by sign-off's solver (a `tool:` row,
+  with the project's own check passing), and the die-area goal, which the
+  locked limits have since set to the frozen outline. Flat timing fails
+  (below).
 
-* `rc_front`: **SIGNOFF PASS rc_front: 27 passed** after three ECO rounds
-  (run front-r8-eco-3): setup +1.7 ps, hold +0.09 ps at FF, port skew
-  35.8 ps, clock-pin slew 52.9 ps, drop 0.73% / 0.74%, 2,461.7 um2,
-  36.02 mW. The setup and hold margins are under 2 ps.
-* `rc_bank`: **SIGNOFF PASS rc_bank: 27 passed** after four ECO rounds
-  (run bank-r8-eco-4): setup +2.5 ps, hold +4.2 ps at FF, port skew
-  49.0 ps (limit 50), clock-pin slew 51.8 ps, no slew pin over, drop
-  0.72% / 0.73%, 4,702.8 um2, 92.95 mW. Two ECO changes made it: a far
-  load split off at the point off the SRAMs nearest halfway
-  (`clkbuf_sram_1`, 169 um up an SRAM channel from its driver, over its
-  slew limit in every run since the second rebuild) and a split for
-  drivers that are not buffers (`hold8646`, driven by a flop 42 um away).
-  The first two rounds' routes stopped on DRT-1231 and routed every net
-  again; the third and fourth routed incrementally, clean.
-* `elvas_rc`: routed with no violation (01:39 to 02:33; its route waits
-  for the partitions' ECO rounds). On the partitions' ECO views, before
-  its ECO, sign-off's timing reads setup -44.9 ps at SS on 73 endpoints
-  (the fill broadcast's AXI read data), hold -16.4 ps at FF (83
-  endpoints, far response stages into the gather's slots), 420 slew pins
-  (worst 0.576 ns), and port skew within 50 ps (run elvas_rc r8-base).
-  Its first ECO round, as placed on its own model, reads hold +8.0 ps and
-  setup -79.4 ps (`u_fill_bcast.fill_valid[1]`): the 510 hold buffers on
-  the fill broadcast's AXI inputs took the setup that its setup repair had
-  won, the class that the plan's fill broadcast placement and clock must
-  close, not an ECO. Routed (every net again, after DRT-1231), sign-off's
-  timing reads setup -135.0 ps at SS on 32 endpoints (`axi_rid[12]` to
-  `u_fill_bcast.fill_valid[1]`), hold -5.1 ps at FF, 60 slew pins (worst
-  0.866 ns) and port skew within 50 ps (run elvas_rc r8-eco-1). Its second
-  round, whole run, flat timing and gate-level checks did not end within
-  the session. The top's figures of record stay release 1.0's.
+The eighth rebuild (`runs/rebuild-8.rst`), a `make signoff` from a fresh
+clone of d947a24, signed off both partitions again (front end: setup
++1.7 ps, hold +0.09 ps, run front-r8-eco-3; bank: setup +2.5 ps, hold
++4.2 ps, port skew 49.0 ps, run bank-r8-eco-4) and routed the top, whose
+first ECO round read setup -135.0 ps at SS on the fill broadcast's AXI
+inputs (run elvas_rc r8-eco-1); its whole run did not end in the session.
+The sixth and seventh rebuilds did not end either (`runs/rebuild-6.rst`,
+`runs/rebuild-7.rst`).
 
-Release 1.0 (`VERSION`, `doc/release_notes.rst`) went out from the fifth
-rebuild's databases (first list above), with the top not signed off: its
-setup, slew, port skew and drop miss (below), so Elvas-RC as a whole is not
-signed off.
-
-The RTL was frozen at commit 0bfaf38. Two changes followed, each with a
-sign-off line as its reason: the bank's head select comes from a register
-of its own, and the top drives the constant AXI burst fields itself. The
-bench, mutants and coverage passed after them. The measured outlines are in
+The RTL was frozen at commit 0bfaf38. The measured outlines are in
 `runs/outlines.rst`.
 
 ## Targets and results
@@ -152,9 +95,11 @@ typical view.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit latency | at most 12 cycles | 11 | bench `+test=latency` |
-| Sustained hits | at least 1,980 sectors per 1,000 cycles | 1,995 | bench `+test=workload` |
-| BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,587 on the RTL and on the netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
-| Miss-heavy rate | (recorded) | 384 sectors per 1,000 cycles | bench `+test=miss_rate` |
+| Sustained hits | at least 1,980 sectors per 1,000 cycles | 1,999 | bench `+test=workload` |
+| Sustained hits from one bank, random banks, 3x3 footprints and a straddled far-bank stream | two sectors in at least 99% of the cycles | 100% in all seven streams but random banks (99.8 to 100%) | bench `+test=latency` |
+| BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,588 on the RTL; 2,587 on release 1.0's netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
+| Miss-heavy rate | (recorded) | 388 sectors per 1,000 cycles | bench `+test=miss_rate` |
+| Synthesized size of the top | at most 45,000 cells besides buffers and ties (1.5 times 30,000) | 45,208 (open) | `signoff run --only size` at 7fb7863 |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
 | Setup at SS, signed off | not negative | front end +7.0 ps; bank +0.9 ps; top -100.3 ps (14 endpoints, `axi_rid[12]` through an ECO hold cell on a long wire); eighth rebuild: front end +1.7 ps, bank +2.5 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
 | Hold, signed off | not negative at SS, TT, FF | front end +3.8 ps; bank +8.0 ps; top +2.7 ps at FF (+12.3 at TT, +15.9 at SS); eighth rebuild: front end +0.09 ps, bank +4.2 ps at FF | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
@@ -253,10 +198,26 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   port register's clock arrival as sign-off does (`fifo_tail[1]` at
   375.0 ps in the ECO's timer, 348.9 ps in sign-off's port-skew check), so
   port skew is not repaired by ECO.
-* A locked limit misstates the requirement: the top's `die_area_um2` goal
-  is 255,413 um2, while the outline frozen at RTL freeze is 664.308 x
-  384.48 um, 255,413.14 um2, so the frozen outline fails it by 0.14 um2.
-  It is a row of `signoff/pending`; the outline is not changed.
+* The top's synthesized size: 45,208 cells besides buffers and ties
+  against sign-off's bar of 45,000 (1.5 times the locked 30,000), at
+  commit 7fb7863. Six response beats per bank in the gather cost 2,056
+  flip-flops and a wider output multiplexer over five; with five the size
+  check passed but the straddled far-bank stream carried two sectors in
+  84.5% of its cycles (commit f5c9f30). A row of `signoff/pending`.
+* A late R beat of a read issued before `rst_n` whose ARID a read made
+  since has taken again, arriving between that read's miss and its address
+  handshake, is taken as the new read's answer; the specification says so
+  and asks the fabric to drop its reads with `rst_n`. That window is not
+  tested.
+* `doc/scan_map.csv` and `doc/bist_map.csv`, and the scan and BIST figures
+  of the gate-level checks, come from release 1.0's netlists (176 scan
+  ports). The RTL of this commit has 187; the maps are to be traced again
+  from the ninth rebuild's netlists (`make check-scan-map`, `make
+  bist-map`), and until then the gate-level checks, which compare the
+  netlists with `doc/scan_map.csv`, fail on them.
+* Flat timing now also times each partition's collar select to its SRAM
+  pins as the two-cycle path of the BIST mode; that part has not run on a
+  routed database.
 * `make signoff` has not completed from a clean checkout. In the eighth
   rebuild (`runs/rebuild-8.rst`) both partitions reached SIGNOFF PASS from
   a fresh clone (front end in 2 h 16 min, bank in 4 h 38 min, with
