@@ -844,7 +844,6 @@ module elvas_rc_tb;
   // wait out the queued stream, then check that it hit and carried two sectors in 99% of its cycles
   task automatic stream_end(string name, longint reads_before, inout string misses);
     longint cycles;
-    real share;
     while (u_driver.waiting() > 0) begin
       @(posedge clk);
     end
@@ -861,10 +860,15 @@ module elvas_rc_tb;
 
     // share of the cycles from the first to the last beat that carried two sectors
     cycles = u_model.measured_last - u_model.measured_first + 1;
-    share = 100.0 * real'(u_model.measured_pairs) / real'(cycles);
-    $display("progress: stream %s %0d sectors in %0d cycles, %.1f%% two-lane", name, u_model.measured_sectors, cycles,
-             share);
-    if (u_model.measured_pairs * 100 < 99 * cycles) begin
+    check_share(name, u_model.measured_sectors, u_model.measured_pairs, cycles, misses);
+  endtask
+
+  // print the share of two-sector cycles and note a stream below 99%
+  task automatic check_share(string name, longint sectors, longint pairs, longint cycles, inout string misses);
+    real share;
+    share = 100.0 * real'(pairs) / real'(cycles);
+    $display("progress: stream %s %0d sectors in %0d cycles, %.1f%% two-lane", name, sectors, cycles, share);
+    if (pairs * 100 < 99 * cycles) begin
       misses = $sformatf("%s %s (%.1f%%)", misses, name, share);
     end
   endtask
@@ -954,6 +958,107 @@ module elvas_rc_tb;
     code_weight = weights;
   endtask
 
+  // Four-sector hits of one bank wait in its wait queue while out_ready is low, and their drain
+  // after out_ready rises is measured. Eight lone one-sector hits go first and use up the
+  // response credits with one sector per beat, so that no four-sector block leaves before
+  // out_ready rises. One more lone hit makes each round 41 sectors, so over 16 rounds the
+  // measured beats start at every entry and every entry is paired as a beat's second sector.
+  task automatic queued_stream(string name, int slot, int x0, int y0, int bank, inout string misses);
+    int four_x [$];
+    int four_y [$];
+    int one_x [$];
+    int one_y [$];
+    longint reads_before;
+    longint sectors;
+    longint pairs;
+    longint cycles;
+    int k;
+
+    // list the bank's four-sector and one-sector blocks
+    for (int y = y0 + bank / 2; y < y0 + 16; y += 2) begin
+      for (int x = x0 + bank % 2; x < x0 + 16; x += 2) begin
+        if (good_count(slot, x, y) == 4) begin
+          four_x.push_back(x);
+          four_y.push_back(y);
+        end else if (good_count(slot, x, y) == 1) begin
+          one_x.push_back(x);
+          one_y.push_back(y);
+        end
+      end
+    end
+    if (four_x.size() == 0 || one_x.size() == 0) begin
+      fail($sformatf("stream %s: bank %0d of the window lacks a one-sector or a four-sector block", name, bank));
+    end
+
+    wait_drain($sformatf("before stream %s", name));
+    reads_before = u_model.reads;
+    sectors = 0;
+    pairs = 0;
+    cycles = 0;
+    for (int round = 0; round < 16; round++) begin
+
+      // move the head by one entry
+      k = round % one_x.size();
+      send(slot, one_x[k], one_y[k], 1, 1);
+      wait_drain($sformatf("lone block before stream %s", name));
+      wait_cycles(10);
+
+      // hold out_ready low and use up the response credits, outside the measurement
+      ready_percent = 0;
+      for (int i = 0; i < 8; i++) begin
+        k = rand_range(0, one_x.size() - 1);
+        send(slot, one_x[k], one_y[k], 1, 1);
+      end
+      while (u_driver.waiting() > 0) begin
+        @(posedge clk);
+      end
+
+      // queue eight four-sector hits
+      u_model.measure_reset();
+      u_model.measure_on = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        k = rand_range(0, four_x.size() - 1);
+        send(slot, four_x[k], four_y[k], 1, 1);
+      end
+      wait_cycles(60);
+
+      // drain with out_ready high
+      ready_percent = 100;
+      while (u_driver.waiting() > 0) begin
+        @(posedge clk);
+      end
+      u_model.measure_on = 1'b0;
+      wait_drain($sformatf("stream %s", name));
+      sectors += u_model.measured_sectors;
+      pairs += u_model.measured_pairs;
+      cycles += u_model.measured_last - u_model.measured_first + 1;
+    end
+
+    // every block must have hit, or the share means nothing
+    if (u_model.reads != reads_before) begin
+      fail($sformatf("stream %s made %0d AXI reads, so its window was not cached", name, u_model.reads - reads_before));
+    end
+    check_share(name, sectors, pairs, cycles, misses);
+  endtask
+
+  // a window of one- and four-sector blocks, drained from each bank's wait queue in turn
+  task automatic queued_streams(int slot, inout string misses);
+    int unsigned weights [5];
+
+    // Tiles 386 and 387 in x and 194 and 195 in y take metadata sets 2 and 3, which the
+    // three windows cached before leave free.
+    weights = code_weight;
+    code_weight = '{1, 0, 0, 1, 0};
+    $display("progress: warming a 16x16 block window at x 3088 y 1552 slot %0d of one- and four-sector blocks", slot);
+    warm(slot, 3088, 1552, 16);
+    wait_drain("warm-up of the queued window");
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("progress: bank %0d wait queue filled behind a low out_ready, 16 rounds", bank);
+      queued_stream($sformatf("bank%0d_queued", bank), slot, 3088, 1552, bank, misses);
+    end
+    code_weight = weights;
+  endtask
+
   // sustained hits on four-sector blocks from each bank alone, from random banks and in 3x3
   // footprints, then pairs of one- and three-sector blocks that straddle bank 3's beats
   task automatic test_hit_streams();
@@ -974,6 +1079,7 @@ module elvas_rc_tb;
     end
     code_weight = weights;
     straddle_stream("straddled_far_bank", 6, misses);
+    queued_streams(7, misses);
     if (misses != "") begin
       fail($sformatf("streams with two sectors in fewer than 99%% of their cycles:%s", misses));
     end
@@ -1825,6 +1931,7 @@ module elvas_rc_tb;
     logic [12:0] old_id;
     logic [255:0] late_data;
     logic [255:0] good_data;
+    int column;
     x = 7334;
     y = 8008;
     wait_drain("before the late beat");
@@ -1886,6 +1993,113 @@ module elvas_rc_tb;
       wait_drain("hit after a late beat");
     end
     expect_reads(0, x, y, 4, "hits after a late beat");
+
+    // The same second beat for a line in every fill table row of every bank. Row 15 is left
+    // out, since a line of two sectors there would need 17 wait queue entries.
+    $display("progress: second beats for lines in fill table rows 0 to 14 of every bank");
+    u_axi.latency_min = 5;
+    u_axi.latency_max = 30;
+    column = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 0; row < 15; row++) begin
+        second_beat_in_row(0, bank, row, column);
+      end
+    end
+  endtask
+
+  // set of block (x, y) in its bank
+  function automatic int bank_set(int x, int y);
+    return ((y % 16) / 2) * 8 + (x % 16) / 2;
+  endfunction
+
+  // Put a line in a chosen fill table row by holding one-sector misses of other sets in the
+  // rows below it, then follow its sector 1 beat with a second beat of that ID and other data
+  // before the line's other beats. A hit on the line must return the first beat's data.
+  task automatic second_beat_in_row(int slot, int bank, int row, ref int column);
+    int x [$];
+    int y [$];
+    bit used [int];
+    int count;
+    int line_x;
+    int line_y;
+    int y0;
+    logic [39:0] address [4];
+    logic [12:0] id;
+    count = (16 - row < 4) ? 16 - row : 4;
+    y0 = 6000 + bank / 2;
+    if (column % 2 != bank % 2) begin
+      column++;
+    end
+
+    // find the line, then one-sector lines of other sets from four rows of a tile
+    line_x = -1;
+    while (line_x < 0) begin
+      for (int dy = 0; dy < 8 && line_x < 0; dy += 2) begin
+        if (good_count(slot, column, y0 + dy) == count) begin
+          line_x = column;
+          line_y = y0 + dy;
+        end
+      end
+      column += 2;
+    end
+    used[bank_set(line_x, line_y)] = 1'b1;
+    while (x.size() < row) begin
+      for (int dy = 0; dy < 8; dy += 2) begin
+        if (x.size() < row && good_count(slot, column, y0 + dy) == 1 && !used.exists(bank_set(column, y0 + dy))) begin
+          x.push_back(column);
+          y.push_back(y0 + dy);
+          used[bank_set(column, y0 + dy)] = 1'b1;
+        end
+      end
+      column += 2;
+    end
+    $display("progress: bank %0d fill table row %0d: a %0d-sector line at x %0d y %0d slot %0d", bank, row, count,
+             line_x, line_y, slot);
+
+    // hold the rows below, then the line
+    u_axi.hold = 1'b1;
+    foreach (x[i]) begin
+      send(slot, x[i], y[i], 1, 1);
+    end
+    send(slot, line_x, line_y, 1, 1);
+    open_block(slot, line_x, line_y, "line in a chosen row");
+    foreach (x[i]) begin
+      open_block(slot, x[i], y[i], "one-sector line below a chosen row");
+      u_axi.release_read(1'b0, u_model.sector_address(slot, 13'(x[i]), 13'(y[i]), 0));
+    end
+    for (int i = 0; u_model.blocks_waiting() > 1; i++) begin
+      @(posedge clk);
+      if (i > 4000) begin
+        fail("one-sector lines below a chosen row did not come back");
+      end
+    end
+
+    // answer sector 1, send the second beat with its ID, then answer the other sectors
+    for (int s = 0; s < count; s++) begin
+      address[s] = u_model.sector_address(slot, 13'(line_x), 13'(line_y), s);
+    end
+    id = u_axi.pending_id(1'b0, address[1]);
+    answer_read(address[1], "sector 1 in a chosen row");
+    u_check.stale_allowed++;
+    u_axi.inject_beat(id, ~sector_data(address[1]), 2'b01);
+    for (int i = 0; !u_axi.quiet(); i++) begin
+      @(posedge clk);
+      if (i > 2000) begin
+        fail("the second beat was not taken");
+      end
+    end
+    for (int s = count - 1; s >= 0; s--) begin
+      if (s != 1) begin
+        answer_read(address[s], $sformatf("sector %0d in a chosen row", s));
+      end
+    end
+    u_axi.hold = 1'b0;
+    wait_drain("line in a chosen row with a second beat");
+
+    // a hit on the line must return the data of the first beat
+    send(slot, line_x, line_y, 1, 1);
+    wait_drain("hit after a second beat");
+    expect_reads(slot, line_x, line_y, count, $sformatf("bank %0d row %0d line with a second beat", bank, row));
   endtask
 
   // reg_rst_n alone in three phases of a register access, with traffic running
