@@ -159,7 +159,12 @@ Runs
        2x1 footprint at even x and odd y whose bank-2 block has one sector
        and bank-3 block three, followed by two single bank-3 blocks of four
        sectors. Every stream must make no AXI read and carry two sectors in
-       at least 99% of the cycles from its first to its last beat
+       at least 99% of the cycles from its first to its last beat. Then, in
+       each bank, 16 rounds in which eight lone one-sector hits and eight
+       four-sector hits wait 60 cycles behind a low ``out_ready``. The
+       four-sector blocks' drains must carry two sectors in at least 99% of
+       their cycles, so every wait queue entry is seen as a beat's second
+       sector
      - ``hit_latency_cycles``
    * - ``miss``
      - Orderings that the bank models and the design review's R1 guard
@@ -223,7 +228,10 @@ Runs
        ``rst_n``, slot 0 is programmed again with other data, the same block
        misses again, and a second beat with sector 1's ARID (the old read's
        data) follows that sector's own beat. Three hits on the block must
-       return the new data
+       return the new data. Then the same second beat for a line in each
+       fill table row from 0 to 14 of every bank, the rows below taken by
+       held one-sector misses. The fill and a later hit on each line must
+       return the first beat's data
      -
    * - ``reset_reg``
      - ``reg_rst_n`` alone, nine times, before the acknowledge, with it high
@@ -325,33 +333,34 @@ Results
 -------
 
 The table gives the RTL results of the runs as listed in ``design.json``,
-from ``signoff run signoff/elvas_rc.toml --only lock,design,bench``. The
-runs took 16.4 s of simulation together, the longest (``miss``) 4.9 s.
-The bench check takes 1 to 2.5 minutes, most of it the Verilator build.
+from ``signoff run signoff/elvas_rc.toml --only
+lock,design,bench,mutants,coverage`` on the testbench of commit 18c813d
+(RTL of 7fb7863). The runs took 21.0 s of simulation together, the longest
+(``miss``) 7.0 s. The bench check takes 2 to 8 minutes, most of it the
+Verilator build, depending on the machine's load.
 
 ==================  ========  =======  =============================
 Run                 Result    Cycles   Figures
 ==================  ========  =======  =============================
-``workload``        pass      13,847   1,995 sectors per 1,000 cycles
-``latency``         pass      9,760    11 cycles
-``miss``            pass      207,994
-``meta``            pass      88,380
-``backpressure``    pass      135,060
-``bist``            pass      27,033   2,588 cycles
+``workload``        pass      13,957   1,999 sectors per 1,000 cycles
+``latency``         pass      29,064   11 cycles
+``miss``            pass      216,929
+``meta``            pass      87,823
+``backpressure``    pass      130,287
+``bist``            pass      23,950   2,588 cycles
 ``bist_fault``      pass      6,270
-``reset_core``      pass      18,996
-``reset_reg``       pass      54,184
-``registers``       pass      31,245
-``errors``          pass      41,990
-``miss_rate``       pass      20,380   384 sectors per 1,000 cycles
+``reset_core``      pass      28,723
+``reset_reg``       pass      46,763
+``registers``       pass      31,260
+``errors``          pass      41,764
+``miss_rate``       pass      20,219   388 sectors per 1,000 cycles
 ==================  ========  =======  =============================
 
 In ``signoff run --only coverage`` the runs reach every line of the RTL
-(1,266) and 467 of its 469
-branches. The two branches left are the scan input of the reset
-synchronizer, which needs ``scan_en``, and an arm of the gather's sector
-step that its own conditions exclude (a lone item that is not the end of
-its block always has a second item).
+(1,268) and 466 of its 468 branches. The two branches left are the scan
+input of the reset synchronizer, which needs ``scan_en``, and an arm of
+the gather's sector step that its own conditions exclude (a lone item that
+is not the end of its block always has a second item).
 
 Mutants
 ~~~~~~~
@@ -371,8 +380,12 @@ Seed  All, before     All, now     Control, before    Control, now
 3     25 of 30        28 of 30     18 of 20           19 of 20
 ====  ==============  ===========  =================  ===============
 
-The seed 3 draw failed its bar of 26 before. The survivors that are left
-change no port in a way that the specification constrains:
+The seed 3 draw failed its bar of 26 before. On the RTL of 7fb7863 and the
+testbench of commit 18c813d the default draw catches 28 of 30 and 20 of
+20 (15 minutes on four cores). Its two survivors, the frame table word
+gate on an inverted clock and a fill table's busy summary stuck at zero,
+are in the table below. The survivors that are left change no port in a
+way that the specification constrains:
 
 ====  ============================================  ========================================================
 Seed  Mutant                                        Why no test sees it

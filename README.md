@@ -114,8 +114,8 @@ typical view.
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% / 0.73%, front end passes; top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver (a `tool:` row); the own check with sign-off's workload power 1.22% (VDD) and 1.27% (VSS) at the top's cells, 0.41 to 0.60% at the partitions, PASS (estimates, typical SRAM power) | bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2, `make elvas_rc-grid-drop` on it |
-| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` at the top |
-| Mutants | 85% of 30, 70% of 20 in control | top 90% and 100%; bank 93.3% and 100%; front end 96.7% and 90% | `signoff run --only mutants` |
+| Coverage | 90% lines and branches | 100% of lines (1,268), 99.6% of branches (466 of 468), testbench of 18c813d | `signoff run --only coverage` at the top |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 100% (RTL of 7fb7863, testbench of 18c813d); bank 93.3% and 100%, front end 96.7% and 90% (release 1.0) | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 216 chains, with the scan map matching the final netlists | `make checks` on bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2 |
 | Four-state reset check | no control output unknown after reset | passes on the RTL and the netlists | `make check-reset`, `make check-reset-netlist` |
 
