@@ -181,10 +181,21 @@ module rc_front
   // The BIST mode SDC gives the select two cycles to the SRAM pins, which is
   // safe only while no source enables an SRAM in the cycle after the select
   // changes. A change made by reset is left out, because the walk after a
-  // reset writes every tag word again.
-  assert property (@(posedge clk) !$past(reset) && $changed(bist_mode_q)
+  // reset writes every tag word again, and so is every cycle before the
+  // first reset, whose register contents are arbitrary.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) reset_seen && !$past(reset) && $changed(bist_mode_q)
                    |-> !bist_ce_q && !(|tag_ce) && !(|data_ce))
     else $error("SRAM enabled in the cycle after the collar select changed");
+`endif
 
   // The collars' fail bits have no reset of their own, so a partition reset clears them.
   always_ff @(posedge clk) begin
