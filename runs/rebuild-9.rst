@@ -55,3 +55,70 @@ Third start
 -----------
 
 ``make signoff`` at 16:35:43 UTC in a fresh clone of 7fb7863.
+Commits pulled into the clone while it ran, each before any stage that
+reads what it changes:
+
+=========  ========  ===============================================  ==========================================
+Commit     Pulled    Change                                           First stage that read it
+=========  ========  ===============================================  ==========================================
+a519542    18:30:58  Bench cases (second beats in every fill table    The front end's sign-off run (18:38)
+                     row, wait-queue drains), documents, an RTL
+                     comment
+f01d2a7    19:06:42  The collar select assertion armed at the first   The front end's second sign-off run
+                     reset (simulation only)                          (19:06, by hand); the bank's sign-off run
+=========  ========  ===============================================  ==========================================
+
+Front end
+---------
+
+Routed at 17:05 (30 min). Sign-off's timing of the routed database read
+setup -16.0 ps and hold +7.1 ps. Four ECO rounds; the timing run before a
+fifth met timing (18:31). Its whole run (``--record``, 4 threads, 18:38 to
+19:03)::
+
+  SIGNOFF FAIL rc_front (not signed off): 26 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every gate-level run failed at the first edge, from every start::
+
+  [1000] %Error: rc_bank.sv:253: Assertion failed in elvas_rc_tb.dut.u_bank1: SRAM enabled in the cycle after the collar select changed
+
+The front end's gate-level runs simulate the banks from their RTL, with the
+collar select assertion, and start from arbitrary register contents (three
+random starts and all ones), so the select and the enables took arbitrary
+values before the first reset had acted. The RTL runs start from one fixed
+draw, in which the check held. Commit f01d2a7 arms the assertion at the
+first reset; it is outside synthesis, so no netlist changes.
+
+Every other check passed: setup +1.05 ps at SS, hold +8.04 ps at FF, port
+skew 48.6 ps, clock-pin slew 50.0 ps at TT, drop 0.74%, cell area
+2,489.7 um2, 14,627 synthesized cells, 36.02 mW (run front-r9-eco-4).
+
+Bank
+----
+
+Routed at 17:38 (63 min). The first ECO round's route stopped on DRT-1231
+again, this time at a scan input of the wait queue's response register::
+
+  [ERROR DRT-1231] Pin u_wait_queue.rsp_data\[431\]$_DFF_P_/SI does not have access point
+
+and every net was routed again in the reroute stage. Sign-off's timing of
+that round read setup -113.2 ps at SS (``u_wait_queue.pair_select[6]`` to
+``u_wait_queue.rsp_data[381]``, 29 endpoints), hold -6.2 ps at FF and 13
+slew pins at SS; the eighth rebuild's first round read -94.6 ps after the
+same kind of reroute. The second round started at 18:38.
+
+Top
+---
+
+The top's stages to global routing started at 17:39 on the partitions'
+routed views. After the clock tree its repair left setup at -261.5 ps on
+the flow's own timing, at ``u_front/mfill_data[111]``: the fill broadcast's
+AXI inputs, the class of path that the eighth rebuild's ECO rounds could
+not close either. Global routing ended with no overflow on any layer
+(2,052,680 um of wire, 69,465 nets) and the repair after it at setup
+-113.5 ps on the same endpoint (TNS -7.9 ns on the flow's own timing) and
+hold +10.0 ps. The top's detailed route waits for the bank's ECO rounds.
+
+The armed assertion still fails on a bad input: with the controller of
+551f2ef, which sets ``bist_mode`` and ``bist_ce`` at one edge, it stops the
+``bist``, ``bist_fault`` and ``reset_core`` runs (``rc_front.sv:197``).

@@ -151,3 +151,7 @@ bank-r8-eco-3,rc_bank,6_1_fill (make signoff from a fresh clone on a new machine
 bank-r8-eco-4,rc_bank,6_final (make signoff from a fresh clone on a new machine; eco round 4; no clock gate swapped; SIGNOFF PASS),2.5,0,4.2,0,0,4702.8,,rebuild-8.rst
 elvas_rc r8-base,elvas_rc,6_final (make signoff from a fresh clone on a new machine; routed before its ECO; partitions' ECO views; timing-only run),-44.9,-877.6,-16.4,0,0,,,rebuild-8.rst
 elvas_rc r8-eco-1,elvas_rc,6_1_fill (make signoff from a fresh clone on a new machine; eco round 1; route stopped on DRT-1231; every net routed again from its guides; timing run of round 2),-135.0,-1127.0,-5.1,0,0,,,rebuild-8.rst
+r9-start-1,rc_bank,2_2_floorplan_macro (failed: STA-0562 on the floorplan's written SDC; collar select exception named by its register),,,,,,,,rebuild-9.rst
+front-r9-eco-4,rc_front,6_final (make signoff from a fresh clone; eco round 4; SIGNOFF FAIL on gatesim only: the collar select assertion judged cycles before reset),1.05,0,8.04,0,0,2489.7,,rebuild-9.rst
+bank-r9-eco-1,rc_bank,6_final (make signoff from a fresh clone; eco round 1; route stopped on DRT-1231; every net routed again; timing run before round 2),-113.2,-849.1,-6.2,0,0,,,rebuild-9.rst
+elvas_rc r9-grt,elvas_rc,5_1_grt (flow timing after global route repair; partitions' routed views),-113.5,-7941.0,10.0,0,,,,rebuild-9.rst
