@@ -93,6 +93,14 @@ Every other check passed: setup +1.05 ps at SS, hold +8.04 ps at FF, port
 skew 48.6 ps, clock-pin slew 50.0 ps at TT, drop 0.74%, cell area
 2,489.7 um2, 14,627 synthesized cells, 36.02 mW (run front-r9-eco-4).
 
+The whole run again on the same database with f01d2a7, by hand (19:06 to
+19:32, 4 threads, ``--record``)::
+
+  SIGNOFF PASS rc_front: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures; gatesim passed 24 of 24. The setup margin is about
+1 ps and the port skew margin 1.4 ps.
+
 Bank
 ----
 
@@ -105,7 +113,9 @@ and every net was routed again in the reroute stage. Sign-off's timing of
 that round read setup -113.2 ps at SS (``u_wait_queue.pair_select[6]`` to
 ``u_wait_queue.rsp_data[381]``, 29 endpoints), hold -6.2 ps at FF and 13
 slew pins at SS; the eighth rebuild's first round read -94.6 ps after the
-same kind of reroute. The second round started at 18:38.
+same kind of reroute. The second round (18:38 to 19:30) left setup at
+-20.3 ps on one endpoint (``lk_set[2]`` to ``u_tag3.u_ram/addr_in[2]``),
+hold met and 3 slew pins at SS (worst 0.328 ns against 0.32).
 
 Top
 ---

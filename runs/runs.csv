@@ -155,3 +155,5 @@ r9-start-1,rc_bank,2_2_floorplan_macro (failed: STA-0562 on the floorplan's writ
 front-r9-eco-4,rc_front,6_final (make signoff from a fresh clone; eco round 4; SIGNOFF FAIL on gatesim only: the collar select assertion judged cycles before reset),1.05,0,8.04,0,0,2489.7,,rebuild-9.rst
 bank-r9-eco-1,rc_bank,6_final (make signoff from a fresh clone; eco round 1; route stopped on DRT-1231; every net routed again; timing run before round 2),-113.2,-849.1,-6.2,0,0,,,rebuild-9.rst
 elvas_rc r9-grt,elvas_rc,5_1_grt (flow timing after global route repair; partitions' routed views),-113.5,-7941.0,10.0,0,,,,rebuild-9.rst
+front-r9-eco-4b,rc_front,6_final (the same database; whole run again by hand with the collar assertion armed at the first reset; SIGNOFF PASS),1.05,0,8.04,0,0,2489.7,,rebuild-9.rst
+bank-r9-eco-2,rc_bank,6_final (make signoff from a fresh clone; eco round 2; timing run before round 3),-20.3,-20.3,,0,0,,,rebuild-9.rst

@@ -52,10 +52,19 @@ which six credits cost; it is a row of `signoff/pending`.
 
 Every level is laid out again with these changes in the ninth rebuild
 (`runs/rebuild-9.rst`): `make signoff` in a fresh clone of 7fb7863 with an
-empty `build/`, started at 16:35 UTC on 2026-12-24. When this README was written, the
-front end had routed (30 min), the bank was in its detailed route and the
-top was waiting for their routed views; no level of it has been signed off
-yet.
+empty `build/`, started at 16:35 UTC on 2026-12-24. At the time of this commit:
+
+* `rc_front`: **SIGNOFF PASS rc_front: 27 passed** (run front-r9-eco-4b,
+  the whole run again by hand after commit f01d2a7 armed the collar
+  assertion at the first reset; the first run failed only its gate-level
+  runs, on that assertion before reset): setup +1.05 ps at SS, hold
+  +8.04 ps at FF, port skew 48.6 ps, clock-pin slew 50.0 ps, drop 0.74%,
+  2,489.7 um2, 36.02 mW.
+* `rc_bank`: in its ECO rounds; after the second, sign-off's timing reads
+  setup -20.3 ps on one endpoint and 3 slew pins (run bank-r9-eco-2).
+* `elvas_rc`: globally routed with no overflow (flow timing -113.5 ps at
+  the fill broadcast's inputs to `u_front`); its detailed route waits for
+  the bank's rounds.
 
 Until that run ends, the layout figures of record come from the RTL before
 the repairs. Release 1.0 (`VERSION`, `doc/release_notes.rst`, commit
