@@ -115,7 +115,21 @@ that round read setup -113.2 ps at SS (``u_wait_queue.pair_select[6]`` to
 slew pins at SS; the eighth rebuild's first round read -94.6 ps after the
 same kind of reroute. The second round (18:38 to 19:30) left setup at
 -20.3 ps on one endpoint (``lk_set[2]`` to ``u_tag3.u_ram/addr_in[2]``),
-hold met and 3 slew pins at SS (worst 0.328 ns against 0.32).
+hold met and 3 slew pins at SS (worst 0.328 ns against 0.32). The third
+round routed incrementally, clean (no DRT-1231), and left setup -11.6 ps on
+three endpoints (``lk_set[4]`` to ``u_tag0.u_ram/addr_in[4]``). The fourth
+routed 23 nets and its timing run (the clock-gate flavour stage's, 20:25)
+reads setup +5.4 ps, hold +8.6 ps, no slew pin over, and port skew 69.0 ps
+at SS against 50::
+
+  fail port_skew/func/SS/clk: 0.068971 ns (at most 0.05), u_wait_queue.rsp_data[44]$_DFF_P_/CLK at 0.4604, mean 0.3914; 59 of 1107 port registers over
+
+The routed bank read 67.6 ps before its first round, so the skew comes from
+the clock tree as built for this RTL, not from the ECO rounds; the eighth
+rebuild's bank read 49.0 ps. The registers over are the wait queue's
+response register, behind its clock gate, whose enable now takes the
+arriving response credit. The cause in the tree was not read. It is a row
+of ``signoff/pending``.
 
 Top
 ---

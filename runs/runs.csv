@@ -157,3 +157,5 @@ bank-r9-eco-1,rc_bank,6_final (make signoff from a fresh clone; eco round 1; rou
 elvas_rc r9-grt,elvas_rc,5_1_grt (flow timing after global route repair; partitions' routed views),-113.5,-7941.0,10.0,0,,,,rebuild-9.rst
 front-r9-eco-4b,rc_front,6_final (the same database; whole run again by hand with the collar assertion armed at the first reset; SIGNOFF PASS),1.05,0,8.04,0,0,2489.7,,rebuild-9.rst
 bank-r9-eco-2,rc_bank,6_final (make signoff from a fresh clone; eco round 2; timing run before round 3),-20.3,-20.3,,0,0,,,rebuild-9.rst
+bank-r9-eco-3,rc_bank,6_final (make signoff from a fresh clone; eco round 3; incremental route clean; timing run before round 4),-11.6,-25.5,,0,0,,,rebuild-9.rst
+bank-r9-eco-4,rc_bank,6_final (make signoff from a fresh clone; eco round 4; timing run of the clock-gate flavour stage; port skew 69.0 ps at SS),5.4,0,8.6,0,0,,,rebuild-9.rst
