@@ -146,3 +146,24 @@ hold +10.0 ps. The top's detailed route waits for the bank's ECO rounds.
 The armed assertion still fails on a bad input: with the controller of
 551f2ef, which sets ``bist_mode`` and ``bist_ce`` at one edge, it stops the
 ``bist``, ``bist_fault`` and ``reset_core`` runs (``rc_front.sv:197``).
+
+The bank's whole run (``--record``, 4 threads, 20:32 to 21:13), with the
+pending list of the clone's commit, which did not yet hold the skew row::
+
+  SIGNOFF FAIL rc_bank (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+setup +5.4 ps at SS, hold +8.6 ps at FF, port skew 69.0 ps at SS (the only
+miss), clock-pin slew 48.9 ps at TT, drop 0.73%, cell area 4,676.5 um2,
+21,580 synthesized cells, 92.88 mW; gatesim (24 of 24), equivalence, DRC,
+LVS and mutants passed (run bank-r9-eco-4). The bank's chain took 4 h 37
+min.
+
+What did not run
+----------------
+
+The top's detailed route started at 20:16, after the bank's ECO rounds; its
+clock-tree stage ran again first, since the partitions' views had changed.
+The route, the top's ECO rounds, its whole run, flat timing (with its new
+collar select section), the grid's own drop check and the gate-level
+checks did not run before the session's end, so the scan and BIST maps
+were not traced again from the new netlists.

@@ -159,3 +159,4 @@ front-r9-eco-4b,rc_front,6_final (the same database; whole run again by hand wit
 bank-r9-eco-2,rc_bank,6_final (make signoff from a fresh clone; eco round 2; timing run before round 3),-20.3,-20.3,,0,0,,,rebuild-9.rst
 bank-r9-eco-3,rc_bank,6_final (make signoff from a fresh clone; eco round 3; incremental route clean; timing run before round 4),-11.6,-25.5,,0,0,,,rebuild-9.rst
 bank-r9-eco-4,rc_bank,6_final (make signoff from a fresh clone; eco round 4; timing run of the clock-gate flavour stage; port skew 69.0 ps at SS),5.4,0,8.6,0,0,,,rebuild-9.rst
+bank-r9-eco-4s,rc_bank,6_final (make signoff from a fresh clone; whole run after eco round 4; SIGNOFF FAIL on port skew 69.0 ps alone),5.4,0,8.6,0,0,4676.5,,rebuild-9.rst

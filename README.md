@@ -60,11 +60,20 @@ empty `build/`, started at 16:35 UTC on 2026-12-24. At the time of this commit:
   runs, on that assertion before reset): setup +1.05 ps at SS, hold
   +8.04 ps at FF, port skew 48.6 ps, clock-pin slew 50.0 ps, drop 0.74%,
   2,489.7 um2, 36.02 mW.
-* `rc_bank`: in its ECO rounds; after the second, sign-off's timing reads
-  setup -20.3 ps on one endpoint and 3 slew pins (run bank-r9-eco-2).
+* `rc_bank`: after four ECO rounds sign-off's timing reads setup +5.4 ps,
+  hold +8.6 ps and no slew pin over, but port skew 69.0 ps at SS against
+  50 (59 of 1,107 port registers, the wait queue's response register, run
+  bank-r9-eco-4); the routed bank read 67.6 ps before its ECO. Its whole
+  run (20:32 to 21:13) ends `SIGNOFF FAIL rc_bank (not signed off): 26
+  passed; failed: clocks` on that skew alone, which is now a row of
+  `signoff/pending`: drop 0.73%, 4,676.5 um2, 21,580 synthesized cells,
+  92.88 mW, gatesim, equivalence, DRC, LVS and mutants pass.
+* The top's detailed route started at 20:16 (its clock-tree stage ran
+  again, since the partitions' views had changed); it, the top's ECO,
+  whole run, flat timing and the gate-level checks did not run within the
+  session.
 * `elvas_rc`: globally routed with no overflow (flow timing -113.5 ps at
-  the fill broadcast's inputs to `u_front`); its detailed route waits for
-  the bank's rounds.
+  the fill broadcast's inputs to `u_front`).
 
 Until that run ends, the layout figures of record come from the RTL before
 the repairs. Release 1.0 (`VERSION`, `doc/release_notes.rst`, commit
@@ -207,6 +216,12 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   port register's clock arrival as sign-off does (`fifo_tail[1]` at
   375.0 ps in the ECO's timer, 348.9 ps in sign-off's port-skew check), so
   port skew is not repaired by ECO.
+* The bank's port skew in the ninth rebuild: 69.0 ps at SS against 50
+  (`u_wait_queue.rsp_data[44]` at 460.4 ps against a mean of 391.4 ps),
+  from the clock tree as built for this RTL (67.6 ps before the ECO
+  rounds, which do not repair port skew); the eighth rebuild's bank read
+  49.0 ps. The cause in the tree was not read. A row of
+  `signoff/pending`.
 * The top's synthesized size: 45,208 cells besides buffers and ties
   against sign-off's bar of 45,000 (1.5 times the locked 30,000), at
   commit 7fb7863. Six response beats per bank in the gather cost 2,056
