@@ -19,41 +19,43 @@ elvas_rc,setup_slack_ns,-0.100272
 elvas_rc,synth_cells,36922
 elvas_rc,timed_endpoints,88940
 elvas_rc,wire_length_um,1.54447e+06
-rc_bank,bench_bist_cycles,2587
-rc_bank,bench_cycles,13847
+rc_bank,bench_bist_cycles,2588
+rc_bank,bench_cycles,13957
 rc_bank,bench_hit_latency_cycles,11
-rc_bank,bench_hit_sectors_per_kcycle,1995
-rc_bank,bench_hit_stream_end_ns,13609
-rc_bank,bench_hit_stream_start_ns,4549
-rc_bank,bench_miss_sectors_per_kcycle,384
-rc_bank,cell_area_um2,4702.84
+rc_bank,bench_hit_sectors_per_kcycle,1999
+rc_bank,bench_hit_stream_end_ns,13719
+rc_bank,bench_hit_stream_start_ns,4581
+rc_bank,bench_miss_sectors_per_kcycle,388
+rc_bank,cell_area_um2,4676.52
 rc_bank,core_area_um2,20063.5
 rc_bank,die_area_um2,20696.3
-rc_bank,excepted_endpoints,0
-rc_bank,exceptions,8
-rc_bank,hold_slack_ns,0.004201
+rc_bank,excepted_endpoints,2496
+rc_bank,exceptions,9
+rc_bank,hold_slack_ns,0.008552
+rc_bank,multicycles,3
 rc_bank,period_ns,1
-rc_bank,power_mw,92.9486
-rc_bank,setup_slack_ns,0.002461
-rc_bank,synth_cells,21497
-rc_bank,timed_endpoints,45395
-rc_bank,wire_length_um,429189
-rc_front,bench_bist_cycles,2587
-rc_front,bench_cycles,13847
+rc_bank,power_mw,92.8835
+rc_bank,setup_slack_ns,0.005351
+rc_bank,synth_cells,21580
+rc_bank,timed_endpoints,45396
+rc_bank,wire_length_um,425681
+rc_front,bench_bist_cycles,2588
+rc_front,bench_cycles,13957
 rc_front,bench_hit_latency_cycles,11
-rc_front,bench_hit_sectors_per_kcycle,1995
-rc_front,bench_hit_stream_end_ns,13609
-rc_front,bench_hit_stream_start_ns,4549
-rc_front,bench_miss_sectors_per_kcycle,384
-rc_front,cell_area_um2,2461.72
+rc_front,bench_hit_sectors_per_kcycle,1999
+rc_front,bench_hit_stream_end_ns,13719
+rc_front,bench_hit_stream_start_ns,4581
+rc_front,bench_miss_sectors_per_kcycle,388
+rc_front,cell_area_um2,2489.71
 rc_front,core_area_um2,8071.49
 rc_front,die_area_um2,8464.56
-rc_front,excepted_endpoints,0
-rc_front,exceptions,8
-rc_front,hold_slack_ns,9e-05
+rc_front,excepted_endpoints,1200
+rc_front,exceptions,9
+rc_front,hold_slack_ns,0.008043
+rc_front,multicycles,3
 rc_front,period_ns,1
-rc_front,power_mw,36.0232
-rc_front,setup_slack_ns,0.001689
+rc_front,power_mw,36.0244
+rc_front,setup_slack_ns,0.00105
 rc_front,synth_cells,14627
-rc_front,timed_endpoints,21234
-rc_front,wire_length_um,147718
+rc_front,timed_endpoints,21235
+rc_front,wire_length_um,151756
