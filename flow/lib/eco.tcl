@@ -609,6 +609,12 @@ if {![info exists ::env(ECO_PORT_CLOCKS)] || $::env(ECO_PORT_CLOCKS)} {
   puts "ECO: port registers' clocks left as built (ECO_PORT_CLOCKS = 0)"
 }
 
+# Bring the port registers, gated ones too, within the port skew limit
+# (ECO_PORT_SKEW = 1)
+if {[info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
+  source $::env(PROJECT_DIR)/flow/lib/eco_port_skew.tcl
+}
+
 # Delay the clock of early registers that miss setup, where their own
 # paths leave room (ECO_USEFUL_SKEW = 1)
 if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {

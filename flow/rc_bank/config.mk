@@ -36,6 +36,18 @@ export HOLD_SLACK_MARGIN = 15
 # read 50.5 ps.
 export ECO_PORT_CLOCKS = 0
 
+# The ECO brings the port registers within the port skew limit, gated ones
+# too (flow/lib/eco_port_skew.tcl): the ninth rebuild's routed bank read
+# 69.0 ps at SS, one gated response register reached through two wire
+# buffers 95 um from its leaf at the late end and 58 request and fill
+# input registers on the leaves by the lower right corner at the early
+# end, where the step above, which leaves gated registers alone, finds no
+# later leaf. On that database with its sign-off parasitics the step moves
+# two late registers to a leaf behind their own clock gate and gives the
+# early port registers of 28 leaves a clock buffer each; their paths keep
+# at least 66.5 ps of setup at SS before the buffer's delay.
+export ECO_PORT_SKEW = 1
+
 # The ECO delays the clock of early registers that miss setup, where their
 # own paths leave room (flow/lib/eco_useful_skew.tcl): the last misses were
 # lk_set inputs into u_fill_table, whose registers take their clock before
