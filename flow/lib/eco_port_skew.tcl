@@ -71,9 +71,19 @@ dict for {pin corners} $ps_pins {
 puts [format "ECO: port skew step, clk mean arrival %.1f ps at the slow corner, registers later than +%.1f ps\
   or earlier than -%.1f ps taken" $ps_mean $ps_late $ps_early]
 
-# Port registers on clk and their clock arrivals
+# Port registers on clk and their clock arrivals, with scan_en and
+# test_mode held low as in sign-off's modes: the flow's constraints leave
+# them free, and with test_mode free the SRAM bypass makes the wait
+# queue's entry registers port registers too. Counted so, a first run of
+# this step on the ninth rebuild's bank moved 305 of those entry registers
+# to other leaves, and sign-off then read 219 clock pins over the slew
+# limit at TT (187.2 ps against 60) and hold -27.4 ps at FF in their scan
+# chains; with the two held low it counts sign-off's 1,107.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set ps_ports [port_register_cells]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set ps_arrivals [dict create]
-dict for {inst clock} [port_register_cells] {
+dict for {inst clock} $ps_ports {
   set name [get_full_name $clock]
   if {[dict exists $ps_times $name] && [clock_root [[$inst findITerm CLK] getNet]] eq "clk"} {
     dict set ps_arrivals $inst [dict get $ps_times $name]
