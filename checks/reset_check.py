@@ -47,7 +47,10 @@ def main():
     print(f"reset: {options.name}, {len(sources)} files, four-state, SRAMs and flops start unknown", flush=True)
     try:
         with open(os.path.join(options.work, "compile.log"), "w") as log:
-            result = subprocess.run(["iverilog", "-g2012", "-o", binary] + tops + sources, stdout=log,
+            # SYNTHESIS leaves out the RTL's simulation-only blocks, the
+            # partitions' collar select assertions, whose concurrent
+            # assertions Icarus does not parse; every bench run checks them
+            result = subprocess.run(["iverilog", "-g2012", "-DSYNTHESIS", "-o", binary] + tops + sources, stdout=log,
                                     stderr=subprocess.STDOUT, timeout=options.timeout)
         if result.returncode != 0:
             return fail(options.name, f"compile failed, see {options.work}/compile.log")
