@@ -158,12 +158,162 @@ miss), clock-pin slew 48.9 ps at TT, drop 0.73%, cell area 4,676.5 um2,
 LVS and mutants passed (run bank-r9-eco-4). The bank's chain took 4 h 37
 min.
 
-What did not run
-----------------
+Continued: the bank's port skew and the top's route
+----------------------------------------------------
 
-The top's detailed route started at 20:16, after the bank's ECO rounds; its
-clock-tree stage ran again first, since the partitions' views had changed.
-The route, the top's ECO rounds, its whole run, flat timing (with its new
-collar select section), the grid's own drop check and the gate-level
-checks did not run before the session's end, so the scan and BIST maps
-were not traced again from the new netlists.
+The session that began at 21:44 UTC found the machine and ``build/`` as the
+last one left them, with every run stopped. The top's global route had
+stopped in its repair: its route target at 20:16 had run the top's
+synthesis and every stage after it again, since commit f01d2a7, pulled at
+19:06, changed RTL files that the top's synthesis reads, and the session
+ended before the route. The clone took commits bca742a and 3422702 (the
+bank's port skew step, below), which change no file that the top's stages
+read.
+
+Top: global and detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make elvas_rc-route`` in the clone from 21:57 (10 threads): global route
+again from the clock-tree database, then the detailed route from 22:18.
+The detailed route was stopped (SIGSTOP) from 22:28 to 23:08 while the
+bank's reroute stage ran beside it, since the two together (the top's route
+at 28 GB then, 37 GB at its peak; the bank's up to 14 GB) would not fit in
+the machine's 47 GB.
+
+The detailed route ended at 00:05 with no violation (1 h 47 min with the
+stop, 39.5 GB at its peak; 1,895,786 um of wire), and the fill, final report
+and GDS followed by 00:18 (``flow/elvas_rc`` finish stage on the
+partitions' base GDS). The routed top is drawn in
+``doc/images/elvas_rc_routed.png``. No ECO round of the top ran in this
+session: its first round alone took about 1 h 15 min in the eighth rebuild,
+and a round, its timing run and the whole run after it could not all end
+within the session; the top's whole run below is on its routed database
+(variant base).
+
+Bank: the cause of the port skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures each register's clock arrival midway between its early
+and late latency, and holds each of the 1,107 registers on port paths
+within 50 ps of the mean arrival of all 6,628 registers (391.4 ps at SS).
+Its timing run of the fourth round's database (the tables of
+``timing/func/SS/sta.tsv``) reads:
+
+* late: ``u_wait_queue.rsp_data[44]`` at 460.4 ps (+69.0 ps) and
+  ``rsp_data[59]`` at 433.6 ps (+42.2 ps). Both belong to the wait queue's
+  gated response register, whose leaves lie along the lower edge; the two
+  were placed 82 and 95 um left of their leaf (``clkbuf_leaf_3`` of
+  ``u_wait_queue.rsp_clk``), and the repair after the tree reached them
+  through a BUFx6f and a BUFx2 wire buffer (``max_length6833``,
+  ``wire6832``), and ``rsp_data[44]`` through the clock split's
+  ``clkbuf_split_0`` as well.
+* early: 58 port registers at 332.6 to 341.4 ps (50.0 to 58.8 ps before
+  the mean), the request FIFO, the lookup stage and the fill table's
+  inputs on the leaves of the lower right corner (``clkbuf_leaf_19`` to
+  ``_23``, ``_26``, ``_27`` of ``clk_regs``), close to the tree's root; every
+  leaf within 40 um of them arrives at 345 to 351 ps.
+
+The flow's own port-clock step (``flow/lib/eco_port_clocks.tcl``, off for
+the bank) leaves gated registers alone and moves ungated ones only onto a
+later leaf nearby, which the lower right corner does not have; it also
+takes the late latency alone, 24 to 34 ps after sign-off's figure for these
+registers.
+
+Bank: port skew step, first run (round 5a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit bca742a adds ``flow/lib/eco_port_skew.tcl`` to the bank's ECO
+(``ECO_PORT_SKEW = 1``): each register's arrival as sign-off's SDC helper
+measures it; a port register more than 35 ps late moves to the leaf behind
+the same clock gate within 60 um that brings it nearest the mean; the port
+registers more than 40 ps early on each clock net take one clock buffer in
+front of them where their own paths keep their setup. On the fourth round's
+database with its whole run's parasitics, read by hand in OpenROAD with the
+functional SDC, the step moved ``rsp_data[44]`` and ``rsp_data[59]`` to
+``clknet_leaf_1_u_wait_queue.rsp_clk`` and buffered the early registers of
+28 leaves; their paths keep at least 66.5 ps of setup at SS before the
+buffer's delay.
+
+A fifth ECO round ran from 22:04 on the fourth round's database after its
+clock-gate flavours, with the parasitics of its whole run (bank-r9-eco-4s)
+in place of a new timing-only run of the same database. Under the ECO's
+constraints (the flow's, with ``scan_en`` and ``test_mode`` free) every
+register counted as a port register, and the step moved 305 of the wait
+queue's entry registers and buffered 74 groups; 1,784 nets were to be
+routed again. The route stopped on DRT-1231 at
+``u_wait_queue.rsp_data[431]/SI`` again, and the reroute stage routed every
+net (22:25 to 23:08). The clock-gate flavour stage's timing run of that
+database::
+
+  fail hold/func/FF: -0.027414 ns, u_wait_queue.g_entry[1].data_q[93]$_DFF_P_/QN to
+    u_wait_queue.g_entry[1].data_q[82]$_DFF_P_/SI; 15 of 14537 endpoints miss
+  fail slew/func/TT: 187.22 ps (at most 60), u_wait_queue.g_entry[8].data_q[222]$_DFF_P_/CLK; 219 of 6628 pins over
+  fail pending/port_skew/*/SS/clk: nothing fails under the pending row rc_bank:clocks:port_skew/*/SS/clk: remove the row
+
+Port skew passed and setup read +4.1 ps, but the moved entry registers hung
+on leaves up to 60 um away read clock slews to 187.2 ps at TT and missed
+hold in their scan chains. The run was stopped before its sign-off run and
+the database was set back to the fourth round's.
+
+Bank: port skew step, second run (round 5b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 3422702 holds ``scan_en`` and ``test_mode`` low while the step
+counts the port registers, as sign-off's modes do: with ``test_mode`` free
+the SRAM bypass reaches the entry registers from the bank's inputs, and
+with ``scan_en`` free every register is on a path from ``scan_in``. Counted
+so the step takes sign-off's 1,107 (checked by hand in OpenROAD on the
+fourth round's database with the flow's SDC: 6,628 without the hold, 1,107
+with it). The round ran again from 23:25 on the fourth round's database:
+the two late registers moved, 28 groups buffered, 72 new or changed nets,
+setup +4.4 ps and hold +8.1 ps on the ECO's own timing, 261 nets to route
+again. Its route waited (SIGSTOP at 23:27) until the top's detailed route
+had ended.
+
+The route resumed at 00:05 and ended at 00:22 with no violation and no
+DRT-1231. The clock-gate flavour stage's timing run of that database
+(00:23)::
+
+  fail pending/port_skew/*/SS/clk: nothing fails under the pending row rc_bank:clocks:port_skew/*/SS/clk: remove the row
+  figures: setup_slack_ns=0.002931 hold_slack_ns=0.002624 port_skew_ns=0.04256 clock_slew_ps=48.879
+
+every slack, slew and clock item passed (run bank-r9-eco-5): setup +2.9 ps
+at SS, hold +2.6 ps at FF, port skew 42.6 ps. Commit 3c1c7c4 took the
+pending row out. The stage then gave ``u_fill_gate.u_icg`` the L flavour
+(its enable at +3.0 ps), and the views of the ECO variant followed.
+
+The bank's whole run (``--record``, 4 threads, 00:35 to 01:03)::
+
+  SIGNOFF PASS rc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+setup +12.2 ps at SS, hold +2.6 ps at FF, port skew 42.2 ps, clock-pin slew
+48.9 ps at TT, drop 0.73%, cell area 4,684.5 um2, 21,580 synthesized cells,
+93.09 mW; gatesim (24 of 24), equivalence, DRC, LVS, coverage, bench and
+mutants passed (run bank-r9-eco-5s). The run's mutants note one survivor
+(4, the fill table row gate's clock inverted), which the bank's bench does
+not catch.
+
+Gate-level checks
+~~~~~~~~~~~~~~~~~
+
+On the final netlists (bank after round 5b, the front end of
+front-r9-eco-4b, the routed top, variant base), in the clone from 00:39:
+``make check-scan-map`` traced 28 bank chains (209 to 239 flops), 12 front
+end chains (232 to 256) and 187 chains at the top (2 to 294 flops, 17,593
+of its own flops), SCAN MAP PASS, written to ``doc/scan_map.csv``; ``make
+bist-map`` mapped all 52 SRAMs, BIST MAP PASS, ``doc/bist_map.csv``; the
+shift through all 187 chains passed (CHECK SCAN PASS), as did the
+placement and target checks of each level (``make rc_bank-check
+rc_front-check elvas_rc-check``: the top's 61 chains hold all 17,589 of
+its scan flops, longest 294 against 300).
+
+The four-state reset check on the RTL stopped at compile: Icarus does not
+parse the collar select assertions that item 3 of this rebuild's repairs
+added to ``rc_bank.sv`` and ``rc_front.sv``. Commit 4fff555 compiles it with
+``SYNTHESIS`` defined, which leaves those simulation-only blocks out; the
+RTL check then read 3,363 samples with no failure (RESET PASS) and its
+fault case (an unknown forced on ``bist_fail``) failed as it must. On the
+netlists: RESET netlist PASS; the BIST on the netlists at 1.0 GHz passed
+(2,588 cycles) and found all four injected faults (BIST PASS).
+
+

@@ -131,7 +131,7 @@ elvas_rc r5-eco,elvas_rc,6_final (eco round 1; whole run; SIGNOFF FAIL),-116.8,-
 bank-r5-eco-3,rc_bank,6_final (eco round 3; SIGNOFF FAIL on stale pending rows),-11.5,,4.8,0,0,4710.3,,rebuild-5-eco.rst
 bank-r5-eco-4,rc_bank,6_final (eco round 4; SIGNOFF FAIL),-1.3,,4.5,0,0,,,rebuild-5-eco.rst
 bank-r5-eco-4v,rc_bank,6_final (eco round 4 and clock-gate flavour; SIGNOFF PASS),0.9,0,8.0,0,0,4711.2,26656,rebuild-5-eco.rst
-elvas_rc r5-eco-2,elvas_rc,6_final (eco 2 and reroute; whole run; SIGNOFF FAIL, then OPEN with the new pending rows),-100.3,-445.7,2.7,0,0,9726.6,52916,rebuild-5-eco.rst
+elvas_rc r5-eco-2,elvas_rc,6_final (eco 2 and reroute; whole run; SIGNOFF FAIL; then OPEN with the new pending rows),-100.3,-445.7,2.7,0,0,9726.6,52916,rebuild-5-eco.rst
 front-r6-eco-5,rc_front,6_final (make signoff from a fresh clone; eco round 5 and clock-gate flavours; SIGNOFF FAIL on clock-pin slew),5.1,0,3.5,0,0,2466.1,16782,rebuild-6.rst
 front-r6-eco-6,rc_front,6_final (eco round 6 by hand; SIGNOFF FAIL on hold),11.1,0,-7.6,0,0,2466.4,,rebuild-6.rst
 front-r6-eco-7,rc_front,6_final (eco round 7 by hand; SIGNOFF PASS),12.5,0,8.1,0,0,2466.8,16787,rebuild-6.rst
@@ -160,3 +160,7 @@ bank-r9-eco-2,rc_bank,6_final (make signoff from a fresh clone; eco round 2; tim
 bank-r9-eco-3,rc_bank,6_final (make signoff from a fresh clone; eco round 3; incremental route clean; timing run before round 4),-11.6,-25.5,,0,0,,,rebuild-9.rst
 bank-r9-eco-4,rc_bank,6_final (make signoff from a fresh clone; eco round 4; timing run of the clock-gate flavour stage; port skew 69.0 ps at SS),5.4,0,8.6,0,0,,,rebuild-9.rst
 bank-r9-eco-4s,rc_bank,6_final (make signoff from a fresh clone; whole run after eco round 4; SIGNOFF FAIL on port skew 69.0 ps alone),5.4,0,8.6,0,0,4676.5,,rebuild-9.rst
+bank-r9-eco-5a,rc_bank,6_final (eco round 5 with the port skew step counting every register under the flow's constraints; route stopped on DRT-1231; every net routed again; timing run of the clock-gate flavour stage; clock-pin slew 187.2 ps at TT; database set back),4.1,0,-27.4,0,0,,,rebuild-9.rst
+bank-r9-eco-5,rc_bank,6_final (eco round 5 again from round 4's database; port skew step on sign-off's 1107 port registers; incremental route clean; timing run of the clock-gate flavour stage; port skew 42.6 ps),2.9,0,2.6,0,0,,,rebuild-9.rst
+bank-r9-eco-5s,rc_bank,6_final (whole run after eco round 5; SIGNOFF PASS),12.2,0,2.6,0,0,4684.5,,rebuild-9.rst
+elvas_rc r9-route,elvas_rc,6_final (detailed route on the partitions' routed views; no violation; 1895786 um of wire),,,,0,0,,,rebuild-9.rst

@@ -26,19 +26,19 @@ rc_bank,bench_hit_sectors_per_kcycle,1999
 rc_bank,bench_hit_stream_end_ns,13719
 rc_bank,bench_hit_stream_start_ns,4581
 rc_bank,bench_miss_sectors_per_kcycle,388
-rc_bank,cell_area_um2,4676.52
+rc_bank,cell_area_um2,4684.48
 rc_bank,core_area_um2,20063.5
 rc_bank,die_area_um2,20696.3
 rc_bank,excepted_endpoints,2496
 rc_bank,exceptions,9
-rc_bank,hold_slack_ns,0.008552
+rc_bank,hold_slack_ns,0.002624
 rc_bank,multicycles,3
 rc_bank,period_ns,1
-rc_bank,power_mw,92.8835
-rc_bank,setup_slack_ns,0.005351
+rc_bank,power_mw,93.0869
+rc_bank,setup_slack_ns,0.012174
 rc_bank,synth_cells,21580
 rc_bank,timed_endpoints,45396
-rc_bank,wire_length_um,425681
+rc_bank,wire_length_um,425789
 rc_front,bench_bist_cycles,2588
 rc_front,bench_cycles,13957
 rc_front,bench_hit_latency_cycles,11

@@ -52,30 +52,26 @@ which six credits cost; it is a row of `signoff/pending`.
 
 Every level is laid out again with these changes in the ninth rebuild
 (`runs/rebuild-9.rst`): `make signoff` in a fresh clone of 7fb7863 with an
-empty `build/`, started at 16:35 UTC on 2026-12-24. At the time of this commit:
+empty `build/`, started at 16:35 UTC on 2026-12-24, continued by hand in
+the same clone from 21:57 (the session's stop had ended its runs):
 
-* `rc_front`: **SIGNOFF PASS rc_front: 27 passed** (run front-r9-eco-4b,
-  the whole run again by hand after commit f01d2a7 armed the collar
-  assertion at the first reset; the first run failed only its gate-level
-  runs, on that assertion before reset): setup +1.05 ps at SS, hold
-  +8.04 ps at FF, port skew 48.6 ps, clock-pin slew 50.0 ps, drop 0.74%,
-  2,489.7 um2, 36.02 mW.
-* `rc_bank`: after four ECO rounds sign-off's timing reads setup +5.4 ps,
-  hold +8.6 ps and no slew pin over, but port skew 69.0 ps at SS against
-  50 (59 of 1,107 port registers, the wait queue's response register, run
-  bank-r9-eco-4); the routed bank read 67.6 ps before its ECO. Its whole
-  run (20:32 to 21:13) ends `SIGNOFF FAIL rc_bank (not signed off): 26
-  passed; failed: clocks` on that skew alone, which is now a row of
-  `signoff/pending`: drop 0.73%, 4,676.5 um2, 21,580 synthesized cells,
-  92.88 mW, gatesim, equivalence, DRC, LVS and mutants pass.
-* The top's detailed route started at 20:16 (its clock-tree stage ran
-  again, since the partitions' views had changed); it, the top's ECO,
-  whole run, flat timing and the gate-level checks did not run within the
-  session.
-* `elvas_rc`: globally routed with no overflow (flow timing -113.5 ps at
-  the fill broadcast's inputs to `u_front`).
+* `rc_front`: **SIGNOFF PASS rc_front: 27 passed** (run front-r9-eco-4b):
+  setup +1.05 ps at SS, hold +8.04 ps at FF, port skew 48.6 ps, clock-pin
+  slew 50.0 ps, drop 0.74%, 2,489.7 um2, 36.02 mW.
+* `rc_bank`: **SIGNOFF PASS rc_bank: 27 passed** (run bank-r9-eco-5s, after
+  a fifth ECO round with the port skew step of commits bca742a and 3422702):
+  setup +12.2 ps at SS, hold +2.6 ps at FF, port skew 42.2 ps (69.0 ps
+  after the fourth round), clock-pin slew 48.9 ps, drop 0.73%, 4,684.5 um2,
+  93.09 mW.
+* `elvas_rc`: routed with no violation (1,895,786 um of wire); no top ECO
+  round ran. TOP_STATUS
+* Gate-level checks on the final netlists (top variant base): scan map
+  traced again (187 chains at the top, `doc/scan_map.csv`), shift through
+  all of them, BIST map (52 SRAMs, `doc/bist_map.csv`), reset checks on
+  the RTL and the netlists, the netlists' BIST with and without faults:
+  all pass.
 
-Until that run ends, the layout figures of record come from the RTL before
+The top's figures of record before this rebuild come from the RTL before
 the repairs. Release 1.0 (`VERSION`, `doc/release_notes.rst`, commit
 11fdc44) came from the fifth rebuild's databases with further ECO stages
 run on them (`runs/rebuild-5-eco.rst`):
@@ -212,16 +208,19 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   (bank-r8-eco-4); the front end's eighth-rebuild run has +1.7 ps of setup
   and +0.09 ps of hold. The bank's SRAM clock buffers still hang on
   distant tree nets (`flow/lib/clock_post.tcl`): the ECO now splits the
-  long one (e15909a), but the tree is not fixed. The ECO does not read a
-  port register's clock arrival as sign-off does (`fifo_tail[1]` at
-  375.0 ps in the ECO's timer, 348.9 ps in sign-off's port-skew check), so
-  port skew is not repaired by ECO.
-* The bank's port skew in the ninth rebuild: 69.0 ps at SS against 50
-  (`u_wait_queue.rsp_data[44]` at 460.4 ps against a mean of 391.4 ps),
-  from the clock tree as built for this RTL (67.6 ps before the ECO
-  rounds, which do not repair port skew); the eighth rebuild's bank read
-  49.0 ps. The cause in the tree was not read. A row of
-  `signoff/pending`.
+  long one (e15909a), but the tree is not fixed. The bank's ECO now reads
+  each port register's clock arrival as sign-off's SDC helper measures it
+  (midway between early and late latency) and repairs port skew
+  (`flow/lib/eco_port_skew.tcl`); the port-clock step that the front end's
+  ECO runs (`flow/lib/eco_port_clocks.tcl`) still takes the late latency
+  alone, 24 to 34 ps after sign-off's figure on the bank's registers.
+* The bank's clock tree as built for this RTL leaves port registers
+  outside the port skew limit (69.0 ps at SS after the ninth rebuild's
+  fourth ECO round): two gated response registers placed 82 and 95 um from
+  their leaf, reached through wire buffers that the repair after the tree
+  put on the clock net, and the input registers by the lower right corner,
+  50 to 59 ps early. The ECO's port skew step repairs it after routing
+  (42.2 ps at sign-off); the tree and the placement are not changed.
 * The top's synthesized size: 45,208 cells besides buffers and ties
   against sign-off's bar of 45,000 (1.5 times the locked 30,000), at
   commit 7fb7863. Six response beats per bank in the gather cost 2,056
@@ -233,15 +232,10 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   handshake, is taken as the new read's answer; the specification says so
   and asks the fabric to drop its reads with `rst_n`. That window is not
   tested.
-* `doc/scan_map.csv` and `doc/bist_map.csv`, and the scan and BIST figures
-  of the gate-level checks, come from release 1.0's netlists (176 scan
-  ports). The RTL of this commit has 187; the maps are to be traced again
-  from the ninth rebuild's netlists (`make check-scan-map`, `make
-  bist-map`), and until then the gate-level checks, which compare the
-  netlists with `doc/scan_map.csv`, fail on them.
-* Flat timing now also times each partition's collar select to its SRAM
-  pins as the two-cycle path of the BIST mode; that part has not run on a
-  routed database.
+* The top's ECO rounds did not run in the ninth rebuild: its whole run is
+  on the routed database (variant base), so the top's hold, slew and
+  setup misses there are before any ECO repair.
+* FLAT_STATUS
 * `make signoff` has not completed from a clean checkout. In the eighth
   rebuild (`runs/rebuild-8.rst`) both partitions reached SIGNOFF PASS from
   a fresh clone (front end in 2 h 16 min, bank in 4 h 38 min, with
@@ -250,7 +244,10 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   The statement asks for about five hours; the bank's chain alone is
   4 h 38 min, of which its four ECO rounds take 2 h 51 min.
 * DRT-1231. The bank's first two ECO routes stopped on it, at the scan
-  enable pin of an unchanged wait-queue flop, in every rebuild. Run again
+  enable pin of an unchanged wait-queue flop, in every rebuild; in the
+  ninth rebuild the first run of the fifth round (1,784 nets to route
+  again) stopped at `u_wait_queue.rsp_data[431]/SI` as the first two had,
+  and its second run (261 nets) did not. Run again
   on a copy of the ECO's database in a session of its own, with the
   fillers in place, the route stopped at the same pin (807 s), so neither
   the ECO's session nor the missing fillers makes it; with every wire
