@@ -64,7 +64,8 @@ the same clone from 21:57 (the session's stop had ended its runs):
   after the fourth round), clock-pin slew 48.9 ps, drop 0.73%, 4,684.5 um2,
   93.09 mW.
 * `elvas_rc`: routed with no violation (1,895,786 um of wire); no top ECO
-  round ran. TOP_STATUS
+  round ran. Its whole run on the routed database (variant base) started at
+  01:03 and had not ended at this commit.
 * Gate-level checks on the final netlists (top variant base): scan map
   traced again (187 chains at the top, `doc/scan_map.csv`), shift through
   all of them, BIST map (52 SRAMs, `doc/bist_map.csv`), reset checks on
@@ -235,7 +236,9 @@ signed off; the top is not, so Elvas-RC as a whole is not.
 * The top's ECO rounds did not run in the ninth rebuild: its whole run is
   on the routed database (variant base), so the top's hold, slew and
   setup misses there are before any ECO repair.
-* FLAT_STATUS
+* Flat timing, with its section for each partition's collar select as the
+  two-cycle path of the BIST mode, has not run on the ninth rebuild's
+  databases at this commit.
 * `make signoff` has not completed from a clean checkout. In the eighth
   rebuild (`runs/rebuild-8.rst`) both partitions reached SIGNOFF PASS from
   a fresh clone (front end in 2 h 16 min, bank in 4 h 38 min, with
