@@ -248,12 +248,18 @@ module rc_bank
   // safe only while no source enables an SRAM in the cycle after the select
   // changes. A change made by reset is left out, because the walk after a
   // reset writes every tag word again, and so is every cycle before the
-  // first reset, whose register contents are arbitrary.
+  // first reset, whose register contents are arbitrary. The check starts
+  // once the reset has been high on three edges in a row: from arbitrary
+  // register contents the reset chain can pulse for an edge before the
+  // real reset arrives (the top's gate-level run from one such start
+  // stopped here at its third edge).
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
+  bit [1:0] reset_run = 2'b00;
 
   always @(posedge clk) begin
-    if (reset) begin
+    reset_run <= {reset_run[0], reset};
+    if (reset && (&reset_run)) begin
       reset_seen <= 1'b1;
     end
   end
