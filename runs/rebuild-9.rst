@@ -317,3 +317,105 @@ netlists: RESET netlist PASS; the BIST on the netlists at 1.0 GHz passed
 (2,588 cycles) and found all four injected faults (BIST PASS).
 
 
+Top: whole run on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make elvas_rc-views`` (00:39) took the partitions' final ECO views; the
+top's whole run (``signoff run signoff/elvas_rc.toml -D top_variant=base
+-j 12 --record``) ran from 01:03, once the bank's run had ended. Its items:
+
+* slack: setup -81.0 ps at SS (``u_gather.sel0[2][3]`` to
+  ``u_gather.out_lane0[163]``, 394 of 37,168 endpoints, -7.99 ns in all);
+  hold -8.3 ps at FF (``axi_rdata[233]`` to ``u_fill_bcast.fill_data[233]``,
+  47 endpoints) and -6.3 ps at SS (``u_bank2/rsp_data[508]`` into its far
+  response stage, 8 endpoints); the pending row for setup names release
+  1.0's path.
+* electrical (open under its pending row): 692 slew pins at SS, 219 at TT,
+  192 at FF, worst 0.597 ns at ``place25111/A``.
+* clocks: port skew passes at every corner, so the pending row for it
+  matched nothing and failed; commit 780de0c takes it out.
+* ir (open, ``tool:`` row): 5.78% on VDD at ``u_bank2``, 5.91% on VSS at
+  ``u_bank3``.
+* size (open under its pending row): 45,208 cells against 45,000.
+* lvs: ``2 cells differ between the GDS and the database: rc_front is not
+  drawn as in its library, rc_bank is not drawn as in its library``. The top
+  was placed and routed on the partitions' routed (base) abstracts, and the
+  run draws the partitions from their ECO variants' GDS; in ``make
+  signoff`` the top's ECO round, on the ECO views, stands between. Not run
+  again.
+* gatesim: 12 of 24 runs failed, every one from its seed3 start, at the
+  third edge of the power-on reset: ``rc_bank.sv:263: Assertion failed in
+  elvas_rc_tb.dut.u_u_bank0: SRAM enabled in the cycle after the collar
+  select changed``. From that start the bank's reset pulsed for one edge
+  before the real reset arrived, which armed the collar select assertion
+  (armed at the first reset since f01d2a7). Commit 780de0c arms it once the
+  reset has been high on three edges in a row (simulation only; no netlist
+  changes). On the same netlists, in a scratch copy of that commit with
+  ``build/`` of this rebuild: ``signoff run --only gatesim -D
+  top_variant=base``: PASS 24 of 24; ``--only design,bench``: 16 of 16;
+  and with the controller of 551f2ef the bench's ``bist``, ``bist_fault``
+  and ``reset_core`` runs still stop on the assertion. The partitions'
+  whole runs above ran with the assertion armed at the first reset.
+* bench (16 of 16), coverage, mutants, equivalence, design, structure,
+  crossings, placement, grid, macros, power, parasitics, corners,
+  constrained, exceptions, SDC, RTL and routing passed.
+
+The run ended at 02:06 (``--record``)::
+
+  SIGNOFF FAIL elvas_rc (not signed off): 19 passed; failed: gatesim, drc, lvs, slack, clocks, levels; open: size, ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+* drc: the same two cells differ between the GDS and the database (the
+  deck itself ran on 523 of 2,613 windows).
+* levels: ``rc_front: build/rc_front/signoff-full/report.json says FAIL,
+  but changed since: rtl/rc_bank.sv, rtl/rc_front.sv``. The front end's
+  passing run (front-r9-eco-4b) had been written to ``signoff-full2``, and
+  ``signoff-full`` still held its first run from before f01d2a7, whose
+  gate-level runs failed. With the folders renamed (``signoff-full`` to
+  ``signoff-full-first``, ``signoff-full2`` to ``signoff-full``),
+  ``signoff run --only levels -D top_variant=base`` reads ``PASS levels 2
+  of 2 items passed``. Flat timing below read the front end's parasitics
+  and netlist from the first run's folder, which come from the same
+  database.
+
+Figures of the run (elvas_rc r9-base): setup -81.0 ps, hold -8.3 ps, 48,970
+synthesized cells, die 255,413 um2, standard cell area 12,916 um2,
+1,895,786 um of wire, 425.57 mW.
+
+Flat timing and the grid's own drop check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make elvas_rc-flat`` on the whole runs' netlists and parasitics (from
+01:59, beside the top run's DRC) and ``make elvas_rc-grid-drop
+GRID_DROP_VARIANT=base``:
+
+=====================================  ==============  ==============  ==============
+Flat timing                            SS              TT              FF
+=====================================  ==============  ==============  ==============
+Worst setup                            -256.7 ps       -149.3 ps       -80.0 ps
+Worst hold                             -6.2 ps         -1.2 ps         -8.3 ps
+Into SRAM pins (at least 30 ps)        +34.9 ps        +281.5 ps       +371.5 ps
+Out of SRAM pins (at least 30 ps)      +55.0 ps        +157.5 ps       +173.6 ps
+Boundary clock offset (within 30 ps)   -31.4 ps        -18.4 ps        -11.3 ps
+                                       (``u_bank3``)
+Collar select, two cycles, setup       +938.4 ps       +1,223.0 ps     +1,358.7 ps
+Collar select, two cycles, hold        +128.4 ps       +70.3 ps        +38.5 ps
+Verdict                                FAIL, 3         FAIL, 2         FAIL, 2
+=====================================  ==============  ==============  ==============
+
+The worst setup paths at SS end at ``u_bank3``'s first scan flop from
+``scan_in[97]`` (-256.7 ps), ``u_bank0/fill_data_q[98]`` (-238.9 ps) and
+the BIST write enable into ``u_front`` and ``u_bank3`` (-188.4, -152.7
+ps): long top nets that the top's ECO, which did not run, splits and
+buffers. The worst hold at SS is ``u_bank2/rsp_data[508]`` into its far
+response stage (-6.2 ps), as in the top's own run. The SRAM-pin figures
+are estimates (typical SRAM views). The collar select's two-cycle path
+holds at every corner.
+
+The grid's own drop check (sign-off's workload power per instance, each
+partition's current drawn along its supply pins): 1.35% on VDD and 1.31% on
+VSS at the top's cells, 0.41 to 0.60% at the partitions, ``GRID DROP PASS``
+(estimates, typical SRAM power).
+
+``doc/images/rc_bank_routed.png`` now draws the bank of bank-r9-eco-5s
+(``flow/lib/image.tcl`` on its ECO variant's ``6_final.odb``).
+

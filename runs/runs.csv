@@ -164,3 +164,5 @@ bank-r9-eco-5a,rc_bank,6_final (eco round 5 with the port skew step counting eve
 bank-r9-eco-5,rc_bank,6_final (eco round 5 again from round 4's database; port skew step on sign-off's 1107 port registers; incremental route clean; timing run of the clock-gate flavour stage; port skew 42.6 ps),2.9,0,2.6,0,0,,,rebuild-9.rst
 bank-r9-eco-5s,rc_bank,6_final (whole run after eco round 5; SIGNOFF PASS),12.2,0,2.6,0,0,4684.5,,rebuild-9.rst
 elvas_rc r9-route,elvas_rc,6_final (detailed route on the partitions' routed views; no violation; 1895786 um of wire),,,,0,0,,,rebuild-9.rst
+elvas_rc r9-base,elvas_rc,6_final (routed top; no top ECO; partitions' final ECO views; whole run; SIGNOFF FAIL: gatesim on the assertion's arming and drc/lvs on base abstracts against ECO GDS),-81.0,-7994.0,-8.3,0,0,12916,,rebuild-9.rst
+elvas_rc r9-flat,elvas_rc,6_final (flat timing on the whole runs of elvas_rc r9-base bank-r9-eco-5s and front-r9-eco-4b; FAIL at SS TT FF),-256.7,,-8.3,,,,,rebuild-9.rst

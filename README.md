@@ -16,14 +16,14 @@ laid out as an L around the interpolator's notch.
 
 ![Routed top level](doc/images/elvas_rc_routed.png)
 
-The routed top level (its ECO variant after the fifth rebuild's further
-ECO stages, `runs/rebuild-5-eco.rst`): the four banks and the front end in
+The routed top level of the ninth rebuild (its routed database, before any
+ECO of the top, `runs/rebuild-9.rst`): the four banks and the front end in
 the upper row with their interface edges on the bus spine, `u_bank1`
 mirrored in the lower-left quarter, the hub at the inner corner and the
 notch at the lower right. The picture shows the top's own cells; the
 partitions are drawn as their outlines. The partitions' own placements are
 in `doc/images/rc_bank_placed.png` and `doc/images/rc_front_placed.png`;
-the bank signed off in the eighth rebuild is in
+the bank signed off in the ninth rebuild (bank-r9-eco-5s) is in
 `doc/images/rc_bank_routed.png`.
 
 ## Status
@@ -64,8 +64,19 @@ the same clone from 21:57 (the session's stop had ended its runs):
   after the fourth round), clock-pin slew 48.9 ps, drop 0.73%, 4,684.5 um2,
   93.09 mW.
 * `elvas_rc`: routed with no violation (1,895,786 um of wire); no top ECO
-  round ran. Its whole run on the routed database (variant base) started at
-  01:03 and had not ended at this commit.
+  round ran in the session. Its whole run on the routed database (variant
+  base, run elvas_rc r9-base) ends `SIGNOFF FAIL elvas_rc (not signed off):
+  19 passed; failed: gatesim, drc, lvs, slack, clocks, levels; open: size,
+  ir, electrical`: setup -81.0 ps at SS (394 endpoints), hold -8.3 ps at
+  FF, 692 slew pins at SS, the drop by sign-off's solver (`tool:` row), the
+  size bar; DRC and LVS fail because the top was routed on the
+  partitions' routed abstracts while the run draws their ECO variants'
+  GDS (the top's ECO round, which reads the ECO views, did not run);
+  gatesim failed on the collar select assertion armed by a one-edge reset
+  pulse from an arbitrary start (fixed in 780de0c, simulation only: 24 of
+  24 on the same netlists after it); levels read the front end's first,
+  failing run instead of its passing one; the top's port skew passes, so
+  its pending row matched nothing (taken out in 780de0c).
 * Gate-level checks on the final netlists (top variant base): scan map
   traced again (187 chains at the top, `doc/scan_map.csv`), shift through
   all of them, BIST map (52 SRAMs, `doc/bist_map.csv`), reset checks on
@@ -112,35 +123,36 @@ typical view.
 | Hit latency | at most 12 cycles | 11 | bench `+test=latency` |
 | Sustained hits | at least 1,980 sectors per 1,000 cycles | 1,999 | bench `+test=workload` |
 | Sustained hits from one bank, random banks, 3x3 footprints and a straddled far-bank stream | two sectors in at least 99% of the cycles | 100% in all seven streams but random banks (99.8 to 100%) | bench `+test=latency` |
-| BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,588 on the RTL; 2,587 on release 1.0's netlists | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
+| BIST, 52 SRAMs at 1.0 GHz, per instance | at most 20,000 cycles | 2,588 on the RTL and on the ninth rebuild's netlists; 2,587 on release 1.0's | bench `+test=bist`, `+test=bist_fault`; `make check-bist` |
 | Miss-heavy rate | (recorded) | 388 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Synthesized size of the top | at most 45,000 cells besides buffers and ties (1.5 times 30,000) | 45,208 (open) | `signoff run --only size` at 7fb7863 |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | front end +7.0 ps; bank +0.9 ps; top -100.3 ps (14 endpoints, `axi_rid[12]` through an ECO hold cell on a long wire); eighth rebuild: front end +1.7 ps, bank +2.5 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
-| Hold, signed off | not negative at SS, TT, FF | front end +3.8 ps; bank +8.0 ps; top +2.7 ps at FF (+12.3 at TT, +15.9 at SS); eighth rebuild: front end +0.09 ps, bank +4.2 ps at FF | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
+| Setup at SS, signed off | not negative | ninth rebuild: front end +1.05 ps, bank +12.2 ps, top -81.0 ps (394 endpoints, routed, no top ECO); release 1.0: front end +7.0 ps, bank +0.9 ps, top -100.3 ps | front-r9-eco-4b, bank-r9-eco-5s, elvas_rc r9-base; front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Hold, signed off | not negative at SS, TT, FF | ninth rebuild: front end +8.04 ps, bank +2.6 ps at FF, top -8.3 ps at FF (47 endpoints) and -6.3 ps at SS; release 1.0: front end +3.8 ps, bank +8.0 ps, top +2.7 ps at FF | front-r9-eco-4b, bank-r9-eco-5s, elvas_rc r9-base; front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
 | Functional paths through SRAM pins | at least 30 ps | flat at SS: +22.1 ps into `u_front/u_mtag0` address, +17.1 ps out of `u_bank0/u_tag3` read data (estimates) | `make elvas_rc-flat` on elvas_rc r5-eco-2, bank-r5-eco-4v, front-r5-eco-5 |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
-| Clock pin slew at TT | at most 60 ps | front end and bank pass (bank 51.2 ps); top 48.0 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2 |
-| Port skew | at most 50 ps | front end passes; bank 49.1 ps; top 50.5 ps at SS (6 of 940 port registers), 42.4 at TT, 37.8 at FF; eighth rebuild: front end 35.8 ps, bank 49.0 ps | front-r5-eco-5, bank-r5-eco-4v, elvas_rc r5-eco-2; front-r8-eco-3, bank-r8-eco-4 |
+| Clock pin slew at TT | at most 60 ps | ninth rebuild: front end 50.0 ps, bank 48.9 ps, top passes; release 1.0: bank 51.2 ps, top 48.0 ps | front-r9-eco-4b, bank-r9-eco-5s, elvas_rc r9-base; bank-r5-eco-4v, elvas_rc r5-eco-2 |
+| Port skew | at most 50 ps | ninth rebuild: front end 48.6 ps, bank 42.2 ps (69.0 ps before its port skew step), top passes at every corner; release 1.0: bank 49.1 ps, top 50.5 ps at SS | front-r9-eco-4b, bank-r9-eco-5s, elvas_rc r9-base; bank-r5-eco-4v, elvas_rc r5-eco-2 |
 | Boundary clock offset at SS, flat | within 30 ps | banks -20.5 to -33.6 ps (`u_bank3` over), front end +10.7 ps; flat hold -7.1, -4.1 and -8.1 ps at SS, TT and FF; flat setup -100.3 ps at SS | `make elvas_rc-flat` on elvas_rc r5-eco-2, bank-r5-eco-4v, front-r5-eco-5 |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
-| Scan chains | at most 300 flops, each in one partition and clock | 216 chains; bank 208 to 239, front end 243 to 256, top 2 to 275 | `make check-scan-map`, `doc/scan_map.csv` (fifth rebuild) |
+| Scan chains | at most 300 flops, each in one partition and clock | 187 scan ports at the top; bank 28 chains of 209 to 239 flops, front end 12 of 232 to 256, top 2 to 294 | `make check-scan-map`, `doc/scan_map.csv` (ninth rebuild) |
 | Placed cells, final | statement about 112,000 in all; plan bank 20,000, front end 20,000, top 30,000 (locked sizes) | bank 26,656, front end 16,765, top 52,916 own; 176,305 with four banks (standard cells besides fill, decap and taps) | `make cells` on bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2 |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.72% / 0.73%, front end passes; top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver (a `tool:` row); the own check with sign-off's workload power 1.22% (VDD) and 1.27% (VSS) at the top's cells, 0.41 to 0.60% at the partitions, PASS (estimates, typical SRAM power) | bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2, `make elvas_rc-grid-drop` on it |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | ninth rebuild: bank 0.73%, front end 0.74%, top 5.78% and 5.91% by sign-off's solver (`tool:` row), 1.35% and 1.31% by the own check (bank-r9-eco-5s, front-r9-eco-4b, elvas_rc r9-base); release 1.0: bank 0.72% / 0.73%, front end passes; top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver (a `tool:` row); the own check with sign-off's workload power 1.22% (VDD) and 1.27% (VSS) at the top's cells, 0.41 to 0.60% at the partitions, PASS (estimates, typical SRAM power) | bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2, `make elvas_rc-grid-drop` on it |
 | Coverage | 90% lines and branches | 100% of lines (1,268), 99.6% of branches (466 of 468), testbench of 18c813d | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 100% (RTL of 7fb7863, testbench of 18c813d); bank 93.3% and 100%, front end 96.7% and 90% (release 1.0) | `signoff run --only mutants` |
-| Scan shift through every chain, final netlists | passes | passes on all 216 chains, with the scan map matching the final netlists | `make checks` on bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2 |
-| Four-state reset check | no control output unknown after reset | passes on the RTL and the netlists | `make check-reset`, `make check-reset-netlist` |
+| Scan shift through every chain, final netlists | passes | passes on all 187 chains and the partitions' own, with the scan map matching the final netlists | `make checks` on bank-r9-eco-5s, front-r9-eco-4b, the routed top of the ninth rebuild |
+| Four-state reset check | no control output unknown after reset | passes on the RTL and the ninth rebuild's netlists | `make check-reset`, `make check-reset-netlist` |
 
 Bench figures come from `signoff run signoff/elvas_rc.toml --only
 lock,design,bench`. Latency, throughput and BIST counts rest on the SRAM
 models' one-cycle reads, not on SRAM timing. The gate-level checks are
-described in `runs/checks.rst`; they ran again on the final netlists
-(bank-r5-eco-4v, front-r5-eco-5, top r5-eco-2) and passed: the scan map
-matching them, the shift through all 216 chains, the reset checks and the
-BIST with and without faults (`runs/rebuild-5-eco.rst`).
+described in `runs/checks.rst`; they ran again on the ninth rebuild's
+final netlists (bank-r9-eco-5s, front-r9-eco-4b, the routed top) and
+passed: the scan map traced from them, the shift through all 187 chains,
+the reset checks and the BIST with and without faults
+(`runs/rebuild-9.rst`).
 
 ## What is open
 
@@ -236,9 +248,20 @@ signed off; the top is not, so Elvas-RC as a whole is not.
 * The top's ECO rounds did not run in the ninth rebuild: its whole run is
   on the routed database (variant base), so the top's hold, slew and
   setup misses there are before any ECO repair.
-* Flat timing, with its section for each partition's collar select as the
-  two-cycle path of the BIST mode, has not run on the ninth rebuild's
-  databases at this commit.
+* Flat timing on the ninth rebuild's whole runs (top before any ECO) fails
+  at every corner: setup -256.7 ps at SS (long top nets into `u_bank3`'s
+  first scan flop, `u_bank0`'s fill data and the BIST write enables, which
+  the top's ECO splits and buffers), hold -6.2 ps at SS and -8.3 ps at FF,
+  `u_bank3`'s boundary clock offset -31.4 ps at SS against 30. SRAM-pin
+  slack +34.9 ps in and +55.0 ps out at SS (estimates), and the collar
+  select's two-cycle path holds at every corner (setup +938 ps, hold
+  +38.5 ps at FF, the least). The grid's own drop check passes (1.35% at
+  the top's cells, estimates).
+* The top's whole run of the ninth rebuild fails DRC and LVS on its
+  partitions' cells: it was routed on the partitions' routed abstracts and
+  the run draws their ECO variants' GDS. The top's ECO round on the ECO
+  views, which `make signoff` runs between, did not run, nor did the
+  top's whole run after it.
 * `make signoff` has not completed from a clean checkout. In the eighth
   rebuild (`runs/rebuild-8.rst`) both partitions reached SIGNOFF PASS from
   a fresh clone (front end in 2 h 16 min, bank in 4 h 38 min, with
