@@ -419,3 +419,13 @@ VSS at the top's cells, 0.41 to 0.60% at the partitions, ``GRID DROP PASS``
 ``doc/images/rc_bank_routed.png`` now draws the bank of bank-r9-eco-5s
 (``flow/lib/image.tcl`` on its ECO variant's ``6_final.odb``).
 
+
+Function runs on the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit 780de0c in the working tree (02:11 to 02:20), the function runs
+that CI makes: ``signoff run signoff/elvas_rc.toml --only
+lock,design,bench,mutants,coverage``: lock, design, bench (16 of 16),
+coverage (1,280 of 1,280 lines, 470 of 472 branches) and mutants (28 of
+30, 20 of 20 in control; survivors 16 and 29 as before) pass;
+``rc_bank`` and ``rc_front`` with ``--only lock,design,bench`` pass.

@@ -53,7 +53,11 @@ which six credits cost; it is a row of `signoff/pending`.
 Every level is laid out again with these changes in the ninth rebuild
 (`runs/rebuild-9.rst`): `make signoff` in a fresh clone of 7fb7863 with an
 empty `build/`, started at 16:35 UTC on 2026-12-24, continued by hand in
-the same clone from 21:57 (the session's stop had ended its runs):
+the same clone from 21:57 (the session's stop had ended its runs). The
+clone was at commit f01d2a7 for the front end's passing run, 3c1c7c4 for
+the bank's and 4fff555 for the top's whole run; the RTL of this commit
+differs from theirs only in the collar select assertion's arming
+(780de0c, simulation only):
 
 * `rc_front`: **SIGNOFF PASS rc_front: 27 passed** (run front-r9-eco-4b):
   setup +1.05 ps at SS, hold +8.04 ps at FF, port skew 48.6 ps, clock-pin
@@ -140,8 +144,8 @@ typical view.
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | ninth rebuild: bank 0.73%, front end 0.74%, top 5.78% and 5.91% by sign-off's solver (`tool:` row), 1.35% and 1.31% by the own check (bank-r9-eco-5s, front-r9-eco-4b, elvas_rc r9-base); release 1.0: bank 0.72% / 0.73%, front end passes; top 5.77% (VDD) and 5.90% (VSS) by sign-off's solver (a `tool:` row); the own check with sign-off's workload power 1.22% (VDD) and 1.27% (VSS) at the top's cells, 0.41 to 0.60% at the partitions, PASS (estimates, typical SRAM power) | bank-r5-eco-4v, front-r5-eco-5, elvas_rc r5-eco-2, `make elvas_rc-grid-drop` on it |
-| Coverage | 90% lines and branches | 100% of lines (1,268), 99.6% of branches (466 of 468), testbench of 18c813d | `signoff run --only coverage` at the top |
-| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 100% (RTL of 7fb7863, testbench of 18c813d); bank 93.3% and 100%, front end 96.7% and 90% (release 1.0) | `signoff run --only mutants` |
+| Coverage | 90% lines and branches | 100% of lines (1,280), 99.6% of branches (470 of 472), RTL of 780de0c | `signoff run --only coverage` at the top |
+| Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 100% (RTL of 780de0c, the same two survivors as on 7fb7863); bank 93.3% and 100%, front end 96.7% and 90% (release 1.0) | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 187 chains and the partitions' own, with the scan map matching the final netlists | `make checks` on bank-r9-eco-5s, front-r9-eco-4b, the routed top of the ninth rebuild |
 | Four-state reset check | no control output unknown after reset | passes on the RTL and the ninth rebuild's netlists | `make check-reset`, `make check-reset-netlist` |
 
@@ -216,10 +220,10 @@ signed off; the top is not, so Elvas-RC as a whole is not.
   -32.9 ps there). The top's ECO now holds the partitions' input edges
   under 80 ps (97ef136); that step has not run. The SRAM-pin and offset
   figures are unchanged on eco9 (22.1, 17.1, -33.9 ps).
-* The bank passes with small margins: +0.9 ps of setup and 49.1 ps of
-  port skew in release 1.0, +2.5 ps and 49.0 ps in the eighth rebuild
-  (bank-r8-eco-4); the front end's eighth-rebuild run has +1.7 ps of setup
-  and +0.09 ps of hold. The bank's SRAM clock buffers still hang on
+* The partitions pass with small margins: in the ninth rebuild the bank's
+  hold is +2.6 ps at FF and the front end's setup +1.05 ps at SS and its
+  port skew 48.6 ps; release 1.0's bank had +0.9 ps of setup and 49.1 ps
+  of port skew. The bank's SRAM clock buffers still hang on
   distant tree nets (`flow/lib/clock_post.tcl`): the ECO now splits the
   long one (e15909a), but the tree is not fixed. The bank's ECO now reads
   each port register's clock arrival as sign-off's SDC helper measures it
