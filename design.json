@@ -22,6 +22,7 @@
     "rtl/rc_front.sv",
     "rtl/rc_top_reg.sv",
     "rtl/rc_top_stage.sv",
+    "rtl/rc_top_rsp_stage.sv",
     "rtl/rc_top_reset.sv",
     "rtl/rc_top_rsp_buffer.sv",
     "rtl/rc_top_walk.sv",

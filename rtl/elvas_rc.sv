@@ -62,7 +62,6 @@ module elvas_rc
 
   localparam int LK_BITS = SET_BITS + TAG_BITS + 3;
   localparam int FR_BITS = SET_BITS + 2 + TAG_BITS + 3;
-  localparam int RSP_BITS = 2 + 2 * SECTOR_BITS;
   localparam int FILL_BITS = SET_BITS + 2 + 2 + 1 + SECTOR_BITS;
   localparam int BIST_BITS = 14;
   localparam int FRONT_SCAN_BASE = BANKS * BANK_SCAN_CHAINS;
@@ -115,6 +114,7 @@ module elvas_rc
   logic [BANKS*2-1:0]               gather_rsp_err;
   logic [BANKS*2*SECTOR_BITS-1:0]   gather_rsp_data;
   logic [BANKS-1:0]                 gather_rsp_credit;
+  logic [BANKS-1:0]                 gather_rsp_room;
 
   // group descriptors
   logic                             grp_valid;
@@ -508,17 +508,17 @@ module elvas_rc
         .out_data({front_fr_set[b*SET_BITS +: SET_BITS], front_fr_way[b*2 +: 2], front_fr_tag[b*TAG_BITS +: TAG_BITS], front_fr_count[b*3 +: 3]})
       );
 
-      rc_top_stage #(
-        .VALID_BITS(2),
-        .DATA_BITS(RSP_BITS)
-      ) u_rsp_stage (
+      rc_top_rsp_stage u_rsp_stage (
         .clk(clk),
         .rst_n(top_rst_n),
         .scan_en(scan_en),
         .in_valid(bank_rsp_valid[b*2 +: 2]),
-        .in_data({bank_rsp_err[b*2 +: 2], bank_rsp_data[b*2*SECTOR_BITS +: 2*SECTOR_BITS]}),
+        .in_err(bank_rsp_err[b*2 +: 2]),
+        .in_data(bank_rsp_data[b*2*SECTOR_BITS +: 2*SECTOR_BITS]),
+        .room(gather_rsp_room[b]),
         .out_valid(gather_rsp_valid[b*2 +: 2]),
-        .out_data({gather_rsp_err[b*2 +: 2], gather_rsp_data[b*2*SECTOR_BITS +: 2*SECTOR_BITS]})
+        .out_err(gather_rsp_err[b*2 +: 2]),
+        .out_data(gather_rsp_data[b*2*SECTOR_BITS +: 2*SECTOR_BITS])
       );
 
       rc_top_reg #(
@@ -545,6 +545,7 @@ module elvas_rc
     .rsp_err(gather_rsp_err),
     .rsp_data(gather_rsp_data),
     .rsp_credit(gather_rsp_credit),
+    .rsp_room(gather_rsp_room),
     .grp_valid(grp_valid),
     .grp_tag(grp_tag),
     .grp_last(grp_last),

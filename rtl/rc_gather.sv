@@ -12,6 +12,7 @@ module rc_gather
   input  logic [BANKS*2-1:0]             rsp_err,
   input  logic [BANKS*2*SECTOR_BITS-1:0] rsp_data,
   output logic [BANKS-1:0]               rsp_credit,
+  output logic [BANKS-1:0]               rsp_room,
 
   // group descriptors
   input  logic                           grp_valid,
@@ -43,6 +44,7 @@ module rc_gather
   localparam int ITEM_BITS = 26;
   localparam int QUEUE_DEPTH = 4;
   localparam int SLOTS = RSP_CREDITS;
+  localparam int FAR_SLOTS = RSP_CREDITS - 1;
   localparam int ENTRIES = 2 * SLOTS;
   localparam int ENTRY_BITS = ENTRIES * SECTOR_BITS;
   localparam int SIDE_BITS = 1 + RTAG_BITS + 8 + 2 + 3 + 1;
@@ -60,13 +62,20 @@ module rc_gather
     logic                 last;
   } item_t;
 
+  // Bank 0 buffers six beats. A far bank buffers five, and its spine stage
+  // keeps a sixth while they are full.
+  function automatic int slots_of(input int bank);
+    return (bank == 0) ? SLOTS : FAR_SLOTS;
+  endfunction
+
   // Read positions are one-hot over a bank's entries (entry 2s+l is lane l
   // of slot s), so stepping to the next sector is two gate levels.
-  function automatic logic [ENTRIES-1:0] advance(input logic [ENTRIES-1:0] at, input logic [SLOTS-1:0] pairs);
+  function automatic logic [ENTRIES-1:0] advance(input logic [ENTRIES-1:0] at, input logic [SLOTS-1:0] pairs, input int slots);
     logic [ENTRIES-1:0] next;
-    for (int s = 0; s < SLOTS; s++) begin
+    next = '0;
+    for (int s = 0; s < slots; s++) begin
       next[2*s+1] = at[2*s] & pairs[s];
-      next[2*s] = at[2*((s+SLOTS-1)%SLOTS)+1] | (at[2*((s+SLOTS-1)%SLOTS)] & ~pairs[(s+SLOTS-1)%SLOTS]);
+      next[2*s] = at[2*((s+slots-1)%slots)+1] | (at[2*((s+slots-1)%slots)] & ~pairs[(s+slots-1)%slots]);
     end
     return next;
   endfunction
@@ -92,6 +101,8 @@ module rc_gather
   logic [SLOTS-1:0]        pair [BANKS];
   logic [SLOTS-1:0]        pair_next [BANKS];
   logic [1:0]              arrivals [BANKS];
+  logic [1:0]              admit [BANKS];
+  logic [2:0]              beats [BANKS];
 
   // packing state
   logic [ITEM_BITS-1:0]    queue [QUEUE_DEPTH];
@@ -117,6 +128,8 @@ module rc_gather
   logic [3:0]              held_n [3][BANKS];
   logic [4:1]              holds_n [3][BANKS];
   logic [2:0]              owed_n [3][BANKS];
+  logic [2:0]              beats_n [3][BANKS];
+  logic [BANKS-1:0]        room_n [3];
   logic [BANKS-1:0]        credit_n [3];
   logic [BANKS-1:0]        has_one_n [3];
   logic [BANKS-1:0]        has_two_n [3];
@@ -169,21 +182,37 @@ module rc_gather
     .item_take(item_take)
   );
 
-  // buffer each bank's responses
+  // buffer each bank's responses, a far bank's while its buffer has room
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    rc_top_rsp_buffer u_buffer (
+    localparam int BANK_SLOTS = slots_of(b);
+
+    logic [2*BANK_SLOTS*SECTOR_BITS-1:0] bank_data;
+    logic [2*BANK_SLOTS-1:0]             bank_err;
+    logic [BANK_SLOTS-1:0]               bank_pair;
+    logic [BANK_SLOTS-1:0]               bank_pair_next;
+
+    assign admit[b] = rsp_valid[2*b +: 2] & {2{rsp_room[b]}};
+
+    rc_top_rsp_buffer #(
+      .SLOTS(BANK_SLOTS)
+    ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .rsp_valid(rsp_valid[2*b +: 2]),
+      .rsp_valid(admit[b]),
       .rsp_err(rsp_err[2*b +: 2]),
       .rsp_data(rsp_data[2*SECTOR_BITS*b +: 2*SECTOR_BITS]),
-      .entry_data(entry_data[b]),
-      .entry_err(entry_err[b]),
-      .pair(pair[b]),
-      .pair_next(pair_next[b]),
+      .entry_data(bank_data),
+      .entry_err(bank_err),
+      .pair(bank_pair),
+      .pair_next(bank_pair_next),
       .arrivals(arrivals[b])
     );
+
+    assign entry_data[b] = ENTRY_BITS'(bank_data);
+    assign entry_err[b] = ENTRIES'(bank_err);
+    assign pair[b] = SLOTS'(bank_pair);
+    assign pair_next[b] = SLOTS'(bank_pair_next);
   end
 
   // send what the registered decisions allow
@@ -247,8 +276,8 @@ module rc_gather
         logic [ENTRIES-1:0] second;
         logic [ENTRIES-1:0] after;
         taken = (v == 0) ? 2'd0 : ((v == 1) ? 2'(pick0[b]) : 2'(pick0[b]) + 2'(pick1[b]));
-        first = advance(head[b], pair[b]);
-        second = advance(first, pair[b]);
+        first = advance(head[b], pair[b], slots_of(b));
+        second = advance(first, pair[b], slots_of(b));
         head_n[v][b] = (taken == 2'd0) ? head[b] : ((taken == 2'd1) ? first : second);
         held_n[v][b] = held[b] + 4'(arrivals[b]) - 4'(taken);
         for (int k = 1; k <= 4; k++) begin
@@ -260,11 +289,13 @@ module rc_gather
         total = owed[b] + 3'(ends);
         credit_n[v][b] = total != 3'd0;
         owed_n[v][b] = total - 3'(total != 3'd0);
+        beats_n[v][b] = beats[b] + 3'(admit[b][0]) - 3'(ends);
+        room_n[v][b] = (b == 0) | (beats_n[v][b] < 3'(FAR_SLOTS));
         left_one = (taken == 2'd0) ? holds[b][1] : ((taken == 2'd1) ? holds[b][2] : holds[b][3]);
         left_two = (taken == 2'd0) ? holds[b][2] : ((taken == 2'd1) ? holds[b][3] : holds[b][4]);
         has_one_n[v][b] = (arrivals[b] != 2'd0) | left_one;
         has_two_n[v][b] = (arrivals[b] == 2'd2) | ((arrivals[b] == 2'd1) & left_one) | left_two;
-        after = advance(head_n[v][b], pair_next[b]);
+        after = advance(head_n[v][b], pair_next[b], slots_of(b));
         sel0_n[v][b] = one_n & ~next_lead.zero & (next_lead.bank == 2'(b)) ? head_n[v][b] : '0;
         sel1_n[v][b] = two_n & ~next_follow.zero & (next_follow.bank == 2'(b)) ? (next_follow.chain ? after : head_n[v][b]) : '0;
       end
@@ -284,6 +315,7 @@ module rc_gather
       ready0 <= 1'b0;
       ready1 <= 1'b0;
       rsp_credit <= '0;
+      rsp_room <= '1;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue[i] <= '0;
       end
@@ -292,6 +324,7 @@ module rc_gather
         held[b] <= '0;
         holds[b] <= '0;
         owed[b] <= '0;
+        beats[b] <= '0;
         sel0[b] <= '0;
         sel1[b] <= '0;
       end
@@ -303,6 +336,7 @@ module rc_gather
       ready0 <= ready0_n[choice];
       ready1 <= ready1_n[choice];
       rsp_credit <= credit_n[choice];
+      rsp_room <= room_n[choice];
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue[i] <= queue_n[choice][i];
       end
@@ -311,6 +345,7 @@ module rc_gather
         held[b] <= held_n[choice][b];
         holds[b] <= holds_n[choice][b];
         owed[b] <= owed_n[choice][b];
+        beats[b] <= beats_n[choice][b];
         sel0[b] <= sel0_n[choice][b];
         sel1[b] <= sel1_n[choice][b];
       end

@@ -2,7 +2,9 @@
 
 module rc_top_rsp_buffer
   import rc_pkg::*;
-(
+#(
+  parameter int SLOTS = RSP_CREDITS
+) (
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
@@ -13,18 +15,17 @@ module rc_top_rsp_buffer
   input  logic [2*SECTOR_BITS-1:0]             rsp_data,
 
   // stored sectors, entry 2s+l is lane l of slot s
-  output logic [2*RSP_CREDITS*SECTOR_BITS-1:0] entry_data,
-  output logic [2*RSP_CREDITS-1:0]             entry_err,
+  output logic [2*SLOTS*SECTOR_BITS-1:0]       entry_data,
+  output logic [2*SLOTS-1:0]                   entry_err,
 
   // slots holding two sectors, now and after this edge
-  output logic [RSP_CREDITS-1:0]               pair,
-  output logic [RSP_CREDITS-1:0]               pair_next,
+  output logic [SLOTS-1:0]                     pair,
+  output logic [SLOTS-1:0]                     pair_next,
   output logic [1:0]                           arrivals
 );
 
-  // One slot per beat, written in order as beats arrive. The bank never
-  // has more than RSP_CREDITS beats here, so a slot is free when reused.
-  localparam int SLOTS = RSP_CREDITS;
+  // One slot per beat, written in order as beats arrive. The gather lets
+  // no more than SLOTS beats in, so a slot is free when reused.
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   logic [SLOT_BITS-1:0] write_slot;
