@@ -169,9 +169,10 @@ by their plusargs in ``design.json``.
        one sector and bank-3 block three, each followed by two single
        bank-3 blocks of four sectors, then carry two sectors in 84.5% of
        the cycles with five credits (bench, commit f5c9f30), against 99%.
-     - Six response credits for every bank, and six beats in each response
-       buffer (Elvas-RC design plan, section Spine stages of the top
-       level).
+     - Six response credits for every bank. Bank 0's response buffer
+       holds six beats. A far bank's holds five, and its spine stage keeps
+       a sixth while they are full (Elvas-RC design plan, section Spine
+       stages of the top level).
      - The ``latency`` run's straddled far-bank stream.
    * - F2
      - medium
@@ -180,10 +181,11 @@ by their plusargs in ``design.json``.
        buffers and the spine stages, and the plan did not say so.
      - The plan states the top's size against the statement of work and
        its cause, the per-bank response buffers that the credit loop needs
-       and the spine stages (Elvas-RC design plan, section Sizes). At six
-       credits the top misses sign-off's size bar (1.5 times the locked
-       30,000 cells), which is listed as open.
-     - Sign-off's size check (listed open).
+       and the spine stages (Elvas-RC design plan, section Sizes). The far
+       banks' spine stages keep their sixth beat, so their buffers hold
+       five beats, and the top stays within sign-off's size bar (1.5 times
+       the locked 30,000 cells).
+     - Sign-off's size check.
    * - F3
      - low
      - A read issued before ``rst_n`` is answered late, and its ARID has

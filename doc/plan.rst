@@ -40,17 +40,16 @@ Bank partition   About 20,000 cells    Within it when mapped (section Size and t
                                        of the cache bank)
 Front end        About 20,000 cells    Within it when mapped (section Size and timing
                                        of the front end)
-Top, own logic   About 12,000 cells    48,970 synthesized cells, 45,208 besides buffers
-                                       and ties (commit 7fb7863)
+Top, own logic   About 12,000 cells    44,708 synthesized cells, 41,237 besides buffers
+                                       and ties (commit 9a338bd)
 ===============  ====================  ==================================================
 
 The top is far larger than the statement of work's figure. Most of the
-difference lies in the gather's response buffers, which hold six beats of
-514 bits for each bank (12,336 flip-flops) because the response credit
-loop needs them (section Spine stages of the top level), and in the
-register stages of the bus spine. At six response credits the top misses
-the size bar of sign-off, 1.5 times its locked 30,000 cells (45,000), and
-the miss is listed as open.
+difference lies in the gather's response buffers, which hold 23 beats of
+514 bits in all (11,822 flip-flops), six for bank 0 and five for each far
+bank, because the response credit loop needs them (section Spine stages of
+the top level), and in the register stages of the bus spine. Sign-off's
+size bar is 1.5 times the locked 30,000 cells (45,000).
 
 Clocks, resets and modes
 ------------------------

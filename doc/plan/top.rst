@@ -20,6 +20,8 @@ Module                        Clock        Contents
 ``rc_top_rsp_buffer``         ``clk``      One response buffer per bank, inside the gather
 ``rc_fill_bcast``             ``clk``      AXI R channel register and ARID decode
 ``rc_top_stage``              ``clk``      Spine register stage of one bus
+``rc_top_rsp_stage``          ``clk``      Spine register stage of a far bank's responses,
+                                           which keeps a beat while the buffer is full
 ``rc_top_reg``                ``clk``      Small register with reset (credits, BIST copies)
 ``rc_reg_port``               ``reg_clk``  Four-phase register port, held access
 ``rc_reg_core``               ``clk``      Registers, frame table access, commands
@@ -105,7 +107,7 @@ Walk
 Queue and decisions
   Four sectors in order. Registers next to the queue hold, for the next
   cycle, whether its oldest and second oldest sector can be sent and a
-  one-hot select over each bank's 12 buffer entries for each lane. They
+  one-hot select over each bank's buffer entries for each lane. They
   are worked out for each of the three outcomes of the current cycle (no
   sector sent, one, two) and the outcome picks one. The oldest sector can
   be sent when it is an error block or its bank holds a sector. The second
@@ -113,16 +115,21 @@ Queue and decisions
   (chained) or one (not chained).
 
 Response buffers
-  One per bank, with ``RSP_CREDITS`` (6) slots of one beat (514 bits) each,
-  so a beat is stored as it arrives. A buffer holds 12 sector entries. The
-  gather tracks each bank's oldest sector as a one-hot position over its 12
+  One per bank, with slots of one beat (514 bits) each, so a beat is stored
+  as it arrives: ``RSP_CREDITS`` (6) slots for bank 0 and one fewer for each
+  far bank, whose spine stage keeps the sixth beat. Entry 2s+l is lane l of
+  slot s, so bank 0's buffer has 12 sector entries and a far bank's 10. The
+  gather tracks each bank's oldest sector as a one-hot position over its
   entries, and ``rsp_credit`` pulses once per beat whose last sector has
-  left, with an owed count for two beats ending in one cycle.
+  left, with an owed count for two beats ending in one cycle. For each far
+  bank the gather also counts the beats in the buffer and registers
+  ``rsp_room`` while fewer than five are held. The buffer takes the stage's
+  beat only while ``rsp_room`` is high.
 
 Lane packing
   Lane 0 takes the oldest sector when it can be sent, and lane 1 the second
   when both can. Otherwise lane 0 goes alone. Each lane is a one-hot AND-OR
-  over the 48 buffer entries, so two sectors from two banks leave in one
+  over the 42 buffer entries, so two sectors from two banks leave in one
   cycle.
 
 Output and skid registers
@@ -203,7 +210,8 @@ Bus                Direction       Stage
 =================  ==============  ==================================
 ``lk_``            front to bank   One per bank
 ``fr_``            bank to front   One per bank
-``rsp_``           bank to gather  One per bank
+``rsp_``           bank to gather  One per bank, which keeps a beat
+                                   while the buffer is full
 ``fill_``          top to bank     One shared by banks 1 and 2, one
                                    for bank 3
 Credits            both            One per bank (``lk_credit``,
@@ -244,12 +252,23 @@ longest loop has cycles, so ``RSP_CREDITS`` is 6 for every bank (the four
 copies are one design).
 
 Repeated 2x1 footprints at even x and odd y whose bank-2 block has one
-sector and whose bank-3 block has three, each followed by two single bank-3
-blocks of four sectors, make such a stream. In the bench's ``latency``
-run it carries two sectors in 84.5% of its cycles with five credits and in
-100% with six. A stream that
-takes all its sectors from one bank (single blocks of four sectors, for
-example) also gets two sectors per cycle.
+sector and whose bank-3 block has three, each followed by two single
+bank-3 blocks of four sectors, make such a stream, the bench's straddled
+far-bank stream. A stream that takes all its sectors from one bank (single
+blocks of four sectors, for example) also gets two sectors per cycle.
+
+A bank's credits are the places its beats can occupy. Bank 0's six places
+are the six slots of its buffer. A far bank's are the five slots of its
+buffer and its spine stage, which keeps its beat while the five slots are
+full and passes it to the buffer at the first edge at which ``rsp_room``
+is high. The stage is never asked to take a second beat. The credit of a
+freed slot is registered at the gather at the edge that frees the slot,
+which also registers ``rsp_room``, and the bank registers it one edge
+later, so the bank's next beat reaches the stage two edges after the kept
+beat has moved on. An assertion in ``rc_top_rsp_stage`` (simulation only)
+checks this in every bench run. The kept beat waits only behind five beats
+of its own bank. Every throughput stream of the bench's ``latency`` run
+carries two sectors in 100% of its cycles with this arrangement.
 
 Register port
 -------------
@@ -393,13 +412,13 @@ Chains          Contents
 127 to 186      The top's other flip-flops (``clk``), stitched by the flow
 ==============  ========================================================
 
-``scan_out[186:126]`` is driven low in the RTL. The top has about 17,560
-flip-flops of its own, most of them in the response buffers (four banks of
-six beats of 514 bits, 12,336 flip-flops), the spine stages and the output
-and skid registers. At 300 flip-flops per chain they need at least 59
-chains, so ``TOP_SCAN_CHAINS`` is 63: the two reset synchronizers' chains
-(124 and 125), one chain for the register port (126) and 60 on ``clk``
-(127 to 186), about 290 flip-flops each. The flow stitches the 61 chains
+``scan_out[186:126]`` is driven low in the RTL. The top has about 16,050
+flip-flops of its own, most of them in the response buffers (23 beats of
+514 bits, 11,822 flip-flops), the spine stages and the output and skid
+registers. At 300 flip-flops per chain they need at least 54 chains, and
+``TOP_SCAN_CHAINS`` is 63: the two reset synchronizers' chains (124 and
+125), one chain for the register port (126) and 60 on ``clk`` (127 to
+186), about 270 flip-flops each. The flow stitches the 61 chains
 from 126 on. Every chain stays in one clock domain. With the partitions'
 chains the design has ``SCAN_CHAINS = 4 x 28 + 12 + 63 = 187``, the width
 of ``scan_in`` and ``scan_out``.
