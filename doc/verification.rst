@@ -357,8 +357,8 @@ Run                 Result    Cycles   Figures
 ==================  ========  =======  =============================
 
 In ``signoff run --only coverage`` the runs reach every line of the RTL
-(1,280, with the collar select assertions' arming of commit 780de0c) and
-470 of its 472 branches. The two branches left are the scan
+(1,298 at commit 9a338bd) and 476 of its 478 branches, the far banks'
+spine stages keeping a beat while their buffers are full among them. The two branches left are the scan
 input of the reset synchronizer, which needs ``scan_en``, and an arm of
 the gather's sector step that its own conditions exclude (a lone item that
 is not the end of its block always has a second item).
@@ -383,7 +383,8 @@ Seed  All, before     All, now     Control, before    Control, now
 
 The seed 3 draw failed its bar of 26 before. On the RTL of 7fb7863 and the
 testbench of commit 18c813d the default draw catches 28 of 30 and 20 of
-20 (15 minutes on four cores), and so it does on the RTL of 780de0c. Its two survivors, the frame table word
+20 (15 minutes on four cores), and so it does on the RTL of 780de0c and
+of 9a338bd (10 minutes on four cores). Its two survivors, the frame table word
 gate on an inverted clock and a fill table's busy summary stuck at zero,
 are in the table below. The survivors that are left change no port in a
 way that the specification constrains:
