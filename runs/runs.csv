@@ -166,3 +166,9 @@ bank-r9-eco-5s,rc_bank,6_final (whole run after eco round 5; SIGNOFF PASS),12.2,
 elvas_rc r9-route,elvas_rc,6_final (detailed route on the partitions' routed views; no violation; 1895786 um of wire),,,,0,0,,,rebuild-9.rst
 elvas_rc r9-base,elvas_rc,6_final (routed top; no top ECO; partitions' final ECO views; whole run; SIGNOFF FAIL: gatesim on the assertion's arming and drc/lvs on base abstracts against ECO GDS),-81.0,-7994.0,-8.3,0,0,12916,,rebuild-9.rst
 elvas_rc r9-flat,elvas_rc,6_final (flat timing on the whole runs of elvas_rc r9-base bank-r9-eco-5s and front-r9-eco-4b; FAIL at SS TT FF),-256.7,,-8.3,,,,,rebuild-9.rst
+elvas_rc r10-grt,elvas_rc,5_1_grt (synthesis of 9a338bd on the partitions' final ECO views; no overflow; repair after global route),-127.5,-363.3,,0,,,,top-r10.rst
+elvas_rc r10-route,elvas_rc,6_final (detailed route; no violation; 1767977 um of wire; sign-off timing run: setup -183.3 ps at SS on 186 endpoints; 549 slew pins),-183.3,-3449.0,-15.6,0,0,,,top-r10.rst
+elvas_rc r10-eco-1s,elvas_rc,6_final (first ECO round; routed clean; whole run: SIGNOFF FAIL on slack at the fill broadcast's AXI inputs; open ir and electrical),-132.5,-755.5,-7.4,0,0,11362.3,61737,top-r10.rst
+elvas_rc r10-flat,elvas_rc,6_final (flat timing on elvas_rc r10-eco-1s bank-r10-s and front-r10-s; FAIL at SS and FF; PASS at TT),-132.5,,-7.4,,,,,top-r10.rst
+bank-r10-s,rc_bank,6_final (whole run again on the RTL of 9a338bd; database of bank-r9-eco-5s; SIGNOFF PASS),12.2,0,2.6,0,0,4684.5,26409,top-r10.rst
+front-r10-s,rc_front,6_final (whole run again on the RTL of 9a338bd; database of front-r9-eco-4b; SIGNOFF PASS),1.05,0,8.04,0,0,2489.7,17003,top-r10.rst

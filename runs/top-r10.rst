@@ -103,4 +103,93 @@ hold buffers, and left 3,739 nets to route again. The worst setup path it
 leaves is the known class on the fill broadcast's AXI inputs:
 ``axi_rid[12]`` to ``u_fill_bcast.fill_valid[1]``, where the input's
 reference clock arrives 52 ps after the register's at SS and the path
-carries five hold buffers that the fast corner needs.
+carries five hold buffers that the fast corner needs (on the ECO's model).
+
+The ECO's route took 33 minutes (40.2 GB at its peak) and left no
+violation, so the reroute stage had nothing to do; 1,774,181 um of wire.
+The final report and GDS followed by 06:06.
+
+Whole runs
+----------
+
+The partitions' whole runs of the ninth rebuild were made on RTL before
+780de0c (the collar select assertion's arming, simulation only), and
+sign-off's levels check needs each partition's run on the top's RTL. Both
+ran again on their unchanged ECO databases, 3 threads each, from 05:57:
+
+* ``SIGNOFF PASS rc_bank: 27 passed`` (run bank-r10-s): setup +12.2 ps,
+  hold +2.6 ps, 93.09 mW, as in bank-r9-eco-5s.
+* ``SIGNOFF PASS rc_front: 27 passed`` (run front-r10-s): setup +1.05 ps,
+  hold +8.04 ps, 36.02 mW, as in front-r9-eco-4b.
+
+The top's whole run (``signoff run signoff/elvas_rc.toml -D
+top_variant=eco -j 12 --record``, 06:26 to 07:17)::
+
+  SIGNOFF FAIL elvas_rc (not signed off): 25 passed; failed: slack; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+* slack: setup -132.5 ps at SS (``axi_rvalid`` to
+  ``u_fill_bcast.fill_valid[1]``, 21 of 34,068 endpoints, -0.76 ns in
+  all), open under the setup row; hold -7.4 ps at FF (``axi_rdata[240]``
+  to ``u_fill_bcast.fill_data[240]``, 2 endpoints), with no row, so the
+  check failed. Setup passes at TT and FF, hold at SS and TT. Every miss
+  is on the fill broadcast's AXI read inputs: in sign-off's reports the
+  register's clock arrives at 584.2 ps at SS against the inputs'
+  reference of 631.7 ps, and at 399.2 ps at FF against 328.2 ps.
+* electrical (open): 88 slew pins at SS, 67 at TT, 66 at FF, worst
+  0.8614 ns at ``wire31843/A``.
+* ir (open, ``tool:`` row, tried again): 5.776% on VDD at ``u_bank2``,
+  5.911% on VSS at ``u_bank3``.
+* size (``synth_cells`` 44,708), drc (3,044 s), lvs, levels (both
+  partitions' runs), goals, clocks (port skew and clock slew), gatesim (24
+  of 24), bench (16 of 16), coverage, mutants, equivalence, rtl, crossings,
+  routing and the rest passed.
+
+Figures of the run (elvas_rc r10-eco-1s): 44,708 synthesized cells, cell
+area 11,362 um2, 1,774,180 um of wire, 424.24 mW, 104,741 timed endpoints.
+The pending rows for setup and slew named the fifth rebuild's figures;
+they now give this run's, and a row names the hold miss.
+
+Flat timing and the grid's own drop check
+-----------------------------------------
+
+``make elvas_rc-flat`` and ``make elvas_rc-grid-drop
+GRID_DROP_VARIANT=eco`` on the whole runs' netlists and parasitics:
+
+=====================================  ==============  ==============  ==============
+Flat timing                            SS              TT              FF
+=====================================  ==============  ==============  ==============
+Worst setup                            -132.5 ps       +34.4 ps        +119.0 ps
+Worst hold                             +12.8 ps        +4.6 ps         -7.4 ps
+Into SRAM pins (at least 30 ps)        +35.0 ps        +281.5 ps       +371.5 ps
+Out of SRAM pins (at least 30 ps)      +55.0 ps        +157.5 ps       +173.6 ps
+Boundary clock offset (within 30 ps)   -36.7 ps        -24.9 ps        -18.5 ps
+                                       (``u_bank3``)
+Collar select, two cycles, setup       +938.4 ps       +1,223.0 ps     +1,358.7 ps
+Collar select, two cycles, hold        +128.5 ps       +70.4 ps        +38.5 ps
+Verdict                                FAIL, 3         PASS            FAIL, 1
+=====================================  ==============  ==============  ==============
+
+At SS ``u_bank1``'s offset is -35.3 ps as well. The SRAM-pin figures are
+estimates (typical SRAM views). The grid's own drop check: 1.37% on VDD
+and on VSS at the top's cells, 0.41 to 0.60% at the partitions, ``GRID
+DROP PASS`` (estimates, typical SRAM power).
+
+Gate-level checks and counts
+----------------------------
+
+On the top's ECO netlist with the partitions' ECO netlists (06:11 to
+06:20): ``make check-scan-map CHECK_TOP_VARIANT=eco`` (SCAN MAP PASS, the
+top's chains 2 to 268 flops), ``make bist-map`` (BIST MAP PASS, 52
+SRAMs), ``make checks CHECK_TOP_VARIANT=eco`` (SCAN rc_bank, rc_front and
+elvas_rc PASS, RESET rtl and netlist PASS, BIST PASS with 2,588 cycles and
+the four faults found), and ``make rc_bank-check rc_front-check
+elvas_rc-check`` (all targets met; the top's 61 chains hold all 16,041
+scan flops). ``make cells``: bank 26,409, front end 17,003, top 61,737
+placed standard cells besides fill, decap and taps.
+
+Not run
+-------
+
+A second ECO round of the top was not run. A round and a new whole run
+take about two hours, and the fifth rebuild's second round left the same
+fill broadcast class at -100.3 ps.

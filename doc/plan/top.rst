@@ -437,14 +437,7 @@ register.
 Verification status
 -------------------
 
-The top was simulated with Verilator against behavioral stand-ins of the
-bank and the front end that follow the partition ports and their timing
-budgets. The runs covered random footprints with back-pressure and bank
-stalls, error blocks, misses with reordered AXI beats, read errors, the
-hit latency in each bank, sustained hits (2,000 sectors per 1,000 cycles
-with four-sector, one-sector and mixed blocks), the register map, both
-invalidations during traffic, BIST with and without faults, and each reset
-alone in mid-traffic. With the partitions' RTL in place, the project's
-testbench passed all its runs (hit latency 11 cycles, 1,995 sectors per
-1,000 cycles). Timing, the netlist and the scan chains have not been run
-at this level yet.
+The top is tested with the partitions' RTL in place by the project's
+testbench (Elvas-RC verification), and on its final netlists by the
+gate-level checks and sign-off's netlist runs. Its layout and sign-off
+results, and what is open, are given in the README.
