@@ -276,14 +276,19 @@ elvas_rc-eco-again:
 	if python3 flow/lib/timing_met.py build/elvas_rc/signoff-eco-timing/report.json; then touch build/elvas_rc/eco-met; fi
 	test -e build/elvas_rc/eco-met || $(MAKE) --no-print-directory elvas_rc-eco-round
 
+# A further round also rebuilds the hold delay of the AXI read inputs at
+# the fill broadcast's registers and gives new nets their wires at both
+# corners (flow/lib/eco_input_hold.tcl, flow/lib/eco.tcl)
+ELVAS_RC_ECO_AGAIN_ARGS ?= ECO_INPUT_HOLD='axi_r*' ECO_NEW_NET_LOADS_EVERY_CORNER=1
+
 .PHONY: elvas_rc-eco-round
 elvas_rc-eco-round:
 	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb
 	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_1_fill.sdc $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.sdc
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS=-skip_gate_cloning \
-	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again run) || \
+	  $(ELVAS_RC_ECO_ARGS) $(ELVAS_RC_ECO_AGAIN_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again run) || \
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_TIMING_ARGS='-skip_gate_cloning -skip_buffer_removal' \
-	  $(ELVAS_RC_ECO_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again_retry run)
+	  $(ELVAS_RC_ECO_ARGS) $(ELVAS_RC_ECO_AGAIN_ARGS) SPEF_DIR=$(CURDIR)/build/elvas_rc/signoff-eco-timing/parasitics RUN_LOG_NAME_STEM=6_eco_again_retry run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl ECO_REROUTE_STAGE=1 \
 	  RUN_LOG_NAME_STEM=6_eco_reroute run)
 	$(call elvas_rc_orfs,FLOW_VARIANT=eco do-6_report do-gds)

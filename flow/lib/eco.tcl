@@ -65,6 +65,16 @@ proc eco_load_new_nets {} {
   if {[info exists ::env(ECO_NEW_NET_LOADS)] && !$::env(ECO_NEW_NET_LOADS)} {
     return
   }
+  # The timer takes a model for its command scene alone, the first corner
+  # (slow), and times a new net with no wire at the others. With
+  # ECO_NEW_NET_LOADS_EVERY_CORNER = 1 each scene takes the model. On the
+  # top's first ECO round for 9a338bd (run elvas_rc r10-eco-1s), hold repair
+  # at FF saw the fill broadcast's rebuilt input nets without their wires,
+  # 2.2 fF where SS read 21.3 fF; the top's later rounds set it, the
+  # partitions' recorded rounds ran without it.
+  set every [expr {[info exists ::env(ECO_NEW_NET_LOADS_EVERY_CORNER)] && $::env(ECO_NEW_NET_LOADS_EVERY_CORNER)}]
+  set command_scene [sta::cmd_scene]
+  set scenes [expr {$every ? [sta::scenes] : [list $command_scene]}]
   set block [ord::get_db_block]
   set c_um [expr {[info exists ::env(ECO_WIRE_CAP_PER_UM)] ? $::env(ECO_WIRE_CAP_PER_UM) : 0.173}]
   set r_um [expr {[info exists ::env(ECO_WIRE_RES_PER_UM)] ? $::env(ECO_WIRE_RES_PER_UM) : 0.0323}]
@@ -134,17 +144,21 @@ proc eco_load_new_nets {} {
     set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
     set cap [expr {max($span * $c_um, 1e-3)}]
     set res [expr {max($span * $r_um, 1e-4)}]
-    sta::set_pi_model_cmd $driver_pin rise all [sta::capacitance_ui_sta [expr {$cap / 6.0}]] \
-      [sta::resistance_ui_sta [expr {$res * 12.0 / 25.0}]] [sta::capacitance_ui_sta [expr {$cap * 5.0 / 6.0}]]
-    sta::set_pi_model_cmd $driver_pin fall all [sta::capacitance_ui_sta [expr {$cap / 6.0}]] \
-      [sta::resistance_ui_sta [expr {$res * 12.0 / 25.0}]] [sta::capacitance_ui_sta [expr {$cap * 5.0 / 6.0}]]
-    foreach load $loads {
-      lassign $load load_pin x y
-      set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-      set elmore [expr {max($distance * $r_um * ($cap / 2.0 + $pin_cap), 1e-3)}]
-      sta::set_elmore_cmd $driver_pin $load_pin rise all [sta::time_ui_sta $elmore]
-      sta::set_elmore_cmd $driver_pin $load_pin fall all [sta::time_ui_sta $elmore]
+    foreach scene $scenes {
+      sta::set_cmd_scene $scene
+      sta::set_pi_model_cmd $driver_pin rise all [sta::capacitance_ui_sta [expr {$cap / 6.0}]] \
+        [sta::resistance_ui_sta [expr {$res * 12.0 / 25.0}]] [sta::capacitance_ui_sta [expr {$cap * 5.0 / 6.0}]]
+      sta::set_pi_model_cmd $driver_pin fall all [sta::capacitance_ui_sta [expr {$cap / 6.0}]] \
+        [sta::resistance_ui_sta [expr {$res * 12.0 / 25.0}]] [sta::capacitance_ui_sta [expr {$cap * 5.0 / 6.0}]]
+      foreach load $loads {
+        lassign $load load_pin x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        set elmore [expr {max($distance * $r_um * ($cap / 2.0 + $pin_cap), 1e-3)}]
+        sta::set_elmore_cmd $driver_pin $load_pin rise all [sta::time_ui_sta $elmore]
+        sta::set_elmore_cmd $driver_pin $load_pin fall all [sta::time_ui_sta $elmore]
+      }
     }
+    sta::set_cmd_scene $command_scene
     set total [expr {$total + $cap}]
     incr count
     if {$old} {
@@ -632,6 +646,12 @@ repair_design -slew_margin 10 -cap_margin 10
 eco_load_new_nets
 repair_design -slew_margin 10 -cap_margin 10
 eco_load_new_nets
+# Rebuild the hold delay of the inputs named in ECO_INPUT_HOLD
+# (flow/lib/eco_input_hold.tcl), ahead of setup and hold repair, which then
+# find that cone met
+if {[info exists ::env(ECO_INPUT_HOLD)] && $::env(ECO_INPUT_HOLD) ne ""} {
+  source $::env(PROJECT_DIR)/flow/lib/eco_input_hold.tcl
+}
 # Repair setup with 10 ps to spare
 # After a repair to 0 on the final report's extraction, sign-off read the
 # front end's worst input path 5 ps worse (-1.3 ps).
