@@ -72,18 +72,51 @@ foreach cell [get_fanout -from $eco_ih_ports -flat -only_cells] {
 puts "ECO: input hold: [llength $eco_ih_ports] ports, [dict size $eco_ih_ends] register pins,\
   [llength $eco_ih_remove] hold buffers to remove, $eco_ih_shared kept as shared with other paths"
 
-# Remove them by name (remove_buffers with no name would strip every buffer)
-if {[llength $eco_ih_remove]} {
-  remove_buffers {*}$eco_ih_remove
-  set left 0
-  foreach name $eco_ih_remove {
-    if {[$block findInst $name] ne "NULL"} {
-      incr left
+# Remove them in the database: each buffer's loads go to its input net, and
+# the buffer and its output net go. (remove_buffers stopped inside the
+# ECO's incremental global route with GRT-0703 on this cone.)
+proc eco_ih_remove_buffer {inst} {
+  set in_net ""
+  set out_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set in_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set out_net [$iterm getNet]
     }
   }
-  if {$left} {
-    error "ECO: input hold: $left of [llength $eco_ih_remove] hold buffers were not removed"
+  if {$in_net eq "" || $in_net eq "NULL" || $out_net eq "" || $out_net eq "NULL"} {
+    error "ECO: input hold: [$inst getName] has no input or output net"
   }
+  if {[llength [$out_net getBTerms]]} {
+    error "ECO: input hold: [$inst getName] drives a port"
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+foreach name $eco_ih_remove {
+  eco_ih_remove_buffer [$block findInst $name]
+}
+set left 0
+foreach name $eco_ih_remove {
+  if {[$block findInst $name] ne "NULL"} {
+    incr left
+  }
+}
+if {$left} {
+  error "ECO: input hold: $left of [llength $eco_ih_remove] hold buffers were not removed"
 }
 eco_load_new_nets
 
