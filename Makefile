@@ -277,9 +277,13 @@ elvas_rc-eco-again:
 	test -e build/elvas_rc/eco-met || $(MAKE) --no-print-directory elvas_rc-eco-round
 
 # A further round also rebuilds the hold delay of the AXI read inputs at
-# the fill broadcast's registers and gives new nets their wires at both
-# corners (flow/lib/eco_input_hold.tcl, flow/lib/eco.tcl)
-ELVAS_RC_ECO_AGAIN_ARGS ?= ECO_INPUT_HOLD='axi_r*' ECO_NEW_NET_LOADS_EVERY_CORNER=1
+# the fill broadcast's registers, and gives new nets their wires at both
+# corners and at the ports (flow/lib/eco_input_hold.tcl, flow/lib/eco.tcl).
+# The margins absorb the model's error against the routed wires: the round
+# with 10 ps of hold read -14.1 ps at sign-off where the ports' nets kept
+# their old extraction.
+ELVAS_RC_ECO_AGAIN_ARGS ?= ECO_INPUT_HOLD='axi_r*' ECO_NEW_NET_LOADS_EVERY_CORNER=1 ECO_NEW_NET_LOADS_PORTS=1 \
+  ECO_INPUT_HOLD_MARGIN=15 ECO_INPUT_SETUP_MARGIN=20
 
 .PHONY: elvas_rc-eco-round
 elvas_rc-eco-round:

@@ -73,6 +73,12 @@ proc eco_load_new_nets {} {
   # 2.2 fF where SS read 21.3 fF; the top's later rounds set it, the
   # partitions' recorded rounds ran without it.
   set every [expr {[info exists ::env(ECO_NEW_NET_LOADS_EVERY_CORNER)] && $::env(ECO_NEW_NET_LOADS_EVERY_CORNER)}]
+  # The net's pins from the timer leave out the top's ports, so a changed
+  # net that meets a port found no driver and kept its old extraction; with
+  # ECO_NEW_NET_LOADS_PORTS = 1 its ports count. The second top round for
+  # 9a338bd left 271 such nets at the AXI read ports, where the ports' long
+  # new routes then read 38.3 fF at sign-off.
+  set ports [expr {[info exists ::env(ECO_NEW_NET_LOADS_PORTS)] && $::env(ECO_NEW_NET_LOADS_PORTS)}]
   set command_scene [sta::cmd_scene]
   set scenes [expr {$every ? [sta::scenes] : [list $command_scene]}]
   set block [ord::get_db_block]
@@ -99,7 +105,13 @@ proc eco_load_new_nets {} {
     set driver ""
     set loads {}
     set pin_cap 0.0
-    foreach pin [get_pins -of_objects $sta_net] {
+    set net_pins [get_pins -of_objects $sta_net]
+    if {$ports} {
+      foreach bterm [$net getBTerms] {
+        lappend net_pins [sta::get_port_pin [get_ports [$bterm getName]]]
+      }
+    }
+    foreach pin $net_pins {
       if {[$pin is_top_level_port]} {
         set bterm [$block findBTerm [get_full_name $pin]]
         if {$bterm eq "NULL"} {
@@ -215,6 +227,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+
+# Remove the hold buffers of the inputs named in ECO_INPUT_HOLD
+# (flow/lib/eco_input_hold.tcl, first phase), ahead of the slew repair
+if {[info exists ::env(ECO_INPUT_HOLD)] && $::env(ECO_INPUT_HOLD) ne ""} {
+  source $::env(PROJECT_DIR)/flow/lib/eco_input_hold.tcl
+  eco_ih_remove_phase
+}
 
 # Upsize the clock buffers whose registers see a slow edge
 # Sign-off holds register clock pins to 60 ps at the typical corner, which
@@ -647,10 +666,10 @@ eco_load_new_nets
 repair_design -slew_margin 10 -cap_margin 10
 eco_load_new_nets
 # Rebuild the hold delay of the inputs named in ECO_INPUT_HOLD
-# (flow/lib/eco_input_hold.tcl), ahead of setup and hold repair, which then
-# find that cone met
+# (flow/lib/eco_input_hold.tcl, second phase), ahead of setup and hold
+# repair, which then find that cone met
 if {[info exists ::env(ECO_INPUT_HOLD)] && $::env(ECO_INPUT_HOLD) ne ""} {
-  source $::env(PROJECT_DIR)/flow/lib/eco_input_hold.tcl
+  eco_ih_chain_phase
 }
 # Repair setup with 10 ps to spare
 # After a repair to 0 on the final report's extraction, sign-off read the
