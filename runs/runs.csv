@@ -172,3 +172,8 @@ elvas_rc r10-eco-1s,elvas_rc,6_final (first ECO round; routed clean; whole run: 
 elvas_rc r10-flat,elvas_rc,6_final (flat timing on elvas_rc r10-eco-1s bank-r10-s and front-r10-s; FAIL at SS and FF; PASS at TT),-132.5,,-7.4,,,,,top-r10.rst
 bank-r10-s,rc_bank,6_final (whole run again on the RTL of 9a338bd; database of bank-r9-eco-5s; SIGNOFF PASS),12.2,0,2.6,0,0,4684.5,26409,top-r10.rst
 front-r10-s,rc_front,6_final (whole run again on the RTL of 9a338bd; database of front-r9-eco-4b; SIGNOFF PASS),1.05,0,8.04,0,0,2489.7,17003,top-r10.rst
+elvas_rc r10-eco-2t,elvas_rc,6_final (second ECO round; AXI read inputs' hold rebuilt after the slew repair; routed clean; whole run stopped after its ir check: setup -72.3 ps at SS on 12 endpoints; hold -14.0 ps at FF; 42 slew pins),-72.3,-291.4,-14.0,0,,,,top-r10.rst
+elvas_rc r10-eco-3t,elvas_rc,6_final (third ECO round; the input hold step in two phases; routed clean; whole run stopped after its slack check: setup met; hold -2.1 ps at FF on 2 endpoints; 7 slew pins),7.0,0,-2.1,0,,,,top-r10.rst
+elvas_rc r10-eco-4t,elvas_rc,6_final (fourth ECO round without the input hold step; routed clean; timing-only sign-off run: setup and hold met at every corner; 2 slew pins),7.0,0,7.2,0,,,,top-r10.rst
+elvas_rc r10-eco-4s,elvas_rc,6_final (whole run on the fourth ECO round: SIGNOFF OPEN; open ir and electrical; slack passed),7.0,0,7.2,0,0,11366.5,61578,top-r10.rst
+elvas_rc r10-flat-4,elvas_rc,6_final (flat timing on elvas_rc r10-eco-4s bank-r10-s and front-r10-s; FAIL at SS on a scan input into u_bank3 and the boundary offsets of u_bank1 and u_bank3; PASS at TT and FF),-27.6,,2.6,,,,,top-r10.rst

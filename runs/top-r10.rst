@@ -187,9 +187,164 @@ elvas_rc-check`` (all targets met; the top's 61 chains hold all 16,041
 scan flops). ``make cells``: bank 26,409, front end 17,003, top 61,737
 placed standard cells besides fill, decap and taps.
 
-Not run
--------
+Further ECO rounds
+------------------
 
-A second ECO round of the top was not run. A round and a new whole run
-take about two hours, and the fifth rebuild's second round left the same
-fill broadcast class at -100.3 ps.
+The first round's misses were all on the fill broadcast's AXI read inputs,
+and its database showed why. Hold repair had put 796 buffers in the fan-out
+cone of the 273 AXI read ports (272 register pins, nothing else), near the
+ports and shared between endpoints, 135 um from the registers; one BUFx2
+drove the wire to the ARID decode. The ECO also timed a new net with its
+wire at the slow corner only (the timer takes such a model for its command
+scene), so hold repair saw those nets bare at FF and put in more buffers
+than FF needed.
+
+``flow/lib/eco_input_hold.tcl`` rebuilds that cone's hold delay: it removes
+the cone's hold buffers, and each register pin short of the hold margin at
+FF takes a chain of SLVT BUFx2 at the pin of its worst hold path nearest
+the register where setup keeps its margin. ``flow/lib/eco.tcl`` now also
+gives new nets their wire at every corner (``ECO_NEW_NET_LOADS_EVERY_CORNER``)
+and at the ports (``ECO_NEW_NET_LOADS_PORTS``). ``make elvas_rc-eco-round``
+sets these for the top's further rounds; the partitions' recorded rounds
+ran without them. Each round read the extraction of the whole run before
+it (copied to ``build/elvas_rc/signoff-eco-timing/parasitics``, in place of
+the rule's timing-only run, since the database was the same), at 10
+threads.
+
+Second round (commit 95416c4, 09:03 to 09:44). The first attempt, at
+982e87d, stopped at GRT-0703 in ``remove_buffers`` inside the ECO's
+incremental global route; the step now removes the buffers in the
+database. The step ran after the slew repair: 796 buffers removed, 599 put
+at 138 pins, the cone at hold +10.2 ps and setup +27.9 ps on the ECO's
+model; the round ended at setup +10.5 ps and hold +6.5 ps on that model,
+rerouted 1,337 nets and routed clean. Sign-off (run elvas_rc r10-eco-2t,
+the whole run stopped after its ir check, at 1,207 s, for the next round):
+
+* setup -72.3 ps at SS, ``u_reg_core.cfg_inval_all`` to
+  ``u_front/cfg_inval_all`` (a BUFx2 from the slew repair driving 37.8 fF),
+  12 endpoints, -0.29 ns in all, ``u_fill_bcast.fill_valid[1]`` at
+  -47.9 ps among them;
+* hold -14.0 ps at FF (``axi_rdata[4]`` to ``u_fill_bcast.fill_data[4]``,
+  5 endpoints), -11.7 ps at SS and -9.9 ps at TT (3 endpoints);
+* 42 slew pins at SS (19 at TT, 15 at FF), worst 0.512 ns at
+  ``u_fill_bcast.fill_data[188]/D``;
+* ir as before (5.776% and 5.911%); size, placement, crossings,
+  structure, design, grid, equiv, bench, coverage, rtl, gatesim, macros,
+  power, parasitics, corners, mutants and lvs passed.
+
+Two causes showed in that database with its extraction: the 271 nets that
+meet an AXI port found no driver in the ECO's new-net model (the timer's
+pins of a net leave out the top's ports) and kept their old extraction,
+though their routes now ran to the registers (38.3 fF at ``axi_rid[11]``);
+and the removed hold buffers had been the long wires' repeaters, while the
+step ran after the slew repair. The step now runs in two phases, the
+removal ahead of the slew repair and the chains after it, with margins of
+15 ps (hold) and 20 ps (setup).
+
+Third round (commit 4aee7b1, 10:06 to 10:48): 599 buffers removed; the
+slew passes split 29 nets and stepped 48 buffers up; 515 buffers at 130
+pins left the cone at hold +15.0 ps and setup +32.7 ps; the round ended at
+setup +7.4 ps and hold +8.1 ps on the ECO's model, rerouted 1,078 nets,
+and the route went from 60 violations to none. Sign-off (run elvas_rc
+r10-eco-3t, stopped after its slack check, for the next round):
+
+* setup met at every corner and mode: +7.0 ps at SS (into ``u_bank3``),
+  +87.3 ps at TT, +122.4 ps at FF; the setup row had nothing left under it;
+* hold +0.4 ps at SS, +0.2 ps at TT, -2.1 ps at FF (``axi_rdata[233]`` to
+  ``u_fill_bcast.fill_data[233]``, 2 endpoints);
+* 7 slew pins at SS, worst 0.351 ns at ``wire32468/A``, and one at TT and
+  FF (``wire32582/A``, 0.337 ns).
+
+Fourth round (commit 4aee7b1, 11:01 to 11:47), without the input hold
+step, which had nothing left to rebuild (``make elvas_rc-eco-round
+ELVAS_RC_ECO_AGAIN_ARGS='ECO_NEW_NET_LOADS_EVERY_CORNER=1
+ECO_NEW_NET_LOADS_PORTS=1'``): the slew passes found 10 slow drivers, split
+3 nets and stepped 5 buffers up; setup repair took 1 endpoint and hold
+repair put 10 buffers at 9; the round ended at setup +7.5 ps and hold
++8.1 ps on the ECO's model, rerouted 92 nets, and the route went from 3
+violations to none. Sign-off's timing run (``signoff run --only timing -D
+top_variant=eco -j 12``, 18 minutes, run elvas_rc r10-eco-4t):
+
+==========================  ==============  ==============  ==============
+                            SS              TT              FF
+==========================  ==============  ==============  ==============
+Setup (func and bist)       +7.0 ps         +87.3 ps        +122.3 ps
+Setup (shift)               +273.6 ps       +477.8 ps       +591.5 ps
+Hold (every mode)           +7.2 ps         +11.5 ps        +8.1 ps
+Slew pins over 0.32 ns      2               1               1
+==========================  ==============  ==============  ==============
+
+Port skew 48.8 ps, clock-pin slew 47.9 ps; clocks, constrained, sdc and
+exceptions passed. The setup and hold rows had nothing left under them and
+were removed. The slew pins are ``u_fill_bcast.fill_data[114]/D`` (0.433 ns
+at SS), at the end of the long wire from its AXI input buffer
+(``input96``, a BUFx4), which the round left unbuffered, and
+``place24019/A`` (0.327 ns); the slew row now names them.
+
+The top's whole run on the fourth round's database (``signoff run
+signoff/elvas_rc.toml -D top_variant=eco -j 12 --record``, 12:06 to
+13:02, run elvas_rc r10-eco-4s)::
+
+  SIGNOFF OPEN elvas_rc (not signed off): 26 passed; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+* slack: passed, 51 of 51 items; the figures are those of r10-eco-4t
+  above (setup +7.0 ps and hold +7.2 ps at SS the least).
+* electrical (open): the two slew pins above, under the slew row.
+* ir (open, ``tool:`` row, tried again): 5.776% on VDD at ``u_bank2``,
+  5.911% on VSS at ``u_bank3``, as before.
+* size, structure, placement, crossings, design, grid, equiv, bench (16 of
+  16), coverage, macros, rtl, gatesim (24 of 24), parasitics, corners,
+  power, mutants, lvs, constrained, clocks, exceptions, sdc, routing, drc
+  (3,235 s), levels and goals passed.
+
+Figures of the run (elvas_rc r10-eco-4s): 44,708 synthesized cells,
+61,578 placed cells, cell area 11,366 um2, 1,773,908 um of wire,
+424.25 mW, 104,741 timed endpoints, port skew 48.8 ps, clock-pin slew
+47.9 ps.
+
+The three earlier runs of this section were stopped once their timing was
+read, to free the database for the next round; only their timing and the
+checks listed with them ran.
+
+Flat timing and the grid's own drop check, fourth round
+-------------------------------------------------------
+
+``make elvas_rc-flat`` and ``make elvas_rc-grid-drop
+GRID_DROP_VARIANT=eco`` on the netlists and parasitics of elvas_rc
+r10-eco-4s, bank-r10-s and front-r10-s (run elvas_rc r10-flat-4):
+
+=====================================  ==============  ==============  ==============
+Flat timing                            SS              TT              FF
+=====================================  ==============  ==============  ==============
+Worst setup                            -27.6 ps        +87.3 ps        +122.3 ps
+Worst hold                             +7.2 ps         +9.9 ps         +2.6 ps
+Into SRAM pins (at least 30 ps)        +35.0 ps        +281.5 ps       +371.5 ps
+Out of SRAM pins (at least 30 ps)      +55.0 ps        +157.5 ps       +173.6 ps
+Boundary clock offset (within 30 ps)   -37.2 ps        -25.3 ps        -18.9 ps
+                                       (``u_bank3``)
+Collar select, two cycles, setup       +938.4 ps       +1,223.0 ps     +1,358.7 ps
+Collar select, two cycles, hold        +128.5 ps       +70.4 ps        +38.5 ps
+Verdict                                FAIL, 3         PASS            PASS
+=====================================  ==============  ==============  ==============
+
+The setup miss at SS is ``scan_in[105]`` into the scan input of
+``u_bank3/u_wait_queue.pair_select[7]``: ``u_bank3``'s registers are
+clocked 37.2 ps before the top's (``u_bank1`` 35.5 ps, ``u_bank2``
+28.7 ps), which the top's sign-off, on the bank's view, does not see; it
+read +7.0 ps into ``u_bank3`` there. The SRAM-pin figures are estimates
+(typical SRAM views). The grid's own drop check: 1.37% on VDD and on VSS at the top's cells,
+0.41 to 0.60% at the partitions, ``GRID DROP PASS`` (estimates, typical
+SRAM power).
+
+Gate-level checks and counts, fourth round
+------------------------------------------
+
+On the fourth round's netlist with the partitions' ECO netlists: ``make
+check-scan-map CHECK_TOP_VARIANT=eco`` (SCAN MAP PASS, the top's chains 2
+to 268 flops), ``make bist-map`` (BIST MAP PASS, 52 SRAMs), ``make checks
+CHECK_TOP_VARIANT=eco`` (SCAN rc_bank, rc_front and elvas_rc PASS, RESET
+rtl and netlist PASS, BIST PASS), and ``make rc_bank-check rc_front-check
+elvas_rc-check`` (all targets met; the top's 61 chains hold all 16,041
+scan flops). ``make cells``: bank 26,409, front end 17,003, top 61,578
+placed standard cells besides fill, decap and taps (184,217 with four
+banks).
