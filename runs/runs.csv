@@ -177,3 +177,5 @@ elvas_rc r10-eco-3t,elvas_rc,6_final (third ECO round; the input hold step in tw
 elvas_rc r10-eco-4t,elvas_rc,6_final (fourth ECO round without the input hold step; routed clean; timing-only sign-off run: setup and hold met at every corner; 2 slew pins),7.0,0,7.2,0,,,,top-r10.rst
 elvas_rc r10-eco-4s,elvas_rc,6_final (whole run on the fourth ECO round: SIGNOFF OPEN; open ir and electrical; slack passed),7.0,0,7.2,0,0,11366.5,61578,top-r10.rst
 elvas_rc r10-flat-4,elvas_rc,6_final (flat timing on elvas_rc r10-eco-4s bank-r10-s and front-r10-s; FAIL at SS on a scan input into u_bank3 and the boundary offsets of u_bank1 and u_bank3; PASS at TT and FF),-27.6,,2.6,,,,,top-r10.rst
+elvas_rc r10-eco-5s,elvas_rc,6_final (fifth ECO round; routed clean; whole run: SIGNOFF OPEN; open ir and electrical (1 slew pin); slack passed),7.9,0,8.1,0,0,11367.2,61583,top-r10.rst
+elvas_rc r10-flat-5,elvas_rc,6_final (flat timing on elvas_rc r10-eco-5s bank-r10-s and front-r10-s; FAIL at SS on fill data into u_front and the boundary offsets of u_bank1 and u_bank3; PASS at TT and FF),-27.3,,2.6,,,,,top-r10.rst

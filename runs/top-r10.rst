@@ -306,6 +306,52 @@ The three earlier runs of this section were stopped once their timing was
 read, to free the database for the next round; only their timing and the
 checks listed with them ran.
 
+Fifth round (commit 4d5d2e4, 13:20 to 14:01, the same command as the
+fourth, on the extraction of r10-eco-4s): the slew passes found 4 slow
+drivers and split 2 nets; setup repair took 1 endpoint and hold repair put
+3 buffers at 2; 25 nets rerouted, the route went from 52 violations to
+none. Before its whole run, a session on the round's database with the
+flow's own extraction read ``u_fill_bcast.fill_data[114]/D`` at 124 ps and
+``place24019/A`` still at 327 ps, so the slew row was set to that pin.
+
+The top's whole run on the fifth round's database (the same command, 14:05 to
+15:03, run elvas_rc r10-eco-5s)::
+
+  SIGNOFF OPEN elvas_rc (not signed off): 26 passed; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==========================  ==============  ==============  ==============
+                            SS              TT              FF
+==========================  ==============  ==============  ==============
+Setup (func and bist)       +7.9 ps         +87.3 ps        +122.2 ps
+Setup (shift)               +273.6 ps       +477.8 ps       +591.5 ps
+Hold (every mode)           +11.8 ps        +13.0 ps        +8.1 ps
+Slew pins over 0.32 ns      1               0               0
+==========================  ==============  ==============  ==============
+
+* slack: passed, 51 of 51 items.
+* electrical (open): ``place24019/A`` at 0.3271 ns at SS, under the slew
+  row; none at TT or FF.
+* ir (open, ``tool:`` row): 5.776% on VDD at ``u_bank2``, 5.911% on VSS
+  at ``u_bank3``, as before.
+* the other checks passed, as in r10-eco-4s.
+
+Figures of the run (elvas_rc r10-eco-5s): 61,583 placed cells, cell area
+11,367 um2, 1,773,905 um of wire, 424.25 mW, 104,741 timed endpoints, port
+skew 48.8 ps, clock-pin slew 47.9 ps; drc took 3,491 s.
+
+Flat timing on it (``make elvas_rc-flat``, run elvas_rc r10-flat-5):
+setup -27.3 ps at SS (``u_fill_bcast.fill_data[138]`` into
+``u_front/u_meta.data_wdata[138]``, where the top's sign-off on the front
+end's view reads at least +7.9 ps), hold +13.1 ps; the boundary offsets,
+SRAM-pin slack and collar select figures are those of r10-flat-4 to the
+tenth of a picosecond (``u_bank3`` -37.2 ps, ``u_bank1`` -35.5 ps at SS);
+FAIL at SS with 3 failures, PASS at TT (+87.3 ps, hold +9.9 ps) and FF
+(+122.2 ps, hold +2.6 ps). The grid's own drop check was not run again on
+this round, which changed 25 nets. On its netlist: ``make
+check-scan-map``, ``bist-map``, ``checks`` (CHECK_TOP_VARIANT=eco) and
+the level checks passed as for the fourth round; ``make cells``: top
+61,583 placed standard cells (184,222 with four banks).
+
 Flat timing and the grid's own drop check, fourth round
 -------------------------------------------------------
 
