@@ -285,6 +285,15 @@ elvas_rc-eco-again:
 ELVAS_RC_ECO_AGAIN_ARGS ?= ECO_INPUT_HOLD='axi_r*' ECO_NEW_NET_LOADS_EVERY_CORNER=1 ECO_NEW_NET_LOADS_PORTS=1 \
   ECO_INPUT_HOLD_MARGIN=15 ECO_INPUT_SETUP_MARGIN=20
 
+# The sixth round, on flat timing's findings: the far banks' clocks were
+# early against the top's registers that face them, and the views read the
+# partitions' inputs better than flat timing (flow/lib/eco.tcl), so the
+# round delays five partition clocks and repairs their inputs with 35 ps
+# more setup. Its driver split also takes logic drivers, as the bank's do.
+# Run as make elvas_rc-eco-round 'ELVAS_RC_ECO_AGAIN_ARGS=$(ELVAS_RC_ECO_FLAT_ARGS)'.
+ELVAS_RC_ECO_FLAT_ARGS = ECO_NEW_NET_LOADS_EVERY_CORNER=1 ECO_NEW_NET_LOADS_PORTS=1 ECO_SPLIT_ANY_DRIVER=1 \
+  ECO_PARTITION_CLOCK_DELAY='u_bank0 1 u_bank1 2 u_bank2 1 u_bank3 2 u_front 1' ECO_PARTITION_SETUP_MARGIN=35
+
 .PHONY: elvas_rc-eco-round
 elvas_rc-eco-round:
 	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb

@@ -290,6 +290,70 @@ foreach name $upsized {
 }
 puts "ECO: [expr {[llength $upsized] - $clock_split}] clock buffers upsized, $clock_split clock nets split"
 
+# Delay the clock of the partitions in ECO_PARTITION_CLOCK_DELAY (pairs of
+# instance and buffer count), with clock buffers at the branch's end
+# The top balances each partition's pin against its registers' mean clock
+# on placement estimates. After the fifth round of the top laid out for
+# 9a338bd, flat timing (r10-flat-5) read the far banks' port registers
+# 29 to 37 ps at SS ahead of the top's registers that face them (u_bank1
+# -35.5 ps and u_bank3 -37.2 ps, against 30), and most of its setup misses
+# ended in u_bank3. A BUFx12f adds about 17 ps there.
+if {[info exists ::env(ECO_PARTITION_CLOCK_DELAY)] && $::env(ECO_PARTITION_CLOCK_DELAY) ne ""} {
+  foreach {name count} $::env(ECO_PARTITION_CLOCK_DELAY) {
+    set pin [get_pins -quiet $name/clk]
+    if {$pin eq ""} {
+      error "ECO: no clock pin $name/clk"
+    }
+    set before_arrival [get_property $pin arrival_max_rise]
+    for {set index 0} {$index < $count} {incr index} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_delay_ -net_name eco_clock_delay_net_
+      [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    }
+    puts [format "ECO: %d clock buffers ahead of %s, its clock from %.1f to %.1f ps" $count $name \
+      $before_arrival [get_property $pin arrival_max_rise]]
+  }
+}
+
+# Ask the partitions' inputs for more setup than the clock's uncertainty
+# (ECO_PARTITION_SETUP_MARGIN, ps, on every partition's clock pin)
+# A view times each input with one setup arc, which carries neither the
+# derate of the partition's own input and clock paths nor the edges that
+# the top gives them, so flat timing reads these paths worse than the top
+# with the views: after the fifth round, -27.3 ps at SS into
+# u_front/u_meta.data_wdata[138], where the top read +10.0 ps at its pin.
+# The margin goes on the pins' setup uncertainty for the repairs, and the
+# pins take the clock's own again before the constraints are written.
+set ::eco_margin_pins {}
+if {[info exists ::env(ECO_PARTITION_SETUP_MARGIN)] && $::env(ECO_PARTITION_SETUP_MARGIN) > 0} {
+  # The flow's constraints source the functional mode's, which set them
+  set sdc_text ""
+  foreach path [list $::env(LEVEL_SDC) $::env(LEVEL_DIR)/func.sdc] {
+    if {[file exists $path]} {
+      set sdc_stream [open $path r]
+      append sdc_text [read $sdc_stream]
+      close $sdc_stream
+    }
+  }
+  if {![regexp {set_clock_uncertainty -setup (\S+) \[get_clocks clk\]} $sdc_text -> clock_setup]
+      || ![regexp {set_clock_uncertainty -hold (\S+) \[get_clocks clk\]} $sdc_text -> clock_hold]} {
+    error "ECO: no setup and hold uncertainty of clk in $::env(LEVEL_SDC) or its functional mode"
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match rc_* [[$inst getMaster] getName]]} {
+      lappend ::eco_margin_pins [get_pins [$inst getName]/clk]
+    }
+  }
+  # A pin's uncertainty replaces the clock's for setup and hold alike
+  set_clock_uncertainty -setup [expr {$clock_setup + $::env(ECO_PARTITION_SETUP_MARGIN)}] $::eco_margin_pins
+  set_clock_uncertainty -hold $clock_hold $::eco_margin_pins
+  puts "ECO: setup uncertainty [expr {$clock_setup + $::env(ECO_PARTITION_SETUP_MARGIN)}] ps at\
+    [llength $::eco_margin_pins] partition clock pins, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+}
+
 # Upsize the buffers that drive a slow edge into any input, one size at a
 # time, in up to three passes
 # repair_design judges nets by their estimated wires, which miss the
@@ -1073,6 +1137,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Give the partitions' clock pins the clock's uncertainty again
+if {[llength $::eco_margin_pins]} {
+  unset_clock_uncertainty -setup -hold $::eco_margin_pins
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 eco_strip_net_loads $::env(RESULTS_DIR)/6_1_fill.sdc
