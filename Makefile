@@ -294,6 +294,13 @@ ELVAS_RC_ECO_AGAIN_ARGS ?= ECO_INPUT_HOLD='axi_r*' ECO_NEW_NET_LOADS_EVERY_CORNE
 ELVAS_RC_ECO_FLAT_ARGS = ECO_NEW_NET_LOADS_EVERY_CORNER=1 ECO_NEW_NET_LOADS_PORTS=1 ECO_SPLIT_ANY_DRIVER=1 \
   ECO_PARTITION_CLOCK_DELAY='u_bank0 1 u_bank1 2 u_bank2 1 u_bank3 2 u_front 1' ECO_PARTITION_SETUP_MARGIN=35
 
+# The seventh round, on flat timing of the sixth: the partitions' inputs
+# with 50 ps more setup and 15 ps more hold, and the slow-edge limit at
+# every partition input with under 100 ps of setup in the round's timing.
+# Run as make elvas_rc-eco-round 'ELVAS_RC_ECO_AGAIN_ARGS=$(ELVAS_RC_ECO_FLAT2_ARGS)'.
+ELVAS_RC_ECO_FLAT2_ARGS = ECO_NEW_NET_LOADS_EVERY_CORNER=1 ECO_NEW_NET_LOADS_PORTS=1 ECO_SPLIT_ANY_DRIVER=1 \
+  ECO_PARTITION_SETUP_MARGIN=50 ECO_PARTITION_HOLD_MARGIN=15 ECO_BLOCK_PIN_SLACK=100
+
 .PHONY: elvas_rc-eco-round
 elvas_rc-eco-round:
 	cp $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_final.odb $(ELVAS_RC_BUILD)/results/asap7/elvas_rc/eco/6_eco_start.odb

@@ -318,17 +318,24 @@ if {[info exists ::env(ECO_PARTITION_CLOCK_DELAY)] && $::env(ECO_PARTITION_CLOCK
   }
 }
 
-# Ask the partitions' inputs for more setup than the clock's uncertainty
-# (ECO_PARTITION_SETUP_MARGIN, ps, on every partition's clock pin)
+# Ask the partitions' inputs for more setup and hold than the clock's
+# uncertainty (ECO_PARTITION_SETUP_MARGIN and ECO_PARTITION_HOLD_MARGIN, ps,
+# on every partition's clock pin)
 # A view times each input with one setup arc, which carries neither the
 # derate of the partition's own input and clock paths nor the edges that
 # the top gives them, so flat timing reads these paths worse than the top
 # with the views: after the fifth round, -27.3 ps at SS into
 # u_front/u_meta.data_wdata[138], where the top read +10.0 ps at its pin.
-# The margin goes on the pins' setup uncertainty for the repairs, and the
-# pins take the clock's own again before the constraints are written.
+# Hold reads worse flat too: after the sixth round, whose clock buffers
+# took 16 ps of hold from u_bank1's inputs at SS, flat timing read -1.0 ps
+# at TT into u_bank1/u_wait_queue.valid[6] from scan_in, where the top
+# read +6.4 ps at FF on u_bank1's pins.
+# The margins go on the pins' uncertainty for the repairs, and the pins
+# take the clock's own again before the constraints are written.
 set ::eco_margin_pins {}
-if {[info exists ::env(ECO_PARTITION_SETUP_MARGIN)] && $::env(ECO_PARTITION_SETUP_MARGIN) > 0} {
+set setup_margin [expr {[info exists ::env(ECO_PARTITION_SETUP_MARGIN)] ? $::env(ECO_PARTITION_SETUP_MARGIN) : 0}]
+set hold_margin_pins [expr {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)] ? $::env(ECO_PARTITION_HOLD_MARGIN) : 0}]
+if {$setup_margin > 0 || $hold_margin_pins > 0} {
   # The flow's constraints source the functional mode's, which set them
   set sdc_text ""
   foreach path [list $::env(LEVEL_SDC) $::env(LEVEL_DIR)/func.sdc] {
@@ -348,10 +355,12 @@ if {[info exists ::env(ECO_PARTITION_SETUP_MARGIN)] && $::env(ECO_PARTITION_SETU
     }
   }
   # A pin's uncertainty replaces the clock's for setup and hold alike
-  set_clock_uncertainty -setup [expr {$clock_setup + $::env(ECO_PARTITION_SETUP_MARGIN)}] $::eco_margin_pins
-  set_clock_uncertainty -hold $clock_hold $::eco_margin_pins
-  puts "ECO: setup uncertainty [expr {$clock_setup + $::env(ECO_PARTITION_SETUP_MARGIN)}] ps at\
-    [llength $::eco_margin_pins] partition clock pins, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  set_clock_uncertainty -setup [expr {$clock_setup + $setup_margin}] $::eco_margin_pins
+  set_clock_uncertainty -hold [expr {$clock_hold + $hold_margin_pins}] $::eco_margin_pins
+  puts "ECO: setup uncertainty [expr {$clock_setup + $setup_margin}] ps and hold uncertainty\
+    [expr {$clock_hold + $hold_margin_pins}] ps at [llength $::eco_margin_pins] partition clock pins,\
+    setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
 # Upsize the buffers that drive a slow edge into any input, one size at a
