@@ -179,3 +179,11 @@ elvas_rc r10-eco-4s,elvas_rc,6_final (whole run on the fourth ECO round: SIGNOFF
 elvas_rc r10-flat-4,elvas_rc,6_final (flat timing on elvas_rc r10-eco-4s bank-r10-s and front-r10-s; FAIL at SS on a scan input into u_bank3 and the boundary offsets of u_bank1 and u_bank3; PASS at TT and FF),-27.6,,2.6,,,,,top-r10.rst
 elvas_rc r10-eco-5s,elvas_rc,6_final (fifth ECO round; routed clean; whole run: SIGNOFF OPEN; open ir and electrical (1 slew pin); slack passed),7.9,0,8.1,0,0,11367.2,61583,top-r10.rst
 elvas_rc r10-flat-5,elvas_rc,6_final (flat timing on elvas_rc r10-eco-5s bank-r10-s and front-r10-s; FAIL at SS on fill data into u_front and the boundary offsets of u_bank1 and u_bank3; PASS at TT and FF),-27.3,,2.6,,,,,top-r10.rst
+elvas_rc r10-eco-6t,elvas_rc,6_final (sixth ECO round: clock buffers ahead of the partitions' clock pins and 35 ps more setup at their inputs; routed clean; whole run stopped after its timing: slack passed; electrical failed only on the stale slew row),10.9,0,6.4,0,,,,top-r10.rst
+elvas_rc r10-flat-6,elvas_rc,6_final (flat timing on elvas_rc r10-eco-6t bank-r10-s and front-r10-s; offsets within 13 ps; FAIL at SS on setup and at TT and FF on hold into u_bank1's scan inputs),-7.2,,-4.7,,,,,top-r10.rst
+elvas_rc r10-eco-7t,elvas_rc,6_final (seventh ECO round: 50 ps more setup and 15 ps more hold at the partitions' inputs; routed clean; whole run stopped after its timing: setup -3.05 ps at SS on one endpoint),-3.05,-3.05,7.9,0,,,,top-r10.rst
+elvas_rc r10-flat-7,elvas_rc,6_final (flat timing on elvas_rc r10-eco-7t; FAIL at SS on fill_data[108] into u_bank0; PASS at TT and FF),-18.0,,2.6,,,,,top-r10.rst
+elvas_rc r10-eco-8t,elvas_rc,6_final (eighth ECO round; routed clean; whole run stopped after its timing: slack passed; 1 slew pin at every corner),10.4,0,8.0,0,,,,top-r10.rst
+elvas_rc r10-flat-8,elvas_rc,6_final (flat timing on elvas_rc r10-eco-8t; FAIL at SS on scan_in[105] into u_bank3; PASS at TT and FF),-2.7,,2.6,,,,,top-r10.rst
+elvas_rc r10-eco-9s,elvas_rc,6_final (ninth ECO round; routed clean; whole run: SIGNOFF OPEN; open ir alone; slack and electrical passed),10.8,0,8.0,0,0,11390.6,61698,top-r10.rst
+elvas_rc r10-flat-9,elvas_rc,6_final (flat timing on elvas_rc r10-eco-9s bank-r10-s and front-r10-s; FAIL at SS on scan_in[105] into u_bank3; PASS at TT and FF; offsets within 13 ps),-2.7,,2.6,,,,,top-r10.rst

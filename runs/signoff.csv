@@ -6,19 +6,19 @@ elvas_rc,bench_hit_sectors_per_kcycle,1999
 elvas_rc,bench_hit_stream_end_ns,13719
 elvas_rc,bench_hit_stream_start_ns,4581
 elvas_rc,bench_miss_sectors_per_kcycle,388
-elvas_rc,cell_area_um2,11367.2
+elvas_rc,cell_area_um2,11390.6
 elvas_rc,core_area_um2,253152
 elvas_rc,die_area_um2,255413
 elvas_rc,excepted_endpoints,1114
 elvas_rc,exceptions,23
-elvas_rc,hold_slack_ns,0.008074
+elvas_rc,hold_slack_ns,0.008001
 elvas_rc,max_delays_ns,1
 elvas_rc,period_ns,1
-elvas_rc,power_mw,424.246
-elvas_rc,setup_slack_ns,0.007879
+elvas_rc,power_mw,424.3
+elvas_rc,setup_slack_ns,0.010806
 elvas_rc,synth_cells,44708
 elvas_rc,timed_endpoints,104741
-elvas_rc,wire_length_um,1.77391e+06
+elvas_rc,wire_length_um,1.77387e+06
 rc_bank,bench_bist_cycles,2588
 rc_bank,bench_cycles,13957
 rc_bank,bench_hit_latency_cycles,11

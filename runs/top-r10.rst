@@ -352,6 +352,203 @@ check-scan-map``, ``bist-map``, ``checks`` (CHECK_TOP_VARIANT=eco) and
 the level checks passed as for the fourth round; ``make cells``: top
 61,583 placed standard cells (184,222 with four banks).
 
+Sixth round: partition clocks and flat margins
+----------------------------------------------
+
+Flat timing on the fifth round read what the top's sign-off with the views
+does not. The far banks' boundary registers were clocked 29 to 37 ps at SS
+ahead of the top's registers that face them, and the worst setup paths
+ended inside ``u_front`` and ``u_bank3``. On ``u_fill_bcast.fill_data[138]``
+into ``u_front`` the top read +10.0 ps at the front end's pin and flat
+timing -27.3 ps. The view's setup arc holds the front end's input path and
+clock insertion as one number, without their 5% derate and with an ideal
+edge, so flat timing reads 30 to 40 ps less on such paths. A probe on the
+fifth round's flat netlist read, at SS, each partition's worst path in and
+out:
+
+=========  ==============  ==============  ==============  ==============
+Instance   In, setup       In, hold        Out, setup      Out, hold
+=========  ==============  ==============  ==============  ==============
+u_bank0    -16.8 ps        +117.5 ps       +37.5 ps        +14.9 ps
+u_bank1    +134.5 ps       +38.1 ps        +372.4 ps       +14.9 ps
+u_bank2    +108.5 ps       +54.1 ps        +347.6 ps       +13.4 ps
+u_bank3    -26.7 ps        +118.0 ps       +45.7 ps        +38.0 ps
+u_front    -27.3 ps        +80.2 ps        +103.7 ps       +31.6 ps
+=========  ==============  ==============  ==============  ==============
+
+Two steps went into ``flow/lib/eco.tcl`` (commit 7a21532). Clock buffers
+go ahead of named partitions' clock pins (``ECO_PARTITION_CLOCK_DELAY``),
+and every partition's clock pin takes a larger setup uncertainty during
+the repairs (``ECO_PARTITION_SETUP_MARGIN``), set back to the clock's own
+before the constraints are written. The round also split slow nets behind
+logic drivers (``ECO_SPLIT_ANY_DRIVER``), as the bank's rounds do, since
+the last slew pin, ``place24019/A``, hung on an inverter. The round ran
+``make elvas_rc-eco-round 'ELVAS_RC_ECO_AGAIN_ARGS=$(ELVAS_RC_ECO_FLAT_ARGS)'``
+(one BUFx12f at ``u_bank0``, ``u_bank2`` and ``u_front``, two at
+``u_bank1`` and ``u_bank3``, 35 ps of margin) on the extraction of
+r10-eco-5s, 15:52 to 16:36. The buffers moved the pins' clocks by 14.7 to
+31.9 ps at SS. The slew passes split 31 nets, setup repair resized 20
+cells and hold repair put in 6 buffers, and the route went from 2,011
+violations to none on 162 nets.
+
+Its whole run (elvas_rc r10-eco-6t, ``signoff run signoff/elvas_rc.toml
+-D top_variant=eco -j 12 --record``) was stopped at 1,122 s, after its
+timing and before drc, because the electrical check failed only on the
+slew pending row, which no pin met any longer (``nothing fails under the
+pending row elvas_rc:electrical:slew/*: remove the row``). Slack passed at
+every mode and corner (setup +10.9 ps at SS, hold +6.4 ps at FF into
+``u_bank1``'s scan inputs); size, placement, structure, crossings, design,
+grid, equiv, bench, coverage, gatesim, rtl, parasitics, corners, macros,
+power, mutants, exceptions, constrained, clocks and sdc passed; ir stayed
+open at 5.776% and 5.911%. The slew row was removed (commit efee427) and a
+new whole run started; it was stopped as well once flat timing of the
+round was read, to give the machine to a seventh round.
+
+Flat timing on that run's netlist and parasitics (``make elvas_rc-flat
+ELVAS_RC_SIGNOFF=...``, run elvas_rc r10-flat-6):
+
+=====================================  ==============  ==============  ==============
+Flat timing                            SS              TT              FF
+=====================================  ==============  ==============  ==============
+Worst setup                            -7.2 ps         +86.8 ps        +122.3 ps
+Worst hold                             +7.3 ps         -1.0 ps         -4.7 ps
+Into SRAM pins (at least 30 ps)        +34.9 ps        +281.5 ps       +371.5 ps
+Out of SRAM pins (at least 30 ps)      +55.0 ps        +157.5 ps       +173.6 ps
+Boundary clock offsets                 -12.5 to +7.8   -2.2 to +6.7    -0.1 to +8.3
+Verdict                                FAIL, 1         FAIL, 1         FAIL, 1
+=====================================  ==============  ==============  ==============
+
+The offsets were mended. Setup at SS missed by 7.2 ps on
+``u_reg_core.cfg_inval_ref[3]`` into ``u_front/u_walk.clear_ref[3]``, whose
+input edge of 85.6 ps slowed the front end's HB4xp67 input delay cell to
+293 ps, and by 6.1 ps on ``scan_in[105]`` into ``u_bank3``. Hold at FF
+missed by 4.7 ps on ``u_bank1``'s scan inputs, where the round's two clock
+buffers took about 15 ps at FF and the top read +6.4 ps.
+
+Seventh round: more margin at the partitions' inputs
+----------------------------------------------------
+
+The pins' hold uncertainty joined the setup step (``ECO_PARTITION_HOLD_MARGIN``,
+commit 6f00623), and the round ran with 50 ps of setup and 15 ps of hold
+margin at every partition's clock pin, and the slow-edge limit of 80 ps at
+every partition input with under 100 ps of setup in the round's timing
+(``ELVAS_RC_ECO_FLAT2_ARGS``), on the extraction of the sixth round's
+whole run, 17:10 to 17:52. The slew passes split 23 nets and stepped up
+15 buffers; setup repair resized 36 cells and left ``u_bank3/scan_in[21]``
+at -18.3 ps against the 80 ps uncertainty, a wire-bound path from
+``scan_in[105]`` through four SLVT buffers; hold repair put in 42 buffers.
+The route went from 2,877 violations to none on 297 nets.
+
+Its whole run (elvas_rc r10-eco-7t) was stopped after its timing: slack
+failed at SS by 3.05 ps on one endpoint, ``u_fill_bcast.fill_data[108]``
+into ``u_left_fill_stage.out_data[108]``, behind a net that the round's
+slew pass had split (``eco_split_138614``, 32.0 fF routed); electrical
+passed with no slew pin over the limit; hold was +17.9, +15.3 and +7.9 ps
+at SS, TT and FF. Flat timing on it (run elvas_rc r10-flat-7) passed at TT
+(setup +86.9 ps, hold +9.9 ps) and FF (+121.5 ps, hold +2.6 ps) and
+failed at SS: setup -18.0 ps on the same net into
+``u_bank0/fill_data_q[108]``, -10.1 ps on ``scan_in[105]`` into
+``u_bank3``, and the -3.05 ps above. Every boundary clock offset was
+within 13 ps at every corner. The gate-level checks, scan and BIST maps
+and cell counts passed on its netlist.
+
+Eighth round
+------------
+
+The same settings on the extraction of r10-eco-7t, 18:11 to 18:51: setup
+repair resized 34 cells and took ``u_fill_bcast.fill_data[108]`` off the
+list, and left ``u_bank3/scan_in[21]`` at -22.9 ps against the 80 ps
+uncertainty; hold repair put in 1 buffer; 63 nets rerouted clean. Its
+whole run (elvas_rc r10-eco-8t) was stopped after its timing. Slack passed
+at every mode and corner (setup +10.4 ps at SS, hold +19.3, +15.1 and
++8.0 ps at SS, TT and FF), and electrical failed on one pin,
+``_65286_/A`` at 0.352 ns at every corner: setup repair had sized the
+inverter on the ``fill_data[108]`` net up to an INVx11, whose input hangs
+on a long wire from a BUFx16f. Flat timing on it (run elvas_rc
+r10-flat-8) passed at TT (setup +87.0 ps, hold +9.9 ps) and FF (+122.3 ps,
+hold +2.6 ps) and failed at SS by 2.7 ps on ``scan_in[105]`` into
+``u_bank3/u_wait_queue.pair_select[7]``, the one path left; every offset
+was within 13 ps.
+
+Ninth round
+-----------
+
+The same settings on the extraction of r10-eco-8t, 19:03 to 19:43: the
+slew pass split the net into ``_65286_/A`` halfway and stepped up one
+buffer, repair_design put in one buffer on three nets, setup repair
+changed the Vt of 2 cells and left ``u_bank3/scan_in[21]`` at -17.0 ps
+against the 80 ps uncertainty, and hold repair found nothing to do; 20
+nets rerouted, from 5 violations to none.
+
+The top's whole run on the ninth round's database (``signoff run
+signoff/elvas_rc.toml -D top_variant=eco -j 12 --record``, 19:43 to 20:31,
+run elvas_rc r10-eco-9s)::
+
+  SIGNOFF OPEN elvas_rc (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==========================  ==============  ==============  ==============
+                            SS              TT              FF
+==========================  ==============  ==============  ==============
+Setup (func and bist)       +10.8 ps        +87.3 ps        +122.5 ps
+Setup (shift)               +273.6 ps       +477.8 ps       +591.5 ps
+Hold (every mode)           +19.3 ps        +15.1 ps        +8.0 ps
+Slew pins over 0.32 ns      0               0               0
+==========================  ==============  ==============  ==============
+
+* slack: passed, 51 of 51 items. electrical: passed, 19 of 19 items.
+* ir (open, ``tool:`` row, tried again): 5.776% on VDD at ``u_bank2``,
+  5.911% on VSS at ``u_bank3``, as before.
+* size, placement, structure, crossings, design, grid, equiv, bench (16 of
+  16), coverage, macros, rtl, gatesim (24 of 24), parasitics, corners,
+  power, mutants, lvs, exceptions, constrained, clocks, sdc, routing, drc
+  (2,882 s), levels and goals passed.
+
+Figures of the run (elvas_rc r10-eco-9s): 44,708 synthesized cells,
+61,698 placed cells, cell area 11,391 um2, 1,773,870 um of wire,
+424.3 mW, 104,741 timed endpoints, port skew 49.2 ps, clock-pin slew
+48.9 ps.
+
+Flat timing on it (``make elvas_rc-flat``, one corner a process, run
+elvas_rc r10-flat-9), with the partitions' whole runs bank-r10-s and
+front-r10-s:
+
+=====================================  ==============  ==============  ==============
+Flat timing                            SS              TT              FF
+=====================================  ==============  ==============  ==============
+Worst setup                            -2.7 ps         +87.3 ps        +122.5 ps
+Worst hold                             +13.1 ps        +9.9 ps         +2.6 ps
+Into SRAM pins (at least 30 ps)        +34.9 ps        +281.5 ps       +371.5 ps
+Out of SRAM pins (at least 30 ps)      +55.0 ps        +157.5 ps       +173.6 ps
+Boundary clock offset (within 30 ps)   -12.5 ps        +6.7 ps         +8.3 ps
+                                       (``u_bank2``)   (``u_front``)   (``u_bank1``)
+Collar select, two cycles, setup       +938.4 ps       +1,223.0 ps     +1,358.7 ps
+Collar select, two cycles, hold        +128.5 ps       +70.4 ps        +38.5 ps
+Verdict                                FAIL, 1         PASS            PASS
+=====================================  ==============  ==============  ==============
+
+The one miss is ``scan_in[105]`` into the scan input of
+``u_bank3/u_wait_queue.pair_select[7]`` in the functional mode, a
+wire-bound route from the port through four SLVT buffers (110 to 150 ps
+each) that four rounds of setup repair did not shorten; the ninth
+round's timing with the bank's view read +33 ps there (-17.0 ps against
+its 80 ps uncertainty). The SRAM-pin figures are estimates
+(typical SRAM views).
+
+The grid's own drop check (``make elvas_rc-grid-drop GRID_DROP_VARIANT=eco``
+on the run's TT extraction and per-instance power, 424.30 mW in all): 1.37%
+on VDD (at ``place21689``) and on VSS at the top's cells, 0.41 to 0.60% at
+the partitions, ``GRID DROP PASS`` (estimates, typical SRAM power).
+
+On the ninth round's netlist with the partitions' ECO netlists: ``make
+check-scan-map CHECK_TOP_VARIANT=eco`` (SCAN MAP PASS, the top's chains 2
+to 268 flops), ``make bist-map`` (BIST MAP PASS, 52 SRAMs), ``make checks
+CHECK_TOP_VARIANT=eco`` (SCAN rc_bank, rc_front and elvas_rc PASS, RESET
+rtl and netlist PASS, BIST PASS), ``make elvas_rc-image-routed`` (the
+picture in the README). ``make cells``: top 61,698 placed standard cells
+besides fill, decap and taps (184,337 with four banks). The level checks
+read the placed databases, which the rounds do not change, and were not
+run again.
+
 Flat timing and the grid's own drop check, fourth round
 -------------------------------------------------------
 

@@ -327,7 +327,7 @@ if {[info exists ::env(ECO_PARTITION_CLOCK_DELAY)] && $::env(ECO_PARTITION_CLOCK
 # with the views: after the fifth round, -27.3 ps at SS into
 # u_front/u_meta.data_wdata[138], where the top read +10.0 ps at its pin.
 # Hold reads worse flat too: after the sixth round, whose clock buffers
-# took 16 ps of hold from u_bank1's inputs at SS, flat timing read -1.0 ps
+# took about 15 ps of hold from u_bank1's inputs at FF, flat timing read -1.0 ps
 # at TT into u_bank1/u_wait_queue.valid[6] from scan_in, where the top
 # read +6.4 ps at FF on u_bank1's pins.
 # The margins go on the pins' uncertainty for the repairs, and the pins

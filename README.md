@@ -16,8 +16,8 @@ laid out as an L around the interpolator's notch.
 
 ![Routed top level](doc/images/elvas_rc_routed.png)
 
-The routed top level after its fifth ECO round (variant eco, run elvas_rc
-r10-eco-5s, `runs/top-r10.rst`): the four banks and the front end in
+The routed top level after its ninth ECO round (variant eco, run elvas_rc
+r10-eco-9s, `runs/top-r10.rst`): the four banks and the front end in
 the upper row with their interface edges on the bus spine, `u_bank1`
 mirrored in the lower-left quarter, the hub at the inner corner and the
 notch at the lower right. The picture shows the top's own cells; the
@@ -56,11 +56,17 @@ The bench, coverage and mutants pass on it (see the table below).
 The partitions were laid out again with the repairs in the ninth rebuild
 (`runs/rebuild-9.rst`), and the top again for the response buffers'
 arrangement (`runs/top-r10.rst`): from synthesis of 9a338bd on the
-partitions' final ECO views, routed, and five ECO rounds. The second and
+partitions' final ECO views, routed, and nine ECO rounds. The second and
 third rebuilt the hold delay of the AXI read inputs at the fill
 broadcast's registers (`flow/lib/eco_input_hold.tcl`), which closed the
-top's setup and hold. Every level's whole run then ran on the RTL of
-9a338bd, in the ninth rebuild's clone (its `build/`), on 2026-12-25:
+top's setup and hold. The sixth to ninth worked from flat timing: clock
+buffers ahead of the partitions' clock pins brought every boundary clock
+offset within 13 ps, and a larger setup and hold uncertainty at the
+partitions' clock pins during the repairs covers what the views do not
+carry (`flow/lib/eco.tcl`, `ELVAS_RC_ECO_FLAT_ARGS` and
+`ELVAS_RC_ECO_FLAT2_ARGS` in the `Makefile`). Every level's whole run
+then ran on the RTL of 9a338bd, in the ninth rebuild's clone (its
+`build/`), on 2026-12-25:
 
 * `rc_front`: **SIGNOFF PASS rc_front: 27 passed** (run front-r10-s):
   setup +1.05 ps at SS, hold +8.04 ps at FF, port skew 48.6 ps, clock-pin
@@ -71,15 +77,15 @@ top's setup and hold. Every level's whole run then ran on the RTL of
   slew 48.9 ps, drop 0.73%, 4,684.5 um2, 93.09 mW (the database of
   bank-r9-eco-5s).
 * `elvas_rc`: **not signed off**. Its whole run on the ECO variant after
-  the fifth round (run elvas_rc r10-eco-5s; the third to fifth rounds ran
-  the flow of commit 4aee7b1) ends `SIGNOFF OPEN elvas_rc (not signed
-  off): 26 passed; open: ir, electrical`.
-  Slack passes at every mode and corner: setup +7.9 ps at SS, hold
-  +8.1 ps at FF and +11.8 ps at SS. What is open: 1 slew pin at SS
-  (0.327 ns at `place24019/A`, against 0.32) and the drop by sign-off's
-  solver (a `tool:` row; the own check passes at 1.37% on the fourth
-  round's database). Size, DRC, LVS, levels, port skew,
-  clock slew, gatesim, bench, coverage, mutants and the rest pass.
+  the ninth round (run elvas_rc r10-eco-9s; the sixth round ran the flow
+  of commit 7a21532, the seventh to ninth that of 6f00623) ends `SIGNOFF OPEN elvas_rc (not signed
+  off): 27 passed; open: ir`.
+  Slack passes at every mode and corner: setup +10.8 ps at SS, hold
+  +8.0 ps at FF and +19.3 ps at SS, and no pin is over the slew limit.
+  What is open is the drop by sign-off's solver alone (a `tool:` row; the
+  own check passes at 1.37% on this round's database). Size, DRC, LVS,
+  levels, port skew, clock slew, gatesim, bench, coverage, mutants and the
+  rest pass.
 * Gate-level checks on the final netlists (the top's ECO variant): scan
   map traced again (187 chains at the top, the top's own 2 to 268 flops,
   `doc/scan_map.csv`), shift through all of them, BIST map (52 SRAMs,
@@ -121,20 +127,20 @@ typical view.
 | Miss-heavy rate | (recorded) | 388 sectors per 1,000 cycles | bench `+test=miss_rate` |
 | Synthesized size of the top | at most 45,000 cells besides buffers and ties (1.5 times 30,000) | 41,237 (44,708 with them), PASS | `signoff run --only size` on the top's synthesis of 9a338bd |
 | Setup at SS, 5% OCV, 30 ps, placed | no worse than -50 ps (trial target) | bank +4.7 ps, front end +6.4 ps, top +1.4 ps | bank-place-4, front-place-3, elvas_rc place-12 |
-| Setup at SS, signed off | not negative | front end +1.05 ps, bank +12.2 ps, top +7.9 ps | front-r10-s, bank-r10-s, elvas_rc r10-eco-5s |
-| Hold, signed off | not negative at SS, TT, FF | front end +8.04 ps, bank +2.6 ps at FF; top +11.8 ps at SS, +13.0 ps at TT, +8.1 ps at FF | front-r10-s, bank-r10-s, elvas_rc r10-eco-5s |
-| Functional paths through SRAM pins | at least 30 ps | flat at SS: +35.0 ps into `u_front/u_mtag0` chip enable, +55.0 ps out of `u_bank0/u_tag0` read data (estimates) | `make elvas_rc-flat` on elvas_rc r10-eco-5s, bank-r10-s, front-r10-s |
+| Setup at SS, signed off | not negative | front end +1.05 ps, bank +12.2 ps, top +10.8 ps | front-r10-s, bank-r10-s, elvas_rc r10-eco-9s |
+| Hold, signed off | not negative at SS, TT, FF | front end +8.04 ps, bank +2.6 ps at FF; top +19.3 ps at SS, +15.1 ps at TT, +8.0 ps at FF | front-r10-s, bank-r10-s, elvas_rc r10-eco-9s |
+| Functional paths through SRAM pins | at least 30 ps | flat at SS: +34.9 ps into `u_front/u_mtag0` chip enable, +55.0 ps out of `u_bank0/u_tag0` read data (estimates) | `make elvas_rc-flat` on elvas_rc r10-eco-9s, bank-r10-s, front-r10-s |
 | Utilization, bank / front end | 54% / 52% within two points, final | 55.6% / 51.5% (first rebuild) | `make rc_bank-check`, `make rc_front-check` |
-| Clock pin slew at TT | at most 60 ps | front end 50.0 ps, bank 48.9 ps, top 47.9 ps | front-r10-s, bank-r10-s, elvas_rc r10-eco-5s |
-| Port skew | at most 50 ps | front end 48.6 ps, bank 42.2 ps (69.0 ps before its port skew step), top 48.8 ps | front-r10-s, bank-r10-s, elvas_rc r10-eco-5s |
-| Slew, signed off | at most 0.32 ns | partitions pass; top 1 pin over at SS, 0.327 ns (open, pending row) | elvas_rc r10-eco-5s |
-| Boundary clock offset at SS, flat | within 30 ps | banks -11.8 to -37.2 ps (`u_bank1` -35.5 and `u_bank3` -37.2 over), front end -5.8 ps; flat setup -27.3 ps at SS (fill data into `u_front`), TT and FF pass | `make elvas_rc-flat` on elvas_rc r10-eco-5s, bank-r10-s, front-r10-s |
+| Clock pin slew at TT | at most 60 ps | front end 50.0 ps, bank 48.9 ps, top 48.9 ps | front-r10-s, bank-r10-s, elvas_rc r10-eco-9s |
+| Port skew | at most 50 ps | front end 48.6 ps, bank 42.2 ps (69.0 ps before its port skew step), top 49.2 ps | front-r10-s, bank-r10-s, elvas_rc r10-eco-9s |
+| Slew, signed off | at most 0.32 ns | every level passes | front-r10-s, bank-r10-s, elvas_rc r10-eco-9s |
+| Boundary clock offset at SS, flat | within 30 ps | banks -12.5 to +3.2 ps, front end +7.8 ps; flat setup -2.7 ps at SS (`scan_in[105]` into `u_bank3`'s scan input), TT and FF pass | `make elvas_rc-flat` on elvas_rc r10-eco-9s, bank-r10-s, front-r10-s |
 | Plain channels between partitions | at most 12 um | 10.78 to 10.82 um | `make elvas_rc-check` on place-13 |
 | Scan chains | at most 300 flops, each in one partition and clock | 187 scan ports at the top; bank 28 chains of 209 to 239 flops, front end 12 of 232 to 256, top 2 to 268 | `make check-scan-map`, `doc/scan_map.csv` (final netlists) |
-| Placed cells, final | statement about 112,000 in all; plan bank 20,000, front end 20,000, top 30,000 (locked sizes) | bank 26,409, front end 17,003, top 61,583 own; 184,222 with four banks (standard cells besides fill, decap and taps) | `make cells` on the final databases |
+| Placed cells, final | statement about 112,000 in all; plan bank 20,000, front end 20,000, top 30,000 (locked sizes) | bank 26,409, front end 17,003, top 61,698 own; 184,337 with four banks (standard cells besides fill, decap and taps) | `make cells` on the final databases |
 | SLVT share | at most 28% of cells | bank 17.1%, top 10.2% at placement (place-13) | `make LEVEL-check` |
 | Routing layers | partitions M6, top M7 | set in the flow, checked by `make LEVEL-check` | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%; top 5.78% (VDD) and 5.91% (VSS) by sign-off's solver (a `tool:` row), 1.37% on both by the own check with sign-off's workload power, 0.41 to 0.60% at the partitions, PASS (estimates, typical SRAM power) | bank-r10-s, front-r10-s, elvas_rc r10-eco-5s (solver), `make elvas_rc-grid-drop` on r10-eco-4s |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | bank 0.73%, front end 0.74%; top 5.78% (VDD) and 5.91% (VSS) by sign-off's solver (a `tool:` row), 1.37% on both by the own check with sign-off's workload power, 0.41 to 0.60% at the partitions, PASS (estimates, typical SRAM power) | bank-r10-s, front-r10-s, elvas_rc r10-eco-9s (solver), `make elvas_rc-grid-drop` on r10-eco-9s |
 | Coverage | 90% lines and branches | 100% of lines (1,298), 99.6% of branches (476 of 478), RTL of 9a338bd | `signoff run --only coverage` at the top |
 | Mutants | 85% of 30, 70% of 20 in control | top 93.3% and 100% (RTL of 9a338bd, the same two survivors as on 7fb7863 and 780de0c); bank 93.3% and 100%, front end 96.7% and 90% (release 1.0) | `signoff run --only mutants` |
 | Scan shift through every chain, final netlists | passes | passes on all 187 chains and the partitions' own, with the scan map matching the final netlists | `make checks` on the final netlists |
@@ -152,12 +158,6 @@ passed.
 Both partitions are signed off; the top is not, so Elvas-RC as a whole is
 not. Figures are from the runs of `runs/top-r10.rst` unless named.
 
-* Top slew: 1 pin over 0.32 ns at SS, 0.327 ns at `place24019/A`, which
-  the ECO rounds' slew passes left (none at TT or FF). The fourth round
-  read 2 pins (0.433 ns at `u_fill_bcast.fill_data[114]/D`, the end of a
-  long wire from its AXI input buffer), which the fifth round mended. A
-  further round was not run. Setup and hold are met at every corner, with
-  +7.9 ps of setup at SS and +8.1 ps of hold at FF the least.
 * The drop. Sign-off's solver reads 5.78% (VDD at `u_bank2`) and 5.91%
   (VSS at `u_bank3`) against the top's 2.0% share, drawing each
   partition's current at the middle of each M6 supply pin; the row was
@@ -167,17 +167,23 @@ not. Figures are from the runs of `runs/top-r10.rst` unless named.
   0.41 to 0.60% at the partitions, `GRID DROP PASS` (estimates, typical
   SRAM power). The pending row's reason therefore starts with
   `tool:`.
-* Flat timing (run elvas_rc r10-flat-5, on the fifth round) passes at TT
-  and FF and fails at SS: setup -27.3 ps from
-  `u_fill_bcast.fill_data[138]` into `u_front/u_meta.data_wdata[138]`
-  (the fourth round's -27.6 ps was a scan input into `u_bank3`), and the
-  boundary clock offsets of `u_bank1` (-35.5 ps) and `u_bank3` (-37.2 ps)
-  against 30: the top's registers that face the far banks are clocked
-  later than the banks' own registers. The top's sign-off on the
-  partitions' views sees neither (it reads at least +7.9 ps). Hold is
-  +2.6 ps at FF the least. SRAM-pin slack is +35.0 ps in and +55.0 ps
+* Flat timing (run elvas_rc r10-flat-9, on the ninth round) passes at TT
+  and FF and fails at SS by 2.7 ps on one path: `scan_in[105]` into the
+  scan input of `u_bank3/u_wait_queue.pair_select[7]`, timed in the
+  functional mode. Its route from the port runs through four SLVT buffers
+  of 110 to 150 ps each, which four ECO rounds of setup repair did not
+  shorten; the last round's timing with the bank's view read +33 ps
+  there (-17.0 ps against its 80 ps uncertainty). Every boundary clock offset is within 13 ps at every corner
+  (-35.5 and -37.2 ps at SS before the sixth round's clock buffers), hold
+  is +2.6 ps at FF the least, SRAM-pin slack is +34.9 ps in and +55.0 ps
   out at SS (estimates), and the collar select's two-cycle path holds at
   every corner (hold +38.5 ps at FF, the least).
+* The flat margins at the partitions' inputs (50 ps of setup and 15 ps of
+  hold on top of the clock's uncertainty, `ELVAS_RC_ECO_FLAT2_ARGS`) are
+  taken from flat timing of the sixth round, where the views read the
+  partitions' inputs 30 to 52 ps better for setup and about 11 ps better
+  for hold. They are not derived from the views' arcs, and the margin
+  was not checked at every input, only by flat timing's worst paths.
 * The partitions pass with small margins: the bank's hold is +2.6 ps at
   FF, the front end's setup +1.05 ps at SS and its port skew 48.6 ps. The
   bank's clock tree as built leaves port registers outside the port skew
